@@ -1,0 +1,218 @@
+Lancetfish-PRE interface specification
+======================================
+
+This is what the parser, the policer and software see of Lancetfish-PRE,
+given fully enough to write a testbench from. The reference model (model/)
+and the top-level testbench (tb/) follow it. How the engine works inside is
+in the specification.
+
+Ports
+-----
+
+============== ===== ======= ======= ==================================================
+Port           Dir   Width   Clock   Function
+============== ===== ======= ======= ==================================================
+clk            in    1               engine clock, 1.119 ns
+rst_n          in    1       async   engine reset, active low
+pkt_valid      in    1       clk     a packet is offered
+pkt_ready      out   1       clk     the engine takes the packet at this edge
+pkt_addr       in    128     clk     IPv6 source address, bit 127 first on the wire
+pkt_len        in    16      clk     frame length in bytes
+score_valid    out   1       clk     one pulse for each accepted packet
+score_p64      out   16      clk     score of the /64 prefix
+score_p56      out   16      clk     score of the /56 prefix
+score_p48      out   16      clk     score of the /48 prefix
+score_p32      out   16      clk     score of the /32 prefix
+hclk           in    1               fabric clock, 2.0 ns, asynchronous to clk
+hresetn        in    1       hclk    AHB reset, active low, released on an hclk edge
+hsel           in    1       hclk    AHB-Lite slave select
+haddr          in    12      hclk    byte address
+htrans         in    2       hclk    transfer type
+hwrite         in    1       hclk    write
+hsize          in    3       hclk    transfer size
+hwdata         in    32      hclk    write data
+hready         in    1       hclk    previous transfer done
+hrdata         out   32      hclk    read data
+hreadyout      out   1       hclk    slave ready
+hresp          out   1       hclk    0 OKAY, 1 ERROR
+scan_en        in    1       both    scan shift enable; 0 in functional mode
+test_mode      in    1       both    test mode; 0 in functional mode
+scan_in        in    24      both    scan chain inputs
+scan_out       out   24      both    scan chain outputs
+============== ===== ======= ======= ==================================================
+
+Parser link
+-----------
+
+A packet is accepted at a rising ``clk`` edge at which ``pkt_valid`` and
+``pkt_ready`` are both high; ``pkt_addr`` and ``pkt_len`` are taken at that
+edge. ``pkt_ready`` is high in at most one cycle of every three, and never
+while the engine is in reset or clearing the table. Its rising does not
+depend on ``pkt_valid``. In steady operation with ``ENABLE`` set,
+``pkt_ready`` is high exactly every third cycle, so a parser that keeps
+``pkt_valid`` high sends one packet every three cycles.
+
+Policer link
+------------
+
+The link is valid-only. For a packet accepted at edge A, ``score_valid`` and
+the four scores are high (and stable) in the cycle before edge A+10, so the
+policer samples them at A+10. There is exactly one ``score_valid`` cycle for
+every accepted packet, also when a flush follows, but not when ``rst_n``
+falls before A+10: a reset of the engine drops the packets in flight. The
+scores are zero whenever ``score_valid`` is low.
+
+Scores
+------
+
+Each accepted packet gets a frame weight from its length: ``WEIGHT0`` for
+lengths up to 127 bytes, ``WEIGHT1`` for 128 to 511, ``WEIGHT2`` for 512 to
+1023 and ``WEIGHT3`` for 1024 and more. For each level, with the level's key
+(the address cut to 64, 56, 48 or 32 bits and zero-filled), the score sent is:
+
+* if the key is in the table: its decayed score plus the weight, saturating
+  at 65535, which becomes its new score;
+* otherwise: the weight, and the key is inserted with that score.
+
+A score decays by one halving for each epoch since it was last written, and
+reads zero after 16 epochs. Epoch ``n`` of a packet accepted at edge A is
+``floor((A - E0) / EPOCH_LENGTH) mod 4096``, where E0 is the first edge at
+which ``pkt_ready`` is sampled high after the last table clear. This edge is
+only seen by the parser if ``ENABLE`` was set when the clear ended; tests of
+decay set ``ENABLE`` before they flush.
+
+"In the table" includes entries that are moving between the ways of a level
+or waiting in the level's stash. A key is dropped from the table only when
+the table is full around it:
+
+* a victim that moves to its sibling bucket and finds no empty slot there
+  replaces the lowest entry only if its own decayed score is strictly
+  higher; the loser of that comparison is dropped;
+* an entry that cannot be written in four attempts, or finds the stash full,
+  is dropped;
+* a flush clears the whole table.
+
+The exact choice of victims and the timing of moves are given in the
+specification (Decision, Relocation), and the reference model follows them
+cycle by cycle, so the scores of every packet are exactly predictable from
+the accepted packets, their acceptance edges, the configuration, and E0.
+
+Requests that meet
+------------------
+
+================================================= =========================================================
+Case                                              Outcome
+================================================= =========================================================
+Two packets of one prefix, consecutive (3 cycles  The second sees the first's update: its score is the
+apart) or one apart (6 cycles)                    first's new score, decayed to its own epoch, plus its
+                                                  weight. A flood of one prefix adds every weight, new or
+                                                  established.
+Two new prefixes in one bucket, consecutive or    Both are inserted, in different slots; the second never
+one apart                                         takes the slot that the first just filled.
+A packet of a prefix that was just evicted        The prefix is found in its relocation register or the
+                                                  stash; its score continues, and it is reinserted into
+                                                  its bucket by the normal rule.
+A relocation and a lookup on one bucket           The relocation write waits until no lookup has the
+                                                  bucket read and unwritten; a write landing in between
+                                                  is impossible. If the lookup changed the slot that the
+                                                  relocation chose, the relocation is abandoned and
+                                                  retried from the stash.
+A stash hit on an entry whose move is running     The move is cancelled and the entry is reinserted by the
+                                                  packet's own write, with its full score.
+Flush during traffic                              Packets accepted before ``pkt_ready`` falls get scores
+                                                  from the old table. After the clear every prefix misses.
+Seed write during traffic                         As a flush: the seed applies to every packet accepted
+                                                  after the clear, and to none before.
+Weight or epoch-length write during traffic       It applies to every packet accepted after the AHB write
+                                                  completes, and to none accepted before its address
+                                                  phase; in between either value may apply. A new epoch
+                                                  length sets the epoch boundaries from E0 anew, so tests
+                                                  that depend on it flush after writing it.
+AHB counter or status read while rst_n holds the  ERROR response; the read does not wait.
+engine in reset
+Back-to-back configuration writes                 Each completes only after the ``clk`` side has taken it,
+                                                  so they apply in order and none is lost.
+AHB write in the first cycle after hresetn rises  Accepted and completed normally.
+Parser offer in the first cycle after a reset     Not taken: ``pkt_ready`` stays low until the clear that
+                                                  follows the reset has finished.
+================================================= =========================================================
+
+AHB-Lite slave
+--------------
+
+The slave follows AHB-Lite. A transfer is taken in its address phase when
+``hsel``, ``htrans[1]`` and ``hready`` are high. Reads return a whole word
+whatever ``hsize`` says. A write must be a word (``hsize`` = 2) to a
+writable register.
+
+An ERROR response takes two cycles (``hresp`` high with ``hreadyout`` low,
+then with ``hreadyout`` high) and is given for:
+
+* an address that is not in the map;
+* a write to a read-only register, or a write that is not a word;
+* a counter, ``STATUS`` or ``EPOCH`` read while the engine is held in reset
+  by ``rst_n``, or when the engine enters reset while the read waits.
+
+Configuration writes complete with wait states after the ``clk`` side takes
+the word (about three ``clk`` and three ``hclk`` cycles). A seed write
+completes only after the packets in flight have finished. Reads of
+configuration registers complete without wait states, from the ``hclk``
+copy. Counter, ``STATUS`` and ``EPOCH`` reads complete with wait states
+through a snapshot. During ``hresetn`` the slave drives ``hreadyout`` high
+and ``hresp`` low.
+
+Register map
+~~~~~~~~~~~~
+
+============ ========================= ====== ============ ====================================================
+Address      Name                      Access Reset        Contents
+============ ========================= ====== ============ ====================================================
+0x000        CTRL                      RW     0            bit 0 ENABLE: accept packets. Bit 1 FLUSH: write 1
+                                                           to clear the table (reads 0). Bit 2 CLEAR_COUNTERS:
+                                                           write 1 to zero every counter (reads 0).
+0x004        STATUS                    RO                  bit 0 RUNNING (accepting), bit 1 CLEARING, bits 7:4
+                                                           zero (reserved for one sticky bit per level), bits
+                                                           18:16, 21:19, 24:22, 27:25 stash entries of levels
+                                                           0 to 3.
+0x008        EPOCH_LENGTH              RW     1,000,000    epoch length in clk cycles; below 16 acts as 16
+0x00C        EPOCH                     RO                  bits 11:0 current epoch number
+0x010 + 4w   WEIGHT0 to WEIGHT3        RW     1, 4, 8, 16  bits 15:0 frame weight of length class w
+0x040 + 4i   SEED0 to SEED15           RW     0            seed words; level l, way w uses
+                                                           {SEED(4l+2w+1), SEED(4l+2w)} as its 64-bit seed.
+                                                           A write also clears the table.
+0x100        PACKETS                   RO     0            accepted packets
+0x180 + 32l  HITS (level l)            RO     0            bucket hits
+0x184 + 32l  STASH_HITS                RO     0            hits in a relocation register or the stash
+0x188 + 32l  INSERTS                   RO     0            new keys inserted
+0x18C + 32l  VICTIMS                   RO     0            entries evicted to make room
+0x190 + 32l  RELOCATIONS               RO     0            moves written (into an empty slot or over a
+                                                           lower entry)
+0x194 + 32l  ABANDONED                 RO     0            moves or retries abandoned
+0x198 + 32l  DROPS                     RO     0            entries dropped from the table
+0x19C + 32l  PARITY_ERRORS             RO     0            lookup reads that found a parity error, per way
+============ ========================= ====== ============ ====================================================
+
+Counters are 32 bits, saturate, and are cleared by ``rst_n`` and by
+``CLEAR_COUNTERS``. ``hresetn`` keeps them.
+
+Resets
+------
+
+``rst_n`` is asynchronous. While it is low and for the clear that follows,
+``pkt_ready`` and ``score_valid`` are low. The configuration is kept. After
+the clear the engine accepts packets again if ``ENABLE`` is set.
+
+``hresetn`` is synchronous to ``hclk``. While it is low the slave answers
+nothing and holds ``hreadyout`` high. It returns every register to its
+reset value, which clears ``ENABLE`` (``pkt_ready`` falls within a few
+``clk`` cycles) and clears the table. Packets already accepted finish and
+send their scores. The first transfer after ``hresetn`` rises is served.
+
+Test ports
+----------
+
+``scan_en`` and ``test_mode`` are 0 in functional mode. In mode ``shift``
+``scan_en`` is 1 and both clocks run at 10 ns; each ``scan_in`` bit feeds one
+chain whose last flop drives the matching ``scan_out`` bit. Chains never mix
+clock domains. The RTL drives ``scan_out`` low; the chains are stitched after
+placement.

@@ -1,0 +1,493 @@
+Lancetfish-PRE specification
+============================
+
+Lancetfish-PRE keeps a reputation score for every IPv6 source prefix seen on
+one 200GbE port. Each accepted packet looks up its /64, /56, /48 and /32
+prefixes in four levels of a two-way cuckoo table, adds the packet's frame
+weight to the score it finds, and sends the four scores to the policer ten
+cycles later. Scores halve once per elapsed epoch, so a prefix that stops
+sending fades out of the table. The block is built in ASAP7 at 893.7 MHz as a
+top level (``lancetfish_pre``) holding eight copies of one hardened bank
+partition (``pre_bank``).
+
+The ports, the register map and every outcome that the ports can see are in
+the interface specification. This document describes how the engine works,
+how it is clocked and reset, and how it is laid out. Where the two disagree,
+the interface specification wins.
+
+Levels and names
+----------------
+
+======== ================= ================================ ==========================
+Level    Module            Instances                        Routing
+======== ================= ================================ ==========================
+top      ``lancetfish_pre`` 1                               M1 to M7, supplies M8, M9
+partition ``pre_bank``     ``u_bank_l0_w0`` .. ``u_bank_l3_w1`` M1 to M5
+======== ================= ================================ ==========================
+
+Level ``l0`` is the /64 prefix, ``l1`` the /56, ``l2`` the /48 and ``l3`` the
+/32. Ways ``w0`` and ``w1`` are the two cuckoo ways of a level, and each way
+is one partition.
+
+Table organization
+------------------
+
+Each partition holds 256 buckets of ``SLOTS`` slots. ``SLOTS`` is a constant
+of the package ``pre_pkg`` (accepted values 4, 6 and 8). A slot holds a
+64-bit key and a 32-bit metadata field:
+
+========= ======= =====================================================
+Bits      Field   Meaning
+========= ======= =====================================================
+15:0      score   score as of the stamp epoch, saturating at 65535
+27:16     stamp   epoch number at which the score was last written
+28        valid   the slot holds an entry
+29        parity  even parity over key, score, stamp and valid
+31:30     \-      written as zero
+========= ======= =====================================================
+
+Keys live in ``SLOTS/2`` key SRAMs (two 64-bit keys per 128-bit row) and the
+metadata in ``ceil(SLOTS/4)`` metadata SRAMs (four fields per row). Slot
+``s`` has its key in key SRAM ``s/2`` at bits ``64*(s%2)`` upward and its
+field in metadata SRAM ``s/4`` at bits ``32*(s%4)`` upward. Every SRAM of a
+partition is addressed by the bucket number. At ``SLOTS`` = 8 a partition has
+four key SRAMs and two metadata SRAMs, 48 SRAMs in all. The SRAMs have no
+write mask, so every write is a whole 128-bit row.
+
+The key of a level is the packet's source address cut to the level's prefix
+length and zero-filled to 64 bits: ``addr[127:64]`` for ``l0``,
+``{addr[127:72], 8'h0}`` for ``l1``, ``{addr[127:80], 16'h0}`` for ``l2`` and
+``{addr[127:96], 32'h0}`` for ``l3``.
+
+A slot is empty when its valid bit is clear, or when it is valid and its
+parity fails (a parity error, counted). An empty slot never matches a key.
+
+Decay
+~~~~~
+
+The decayed score of a valid slot at epoch ``e`` is ``score >> age``, where
+``age = (e - stamp) mod 4096``, and zero when ``age`` is 16 or more. Every
+decay in the design (slots, stash, relocation registers, the controller's
+correction) uses this one function. A write always stores the decayed score
+plus any weight, stamped with the current epoch, so the stored pair stays
+equivalent.
+
+Hash
+~~~~
+
+A bucket index is ``H(key XOR seed)``. The 64-bit value is cut into sixteen
+nibbles, each nibble passes through the S-box below, and the 64 result bits
+``y`` are folded to 8 bits. Way 0 takes the XOR of the eight bytes of ``y``.
+Way 1 rotates byte ``k`` left by ``k`` bits before the XOR. Each level and way
+has its own 64-bit seed (interface specification, registers ``SEED``).
+
+===== = = = = = = = = = = = = = = = =
+in    0 1 2 3 4 5 6 7 8 9 A B C D E F
+out   C 5 6 B 9 0 A D 3 E F 8 4 7 1 2
+===== = = = = = = = = = = = = = = = =
+
+The S-box layer is what lets a new seed separate keys that collide under the
+old one. With a purely linear fold the seed would only add a constant to the
+index, and colliding keys would collide under every seed.
+
+Frame and slots
+---------------
+
+The engine runs a three-cycle frame from a free-running phase counter. Edges
+are numbered so that every edge at which a packet can be accepted is a
+multiple of three. Each partition's SRAMs get one access per edge, and the
+edge's number modulo three says what kind:
+
+====== ============== ======================================================
+Edge   Access slot    Used by
+====== ============== ======================================================
+3k     L (lookup)     the read of the packet accepted at edge 3k-3
+3k+1   W (write)      the write of the packet accepted at edge 3k-9, else a
+                      waiting relocation or scrub write
+3k+2   R (relocation) a victim read, else a waiting relocation or scrub
+                      write, else a stash retry read, else a scrub read
+====== ============== ======================================================
+
+``pkt_ready`` is high only in the cycle before an edge ``3k``, so the engine
+takes at most one packet every three cycles: 297.9 Mpps at 1.119 ns, against
+the 297.6 Mpps of minimum-size frames at 200 Gb/s.
+
+Lookup pipeline
+---------------
+
+Edges count from the edge ``A`` that accepts the packet.
+
+===== ================================================================= ==========
+Edge  What is registered                                                Where
+===== ================================================================= ==========
+A     address and length                                                hub
+A+1   four keys, eight bucket indices, frame weight, epoch; the lookup  hub
+      command words
+A+2   lookup command at all eight partitions                            partition
+A+3   SRAM read (L slot)                                                partition
+A+4   bucket row kept, merged with the write of edge A+4; slot match,   partition
+      parity and decayed scores
+A+5   lookup result: hit, hit slot and score, empty mask, two lowest    partition
+      entries with keys
+A+6   both ways' results at the level controller                        hub
+A+7   decision: hit, stash hit or miss; new score; write; victim        hub
+A+8   write command words; four scores in the merge register; victim's  hub
+      sibling bucket hashed
+A+9   write command at the partitions; ``score_valid`` and scores on    both
+      the ports; relocation command words
+A+10  SRAM write (W slot); relocation command at the sibling            partition
+      partition; the policer samples the scores
+A+11  relocation read (R slot), eight cycles after the victim's read     partition
+===== ================================================================= ==========
+
+The score therefore reaches the policer ten cycles after acceptance, the
+most that the requirements allow.
+
+Consistency of lookups
+~~~~~~~~~~~~~~~~~~~~~~
+
+The table behaves as if each packet were looked up and updated whole, in
+acceptance order. A lookup's read at A+3 is older than the writes of the two
+packets ahead of it (A-6 writes at A+4, A-3 at A+7), and three mechanisms
+close the gap.
+
+* Every partition keeps the row of each lookup that it has read and not yet
+  written (two kept rows, alternating by frame). Every SRAM write is also
+  applied to every kept row of the same bucket, and to a row being captured
+  at the write's edge. A kept row therefore always equals the SRAM row, and
+  the lookup's own write at A+10 writes the kept row with its one slot
+  changed.
+* The write of the packet two ahead lands at A+4, the edge at which the row
+  is captured. The capture takes the written SRAM row in place of the read
+  data, so the compare already sees it.
+* The packet directly ahead decided at A+4, too late for the partition. The
+  level controller keeps its previous decision (way, bucket, slot, key, new
+  score, stamp) and corrects the results of the same way and bucket:
+
+  - a packet with the previous key hits that slot, starting from the
+    previous new score (decayed to this packet's epoch), whether the previous
+    write was an insert or a hit;
+  - a bucket hit on that slot with any other key is ignored, because the key
+    was replaced (it is then found in a relocation register);
+  - that slot is never empty, and is a victim only with its new score. The
+    lowest entry after correction is the lower of the previous slot and the
+    lowest of the other slots, which is the reported lowest entry, or the
+    second lowest when the lowest is the previous slot.
+
+A relocation or scrub write never lands on a bucket that a lookup has read
+and not yet written (see below), so lookups need no correction for them.
+
+Decision
+~~~~~~~~
+
+At A+7 the controller of each level classifies the packet, in this order:
+
+1. **Bucket hit** (after correction) in way 0 or way 1. The new score is the
+   decayed score plus the weight, saturating, stamped with the packet's
+   epoch, and is written to that slot (metadata only). A key in both ways
+   cannot happen; if it did, way 0 would be taken and an assertion fires.
+2. **Stash hit**: the key matches a relocation register or a stash entry
+   that is not being cancelled. The entry's decayed score plus the weight is
+   the new score. The entry is inserted into its bucket by the insert rule
+   below (a reinsert), and leaves the register or stash. If its relocation
+   is running in a partition, the controller cancels it (below).
+3. **Miss**: the key is inserted with the frame weight as its score.
+
+Insert rule: the lowest empty slot of way 0, else the lowest empty slot of
+way 1, else the victim slot of the way whose lowest entry (after correction)
+has the lower decayed score, way 0 on a tie. A victim goes to a free
+relocation register with its decayed score, stamped with the packet's epoch,
+to be moved to its bucket in the other way.
+
+The score sent to the policer is the new score in all three cases.
+
+Relocation
+----------
+
+A victim moves once, to its bucket in the sibling way. The controller hashes
+its key for that way at A+8 and sends the relocation command, which the
+sibling partition captures at A+10 and reads at A+11 in the R slot. Victim
+reads take the R slot first, so they never wait. From its read at edge r the
+partition works alone:
+
+===== ==================================================================
+Edge  Step
+===== ==================================================================
+r     SRAM read of the target bucket (R slot)
+r+1   row kept; decayed scores
+r+2   choice: the lowest empty slot, else the lowest decayed entry
+r+3   first write chance (R slot)
+r+5   second write chance (W slot)
+r+6   third write chance (R slot)
+r+8   last write chance (W slot)
+r+10  report on the result bus
+===== ==================================================================
+
+If the choice is an empty slot, the victim is written there. If it is an
+entry and the victim's decayed score is strictly higher, the victim is
+written over it and that entry is dropped. Otherwise the victim itself is
+dropped, and nothing is written. The victim is written with its decayed score
+and the command's epoch as stamp.
+
+At each write chance, in order, the partition:
+
+* ends the step as *cancelled* if a cancel for it has arrived;
+* ends it as *abandoned* if any write since the read changed the chosen slot
+  (the kept side row tracks changed slots);
+* otherwise waits for the next chance if the slot is taken by a lookup
+  write, a victim read or an older waiting write, or if a lookup has read the
+  target bucket at an edge ``l`` with ``l < t <= l+7`` (it is in flight);
+* otherwise writes at that edge.
+
+A step still unwritten after its last chance is abandoned. The grant uses
+only registered state and is decided in the cycle before the write edge.
+Each read holds a side row from r+1 to at most r+8, and reads come at most
+once a frame, so three side rows always suffice.
+
+Every relocation command gets exactly one report, at r+10: *written* (into
+an empty slot), *replaced* (an entry was dropped), *dropped* (the victim did
+not outscore), *abandoned*, *refused* (a retry that found no R slot) or
+*cancelled*. The hub applies a report at r+12, so the first decision that
+sees it is the one registered at r+14.
+
+Relocation registers and stash
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level has six relocation registers (ids 0 to 5) and a four-entry stash
+(ids 8 to 11). A register holds a victim from its decision until its report,
+which is 16 cycles. Victims come at most once a frame, so six registers are
+always enough. A report frees the register; an *abandoned* report moves the
+entry to the lowest free stash entry with one attempt, or drops it (counted)
+when the stash is full.
+
+In every frame the controller sends at most one relocation command per
+level: this frame's victim if there is one, else a retry of the lowest idle
+stash entry. A retry reads the target bucket again as a new step, in an R
+slot that no victim read or waiting write needs; otherwise it is *refused*
+and the entry stays in the stash unchanged. A retry that is abandoned counts
+one more attempt, and an entry that fails its fourth attempt is dropped and
+counted. A bucket that a flood keeps busy therefore cannot hold the stash
+full.
+
+"Stash full" means four entries in the stash. Running steps live in the
+relocation registers and do not count.
+
+Cancel
+~~~~~~
+
+A stash hit on an entry whose step is running (a relocation register, or a
+stash entry with a retry out) marks it as cancelling and sends a cancel with
+its id beside the write command (captured at A+9). The step cannot have been
+written after the packet's read at A+3, because the packet has the target
+bucket in flight from A+3 to A+10, so the cancel always arrives in time. The
+cancelling entry is no longer matched, and it is freed by its report, whatever
+that report says, without counting a drop.
+
+Scrub
+-----
+
+The 12-bit stamp would alias after 4,096 epochs. At each epoch tick (seen as
+a change of the epoch carried by the lookup commands) a partition marks a
+scrub pending. The scrub reads the next bucket in turn in a free R slot,
+invalidates every valid slot whose decayed score is zero, restamps the others
+with their decayed score, and writes both metadata SRAMs back at one of the
+relocation write chances. A scrub whose bucket is in flight at every chance,
+or whose row was written since its read, stays pending and tries again. With
+256 buckets every bucket is visited about every 256 epochs. A tick that comes
+while a scrub is still pending is not queued.
+
+Clear and flush
+---------------
+
+After ``rst_n``, after ``hresetn``, on a ``FLUSH`` request and on any seed
+write, the engine clears the table:
+
+1. acceptance stops (``pkt_ready`` falls) and the controllers send no more
+   relocation commands;
+2. the packets in flight finish and send their scores (12 cycles);
+3. every partition drops its side rows and waiting steps, every controller
+   empties its registers, stash and previous decision, and each partition
+   writes every metadata row to zero, one row a cycle (256 cycles);
+4. the epoch number and its cycle counter restart at zero, and
+   ``pkt_ready`` rises at the next acceptance edge if ``ENABLE`` is set.
+
+A seed write is captured in the ``clk`` domain only after step 2, so every
+packet accepted before it is hashed with the old seed, and every packet
+accepted after the clear with the new one.
+
+Epochs
+------
+
+The epoch of a packet accepted at edge A is ``floor((A - E0) / L) mod 4096``,
+where ``E0`` is the first acceptance edge after the last clear ended and
+``L`` the epoch length (``EPOCH_LENGTH``, at least 16). Commands carry the
+epoch of their frame, so a relocation uses the epoch of the frame whose
+decision sent it, and a scrub the epoch of the last lookup command before
+its read.
+
+Clocks, modes and resets
+------------------------
+
+============ ======= ================ ================ ===================
+Clock        Port    Period           Uncertainty      Domain
+                                      (hold / setup)
+============ ======= ================ ================ ===================
+``clk``      clk     1.119 ns         8 / 34 ps        engine, partitions
+``hclk``     hclk    2.000 ns         8 / 60 ps        AHB-Lite slave
+shift        both    10.0 ns          8 / 34 ps        every scan chain
+============ ======= ================ ================ ===================
+
+The functional clocks are asynchronous. Modes are ``func`` and ``shift``.
+Setup is signed off at SS (0.63 V, 100 C), hold at SS and FF, with 5% OCV on
+cells and nets and 10% on the SRAMs, whose Liberty is typical only. Figures
+that depend on the SRAM model are estimates.
+
+``rst_n`` is asynchronous to everything and passes a two-flop synchronizer
+in the ``clk`` domain. Its synchronized copy is registered once more at the
+hub and once inside each partition, so the whole engine leaves reset within
+one cycle and starts a clear. Every register resets synchronously, because
+ASAP7 has no scan flop with an asynchronous reset.
+
+``hresetn`` is released on an ``hclk`` edge by the fabric, so the slave
+takes it as a synchronous input on the AHB budget, without a synchronizer,
+and accepts a transfer in the first cycle after it. The ``clk``-side copy of
+the configuration belongs to the AHB reset domain: it is reset by
+``hresetn`` through a two-flop synchronizer into ``clk``, and kept through
+``rst_n``. The synchronized ``hresetn`` also starts a clear, because the
+reset seeds would otherwise hash a table built with the old ones.
+
+What each reset does alone:
+
+* ``rst_n`` alone: the engine stops at once (``pkt_ready`` and
+  ``score_valid`` low, scores of packets in flight are lost), every engine
+  register, counter and partition returns to reset, and a clear runs. The
+  configuration is kept, so the engine restarts with the settings that
+  software sees. AHB reads of counters and status end with ERROR while the
+  engine is in reset; configuration accesses complete.
+* ``hresetn`` alone: every AHB register returns to its reset value, the
+  ``clk``-side copy follows two ``clk`` cycles later (``ENABLE`` clears, so
+  ``pkt_ready`` falls), and a clear runs. Packets in flight finish normally.
+  Counters are kept.
+
+Both ends of each crossing handshake are reset by either reset, so neither
+end can wait for a toggle that the other end has forgotten.
+
+Crossings
+~~~~~~~~~
+
+A configuration write holds the word in an ``hclk`` register and toggles a
+request, which passes a two-flop synchronizer into ``clk``. The ``clk`` side
+captures the held word, which is stable while the request is open (scheme
+``qualified``), and toggles an acknowledge back through another two-flop
+synchronizer. The AHB write completes only then, with wait states, so the
+held word never changes under a capture. Counter and status reads send a
+request the same way; the ``clk`` side copies the selected value into a held
+word and acknowledges, and the read completes with that word.
+
+Micro-architecture
+------------------
+
+Hub
+~~~
+
+``pre_ingress`` registers the packet, cuts the keys, classes the length and
+computes the eight lookup indices (``pre_hash``). ``pre_engine_ctrl`` owns
+the phase counter, the epoch counter, the reset and clear sequence and
+``pkt_ready``. One ``pre_level_ctrl`` per level holds the previous decision,
+six relocation registers, the stash, the relocation hash and the command
+and result registers of its two partitions. ``pre_merge`` registers the four
+scores for the policer. ``pre_ahb_slave`` is the AHB-Lite slave on ``hclk``
+and ``pre_cfg_clk`` holds the ``clk`` side of the configuration, the
+counters and the read snapshot.
+
+Partition
+~~~~~~~~~
+
+``pre_bank`` registers its command word, drives the six SRAMs through
+``pre_sram`` wrappers, keeps two lookup rows and three side rows, computes
+the lookup results and relocation choices, arbitrates the R and W slots,
+runs the scrub and the metadata clear, and registers its result word. Every
+partition input and output is registered inside the partition.
+
+Command word (hub to partition, one every cycle, ``cmd_t`` in ``pre_pkg``):
+``access`` says what the next edge is (0 L, 1 W, 2 R); ``valid`` marks a
+command. A lookup command carries ``bucket``, ``key`` and ``epoch`` (the
+epoch is sent even with ``valid`` low) and ``clear``. A write command carries
+``bucket``, ``slot``, ``write_key``, ``key``, ``score``, ``stamp``, and
+separately ``cancel`` and ``cancel_id``. A relocation command carries ``id``,
+``retry``, ``bucket``, ``key``, ``score``, ``stamp`` and ``epoch``.
+
+Result word (partition to hub, ``res_t``): at edges ``3k+2`` a lookup result
+(``kind`` 1) with ``hit``, ``hit_slot``, ``hit_score`` (decayed), ``empty``,
+``parity_error`` and the two lowest valid entries (slot, decayed score, key)
+ordered by score then slot; at edges ``3k`` a report (``kind`` 2) with
+``report_id`` and ``outcome``.
+
+Sizes
+-----
+
+======================== ========= =============================================
+Item                     Figure    Derivation
+======================== ========= =============================================
+kept rows per partition  5         2 lookup rows (life A+4 to A+10, one new per
+                                   frame) and 3 side rows (life r+1 to r+8)
+kept row                 768 bits  8 keys of 64 and 8 metadata fields of 32
+row flops per partition  3,840     5 rows of 768
+relocation registers     6         life 16 cycles, one victim a frame
+SRAMs                    48        8 partitions, 4 key and 2 metadata each
+======================== ========= =============================================
+
+The cell counts of the first synthesis, and the choice of ``SLOTS`` that
+follows from them, are in the run records (runs/).
+
+Floorplan
+---------
+
+The outline is a wide strip, about 6:1, with the parser above (north) and the
+policer below (south). From west to east: the AHB region, the way-0
+partitions ``l3 l2 l1 l0``, the hub, and the way-1 partitions ``l0 l1 l2
+l3``. The two ways of a level are the same distance from the hub, so both
+results of a lookup arrive together, and every relocation passes through the
+hub's hash on its way to the sibling. Channels between partitions are at most
+10 um. The hub holds ingress and hashes at its north end, the controllers in
+the middle and the merge at the south end under the score pins. Command and
+result buses run over the partitions on M6 and M7, one registered cycle
+from hub to partition.
+
+Partition floorplan
+~~~~~~~~~~~~~~~~~~~
+
+An SRAM is 16.72 by 84 um with all its pins on its west edge on M4. Six SRAMs
+stand as three facing pairs: in each pair one macro is mirrored so that the
+two pin edges face each other across a channel that holds the compare and
+kept-row logic of those slots. The partition's own pins are on the edge that
+faces the hub. At 53% starting utilization (cells and macros over the core),
+the core is sized from the synthesized cell area; the run records give the
+figures.
+
+Power
+~~~~~
+
+The top carries power on M8 and M9 and drops to M6 and M7 straps over the
+partitions, which reach the partitions' M5 supply pins. The 3% static drop
+budget for each rail is shared out as 1% inside a partition and 2% at the
+top, at 5 mW for each SRAM and the workload's activity. The top's supplies
+are fed at points on the M9 straps 50 um apart for each rail, which stand for
+the chip's bump array.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+``clk`` enters above the hub and runs east and west along the strip into each
+partition's clock pin; the top's leaves are balanced against the partitions'
+insertion delay from their timing views. ``hclk`` stays inside the AHB
+region. Clock gates are ICG cells behind ``pre_clock_gate``, with the test
+enable on ``scan_en``.
+
+Scan
+~~~~
+
+Every flop is scanned. Each partition has two chains; the top has its own
+chains for ``clk`` flops and separate ones for ``hclk`` flops, and no chain
+crosses a clock domain or ends on a synchronizer's first stage. The top's
+``scan_in`` and ``scan_out`` have ``SCAN_CHAINS`` bits.

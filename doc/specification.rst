@@ -240,7 +240,11 @@ At each write chance, in order, the partition:
 * otherwise writes at that edge.
 
 A step still unwritten after its last chance is abandoned. The grant uses
-only registered state and is decided in the cycle before the write edge.
+only registered state and is decided in the cycle before the write edge. A
+step that is blocked at an edge (bucket in flight) does not hold that edge,
+so a younger step or a retry read may use it. A cancel counts from the edge
+at which it is captured, and a step that has already ended (written, dropped
+or abandoned) ignores it.
 Each read holds a side row from r+1 to at most r+8, and reads come at most
 once a frame, so three side rows always suffice.
 
@@ -291,10 +295,14 @@ a change of the epoch carried by the lookup commands) a partition marks a
 scrub pending. The scrub reads the next bucket in turn in a free R slot,
 invalidates every valid slot whose decayed score is zero, restamps the others
 with their decayed score, and writes both metadata SRAMs back at one of the
-relocation write chances. A scrub whose bucket is in flight at every chance,
-or whose row was written since its read, stays pending and tries again. With
-256 buckets every bucket is visited about every 256 epochs. A tick that comes
-while a scrub is still pending is not queued.
+relocation write chances. A slot with a parity error is written as zero
+rather than restamped, so that fresh parity never covers a corrupt field. For
+the changed-slot masks of other side rows, a scrub write changes only the
+slots whose field it actually alters. A scrub whose bucket is in flight at
+every chance, or whose bucket was written at all since its read, stays
+pending and tries again. With 256 buckets every bucket is visited about every
+256 epochs. A tick that comes while a scrub is still pending is not queued,
+and a clear drops a pending scrub.
 
 Clear and flush
 ---------------
@@ -416,6 +424,12 @@ epoch is sent even with ``valid`` low) and ``clear``. A write command carries
 ``bucket``, ``slot``, ``write_key``, ``key``, ``score``, ``stamp``, and
 separately ``cancel`` and ``cancel_id``. A relocation command carries ``id``,
 ``retry``, ``bucket``, ``key``, ``score``, ``stamp`` and ``epoch``.
+
+A lookup command with ``valid`` low gives no access and a result word of
+``kind`` 0. A lookup command with ``clear`` set starts the clear whatever
+``valid`` says and gives no read; the metadata rows 0 to 255 are written on
+the 256 edges that follow its capture, and fields of a result word that its
+kind does not use are zero.
 
 Result word (partition to hub, ``res_t``): at edges ``3k+2`` a lookup result
 (``kind`` 1) with ``hit``, ``hit_slot``, ``hit_score`` (decayed), ``empty``,

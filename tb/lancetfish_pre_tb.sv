@@ -1,0 +1,867 @@
+`timescale 1ns/1ps
+// Self-checking top-level testbench of Lancetfish-PRE; every score is compared with the reference model
+module lancetfish_pre_tb;
+  import pre_pkg::*;
+  import pre_model_pkg::*;
+
+  localparam logic [11:0] CTRL = 12'h000;
+  localparam logic [11:0] STATUS = 12'h004;
+  localparam logic [11:0] EPOCH_LENGTH = 12'h008;
+  localparam logic [11:0] EPOCH = 12'h00C;
+  localparam logic [11:0] WEIGHT = 12'h010;
+  localparam logic [11:0] SEED = 12'h040;
+  localparam logic [11:0] PACKETS = 12'h100;
+  localparam logic [11:0] LEVEL_COUNTERS = 12'h180;
+
+  localparam int FLUSH_BIT = 2;
+  localparam int CLEAR_COUNTERS_BIT = 4;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic pkt_valid = 1'b0;
+  logic pkt_ready;
+  logic [127:0] pkt_addr = '0;
+  logic [15:0] pkt_len = '0;
+  logic score_valid;
+  logic [15:0] score_p64;
+  logic [15:0] score_p56;
+  logic [15:0] score_p48;
+  logic [15:0] score_p32;
+  logic hclk = 1'b0;
+  logic hresetn = 1'b0;
+  logic hsel = 1'b0;
+  logic [11:0] haddr = '0;
+  logic [1:0] htrans = '0;
+  logic hwrite = 1'b0;
+  logic [2:0] hsize = '0;
+  logic [31:0] hwdata = '0;
+  logic hready;
+  logic [31:0] hrdata;
+  logic hreadyout;
+  logic hresp;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  assign hready = hreadyout;
+
+  lancetfish_pre dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pkt_valid(pkt_valid),
+    .pkt_ready(pkt_ready),
+    .pkt_addr(pkt_addr),
+    .pkt_len(pkt_len),
+    .score_valid(score_valid),
+    .score_p64(score_p64),
+    .score_p56(score_p56),
+    .score_p48(score_p48),
+    .score_p32(score_p32),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hrdata(hrdata),
+    .hreadyout(hreadyout),
+    .hresp(hresp),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Clocks
+  real period_ns = 1.119;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // hclk starts at an unrelated phase
+  initial begin
+    #0.37;
+    forever #1.0 hclk = ~hclk;
+  end
+
+  pre_model model = new();
+  string test_name = "workload";
+  longint bench_checks;
+  int edge_count;
+  bit clear_requested;
+  bit clearing = 1'b1;
+  int rst_fall_edge = -100;
+  int rst_rise_edge = -1;
+  bit check_restart;
+  int accepted;
+  int first_accept = -1;
+  int last_accept;
+  bit count_accepts;
+
+  function automatic void bench_fail(string text);
+    $display("BENCH FAIL %s", text);
+    $finish;
+  endfunction
+
+  function automatic void expect_equal(string what, longint actual, longint expected);
+    bench_checks++;
+    if (actual != expected) bench_fail($sformatf("%s: expected %0d (0x%0h), actual %0d (0x%0h)", what, expected, expected, actual, actual));
+  endfunction
+
+  function automatic void expect_true(string what, bit condition);
+    bench_checks++;
+    if (!condition) bench_fail(what);
+  endfunction
+
+  // Simple generator, the same in every simulator
+  int unsigned random_state = 32'h2545_f491;
+
+  function automatic int unsigned random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  // Parser driver
+  typedef struct {
+    logic [127:0] addr;
+    logic [15:0] length;
+    int gap;
+  } packet_t;
+
+  packet_t tx [$];
+  int gap_left;
+
+  always @(posedge clk) begin
+    if (pkt_valid && pkt_ready) begin
+      void'(tx.pop_front());
+      if (tx.size() > 0) gap_left = tx[0].gap;
+    end
+    if (gap_left > 0) begin
+      gap_left--;
+      pkt_valid <= 1'b0;
+    end else if (tx.size() > 0) begin
+      pkt_valid <= 1'b1;
+      pkt_addr <= tx[0].addr;
+      pkt_len <= tx[0].length;
+    end else begin
+      pkt_valid <= 1'b0;
+    end
+  end
+
+  function automatic void send(logic [127:0] addr, int length, int gap = 0);
+    packet_t p;
+    p.addr = addr;
+    p.length = 16'(length);
+    p.gap = gap;
+    if (tx.size() == 0) gap_left = gap;
+    tx.push_back(p);
+  endfunction
+
+  function automatic logic [127:0] address_of(logic [63:0] prefix);
+    return {prefix, random_word(), random_word()};
+  endfunction
+
+  // Monitor: samples every clk edge and steps the model
+  always @(posedge clk) begin
+    logic [15:0] scores [LEVELS];
+    bit window;
+    bit ready;
+    edge_count++;
+    scores = '{score_p64, score_p56, score_p48, score_p32};
+    // The reset passes a synchronizer, so outputs are judged again from the fifth edge
+    window = !rst_n || (edge_count <= rst_fall_edge + 4);
+    if (!rst_n && edge_count > rst_fall_edge + 4) begin
+      expect_true($sformatf("edge %0d: pkt_ready or score_valid high while rst_n is low", edge_count),
+                  !pkt_ready && !score_valid);
+    end
+    ready = pkt_ready && !window;
+    if (ready && model.active && model.access_of(edge_count) != 0)
+      bench_fail($sformatf("edge %0d: pkt_ready high outside the acceptance edges", edge_count));
+    if (clear_requested && !model.active) clear_requested = 0;
+    if (clear_requested && model.active && model.access_of(edge_count) == 0 && !pkt_ready) begin
+      model.begin_clear(edge_count);
+      clear_requested = 0;
+      clearing = 1;
+    end
+    if (ready && clearing) begin
+      if (check_restart) begin
+        expect_true($sformatf("packet accepted at edge %0d, %0d edges after rst_n rose, before the clear could end",
+                              edge_count, edge_count - rst_rise_edge), edge_count - rst_rise_edge > BUCKETS);
+        check_restart = 0;
+      end
+      model.end_clear(edge_count);
+      clearing = 0;
+    end
+    model.clock(edge_count, ready, pkt_valid, pkt_addr, pkt_len, score_valid, scores, !window);
+    if (model.errors != 0) bench_fail(model.message);
+    if (ready && pkt_valid) begin
+      if (count_accepts) begin
+        if (first_accept < 0) first_accept = edge_count;
+        last_accept = edge_count;
+        accepted++;
+      end
+    end
+  end
+
+  always @(negedge rst_n) begin
+    if (edge_count > 0) begin
+      rst_fall_edge = edge_count;
+      model.hard_reset();
+      clearing = 1;
+      clear_requested = 0;
+    end
+  end
+
+  always @(posedge rst_n) begin
+    rst_rise_edge = edge_count;
+    check_restart = 1;
+  end
+
+  // Watchdog
+  initial begin
+    #1ms;
+    bench_fail("watchdog: the run did not finish");
+  end
+
+  // AHB-Lite master
+  typedef struct {
+    bit write;
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [2:0] size;
+    logic [31:0] rdata;
+    bit error;
+    bit error_first;
+    int addr_edge;
+    int done_edge;
+  } transfer_t;
+
+  logic [31:0] shadow [logic [11:0]];
+  bit ahb_trace = $test$plusargs("ahb_trace");
+  // debug aid: an idle cycle between transfers, never used by the listed runs
+  bit ahb_single = $test$plusargs("ahb_single");
+
+  function automatic bit writable(logic [11:0] addr);
+    return addr == CTRL || addr == EPOCH_LENGTH || (addr >= WEIGHT && addr < WEIGHT + 16) ||
+           (addr >= SEED && addr < SEED + 64);
+  endfunction
+
+  function automatic bit legal_write(transfer_t t);
+    return t.write && t.size == 3'd2 && writable(t.addr);
+  endfunction
+
+  // What the model must know when the slave takes a write
+  function automatic void address_phase(transfer_t t);
+    if (!legal_write(t)) return;
+    if (t.addr >= WEIGHT && t.addr < WEIGHT + 16)
+      model.weight_begin(int'(t.addr - WEIGHT) / 4, int'(t.data[15:0]), t.addr_edge);
+    if (t.addr >= SEED && t.addr < SEED + 64) begin
+      model.seed_write(int'(t.addr - SEED) / 4, t.data);
+      clear_requested = 1;
+    end
+    if (t.addr == EPOCH_LENGTH) model.epoch_length_write(int'(t.data));
+    if (t.addr == CTRL && t.data[1]) clear_requested = 1;
+  endfunction
+
+  function automatic void data_done(transfer_t t);
+    if (!legal_write(t) || t.error) return;
+    if (t.addr >= WEIGHT && t.addr < WEIGHT + 16) model.weight_end(int'(t.addr - WEIGHT) / 4, t.done_edge + 1);
+    if (t.addr == CTRL && t.data[2]) model.clear_counters();
+    shadow[t.addr] = (t.addr == CTRL) ? {31'h0, t.data[0]} : t.data;
+    if (t.addr >= WEIGHT && t.addr < WEIGHT + 16) shadow[t.addr] = {16'h0, t.data[15:0]};
+  endfunction
+
+  // Pipelined transfers: the address phase of one overlaps the data phase of the one before
+  task automatic ahb_run(ref transfer_t xs [$], input bit release_reset = 0);
+    int address_index = 0;
+    int data_index = -1;
+    int wait_cycles = 0;
+    bit error_seen = 0;
+    bit pipelined;
+    @(posedge hclk);
+    if (release_reset) hresetn <= 1'b1;
+    while (address_index < xs.size() || data_index >= 0) begin
+      if (address_index < xs.size() && !(ahb_single && data_index >= 0)) begin
+        hsel <= 1'b1;
+        htrans <= 2'b10;
+        haddr <= xs[address_index].addr;
+        hwrite <= xs[address_index].write;
+        hsize <= xs[address_index].size;
+      end else begin
+        hsel <= 1'b0;
+        htrans <= 2'b00;
+      end
+      @(posedge hclk);
+      if (hreadyout) begin
+        if (data_index >= 0) begin
+          xs[data_index].rdata = hrdata;
+          xs[data_index].error = hresp;
+          xs[data_index].error_first = error_seen;
+          xs[data_index].done_edge = edge_count;
+          if (ahb_trace)
+            $display("AHB %s 0x%03h data 0x%08h read 0x%08h resp %0d edges %0d to %0d",
+                     xs[data_index].write ? "write" : "read", xs[data_index].addr, xs[data_index].data,
+                     hrdata, hresp, xs[data_index].addr_edge, edge_count);
+          if (hresp && !error_seen) bench_fail($sformatf("AHB 0x%03h: ERROR response in one cycle", xs[data_index].addr));
+          data_done(xs[data_index]);
+        end
+        pipelined = data_index >= 0;
+        data_index = -1;
+        error_seen = 0;
+        wait_cycles = 0;
+        if (address_index < xs.size() && !(ahb_single && pipelined)) begin
+          xs[address_index].addr_edge = edge_count;
+          address_phase(xs[address_index]);
+          data_index = address_index;
+          hwdata <= xs[data_index].write ? xs[data_index].data : 32'h0;
+          address_index++;
+        end
+      end else begin
+        if (hresp) error_seen = 1;
+        wait_cycles++;
+        if (wait_cycles > 2000) bench_fail($sformatf("AHB 0x%03h: no completion", xs[data_index].addr));
+      end
+    end
+    hsel <= 1'b0;
+    htrans <= 2'b00;
+  endtask
+
+  task automatic ahb_write(logic [11:0] addr, logic [31:0] data, bit expect_error = 0, logic [2:0] size = 3'd2);
+    transfer_t xs [$];
+    xs.push_back('{write: 1, addr: addr, data: data, size: size, default: 0});
+    ahb_run(xs);
+    expect_equal($sformatf("AHB write 0x%03h response", addr), xs[0].error, expect_error);
+  endtask
+
+  task automatic ahb_read(logic [11:0] addr, output logic [31:0] data, input bit expect_error = 0,
+                          input logic [2:0] size = 3'd2);
+    transfer_t xs [$];
+    xs.push_back('{write: 0, addr: addr, size: size, default: 0});
+    ahb_run(xs);
+    expect_equal($sformatf("AHB read 0x%03h response", addr), xs[0].error, expect_error);
+    data = xs[0].rdata;
+  endtask
+
+  task automatic ahb_expect(logic [11:0] addr, logic [31:0] expected);
+    logic [31:0] value;
+    ahb_read(addr, value);
+    expect_equal($sformatf("register 0x%03h", addr), value, expected);
+  endtask
+
+  // Common steps
+  function automatic void reset_shadow();
+    shadow.delete();
+    shadow[CTRL] = 0;
+    shadow[EPOCH_LENGTH] = EPOCH_LENGTH_RESET;
+    for (int c = 0; c < WEIGHTS; c++) shadow[WEIGHT + 4 * c] = (c == 0) ? 1 : (c == 1) ? 4 : (c == 2) ? 8 : 16;
+    for (int i = 0; i < SEED_WORDS; i++) shadow[SEED + 4 * i] = 0;
+  endfunction
+
+  task automatic wait_clocks(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_engine(int limit = 5000);
+    int start = edge_count;
+    while (clearing || clear_requested) begin
+      @(posedge clk);
+      if (edge_count - start > limit) bench_fail("the engine did not start after its clear");
+    end
+  endtask
+
+  task automatic enable(bit flush = 0);
+    ahb_write(CTRL, flush ? 32'h3 : 32'h1);
+    wait_engine();
+  endtask
+
+  // Every packet sent and scored, and the relocations settled
+  task automatic wait_idle(int limit = 20000);
+    int start = edge_count;
+    while (tx.size() != 0 || !model.idle()) begin
+      @(posedge clk);
+      if (edge_count - start > limit) bench_fail("traffic or relocations did not drain");
+    end
+    wait_clocks(40);
+  endtask
+
+  function automatic int random_length();
+    int pick = random_word() % 10;
+    if (pick < 4) return 64 + random_word() % 64;
+    if (pick < 6) return 128 + random_word() % 384;
+    if (pick < 7) return 512 + random_word() % 512;
+    return 1024 + random_word() % 500;
+  endfunction
+
+  // Prefixes in a hierarchy: 8 /32, 40 /48, 160 /56, 640 /64
+  function automatic void build_pool(ref logic [63:0] pool [$]);
+    for (int a = 0; a < 8; a++) begin
+      logic [31:0] p32 = {16'h2001, 16'(random_word())};
+      for (int b = 0; b < 5; b++) begin
+        logic [47:0] p48 = {p32, 16'(random_word())};
+        for (int c = 0; c < 4; c++) begin
+          logic [55:0] p56 = {p48, 8'(random_word())};
+          for (int d = 0; d < 4; d++) pool.push_back({p56, 8'(random_word())});
+        end
+      end
+    end
+  endfunction
+
+  // Popular prefixes come first in the pool
+  function automatic logic [63:0] pick(ref logic [63:0] pool [$]);
+    int unsigned size = pool.size();
+    return pool[((random_word() % size) * (random_word() % size)) / size];
+  endfunction
+
+  function automatic void send_pool(ref logic [63:0] pool [$], input int count);
+    for (int i = 0; i < count; i++) send(address_of(pick(pool)), random_length());
+  endfunction
+
+  task automatic check_counters();
+    logic [31:0] value;
+    int wrong = 0;
+    string names [8] = '{"HITS", "STASH_HITS", "INSERTS", "VICTIMS", "RELOCATIONS", "ABANDONED", "DROPS",
+                         "PARITY_ERRORS"};
+    ahb_read(PACKETS, value);
+    expect_equal("PACKETS", value, model.packets_accepted);
+    for (int l = 0; l < LEVELS; l++) begin
+      longint expected [8];
+      expected = '{model.hits[l], model.stash_hits[l], model.inserts[l], model.victims[l], model.relocations[l],
+                   model.abandoned[l], model.drops[l], 0};
+      for (int k = 0; k < 8; k++) begin
+        if (k >= 4 && k <= 6 && !model.relocation_counters_exact) continue;
+        ahb_read(LEVEL_COUNTERS + 12'(32 * l + 4 * k), value);
+        bench_checks++;
+        if (value != expected[k]) begin
+          $display("counter %s of level %0d: expected %0d, actual %0d", names[k], l, expected[k], value);
+          wrong++;
+        end
+      end
+    end
+    if (wrong != 0) bench_fail($sformatf("%0d counters differ from the model", wrong));
+  endtask
+
+  task automatic check_status(bit running);
+    logic [31:0] value;
+    ahb_read(STATUS, value);
+    expect_equal("STATUS RUNNING", value[0], running);
+    expect_equal("STATUS CLEARING", value[1], 0);
+    expect_equal("STATUS reserved bits 7:4", value[7:4], 0);
+    expect_equal("STATUS bits 31:28", value[31:28], 0);
+    for (int l = 0; l < LEVELS; l++)
+      expect_equal($sformatf("STATUS stash entries of level %0d", l), value[16 + 3 * l +: 3], model.stash_count(l));
+  endtask
+
+  task automatic finish_run();
+    wait_idle();
+    $display("checks: %0d scores of %0d packets, %0d output edges, %0d other", model.scored,
+             model.packet_count, model.checks, bench_checks);
+    if (model.scored < 20 || bench_checks < 5) bench_fail("too few checks were made");
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Sustained full rate, the workload for power and the rate figures
+  task automatic test_workload();
+    logic [63:0] pool [$];
+    real microseconds;
+    reset_shadow();
+    build_pool(pool);
+    enable();
+    count_accepts = 1;
+    send_pool(pool, 6000);
+    wait_idle();
+    count_accepts = 0;
+    microseconds = (last_accept - first_accept + 3) * period_ns * 1.0e-3;
+    $display("FIGURE mpps %0.1f", accepted / microseconds);
+    $display("FIGURE score_latency_cycles %0d", model.latency_max);
+    expect_equal("packets accepted at full rate", accepted, 6000);
+    expect_true("a packet every third edge", last_accept - first_accept == 3 * (accepted - 1));
+    check_counters();
+    check_status(1);
+  endtask
+
+  // Floods of one prefix, and new prefixes in one bucket
+  task automatic test_floods();
+    logic [63:0] pool [$];
+    logic [63:0] one_way [$];
+    logic [63:0] both_ways [$];
+    logic [127:0] flood = {64'h2001_0db8_0042_0001, 64'h1};
+    int lengths [4] = '{64, 200, 700, 1500};
+    reset_shadow();
+    build_pool(pool);
+    enable();
+    for (int i = 0; i < 200; i++) send(flood, lengths[i % 4]);
+    send_pool(pool, 150);
+    for (int i = 0; i < 150; i++) send(flood, lengths[(i / 3) % 4]);
+    colliding_keys(64'h2001_0db8_0100_0000, 0, model.seed[0][0], model.seed[0][1], 1, 37, 0, 20, one_way);
+    colliding_keys(64'h2001_0db8_0200_0000, 0, model.seed[0][0], model.seed[0][1], 3, 90, 201, 24, both_ways);
+    expect_equal("keys found for one bucket", one_way.size(), 20);
+    expect_equal("keys found for two buckets", both_ways.size(), 24);
+    foreach (one_way[i]) expect_equal("way-0 bucket", hash_index(one_way[i], model.seed[0][0], 0), 37);
+    foreach (both_ways[i]) begin
+      expect_equal("way-0 bucket", hash_index(both_ways[i], model.seed[0][0], 0), 90);
+      expect_equal("way-1 bucket", hash_index(both_ways[i], model.seed[0][1], 1), 201);
+    end
+    for (int round = 0; round < 2; round++) foreach (one_way[i]) send(address_of(one_way[i]), 300);
+    for (int round = 0; round < 3; round++) foreach (both_ways[i]) send(address_of(both_ways[i]), lengths[(i + round) % 4]);
+    // each packet is the victim of the one before, so it is found in a relocation register
+    colliding_keys(64'h2001_0db8_0280_0000, 0, model.seed[0][0], model.seed[0][1], 3, 120, 123, 17, both_ways);
+    for (int i = 24; i < 40; i++) send(address_of(both_ways[i]), 64);
+    send(address_of(both_ways[40]), 64);
+    for (int i = 0; i < 20; i++) begin
+      wait (tx.size() == 0);
+      wait_clocks(9);
+      send(address_of(model.last_victim[0]), 64);
+    end
+    wait_idle();
+    expect_true("victims in the full bucket pair", model.victims[0] > 0);
+    expect_true("hits in relocation registers", model.stash_hits[0] >= 15);
+    check_counters();
+  endtask
+
+  // Every packet new, victims all aimed at way 1 of level 0
+  task automatic test_miss();
+    logic [63:0] keys [$];
+    reset_shadow();
+    enable();
+    colliding_keys(64'h2001_0db8_0300_0000, 0, model.seed[0][0], model.seed[0][1], 3, 11, 223, 600, keys);
+    expect_equal("keys found", keys.size(), 600);
+    foreach (keys[i]) send(address_of(keys[i]), 64);
+    wait_idle();
+    expect_true("victims every frame", model.victims[0] >= 580);
+    check_counters();
+    check_status(1);
+  endtask
+
+  // A flood keeps one way-1 bucket in flight, so moves into it fail, fill the stash and overflow
+  task automatic test_stash();
+    logic [63:0] movers [$];
+    logic [63:0] newcomers [$];
+    logic [63:0] hot [$];
+    logic [63:0] candidates [$];
+    bit [BUCKETS-1:0] used_bucket;
+    int next_hot;
+    reset_shadow();
+    enable();
+    colliding_keys(64'h2001_0db8_0400_0000, 0, model.seed[0][0], model.seed[0][1], 3, 50, 61, 8, movers);
+    colliding_keys(64'h2001_0db8_0500_0000, 0, model.seed[0][0], model.seed[0][1], 3, 50, 70, 24, newcomers);
+    colliding_keys(64'h2001_0db8_0600_0000, 0, model.seed[0][0], model.seed[0][1], 2, 0, 61, 200, candidates);
+    used_bucket = '0;
+    used_bucket[50] = 1'b1;
+    foreach (candidates[i]) begin
+      int b = hash_index(candidates[i], model.seed[0][0], 0);
+      if (!used_bucket[b] && hot.size() < 12) begin
+        used_bucket[b] = 1'b1;
+        hot.push_back(candidates[i]);
+      end
+    end
+    expect_equal("hot keys", hot.size(), 12);
+    foreach (movers[i]) send(address_of(movers[i]), 64);
+    for (int i = 0; i < 8; i++) send(address_of(newcomers[i]), 1500);
+    foreach (hot[i]) send(address_of(hot[i]), 64);
+    // now and then a key that waits in the stash, which also reads the hot bucket
+    for (int i = 0; i < 88; i++) begin
+      int waiting = -1;
+      wait (tx.size() < 2);
+      for (int e = 0; e < STASH_ENTRIES; e++) if (model.stash[0][e].used) waiting = e;
+      if (i < 48 && i % 3 == 2) send(address_of(newcomers[8 + i / 3]), 1500);
+      else if (i % 6 == 4 && waiting >= 0) send(address_of(model.stash[0][waiting].key), 64);
+      else send(address_of(hot[next_hot++ % 12]), 64);
+    end
+    wait_idle();
+    expect_true("hits on moving or stashed entries", model.stash_hits[0] > 0);
+    expect_true("moves abandoned under the flood", model.abandoned[0] >= 8);
+    expect_true("entries dropped from a full stash", model.drops[0] > 0);
+    check_status(1);
+    check_counters();
+  endtask
+
+  // Decay by epochs, the scrub, and a stamp older than 4096 epochs
+  task automatic test_epoch();
+    logic [127:0] fading = {64'h2001_0db8_0700_0001, 64'h5};
+    logic [127:0] aged = {64'h2001_0db8_0800_0001, 64'h6};
+    logic [63:0] pool [$];
+    transfer_t xs [$];
+    int low;
+    int high;
+    int aged_edge;
+    reset_shadow();
+    build_pool(pool);
+    ahb_write(CTRL, 32'h1);
+    wait_engine();
+    ahb_write(EPOCH_LENGTH, 16);
+    ahb_write(CTRL, 32'h3);
+    wait_engine();
+    for (int i = 0; i < 4; i++) send(fading, 1500);
+    for (int k = 1; k <= 18; k++) send(fading, 64 + 100 * (k % 4), 16 * k - 2 + k % 3);
+    send(aged, 1500);
+    send(aged, 1500);
+    wait_idle();
+    aged_edge = edge_count;
+    for (int i = 0; i < 300; i++) send(address_of(pick(pool)), random_length(), random_word() % 8);
+    wait_idle();
+    xs.push_back('{write: 0, addr: EPOCH, size: 3'd2, default: 0});
+    ahb_run(xs);
+    low = model.epoch_of(xs[0].addr_edge);
+    high = model.epoch_of(xs[0].done_edge);
+    expect_true($sformatf("EPOCH %0d outside %0d to %0d", xs[0].rdata, low, high),
+                xs[0].rdata[11:0] >= low && xs[0].rdata[11:0] <= high && xs[0].rdata[31:12] == 0);
+    // Without the scrub the stamp would alias 4100 epochs later and read four epochs old
+    while (edge_count < aged_edge + 4100 * 16 - 2000) begin
+      if (tx.size() == 0) send(address_of(pick(pool)), random_length());
+      wait_clocks(997);
+    end
+    wait_idle();
+    wait_clocks(aged_edge + 4100 * 16 - edge_count);
+    expect_true("the aged stamp would alias to an age below 16",
+                12'(model.epoch_of(edge_count) - model.epoch_of(aged_edge)) inside {[1:15]});
+    send(aged, 64);
+    wait_idle();
+    expect_equal("level-0 score of the aged prefix before its weight", model.last_base[0], 0);
+  endtask
+
+  // rst_n alone during traffic; configuration kept, counters cleared, offers refused until the clear ends
+  task automatic test_rst();
+    logic [63:0] pool [$];
+    logic [31:0] value;
+    reset_shadow();
+    build_pool(pool);
+    ahb_write(WEIGHT + 0, 3);
+    ahb_write(WEIGHT + 12, 21);
+    enable();
+    send_pool(pool, 2000);
+    wait_clocks(900);
+    #0.41 rst_n = 1'b0;
+    wait_clocks(6);
+    ahb_read(PACKETS, value, 1);
+    ahb_read(LEVEL_COUNTERS + 12'h20, value, 1);
+    ahb_read(STATUS, value, 1);
+    ahb_expect(WEIGHT + 0, 3);
+    ahb_expect(WEIGHT + 12, 21);
+    wait_clocks(20);
+    #0.29 rst_n = 1'b1;
+    expect_true("offers wait for the clear", tx.size() > 0);
+    wait_engine();
+    wait_idle();
+    expect_true("packets after the reset", model.packets_accepted > 100);
+    check_counters();
+    check_status(1);
+    ahb_expect(CTRL, 1);
+    ahb_expect(WEIGHT + 0, 3);
+  endtask
+
+  // hresetn alone during traffic; transfers in the first cycle after it rises
+  task automatic hresetn_pulse(ref transfer_t first [$]);
+    @(posedge hclk);
+    hresetn <= 1'b0;
+    model.ahb_reset(edge_count);
+    clear_requested = 1;
+    reset_shadow();
+    repeat (3) begin
+      @(posedge hclk);
+      expect_true("hreadyout high and hresp low during hresetn", hreadyout && !hresp);
+    end
+    ahb_run(first, 1);
+  endtask
+
+  task automatic test_hreset();
+    logic [63:0] pool [$];
+    transfer_t xs [$];
+    reset_shadow();
+    build_pool(pool);
+    ahb_write(WEIGHT + 4, 6);
+    ahb_write(WEIGHT + 8, 10);
+    enable();
+    send_pool(pool, 1500);
+    wait_clocks(700);
+    xs.push_back('{write: 1, addr: WEIGHT + 0, data: 32'd5, size: 3'd2, default: 0});
+    hresetn_pulse(xs);
+    expect_equal("write in the first cycle after hresetn", xs[0].error, 0);
+    ahb_expect(WEIGHT + 0, 5);
+    ahb_expect(WEIGHT + 4, 4);
+    ahb_expect(CTRL, 0);
+    ahb_expect(EPOCH_LENGTH, EPOCH_LENGTH_RESET);
+    ahb_expect(WEIGHT + 8, 8);
+    ahb_expect(SEED + 20, 0);
+    wait_clocks(400);
+    expect_true("acceptance stopped after hresetn", tx.size() > 0);
+    enable();
+    wait_clocks(600);
+    xs.delete();
+    xs.push_back('{write: 0, addr: WEIGHT + 12, size: 3'd2, default: 0});
+    hresetn_pulse(xs);
+    expect_equal("read in the first cycle after hresetn", xs[0].rdata, 16);
+    expect_equal("read response in the first cycle after hresetn", xs[0].error, 0);
+    enable();
+    wait_idle();
+    check_counters();
+    check_status(1);
+  endtask
+
+  // Flush and seed writes during traffic, and a seed that separates colliding keys
+  task automatic test_flush();
+    logic [63:0] pool [$];
+    logic [63:0] keys [$];
+    longint victims_before;
+    int per_bucket [int];
+    reset_shadow();
+    build_pool(pool);
+    enable();
+    send_pool(pool, 1200);
+    wait_clocks(900);
+    ahb_write(CTRL, 32'h3);
+    wait_clocks(600);
+    ahb_write(SEED + 8, 32'h1234_5678);
+    wait_idle();
+    colliding_keys(64'h2001_0db8_0900_0000, 0, model.seed[0][0], model.seed[0][1], 3, 3, 5, 20, keys);
+    for (int round = 0; round < 2; round++) foreach (keys[i]) send(address_of(keys[i]), 700);
+    wait_idle();
+    expect_true("colliding keys make victims", model.victims[0] >= 4);
+    check_counters();
+    victims_before = model.victims[0];
+    ahb_write(SEED + 0, 32'h9e37_79b9);
+    ahb_write(SEED + 12, 32'h7f4a_7c15);
+    wait_engine();
+    foreach (keys[i]) per_bucket[int'(hash_index(keys[i], model.seed[0][0], 0))]++;
+    foreach (per_bucket[b]) expect_true("the new seed spreads the keys", per_bucket[b] <= SLOTS);
+    for (int round = 0; round < 2; round++) foreach (keys[i]) send(address_of(keys[i]), 700);
+    send_pool(pool, 300);
+    wait_idle();
+    expect_equal("victims of level 0 under the new seed", model.victims[0], victims_before);
+    check_counters();
+  endtask
+
+  // Back-to-back configuration writes, read back and seen in the scores
+  task automatic test_config();
+    logic [63:0] pool [$];
+    transfer_t xs [$];
+    int values [5] = '{7, 11, 13, 19, 100};
+    logic [11:0] addresses [5] = '{WEIGHT + 0, WEIGHT + 4, WEIGHT + 8, WEIGHT + 12, EPOCH_LENGTH};
+    reset_shadow();
+    build_pool(pool);
+    enable();
+    send_pool(pool, 200);
+    wait_idle();
+    for (int i = 0; i < 5; i++) xs.push_back('{write: 1, addr: addresses[i], data: values[i], size: 3'd2, default: 0});
+    for (int i = 0; i < 5; i++) xs.push_back('{write: 0, addr: addresses[i], size: 3'd2, default: 0});
+    xs.push_back('{write: 1, addr: CTRL, data: 32'h3, size: 3'd2, default: 0});
+    ahb_run(xs);
+    wait_engine();
+    for (int i = 0; i < 5; i++) expect_equal($sformatf("read back of 0x%03h", addresses[i]), xs[5 + i].rdata, values[i]);
+    send_pool(pool, 400);
+    wait_clocks(300);
+    ahb_write(WEIGHT + 4, 23);
+    ahb_write(WEIGHT + 0, 2);
+    wait_idle();
+    // an epoch length below 16 acts as 16
+    ahb_write(EPOCH_LENGTH, 5);
+    ahb_write(CTRL, 32'h3);
+    wait_engine();
+    for (int i = 0; i < 40; i++) send(address_of(pick(pool)), random_length(), 4 + random_word() % 12);
+    wait_idle();
+    ahb_write(WEIGHT + 12, 16'hffff);
+    for (int i = 0; i < 6; i++) send({64'h2001_0db8_0a00_0001, 64'h9}, 1500);
+    wait_idle();
+    check_counters();
+  endtask
+
+  // Register map, counters and ERROR responses
+  task automatic test_ahb();
+    logic [63:0] pool [$];
+    logic [31:0] value;
+    logic [11:0] unmapped [10] = '{12'h020, 12'h03C, 12'h080, 12'h0FC, 12'h104, 12'h17C, 12'h200, 12'h400,
+                                   12'h7F0, 12'hFFC};
+    logic [11:0] read_only [6] = '{STATUS, EPOCH, PACKETS, LEVEL_COUNTERS, LEVEL_COUNTERS + 12'h58,
+                                   LEVEL_COUNTERS + 12'h7C};
+    reset_shadow();
+    build_pool(pool);
+    wait_clocks(400);
+    foreach (shadow[a]) ahb_expect(a, shadow[a]);
+    ahb_expect(PACKETS, 0);
+    for (int i = 0; i < 32; i++) ahb_expect(LEVEL_COUNTERS + 12'(4 * i), 0);
+    ahb_expect(EPOCH, 0);
+    check_status(0);
+    // every writable register holds a pattern
+    for (int i = 0; i < SEED_WORDS; i++) ahb_write(SEED + 12'(4 * i), 32'h1 << (2 * i) | 32'(i) << 24);
+    for (int i = 0; i < SEED_WORDS; i++) ahb_expect(SEED + 12'(4 * i), 32'h1 << (2 * i) | 32'(i) << 24);
+    for (int c = 0; c < WEIGHTS; c++) ahb_write(WEIGHT + 12'(4 * c), 32'(3 + 5 * c));
+    for (int c = 0; c < WEIGHTS; c++) ahb_expect(WEIGHT + 12'(4 * c), 32'(3 + 5 * c));
+    ahb_write(EPOCH_LENGTH, 32'h00ab_cdef);
+    ahb_expect(EPOCH_LENGTH, 32'h00ab_cdef);
+    ahb_write(CTRL, 32'h5);
+    ahb_expect(CTRL, 1);
+    wait_engine();
+    // ERROR responses leave the registers as they were
+    foreach (unmapped[i]) begin
+      ahb_read(unmapped[i], value, 1);
+      ahb_write(unmapped[i], 32'hffff_ffff, 1);
+    end
+    foreach (read_only[i]) ahb_write(read_only[i], 32'h0000_0001, 1);
+    ahb_write(WEIGHT + 0, 32'h0000_0063, 1, 3'd0);
+    ahb_write(WEIGHT + 4, 32'h0063_0063, 1, 3'd1);
+    ahb_write(CTRL, 32'h0, 1, 3'd0);
+    ahb_expect(WEIGHT + 0, 3);
+    ahb_expect(WEIGHT + 4, 8);
+    ahb_expect(CTRL, 1);
+    ahb_read(WEIGHT + 8, value, 0, 3'd0);
+    expect_equal("byte read returns the word", value, 13);
+    // a read whose data phase overlaps the address phase of a write
+    begin
+      transfer_t xs [$];
+      xs.push_back('{write: 0, addr: WEIGHT + 8, size: 3'd2, default: 0});
+      xs.push_back('{write: 1, addr: WEIGHT + 8, data: 32'd13, size: 3'd2, default: 0});
+      xs.push_back('{write: 0, addr: EPOCH_LENGTH, size: 3'd2, default: 0});
+      xs.push_back('{write: 1, addr: EPOCH_LENGTH, data: 32'h00ab_cdef, size: 3'd2, default: 0});
+      ahb_run(xs);
+      expect_equal("WEIGHT2 read before a write", xs[0].rdata, 13);
+      expect_equal("EPOCH_LENGTH read before a write", xs[2].rdata, 32'h00ab_cdef);
+    end
+    ahb_read(SEED + 60, value, 0, 3'd1);
+    expect_equal("halfword read returns the word", value, 32'h4000_0000 | 32'(15) << 24);
+    send_pool(pool, 800);
+    wait_clocks(600);
+    check_status(1);
+    wait_idle();
+    check_counters();
+    ahb_write(CTRL, 32'h5);
+    check_counters();
+    ahb_expect(PACKETS, 0);
+    send_pool(pool, 100);
+    wait_idle();
+    check_counters();
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    hresetn = 1'b0;
+    rst_n = 1'b0;
+    repeat (4) @(posedge hclk);
+    hresetn <= 1'b1;
+    repeat (3) @(posedge clk);
+    #0.3 rst_n = 1'b1;
+    repeat (2) @(posedge hclk);
+    case (test_name)
+      "workload": test_workload();
+      "floods": test_floods();
+      "miss": test_miss();
+      "stash": test_stash();
+      "epoch": test_epoch();
+      "rst": test_rst();
+      "hreset": test_hreset();
+      "flush": test_flush();
+      "config": test_config();
+      "ahb": test_ahb();
+      default: bench_fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule

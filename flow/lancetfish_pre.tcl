@@ -1,0 +1,34 @@
+# lancetfish_pre layout settings
+set shape strip
+
+# The placed partition, as a macro
+set bank_dir $project_dir/build/flow/pre_bank
+set bank_master pre_bank
+set extra_lefs [list $bank_dir/pre_bank.lef]
+set extra_libs [list $bank_dir/pre_bank_@CORNER@.lib]
+
+# The platform gives M8 and M9 no resistance, so they take the extraction rules' values
+# and M7's capacitance
+set extra_layer_rc {M8 8.4e-3 1.47030E-01 M9 8.9e-3 1.47030E-01}
+set signal_layers M2-M7
+
+# Buses between the hub and the partitions run over them on M6 and M7, so wires are estimated there
+set signal_wire_layers {M6 M7}
+
+# Strip of AHB region, way-0 partitions, hub and way-1 partitions
+set start_utilization 0.50
+set core_margin 2.16
+# Channels of 8.64 um keep rows between the partitions, for repeaters on the long nets
+set bank_channel 8.64
+set bank_margin_y 0
+set ahb_patterns {u_ahb_slave.* u_hreset_sync.*}
+set ahb_least_width 16.2
+
+# Pins on M4 at the west edge and M5 at the north and south
+set pin_layer M4
+
+# Scan chains of the top's own flops, since chains 0 to 15 run through the partitions
+set scan_chains {clk {16 17 18 19 20 21} hclk {22 23}}
+
+# Placement
+set place_density 0.70

@@ -1,0 +1,57 @@
+# Every DFFHQN becomes the SDFH of the same drive and Vt
+
+source [file join [file dirname [info script]] setup.tcl]
+open_stage 2_pdn
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# Scan enable net, made if synthesis left the port unread
+set scan_en_port [$block findBTerm scan_en]
+set scan_en [$scan_en_port getNet]
+if {$scan_en eq "NULL"} {
+    set scan_en [odb::dbNet_create $block scan_en]
+    $scan_en_port connect $scan_en
+}
+
+set swapped 0
+set left {}
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> drive vt]} {
+        if {[regexp {^(DFF|ASYNC)} $master_name]} { lappend left [$inst getName] }
+        continue
+    }
+    set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+
+    # Nets by pin, then the new cell in the same place
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} { dict set nets [[$iterm getMTerm] getName] $net }
+    }
+    set name [$inst getName]
+    set location [$inst getLocation]
+    set orient [$inst getOrient]
+    set status [$inst getPlacementStatus]
+    odb::dbInst_destroy $inst
+
+    set scan [odb::dbInst_create $block $scan_master $name]
+    dict for {pin net} $nets { [$scan findITerm $pin] connect $net }
+    # SI stays open until the chains are stitched after placement
+    [$scan findITerm SE] connect $scan_en
+    if {$status ne "NONE"} {
+        $scan setOrient $orient
+        $scan setLocation {*}$location
+        $scan setPlacementStatus $status
+    }
+    incr swapped
+}
+
+puts "scan swap: $swapped flops swapped"
+if {[llength $left]} {
+    puts "scan swap: [llength $left] flops without a scan twin: [lrange $left 0 9]"
+}
+global_connect
+
+save_stage 3_scan_swap

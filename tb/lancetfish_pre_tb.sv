@@ -279,59 +279,72 @@ module lancetfish_pre_tb;
     if (t.addr >= WEIGHT && t.addr < WEIGHT + 16) shadow[t.addr] = {16'h0, t.data[15:0]};
   endfunction
 
-  // Pipelined transfers: the address phase of one overlaps the data phase of the one before
+  // Pipelined transfers: the address phase of one overlaps the data phase of the one before.
+  // The bus is driven a fifth of a cycle after each edge and the slave's outputs are sampled
+  // in the low half of the cycle, so no simulator can order the master against the slave.
   task automatic ahb_run(ref transfer_t xs [$], input bit release_reset = 0);
     int address_index = 0;
     int data_index = -1;
     int wait_cycles = 0;
     bit error_seen = 0;
-    bit pipelined;
+    logic sampled_ready;
+    logic [31:0] sampled_rdata;
+    logic sampled_resp;
     @(posedge hclk);
     if (release_reset) hresetn <= 1'b1;
     while (address_index < xs.size() || data_index >= 0) begin
+      #0.4;
       if (address_index < xs.size() && !(ahb_single && data_index >= 0)) begin
-        hsel <= 1'b1;
-        htrans <= 2'b10;
-        haddr <= xs[address_index].addr;
-        hwrite <= xs[address_index].write;
-        hsize <= xs[address_index].size;
+        hsel = 1'b1;
+        htrans = 2'b10;
+        haddr = xs[address_index].addr;
+        hwrite = xs[address_index].write;
+        hsize = xs[address_index].size;
       end else begin
-        hsel <= 1'b0;
-        htrans <= 2'b00;
+        hsel = 1'b0;
+        htrans = 2'b00;
       end
+      @(negedge hclk);
+      sampled_ready = hreadyout;
+      sampled_rdata = hrdata;
+      sampled_resp = hresp;
       @(posedge hclk);
-      if (hreadyout) begin
+      if (sampled_ready) begin
         if (data_index >= 0) begin
-          xs[data_index].rdata = hrdata;
-          xs[data_index].error = hresp;
+          xs[data_index].rdata = sampled_rdata;
+          xs[data_index].error = sampled_resp;
           xs[data_index].error_first = error_seen;
           xs[data_index].done_edge = edge_count;
           if (ahb_trace)
             $display("AHB %s 0x%03h data 0x%08h read 0x%08h resp %0d edges %0d to %0d",
                      xs[data_index].write ? "write" : "read", xs[data_index].addr, xs[data_index].data,
-                     hrdata, hresp, xs[data_index].addr_edge, edge_count);
-          if (hresp && !error_seen) bench_fail($sformatf("AHB 0x%03h: ERROR response in one cycle", xs[data_index].addr));
+                     sampled_rdata, sampled_resp, xs[data_index].addr_edge, edge_count);
+          if (sampled_resp && !error_seen) bench_fail($sformatf("AHB 0x%03h: ERROR response in one cycle", xs[data_index].addr));
           data_done(xs[data_index]);
         end
-        pipelined = data_index >= 0;
         data_index = -1;
         error_seen = 0;
         wait_cycles = 0;
-        if (address_index < xs.size() && !(ahb_single && pipelined)) begin
+        if (address_index < xs.size() && hsel) begin
           xs[address_index].addr_edge = edge_count;
           address_phase(xs[address_index]);
           data_index = address_index;
-          hwdata <= xs[data_index].write ? xs[data_index].data : 32'h0;
           address_index++;
         end
+        #0.4;
+        hwdata = (data_index >= 0 && xs[data_index].write) ? xs[data_index].data : 32'h0;
+        #0;
       end else begin
-        if (hresp) error_seen = 1;
+        if (sampled_resp) error_seen = 1;
         wait_cycles++;
         if (wait_cycles > 2000) bench_fail($sformatf("AHB 0x%03h: no completion", xs[data_index].addr));
+        #0.4;
       end
+      #0;
     end
-    hsel <= 1'b0;
-    htrans <= 2'b00;
+    #0.4;
+    hsel = 1'b0;
+    htrans = 2'b00;
   endtask
 
   task automatic ahb_write(logic [11:0] addr, logic [31:0] data, bit expect_error = 0, logic [2:0] size = 3'd2);

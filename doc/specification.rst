@@ -78,7 +78,10 @@ Hash
 A bucket index is ``H(key XOR seed)``. The 64-bit value is cut into sixteen
 nibbles, each nibble passes through the S-box below, and the 64 result bits
 ``y`` are folded to 8 bits. Way 0 takes the XOR of the eight bytes of ``y``.
-Way 1 rotates byte ``k`` left by ``k`` bits before the XOR. Each level and way
+Way 1 rotates byte ``k`` left by ``k`` bits before the XOR, and XORs byte 7
+shifted right by one bit into the result as well. Rotations alone keep a
+byte's parity, so without that last term the two indices of every key would
+have equal parity and half of the 65,536 bucket pairs could never occur. Each level and way
 has its own 64-bit seed (interface specification, registers ``SEED``).
 
 ===== = = = = = = = = = = = = = = = =

@@ -89,6 +89,12 @@ package pre_model_pkg;
     return (b << (k % 8)) | (b >> (8 - k % 8));
   endfunction
 
+  // Way 1's fold of byte k: rotated left by k, and byte 7 also shifted right by one
+  function automatic logic [7:0] way1_byte(logic [7:0] b, int k);
+    if (k == 7) return rotate_byte(b, k) ^ (b >> 1);
+    return rotate_byte(b, k);
+  endfunction
+
   function automatic logic [7:0] hash_index(logic [63:0] key, logic [63:0] seed, int way);
     logic [63:0] v;
     logic [63:0] y;
@@ -96,7 +102,7 @@ package pre_model_pkg;
     v = key ^ seed;
     for (int i = 0; i < 16; i++) y[4*i +: 4] = SBOX[v[4*i +: 4]];
     index = '0;
-    for (int k = 0; k < 8; k++) index ^= (way == 0) ? y[8*k +: 8] : rotate_byte(y[8*k +: 8], k);
+    for (int k = 0; k < 8; k++) index ^= (way == 0) ? y[8*k +: 8] : way1_byte(y[8*k +: 8], k);
     return index;
   endfunction
 
@@ -104,7 +110,7 @@ package pre_model_pkg;
   function automatic logic [15:0] nibble_term(int position, logic [3:0] value);
     logic [7:0] b;
     b = (position % 2 == 0) ? {4'h0, SBOX[value]} : {SBOX[value], 4'h0};
-    return {rotate_byte(b, position / 2), b};
+    return {way1_byte(b, position / 2), b};
   endfunction
 
   function automatic logic [SCORE_W-1:0] decay(logic [SCORE_W-1:0] score, logic [EPOCH_W-1:0] stamp,

@@ -52,10 +52,20 @@ module pre_hash
   end
 
   // Fold, way 1 rotates byte k left by k
+  // Rotations alone keep the parity of the byte, so the two indices of a key
+  // would always have equal parity and half the bucket pairs could never occur.
+  // Way 1 therefore also adds the last byte shifted right by one.
+  logic [7:0] last_byte;
+
+  assign last_byte = substituted[KEY_W-1 -: 8];
+
   always_comb begin
     index = '0;
     for (int k = 0; k < BYTES; k++) begin
       index ^= way ? rotate_left(substituted[8*k +: 8], k) : substituted[8*k +: 8];
+    end
+    if (way) begin
+      index ^= last_byte >> 1;
     end
   end
 

@@ -2,7 +2,7 @@
 package pre_pkg;
 
   // Table geometry
-  localparam int SLOTS = 8;
+  localparam int SLOTS = 4;
   localparam int LEVELS = 4;
   localparam int WAYS = 2;
   localparam int BUCKETS = 256;

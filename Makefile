@@ -1,6 +1,7 @@
 # Implementation flow up to placement, for the bank partition and the top
 
 include tools/flow.mk
+-include tools/checks.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
@@ -89,3 +90,6 @@ pictures: $(BANK)/6_detail_place.done $(TOP)/6_detail_place.done | $(FIGURES)
 
 clean-flow:
 	rm -rf $(FLOW)
+
+# Project checks, continuous integration and sign-off
+-include mk/checks.mk

@@ -76,10 +76,11 @@ lengths up to 127 bytes, ``WEIGHT1`` for 128 to 511, ``WEIGHT2`` for 512 to
 
 A score decays by one halving for each epoch since it was last written, and
 reads zero after 16 epochs. Epoch ``n`` of a packet accepted at edge A is
-``floor((A - E0) / EPOCH_LENGTH) mod 4096``, where E0 is the first edge at
-which ``pkt_ready`` is sampled high after the last table clear. This edge is
-only seen by the parser if ``ENABLE`` was set when the clear ended; tests of
-decay set ``ENABLE`` before they flush.
+``floor((A - E0) / EPOCH_LENGTH) mod 4096``, where E0 is the first
+acceptance edge after the last table clear, the edge at which ``pkt_ready``
+is first sampled high if ``ENABLE`` is set. The parser only sees E0 if
+``ENABLE`` was set when the clear ended, so tests of decay set ``ENABLE``
+before they flush.
 
 "In the table" includes entries that are moving between the ways of a level
 or waiting in the level's stash. A key is dropped from the table only when
@@ -126,8 +127,8 @@ Seed write during traffic                         As a flush: the seed applies t
 Weight or epoch-length write during traffic       It applies to every packet accepted after the AHB write
                                                   completes, and to none accepted before its address
                                                   phase; in between either value may apply. A new epoch
-                                                  length sets the epoch boundaries from E0 anew, so tests
-                                                  that depend on it flush after writing it.
+                                                  length takes effect at the next epoch boundary, so
+                                                  tests that depend on it flush after writing it.
 AHB counter or status read while rst_n holds the  ERROR response; the read does not wait.
 engine in reset
 Back-to-back configuration writes                 Each completes only after the ``clk`` side has taken it,
@@ -193,13 +194,22 @@ Address      Name                      Access Reset        Contents
 ============ ========================= ====== ============ ====================================================
 
 Counters are 32 bits, saturate, and are cleared by ``rst_n`` and by
-``CLEAR_COUNTERS``. ``hresetn`` keeps them.
+``CLEAR_COUNTERS``. ``hresetn`` keeps them. ``INSERTS`` counts new keys only,
+not the reinsert of an entry found in a relocation register or the stash.
+``DROPS`` counts a victim that did not outscore, an entry replaced by a
+victim, an entry that found the stash full, and an entry that failed its
+fourth attempt. ``ABANDONED`` counts every abandoned report of an entry that
+is not being cancelled. A report for an entry that is being cancelled counts
+nothing.
 
 Resets
 ------
 
 ``rst_n`` is asynchronous. While it is low and for the clear that follows,
-``pkt_ready`` and ``score_valid`` are low. The configuration is kept. After
+``pkt_ready`` and ``score_valid`` are low; both are gated by ``rst_n``
+itself, so they fall in the same cycle. The scores themselves may show stale
+values for up to four edges after ``rst_n`` falls, while ``score_valid`` is
+low. The configuration is kept. After
 the clear the engine accepts packets again if ``ENABLE`` is set.
 
 ``hresetn`` is synchronous to ``hclk``. While it is low the slave answers

@@ -260,6 +260,10 @@ sees it is the one registered at r+14.
 Relocation registers and stash
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+Keys are matched against the relocation registers first and then the stash
+entries. An entry that enters the stash has used one attempt, so it gets
+three retries before it is dropped.
+
 Each level has six relocation registers (ids 0 to 5) and a four-entry stash
 (ids 8 to 11). A register holds a victim from its decision until its report,
 which is 16 cycles. Victims come at most once a frame, so six registers are
@@ -330,8 +334,10 @@ Epochs
 ------
 
 The epoch of a packet accepted at edge A is ``floor((A - E0) / L) mod 4096``,
-where ``E0`` is the first acceptance edge after the last clear ended and
-``L`` the epoch length (``EPOCH_LENGTH``, at least 16). Commands carry the
+where ``E0`` is the first acceptance edge after the last clear ended, whether
+or not ``ENABLE`` is set, and ``L`` the epoch length (``EPOCH_LENGTH``, at
+least 16). A new length written while the engine runs takes effect at the
+next epoch boundary. Commands carry the
 epoch of their frame, so a relocation uses the epoch of the frame whose
 decision sent it, and a scrub the epoch of the last lookup command before
 its read.
@@ -369,19 +375,24 @@ reset seeds would otherwise hash a table built with the old ones.
 
 What each reset does alone:
 
-* ``rst_n`` alone: the engine stops at once (``pkt_ready`` and
-  ``score_valid`` low, scores of packets in flight are lost), every engine
-  register, counter and partition returns to reset, and a clear runs. The
-  configuration is kept, so the engine restarts with the settings that
-  software sees. AHB reads of counters and status end with ERROR while the
-  engine is in reset; configuration accesses complete.
+* ``rst_n`` alone: ``pkt_ready`` and ``score_valid`` are gated by the raw
+  ``rst_n`` at the ports, so both fall at once; the engine's registers follow
+  within four edges through the synchronizer. Every engine register, counter
+  and partition returns to reset, the scores of packets in flight are lost,
+  and a clear runs. The configuration is kept, so the engine restarts with
+  the settings that software sees. AHB reads of counters and status end with
+  ERROR while the engine is in reset; configuration accesses complete.
 * ``hresetn`` alone: every AHB register returns to its reset value, the
   ``clk``-side copy follows two ``clk`` cycles later (``ENABLE`` clears, so
   ``pkt_ready`` falls), and a clear runs. Packets in flight finish normally.
   Counters are kept.
 
-Both ends of each crossing handshake are reset by either reset, so neither
-end can wait for a toggle that the other end has forgotten.
+Both ends of the snapshot handshake are reset by either reset, so neither
+end can wait for a toggle that the other end has forgotten. The
+configuration handshake belongs to the AHB reset domain, so both its ends
+are reset by ``hresetn`` alone (the ``clk`` end through its synchronizer);
+``rst_n`` leaves it running, which is what lets configuration writes
+complete while the engine is in reset.
 
 Crossings
 ~~~~~~~~~

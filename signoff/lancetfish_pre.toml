@@ -4,9 +4,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/lancetfish_pre/synth.v"
-def = "build/lancetfish_pre/final.def"
-gds = "build/lancetfish_pre/final.gds"
+synth = "build/flow/lancetfish_pre/synth/lancetfish_pre.v"
+def = "build/flow/lancetfish_pre/final.def"
+gds = "build/flow/lancetfish_pre/final.gds"
 
 [[mode]]
 name = "func"
@@ -22,9 +22,9 @@ model = ["tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "pre_bank"
-lef = "build/pre_bank/views/pre_bank.lef"
-gds = "build/pre_bank/final.gds"
-lib = { slow = "build/pre_bank/views/pre_bank_slow.lib", typical = "build/pre_bank/views/pre_bank_typical.lib", fast = "build/pre_bank/views/pre_bank_fast.lib" }
+lef = "build/flow/pre_bank/pre_bank.lef"
+gds = "build/flow/pre_bank/final.gds"
+lib = { slow = "build/flow/pre_bank/pre_bank_ss.lib", typical = "build/flow/pre_bank/pre_bank_tt.lib", fast = "build/flow/pre_bank/pre_bank_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

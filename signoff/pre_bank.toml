@@ -4,9 +4,9 @@ design = "designs/pre_bank.json"
 patience = 3
 
 [files]
-synth = "build/pre_bank/synth.v"
-def = "build/pre_bank/final.def"
-gds = "build/pre_bank/final.gds"
+synth = "build/flow/pre_bank/synth/pre_bank.v"
+def = "build/flow/pre_bank/final.def"
+gds = "build/flow/pre_bank/final.gds"
 
 [[mode]]
 name = "func"

@@ -27,7 +27,7 @@ Ordinary operation
      - high
      - The controller issues every write and corrects each result with its
        own previous decision for the level, hits as well as inserts.
-     - ``flood``
+     - ``floods``
    * - O2
      - A fills empty slot 5 and B, which read the bucket before A's write,
        also picks slot 5 and overwrites A's key.
@@ -35,7 +35,7 @@ Ordinary operation
      - The previous decision's slot is never empty for the next packet, and
        the partition reports its two lowest entries so that a victim can
        still be chosen.
-     - ``bucket``
+     - ``floods`` (new prefixes in one bucket)
    * - O3
      - In a chained relocation an entry was in no searched place for six
        cycles, so a packet of it inserted a second copy.
@@ -43,21 +43,21 @@ Ordinary operation
      - Relocation is a single hop, and the entry that a victim replaces is
        dropped and counted. Every key is always in a bucket, a relocation
        register or the stash.
-     - ``victims``; assertion that no key hits in both ways
+     - ``miss``; assertion that no key hits in both ways
    * - O4
      - A relocation write and the next victim's read claimed the same R
        slot.
      - high
      - Victim reads have the R slot first; a relocation write takes one of
        four write chances, in order of age.
-     - ``victims``; assertion that no SRAM gets two accesses in a cycle
+     - ``miss``; assertion that no SRAM gets two accesses in a cycle
    * - O5
      - A stash hit raised an entry whose move already carried the old score,
        and the move's report then removed the updated entry.
      - medium
      - A stash hit cancels the running move and reinserts the entry with
        the packet's own write.
-     - ``hotbucket``
+     - ``stash``
 
 Limits, errors and mode changes
 -------------------------------
@@ -76,26 +76,26 @@ Limits, errors and mode changes
        the slave was still in reset behind a synchronizer.
      - high
      - ``hresetn`` is a synchronous input on the AHB budget.
-     - ``resets``
+     - ``hreset``
    * - L2
      - A reset of one domain lost or tore the configuration; back-to-back
        writes changed the held word under a capture.
      - high
      - The ``clk`` copy belongs to the AHB reset domain, both handshake ends
        reset together, and a write completes only after the acknowledge.
-     - ``resets``, ``config``
+     - ``rst``, ``hreset``, ``config``
    * - L3
      - A flood on one bucket kept every relocation write into it abandoned,
        and the stash stayed full.
      - high
      - Four attempts, then the entry is dropped and counted. A stash hit is
        reinserted by the packet instead of waiting for the move.
-     - ``hotbucket``
+     - ``stash``
    * - L4
      - Keys that collide under a linear hash collide under every seed.
      - high
      - Sixteen 4-bit S-boxes before the fold.
-     - ``seed``
+     - ``flush`` (a seed change that spreads colliding keys)
    * - L5
      - Stash entries and kept rows survived a flush and were written back
        after ``pkt_ready`` rose.
@@ -127,14 +127,14 @@ Budgets
        for a write and a read.
      - high
      - As O4.
-     - ``victims``
+     - ``miss``
    * - B3
      - Victims sat in the stash for eight cycles, so a run of misses kept
        it three-quarters full with nothing waiting.
      - high
      - Running moves live in six relocation registers; the stash holds only
        entries that wait.
-     - ``victims`` (stash count read through ``STATUS``)
+     - ``miss`` (stash count read through ``STATUS``)
 
 Second reading
 --------------
@@ -155,27 +155,27 @@ Second reading
      - high
      - A kept side row records every slot written since its read, and a
        move whose chosen slot was written is abandoned.
-     - ``victims``
+     - ``miss``
    * - R2
      - Three relocation registers ran out in a sustained miss flood, and
        the partition needed a fourth kept row.
      - high
      - Six registers (life 16 cycles) and three side rows beside two lookup
        rows, with the timing fixed so that both bounds hold.
-     - ``victims``; assertions on free registers and side rows
+     - ``miss``; assertions on free registers and side rows
    * - R3
      - A flooding prefix caught in a move was abandoned four times and
        dropped with all its score.
      - high
      - A stash hit reinserts the entry with the packet's write and cancels
        the move.
-     - ``hotbucket``
+     - ``stash``
    * - R4
      - ``hresetn`` alone reset the seeds under a live table, so a key could
        end up in both ways.
      - high
      - The synchronized ``hresetn`` starts a table clear.
-     - ``resets``
+     - ``hreset``
    * - R5
      - The lookup command (edge A+2) and the write command of the packet two
        ahead (edge A+8) needed the one command bus in the same cycle.

@@ -1,0 +1,77 @@
+Runs
+====
+
+One row per run that decided something. Setup and hold slack are at the slow
+corner (SS, 0.63 V, 100 C) in mode ``func``, with 5% derates, 10% on the SRAMs
+and the specification's uncertainty; before the clock tree they use ideal
+clocks. Cell counts leave out taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - 01
+     - pre_bank
+     - synthesis, SLOTS 8
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 24,564
+     - 11,773
+     - :doc:`01-first-synthesis`
+   * - 01
+     - lancetfish_pre
+     - synthesis, SLOTS 8
+     - -63
+     - -1,810
+     - -
+     - -
+     - -
+     - 55,110
+     - 7,615
+     - :doc:`01-first-synthesis`
+   * - 02
+     - pre_bank
+     - detailed placement, SLOTS 8
+     - +77
+     - 0
+     - +23
+     - -
+     - -
+     - 29,141
+     - 13,039
+     - :doc:`02-first-placement`
+   * - 02
+     - lancetfish_pre
+     - detailed placement, SLOTS 8
+     - +39 (hclk), +119 (clk)
+     - 0
+     - +35
+     - -
+     - -
+     - 72,921
+     - 199,268 (core)
+     - :doc:`02-first-placement`
+   * - 03
+     - pre_bank
+     - synthesis, SLOTS 4
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 13,860
+     - 6,251
+     - :doc:`01-first-synthesis`

@@ -1,0 +1,75 @@
+Integration notes
+=================
+
+Lancetfish-PRE is delivered as one hard block, ``lancetfish_pre``, for the
+port slice of the mitigation ASIC. This note is for the team that places it
+on the chip. The ports and their timing are in the interface specification.
+
+Placement on the chip
+---------------------
+
+The block is a wide strip with the parser above it and the policer below it.
+The parser pins (``pkt_*``) are on the north edge, the score pins
+(``score_*``) on the south edge, and the AHB-Lite, ``hclk``, ``hresetn`` and
+test pins on the west edge. ``clk`` and ``rst_n`` enter on the north edge
+above the hub. Signals use M1 to M7; M8 and M9 carry the supplies and must
+be fed from the chip's bump array over the block's M9 straps.
+
+Clocks and resets
+-----------------
+
+======== ======================================================================
+Signal   What the chip must provide
+======== ======================================================================
+clk      893.7 MHz (1.119 ns), the port clock; no phase relation to hclk
+hclk     500 MHz fabric clock
+rst_n    asynchronous, active low; synchronized inside
+hresetn  active low, released on an hclk edge, as AHB-Lite requires; timed as
+         a synchronous input with the AHB budget
+======== ======================================================================
+
+After either reset the engine clears its table (about 290 ``clk`` cycles)
+before ``pkt_ready`` rises. Software must set ``CTRL.ENABLE`` before packets
+are accepted; after ``hresetn`` it reads zero again.
+
+Timing budgets
+--------------
+
+The block is signed off with the budgets below, counted from the mean clock
+arrival at its registers, drivers of ``BUFx2_ASAP7_75t_R`` strength and loads
+of 5 fF. The chip must give the block at least these windows.
+
+=============================== ========== ===========
+Interface                       Input      Output
+=============================== ========== ===========
+parser (``pkt_*``)              450 ps     450 ps
+policer (``score_*``)           \-         450 ps
+AHB-Lite, ``hresetn``           1.1 ns     1.1 ns
+test ports, mode ``shift``      3.0 ns     3.0 ns
+=============================== ========== ===========
+
+Modes and constraints
+---------------------
+
+There are two modes, each with its own SDC in ``constraints/``:
+``func`` (``scan_en`` and ``test_mode`` at 0) and ``shift`` (``scan_en`` at
+1, both clocks at 10 ns). The SDCs source the sign-off command's helper for
+the mean clock arrival, so the chip's own constraints should take the
+budgets above rather than read these files.
+
+Scan
+----
+
+Every flop is scanned. ``scan_in[15:0]`` and ``scan_out[15:0]`` go through
+the eight partitions, two chains each; ``scan_in[21:16]`` carry the top's
+``clk`` flops and ``scan_in[23:22]`` its ``hclk`` flops. Chains never mix
+clock domains. In ``shift`` mode every clock gate is held open by
+``scan_en``.
+
+Views
+-----
+
+``make`` builds the hand-off views of the block under ``build/``: GDS, LEF,
+Liberty for the SS, TT and FF corners, the final netlist, SPEF and the SDC
+of each mode. The SRAM timing comes from a typical-only Liberty, so every
+figure that depends on it is an estimate.

@@ -1,0 +1,62 @@
+Verification plan
+=================
+
+Lancetfish-PRE is verified at the top level by one self-checking testbench
+(``lancetfish_pre_tb``) against a reference model. The model was written from
+the specification and the interface specification, not from the RTL, and
+predicts cycle by cycle the four scores of every accepted packet, the
+counters and the stash counts in ``STATUS``. The bench drives the parser and
+AHB ports, compares every ``score_valid`` cycle with the model, and reads the
+counters back once traffic has drained. A run ends with ``BENCH PASS`` only
+when every comparison held and a run-specific number of checks was made. The
+partition is tested where it stands, through the top.
+
+Runs
+----
+
+Each run is selected with ``+test=NAME`` and has a watchdog that ends it with
+``BENCH FAIL``. All runs together take well under the 40 seconds that the
+sign-off command allows.
+
+============ ===================================================================
+Run          What it exercises
+============ ===================================================================
+workload     6,000 packets at full rate from 640 prefixes with skewed reuse and
+             mixed lengths; prints ``FIGURE mpps`` and
+             ``FIGURE score_latency_cycles``, and gives the activity for power
+floods       one prefix flooded new and then established; new prefixes back to
+             back into one bucket and one bucket pair; hits in relocation
+             registers and their cancels
+miss         new keys into one bucket pair with a victim every frame, all aimed
+             at one partition
+stash        a flood keeps one bucket in flight, so moves are abandoned, the
+             stash overflows and entries run out of attempts; hits on stashed
+             keys; the stash drains to zero in ``STATUS``
+epoch        a short epoch length set before a flush; decay over 18 epochs;
+             ``EPOCH``; an entry older than 4,096 epochs removed by the scrub
+rst          ``rst_n`` alone in mid-traffic; ERROR on counter and status reads
+             during the reset; configuration kept; a parser offer from the first
+             cycle after ``rst_n`` rises, not taken until the clear ends
+hreset       ``hresetn`` alone in mid-traffic; a write and a read in the first
+             ``hclk`` cycle after it rises; reset values; counters kept
+flush        flush and seed write in mid-traffic; a seed change that spreads
+             keys that collided under the old seed
+config       pipelined configuration writes with read-back; a weight write
+             during traffic; an epoch length below 16; score saturation
+ahb          the register map, every ERROR case, byte and halfword reads,
+             counters and ``CLEAR_COUNTERS``
+============ ===================================================================
+
+RTL assertions check that a key never hits in both ways of a level, that no
+SRAM gets two accesses in one cycle, that a side row is free whenever a read
+needs one, that a victim's relocation command leaves the hub at A+9, and that
+no relocation register is needed while all six are busy.
+
+Known gaps
+----------
+
+* Parity errors cannot be produced from the ports, since only the design
+  writes the SRAMs, so ``PARITY_ERRORS`` is only checked to stay zero.
+* Counter saturation at 2^32 - 1 is not reached.
+* The scan ports are not exercised by this bench; the scan chains are
+  checked by a shift simulation of the netlists.

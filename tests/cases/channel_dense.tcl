@@ -1,0 +1,4 @@
+# Channel blockages that let the placer fill the channels
+foreach blockage [$block getBlockages] {
+    $blockage setMaxDensity 100
+}

@@ -60,6 +60,7 @@
    "+test=floods",
    "+test=miss",
    "+test=stash",
+   "+test=moves",
    "+test=epoch",
    "+test=rst",
    "+test=hreset",

@@ -46,7 +46,12 @@
   "timescale": "1ns/1ps",
   "instance": "dut.u_bank_l0_w0",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=miss",
+   "+test=stash",
+   "+test=moves",
+   "+test=epoch",
+   "+test=flush"
   ]
  },
  "spec": "doc/specification.rst",

@@ -143,8 +143,12 @@ package pre_model_pkg;
 
   // Keys that share a bucket, found by meeting in the middle over nibbles
   // 8*group to 8*group+7 of base. Mask bit 0 fixes the way-0 bucket, bit 1 the
-  // way-1 bucket. Rotating a byte keeps its parity, so the two indices of a key
-  // always have equal parity, and a bucket pair of unequal parity has no keys.
+  // way-1 bucket. The nibbles outside the group are taken from base, and the
+  // ones inside it are overwritten, so two calls give distinct keys only when
+  // their bucket pairs differ or their bases differ outside the group. Way 1's
+  // extra term reads byte 7 alone, so for a group below it the parities of the
+  // two indices keep the relation that the base gives them, and half the bucket
+  // pairs have no keys there. count is the size that found grows to.
   function automatic void colliding_keys(logic [63:0] base, int group, logic [63:0] seed0,
                                          logic [63:0] seed1, int mask, int bucket0, int bucket1,
                                          int count, ref logic [63:0] found [$]);
@@ -273,6 +277,11 @@ package pre_model_pkg;
     longint drops [LEVELS];
     bit relocation_counters_exact = 1;
 
+    // scenario statistics, kept only for the bench
+    longint stash_overflows [LEVELS];
+    longint attempt_drops [LEVELS];
+    int registers_peak [LEVELS];
+
     // check results
     int errors;
     longint checks;
@@ -335,6 +344,9 @@ package pre_model_pkg;
         relocations[l] = 0;
         abandoned[l] = 0;
         drops[l] = 0;
+        stash_overflows[l] = 0;
+        attempt_drops[l] = 0;
+        registers_peak[l] = 0;
       end
       relocation_counters_exact = 1;
     endfunction
@@ -769,6 +781,7 @@ package pre_model_pkg;
             if (free < 0) begin
               if (trace) $display("model: level %0d stash full, victim %h dropped", l, e.key);
               drops[l]++;
+              stash_overflows[l]++;
             end
             else begin
               stash[l][free] = e;
@@ -797,6 +810,7 @@ package pre_model_pkg;
             if (stash[l][i].attempts >= MAX_ATTEMPTS) begin
               if (trace) $display("model: level %0d stash entry %0d dropped after %0d attempts", l, i, MAX_ATTEMPTS);
               drops[l]++;
+              attempt_drops[l]++;
               stash[l][i].used = 0;
             end
           end
@@ -928,6 +942,11 @@ package pre_model_pkg;
                                   bucket: hash_index(old.key, seed[l][1-way], 1 - way)};
           victim_register[l] = free;
           last_victim[l] = old.key;
+          begin
+            int busy = 0;
+            for (int i = 0; i < RELOC_REGS; i++) busy += relocation[l][i].used;
+            if (busy > registers_peak[l]) registers_peak[l] = busy;
+          end
         end
       end
       queue_write(p, l, way, lowest_slot[way], base, edge_number);

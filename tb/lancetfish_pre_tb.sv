@@ -103,6 +103,11 @@ module lancetfish_pre_tb;
   int first_accept = -1;
   int last_accept;
   bit count_accepts;
+  logic [15:0] last_score [LEVELS];
+
+  // Stash entries of the model at recent edges, to judge a STATUS snapshot
+  localparam int HISTORY = 1024;
+  int stash_seen [LEVELS][HISTORY];
 
   function automatic void bench_fail(string text);
     $display("BENCH FAIL %s", text);
@@ -202,6 +207,8 @@ module lancetfish_pre_tb;
     end
     model.clock(edge_count, ready, pkt_valid, pkt_addr, pkt_len, score_valid, scores, !window);
     if (model.errors != 0) bench_fail(model.message);
+    if (score_valid && !window) last_score = scores;
+    for (int l = 0; l < LEVELS; l++) stash_seen[l][edge_count % HISTORY] = model.stash_count(l);
     if (ready && pkt_valid) begin
       if (count_accepts) begin
         if (first_accept < 0) first_accept = edge_count;
@@ -472,6 +479,46 @@ module lancetfish_pre_tb;
       expect_equal($sformatf("STATUS stash entries of level %0d", l), value[16 + 3 * l +: 3], model.stash_count(l));
   endtask
 
+  typedef longint level_counters_t [8];
+
+  task automatic read_level_counters(int level, output level_counters_t values);
+    logic [31:0] value;
+    for (int k = 0; k < 8; k++) begin
+      ahb_read(LEVEL_COUNTERS + 12'(32 * level + 4 * k), value);
+      values[k] = value;
+    end
+  endtask
+
+  // The snapshot is taken at some edge of the read, and the stash count reaches STATUS up to two edges after the model's
+  task automatic expect_stash_status(int level);
+    transfer_t xs [$];
+    int low = STASH_ENTRIES;
+    int high = 0;
+    xs.push_back('{write: 0, addr: STATUS, size: 3'd2, default: 0});
+    ahb_run(xs);
+    for (int e = xs[0].addr_edge - 3; e <= xs[0].done_edge; e++) begin
+      int count = stash_seen[level][e % HISTORY];
+      if (count < low) low = count;
+      if (count > high) high = count;
+    end
+    bench_checks++;
+    if (xs[0].rdata[16 + 3 * level +: 3] < low || xs[0].rdata[16 + 3 * level +: 3] > high)
+      bench_fail($sformatf("STATUS stash entries of level %0d read %0d, the model held %0d to %0d",
+                           level, xs[0].rdata[16 + 3 * level +: 3], low, high));
+  endtask
+
+  // Keys of the list whose way-0 buckets are all different and not yet used
+  function automatic void spread_keys(ref logic [63:0] candidates [$], ref bit [BUCKETS-1:0] used, input int count,
+                                      ref logic [63:0] picked [$]);
+    foreach (candidates[i]) begin
+      int b = hash_index(candidates[i], model.seed[0][0], 0);
+      if (!used[b] && picked.size() < count) begin
+        used[b] = 1'b1;
+        picked.push_back(candidates[i]);
+      end
+    end
+  endfunction
+
   task automatic finish_run();
     wait_idle();
     $display("checks: %0d scores of %0d packets, %0d output edges, %0d other", model.scored,
@@ -515,9 +562,9 @@ module lancetfish_pre_tb;
     send_pool(pool, 150);
     for (int i = 0; i < 150; i++) send(flood, lengths[(i / 3) % 4]);
     colliding_keys(64'h2001_0db8_0100_0000, 0, model.seed[0][0], model.seed[0][1], 1, 37, 0, 20, one_way);
-    colliding_keys(64'h2001_0db8_0200_0000, 0, model.seed[0][0], model.seed[0][1], 3, 90, 201, 24, both_ways);
+    colliding_keys(64'h2001_0db8_0200_0000, 0, model.seed[0][0], model.seed[0][1], 3, 90, 201, 3 * SLOTS, both_ways);
     expect_equal("keys found for one bucket", one_way.size(), 20);
-    expect_equal("keys found for two buckets", both_ways.size(), 24);
+    expect_equal("keys found for two buckets", both_ways.size(), 3 * SLOTS);
     foreach (one_way[i]) expect_equal("way-0 bucket", hash_index(one_way[i], model.seed[0][0], 0), 37);
     foreach (both_ways[i]) begin
       expect_equal("way-0 bucket", hash_index(both_ways[i], model.seed[0][0], 0), 90);
@@ -526,9 +573,10 @@ module lancetfish_pre_tb;
     for (int round = 0; round < 2; round++) foreach (one_way[i]) send(address_of(one_way[i]), 300);
     for (int round = 0; round < 3; round++) foreach (both_ways[i]) send(address_of(both_ways[i]), lengths[(i + round) % 4]);
     // each packet is the victim of the one before, so it is found in a relocation register
-    colliding_keys(64'h2001_0db8_0280_0000, 0, model.seed[0][0], model.seed[0][1], 3, 120, 123, 17, both_ways);
-    for (int i = 24; i < 40; i++) send(address_of(both_ways[i]), 64);
-    send(address_of(both_ways[40]), 64);
+    colliding_keys(64'h2001_0db8_0280_0000, 0, model.seed[0][0], model.seed[0][1], 3, 120, 123, 2 * SLOTS + 1,
+                   both_ways);
+    for (int i = 3 * SLOTS; i < 5 * SLOTS; i++) send(address_of(both_ways[i]), 64);
+    send(address_of(both_ways[5 * SLOTS]), 64);
     for (int i = 0; i < 20; i++) begin
       wait (tx.size() == 0);
       wait_clocks(9);
@@ -540,61 +588,315 @@ module lancetfish_pre_tb;
     check_counters();
   endtask
 
-  // Every packet new, victims all aimed at way 1 of level 0
+  // Scenario keys are found in nibbles 8 to 15 and keep their low 32 bits zero. Every level then
+  // sees the same key, and while the seeds are equal the same buckets, so each scenario runs in
+  // all four levels at once. The explicit checks read level 0.
+
+  // Every packet new, victims all aimed at way 1
   task automatic test_miss();
+    localparam int MOVERS = 120;
     logic [63:0] keys [$];
+    logic [63:0] full [$];
+    logic [63:0] candidates [$];
+    logic [63:0] newcomers [$];
+    logic [63:0] residents [$];
+    bit [BUCKETS-1:0] used_bucket;
+    int way1_load [BUCKETS];
+    level_counters_t earlier;
+    level_counters_t later;
     reset_shadow();
     enable();
-    colliding_keys(64'h2001_0db8_0300_0000, 0, model.seed[0][0], model.seed[0][1], 3, 11, 223, 600, keys);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 11, 223, 600, keys);
     expect_equal("keys found", keys.size(), 600);
     foreach (keys[i]) send(address_of(keys[i]), 64);
     wait_idle();
-    expect_true("victims every frame", model.victims[0] >= 580);
+    expect_true("victims every frame", model.victims[0] >= keys.size() - 2 * SLOTS);
+    expect_equal("relocation registers in use at once", model.registers_peak[0], RELOC_REGS);
     check_counters();
     check_status(1);
+
+    // Victims every frame again, but each one has room in its sibling bucket, so no key may be lost.
+    // Way-1 bucket 200 is full of weight-16 entries and every newcomer evicts a weight-1 resident from way 0.
+    ahb_write(CTRL, 32'h3);
+    wait_engine();
+    model.registers_peak[0] = 0;
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 7, 200, 2 * SLOTS, full);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 2, 0, 200, 4 * MOVERS, candidates);
+    used_bucket = '0;
+    used_bucket[7] = 1'b1;
+    spread_keys(candidates, used_bucket, MOVERS, newcomers);
+    expect_equal("newcomers with their own way-0 bucket", newcomers.size(), MOVERS);
+    foreach (newcomers[i]) begin
+      logic [63:0] found [$];
+      int taken = 0;
+      colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 1,
+                     hash_index(newcomers[i], model.seed[0][0], 0), 0, SLOTS + 4, found);
+      // the first resident of a bucket is the one evicted, so its sibling bucket must keep room
+      foreach (found[k]) begin
+        int sibling = hash_index(found[k], model.seed[0][1], 1);
+        if (taken == SLOTS || sibling == 200 || (taken == 0 && way1_load[sibling] >= SLOTS - 1)) continue;
+        if (taken == 0) way1_load[sibling]++;
+        residents.push_back(found[k]);
+        taken++;
+      end
+    end
+    expect_equal("residents", residents.size(), MOVERS * SLOTS);
+    foreach (full[i]) send(address_of(full[i]), 1500);
+    foreach (residents[i]) send(address_of(residents[i]), 64);
+    wait_idle();
+    read_level_counters(0, earlier);
+    foreach (newcomers[i]) send(address_of(newcomers[i]), 200);
+    wait_idle();
+    read_level_counters(0, later);
+    expect_equal("victims of the newcomers", later[3] - earlier[3], MOVERS);
+    expect_equal("victims moved into their sibling buckets", later[4] - earlier[4], MOVERS);
+    expect_equal("entries dropped while the newcomers moved residents", later[6] - earlier[6], 0);
+    expect_equal("relocation registers in use at once", model.registers_peak[0], RELOC_REGS);
+    earlier = later;
+    foreach (residents[i]) send(address_of(residents[i]), 64);
+    foreach (newcomers[i]) send(address_of(newcomers[i]), 64);
+    wait_idle();
+    read_level_counters(0, later);
+    expect_equal("residents and newcomers found again", later[0] - earlier[0], MOVERS * (SLOTS + 1));
+    check_counters();
   endtask
 
-  // A flood keeps one way-1 bucket in flight, so moves into it fail, fill the stash and overflow
+  // A flood keeps one way-1 bucket in flight, so moves into it fail, fill the stash and overflow.
+  // Movers of weight 1 fill way-0 buckets 50 and 52, and their sibling is the hot bucket 61.
+  // Way-1 bucket 70 is filled at weight 16, so every evictor takes out a mover.
   task automatic test_stash();
+    localparam int GROUPS = (2 * STASH_ENTRIES + SLOTS - 1) / SLOTS;
+    int group_bucket [2] = '{50, 52};
     logic [63:0] movers [$];
-    logic [63:0] newcomers [$];
+    logic [63:0] evictors [$];
     logic [63:0] hot [$];
     logic [63:0] candidates [$];
     bit [BUCKETS-1:0] used_bucket;
     int next_hot;
+    int next_evictor;
+    bit probed;
     reset_shadow();
     enable();
-    colliding_keys(64'h2001_0db8_0400_0000, 0, model.seed[0][0], model.seed[0][1], 3, 50, 61, 8, movers);
-    colliding_keys(64'h2001_0db8_0500_0000, 0, model.seed[0][0], model.seed[0][1], 3, 50, 70, 24, newcomers);
-    colliding_keys(64'h2001_0db8_0600_0000, 0, model.seed[0][0], model.seed[0][1], 2, 0, 61, 200, candidates);
     used_bucket = '0;
-    used_bucket[50] = 1'b1;
-    foreach (candidates[i]) begin
-      int b = hash_index(candidates[i], model.seed[0][0], 0);
-      if (!used_bucket[b] && hot.size() < 12) begin
-        used_bucket[b] = 1'b1;
-        hot.push_back(candidates[i]);
-      end
+    for (int g = 0; g < GROUPS; g++) begin
+      colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, group_bucket[g], 61,
+                     movers.size() + SLOTS, movers);
+      colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, group_bucket[g], 70,
+                     evictors.size() + ((g == 0) ? 2 * SLOTS : SLOTS), evictors);
+      used_bucket[group_bucket[g]] = 1'b1;
     end
+    expect_equal("movers", movers.size(), GROUPS * SLOTS);
+    expect_equal("evictors", evictors.size(), (GROUPS + 1) * SLOTS);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 2, 0, 61, 200, candidates);
+    spread_keys(candidates, used_bucket, 12, hot);
     expect_equal("hot keys", hot.size(), 12);
     foreach (movers[i]) send(address_of(movers[i]), 64);
-    for (int i = 0; i < 8; i++) send(address_of(newcomers[i]), 1500);
+    for (int i = 0; i < SLOTS; i++) send(address_of(evictors[i]), 1500);
     foreach (hot[i]) send(address_of(hot[i]), 64);
+    next_evictor = SLOTS;
     // now and then a key that waits in the stash, which also reads the hot bucket
-    for (int i = 0; i < 88; i++) begin
-      int waiting = -1;
-      wait (tx.size() < 2);
-      for (int e = 0; e < STASH_ENTRIES; e++) if (model.stash[0][e].used) waiting = e;
-      if (i < 48 && i % 3 == 2) send(address_of(newcomers[8 + i / 3]), 1500);
-      else if (i % 6 == 4 && waiting >= 0) send(address_of(model.stash[0][waiting].key), 64);
-      else send(address_of(hot[next_hot++ % 12]), 64);
-    end
+    fork
+      for (int i = 0; i < 88; i++) begin
+        int waiting = -1;
+        wait (tx.size() < 2);
+        for (int e = 0; e < STASH_ENTRIES; e++) if (model.stash[0][e].used) waiting = e;
+        if (i % 3 == 2 && next_evictor < evictors.size()) send(address_of(evictors[next_evictor++]), 1500);
+        else if (i % 6 == 4 && waiting >= 0) send(address_of(model.stash[0][waiting].key), 64);
+        else send(address_of(hot[next_hot++ % 12]), 64);
+      end
+      begin
+        int start = edge_count;
+        while (model.stash_count(0) < STASH_ENTRIES && edge_count - start < 2000) @(posedge clk);
+        probed = model.stash_count(0) == STASH_ENTRIES;
+        if (probed) expect_stash_status(0);
+      end
+    join
     wait_idle();
+    expect_true("STATUS read with a full stash", probed);
     expect_true("hits on moving or stashed entries", model.stash_hits[0] > 0);
-    expect_true("moves abandoned under the flood", model.abandoned[0] >= 8);
-    expect_true("entries dropped from a full stash", model.drops[0] > 0);
+    expect_true("moves abandoned under the flood", model.abandoned[0] >= 2 * STASH_ENTRIES);
+    expect_true("entries dropped from a full stash", model.stash_overflows[0] > 0);
+    expect_true("entries dropped after their last attempt", model.attempt_drops[0] > 0);
     check_status(1);
     check_counters();
+  endtask
+
+  // Way-0 buckets of the moves run, and keys that make a victim in every frame
+  bit [BUCKETS-1:0] moves_buckets;
+  logic [63:0] busy_keys [$];
+  int next_busy;
+
+  // A move whose chosen empty slot is taken by a lookup insert before it can be written.
+  // Way-1 bucket 141 holds weight-16 entries, way-0 bucket 30 holds residents whose sibling is 33.
+  task automatic blocked_move();
+    logic [63:0] full [$];
+    logic [63:0] residents [$];
+    logic [63:0] intruder [$];
+    level_counters_t earlier;
+    level_counters_t later;
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 20, 141, 2 * SLOTS, full);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 30, 33, SLOTS + 1, residents);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 30, 141, 1, intruder);
+    expect_equal("keys found for the blocked move", full.size() + residents.size() + intruder.size(), 3 * SLOTS + 2);
+    foreach (full[i]) send(address_of(full[i]), 1500);
+    for (int i = 0; i < SLOTS; i++) send(address_of(residents[i]), 64);
+    wait_idle();
+    read_level_counters(0, earlier);
+    // the intruder evicts resident 0, whose move picks slot 0 of bucket 33; the last resident,
+    // one frame behind, is inserted into that slot while the move waits for the bucket
+    send(address_of(intruder[0]), 64);
+    send(address_of(residents[SLOTS]), 64);
+    wait_idle();
+    read_level_counters(0, later);
+    expect_equal("victims of the intruder", later[3] - earlier[3], 1);
+    expect_equal("moves abandoned for a taken slot", later[5] - earlier[5], 1);
+    expect_equal("moves written by the retry", later[4] - earlier[4], 1);
+    expect_equal("entries dropped", later[6] - earlier[6], 0);
+    send(address_of(residents[0]), 64);
+    wait_idle();
+    expect_equal("level-0 score of the retried victim", last_score[0], 2);
+    send(address_of(residents[SLOTS]), 64);
+    wait_idle();
+    expect_equal("level-0 score of the inserted key", last_score[0], 2);
+  endtask
+
+  // A victim that outscores the lowest entry of its full sibling bucket replaces it.
+  // Way-1 bucket 195 is full of weight-1 entries, and the victim has weight 4.
+  task automatic replaced_move();
+    logic [63:0] low [$];
+    logic [63:0] mover [$];
+    logic [63:0] neighbours [$];
+    logic [63:0] intruder [$];
+    level_counters_t earlier;
+    level_counters_t later;
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 75, 195, 2 * SLOTS, low);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 72, 195, 1, mover);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 72, 192, SLOTS - 1, neighbours);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 72, 141, 1, intruder);
+    expect_equal("keys found for the replacing move",
+                 low.size() + mover.size() + neighbours.size() + intruder.size(), 3 * SLOTS + 1);
+    moves_buckets[72] = 1'b1;
+    moves_buckets[75] = 1'b1;
+    foreach (low[i]) send(address_of(low[i]), 64);
+    send(address_of(mover[0]), 200);
+    foreach (neighbours[i]) send(address_of(neighbours[i]), 1500);
+    wait_idle();
+    read_level_counters(0, earlier);
+    send(address_of(intruder[0]), 64);
+    wait_idle();
+    read_level_counters(0, later);
+    expect_equal("victims of the intruder", later[3] - earlier[3], 1);
+    expect_equal("moves written over a lower entry", later[4] - earlier[4], 1);
+    expect_equal("entries replaced", later[6] - earlier[6], 1);
+    send(address_of(mover[0]), 200);
+    wait_idle();
+    expect_equal("level-0 score of the moved victim", last_score[0], 8);
+  endtask
+
+  // A flooding prefix of weight 1 is the lowest entry of way-0 bucket way0_bucket when an
+  // intruder arrives, so it is evicted towards way-1 bucket sibling. With hot_frames zero the
+  // flood goes on in the next frame and cancels the move. Otherwise hot keys keep the sibling
+  // bucket in flight for that many frames, the move is abandoned and the prefix waits in the
+  // stash, and busy_frames of victims then hold its retries back. Either way its next packet
+  // reinserts it with its whole score.
+  task automatic evicted_flood(int way0_bucket, int sibling, int hot_frames, int busy_frames = 0);
+    logic [63:0] flooder [$];
+    logic [63:0] neighbours [$];
+    logic [63:0] intruder [$];
+    logic [63:0] candidates [$];
+    logic [63:0] hot [$];
+    bit [BUCKETS-1:0] used_bucket;
+    level_counters_t earlier;
+    level_counters_t later;
+    int total = 0;
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, way0_bucket, sibling, 1, flooder);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, way0_bucket, sibling ^ 3, SLOTS - 1, neighbours);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, way0_bucket, 141, 1, intruder);
+    expect_equal("keys found for the flooding prefix", flooder.size() + neighbours.size() + intruder.size(), SLOTS + 1);
+    moves_buckets[way0_bucket] = 1'b1;
+    if (hot_frames > 0) begin
+      colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 2, 0, sibling, 60, candidates);
+      used_bucket = moves_buckets;
+      spread_keys(candidates, used_bucket, 8, hot);
+      expect_equal("hot keys", hot.size(), 8);
+    end
+    send(address_of(flooder[0]), 64);
+    foreach (neighbours[i]) send(address_of(neighbours[i]), 1500);
+    for (int i = 0; i < 9; i++) send(address_of(flooder[0]), 64);
+    total = 10;
+    wait_idle();
+    read_level_counters(0, earlier);
+    for (int i = 0; i < 3; i++) send(address_of(flooder[0]), 64);
+    send(address_of(intruder[0]), 64);
+    for (int i = 0; i < hot_frames; i++) send(address_of(hot[i % 8]), 64);
+    for (int i = 0; i < busy_frames; i++) send(address_of(busy_keys[next_busy++]), 64);
+    for (int i = 0; i < 20; i++) send(address_of(flooder[0]), (i % 2) ? 64 : 200);
+    total += 3 + 10 * 1 + 10 * 4;
+    wait_idle();
+    read_level_counters(0, later);
+    expect_equal("level-0 score of the flooding prefix", last_score[0], total);
+    expect_equal("victims of the intruder and the busy keys", later[3] - earlier[3], 1 + busy_frames);
+    expect_equal("stash hits of the flooding prefix", later[1] - earlier[1], 1);
+    // from five hot frames on, the abandoned register reaches the stash before the prefix returns
+    if (hot_frames >= 5) expect_true("move abandoned under the hot keys", later[5] - earlier[5] >= 1);
+    else expect_equal("moves abandoned", later[5] - earlier[5], 0);
+  endtask
+
+  // A stash hit on a score above 32767. The weights are raised so that the prefix reaches 34000
+  // in two packets while its neighbours and way-1 bucket 210 hold 65535.
+  task automatic high_score_move();
+    logic [63:0] full [$];
+    logic [63:0] flooder [$];
+    logic [63:0] neighbours [$];
+    logic [63:0] intruder [$];
+    ahb_write(WEIGHT + 0, 17000);
+    ahb_write(WEIGHT + 12, 65535);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 80, 210, 2 * SLOTS, full);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 82, 212, 1, flooder);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 82, 215, SLOTS - 1, neighbours);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 82, 210, 1, intruder);
+    expect_equal("keys found for the high scores", full.size() + flooder.size() + neighbours.size() + intruder.size(),
+                 3 * SLOTS + 1);
+    foreach (full[i]) send(address_of(full[i]), 1500);
+    send(address_of(flooder[0]), 64);
+    foreach (neighbours[i]) send(address_of(neighbours[i]), 1500);
+    send(address_of(flooder[0]), 64);
+    send(address_of(intruder[0]), 64);
+    send(address_of(flooder[0]), 64);
+    wait_idle();
+    expect_equal("level-0 score of the prefix found in its register", last_score[0], 51000);
+    send(address_of(flooder[0]), 64);
+    wait_idle();
+    expect_equal("level-0 score saturated", last_score[0], 65535);
+    ahb_write(WEIGHT + 0, 1);
+    ahb_write(WEIGHT + 12, 16);
+  endtask
+
+  // Way-0 bucket 100 and way-1 bucket 103 are full, so each further key of the pair makes a victim
+  task automatic test_moves();
+    int scenario_buckets [13] = '{20, 30, 60, 63, 65, 66, 68, 71, 72, 75, 80, 82, 100};
+    reset_shadow();
+    enable();
+    moves_buckets = '0;
+    foreach (scenario_buckets[i]) moves_buckets[scenario_buckets[i]] = 1'b1;
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 100, 103, 2 * SLOTS + 16,
+                   busy_keys);
+    expect_equal("keys of the busy pair", busy_keys.size(), 2 * SLOTS + 16);
+    for (next_busy = 0; next_busy < 2 * SLOTS; next_busy++) send(address_of(busy_keys[next_busy]), 64);
+    blocked_move();
+    replaced_move();
+    evicted_flood(60, 150, 0);
+    evicted_flood(63, 160, 10);
+    // the prefix returns as its register moves to the stash, a frame earlier, and a frame later
+    evicted_flood(65, 170, 4);
+    evicted_flood(66, 180, 5);
+    evicted_flood(68, 190, 6);
+    // victims every frame leave the stash entry idle when the prefix returns
+    evicted_flood(71, 204, 5, 6);
+    high_score_move();
+    wait_idle();
+    check_counters();
+    check_status(1);
   endtask
 
   // Decay by epochs, the scrub, and a stamp older than 4096 epochs
@@ -669,6 +971,27 @@ module lancetfish_pre_tb;
     check_status(1);
     ahb_expect(CTRL, 1);
     ahb_expect(WEIGHT + 0, 3);
+
+    // rst_n falls while a counter read waits for its snapshot; test_mode takes the reset past its synchronizer
+    send_pool(pool, 300);
+    wait_clocks(200);
+    fork
+      ahb_read(LEVEL_COUNTERS + 12'h04, value, 1);
+      begin
+        @(posedge hclk);
+        #0.1;
+        test_mode = 1'b1;
+        rst_n = 1'b0;
+      end
+    join
+    wait_clocks(10);
+    test_mode = 1'b0;
+    wait_clocks(10);
+    #0.29 rst_n = 1'b1;
+    wait_engine();
+    wait_idle();
+    check_counters();
+    check_status(1);
   endtask
 
   // hresetn alone during traffic; transfers in the first cycle after it rises
@@ -714,6 +1037,64 @@ module lancetfish_pre_tb;
     expect_equal("read in the first cycle after hresetn", xs[0].rdata, 16);
     expect_equal("read response in the first cycle after hresetn", xs[0].error, 0);
     enable();
+    wait_idle();
+    check_counters();
+    check_status(1);
+    hresetn_clears_table(pool);
+  endtask
+
+  // hresetn while victims move and the stash is busy; afterwards every prefix must miss.
+  // Movers fill way-0 bucket 40 and are bound for way-1 bucket 43, which the hot keys keep in flight.
+  task automatic hresetn_clears_table(ref logic [63:0] pool [$]);
+    logic [63:0] movers [$];
+    logic [63:0] evictors [$];
+    logic [63:0] hot [$];
+    logic [63:0] candidates [$];
+    logic [63:0] all_keys [$];
+    bit seen [logic [63:0]];
+    bit [BUCKETS-1:0] used_bucket;
+    transfer_t xs [$];
+    level_counters_t earlier;
+    level_counters_t later;
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 40, 43, SLOTS, movers);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 40, 45, 2 * SLOTS, evictors);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 2, 0, 43, 100, candidates);
+    used_bucket = '0;
+    used_bucket[40] = 1'b1;
+    spread_keys(candidates, used_bucket, 8, hot);
+    expect_equal("keys found for the busy table", movers.size() + evictors.size() + hot.size(), 3 * SLOTS + 8);
+    foreach (movers[i]) send(address_of(movers[i]), 64);
+    for (int i = 0; i < SLOTS; i++) send(address_of(evictors[i]), 1500);
+    foreach (pool[i]) send(address_of(pool[i]), 64);
+    for (int i = SLOTS; i < 2 * SLOTS; i++) begin
+      send(address_of(evictors[i]), 1500);
+      send(address_of(hot[i % 8]), 64);
+      send(address_of(hot[(i + 4) % 8]), 64);
+    end
+    wait (tx.size() == 0);
+    expect_true("moves running when hresetn falls", model.relocation_busy());
+    expect_true("stash entries when hresetn falls", model.stash_count(0) > 0);
+    xs.push_back('{write: 0, addr: CTRL, size: 3'd2, default: 0});
+    hresetn_pulse(xs);
+    enable();
+    wait_idle();
+    read_level_counters(0, earlier);
+    foreach (pool[i]) all_keys.push_back(pool[i]);
+    foreach (movers[i]) all_keys.push_back(movers[i]);
+    foreach (evictors[i]) all_keys.push_back(evictors[i]);
+    foreach (hot[i]) all_keys.push_back(hot[i]);
+    foreach (all_keys[i]) begin
+      if (seen.exists(all_keys[i])) continue;
+      seen[all_keys[i]] = 1'b1;
+      send(address_of(all_keys[i]), 64);
+    end
+    wait_idle();
+    read_level_counters(0, later);
+    expect_equal("level-0 hits after hresetn", later[0] - earlier[0], 0);
+    expect_equal("level-0 stash hits after hresetn", later[1] - earlier[1], 0);
+    expect_equal("level-0 inserts after hresetn", later[2] - earlier[2], seen.num());
+    // a second pass finds the keys again, each in one way
+    foreach (pool[i]) send(address_of(pool[i]), 1500);
     wait_idle();
     check_counters();
     check_status(1);
@@ -866,6 +1247,7 @@ module lancetfish_pre_tb;
       "floods": test_floods();
       "miss": test_miss();
       "stash": test_stash();
+      "moves": test_moves();
       "epoch": test_epoch();
       "rst": test_rst();
       "hreset": test_hreset();

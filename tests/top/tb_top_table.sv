@@ -222,6 +222,7 @@ module tb_top_table;
       if (way == 1) b = (b << k) | (b >> (8 - k));
       index ^= b;
     end
+    if (way == 1) index ^= y[63:56] >> 1;
     return index;
   endfunction
 
@@ -254,7 +255,7 @@ module tb_top_table;
     write_register(12'h000, 32'd1);
     wait_ready();
 
-    // Both buckets fill, then the 17th key evicts the lowest entry
+    // Both buckets fill, then the last key evicts the lowest entry
     for (int i = 0; i < KEYS; i++) begin
       send(address[i], 16'd64, 16'd1);
     end

@@ -75,3 +75,14 @@ clocks. Cell counts leave out taps and fill.
      - 13,860
      - 6,251
      - :doc:`01-first-synthesis`
+   * - 04
+     - pre_bank
+     - routed, whole sign-off run
+     - +77
+     - 0
+     - +11.5 (FF)
+     - 0
+     - 0
+     - 19,325
+     - 12,925 (die)
+     - :doc:`04-partition-signoff`

@@ -45,6 +45,12 @@ read_sdc -read_dir /opt/signoff $sdc
 set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $gates]} { set_dont_touch $gates }
 
+# Register groups of eight or more bits on one enable get an inferred ICG. Its SE pin is
+# tied low here and moved to scan_en when the flops are swapped for scan ones. Registers
+# behind an instantiated gate get none, because a second gate in series deepened those
+# branches of the clock tree and the builder padded every other branch to match.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8 -not_behind_gates
+
 synthesize -effort medium
 
 file mkdir $out_dir

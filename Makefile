@@ -1,4 +1,4 @@
-# Implementation flow up to placement, for the bank partition and the top
+# Implementation flow from RTL to routed GDS, for the bank partition and then the top
 
 include tools/flow.mk
 -include tools/checks.mk
@@ -11,6 +11,11 @@ BANK := $(FLOW)/pre_bank
 TOP := $(FLOW)/lancetfish_pre
 FIGURES := doc/figures
 
+# GDS of a level: its final DEF with the platform's cell layouts, and at the top also
+# the partition's LEF and GDS
+MERGE_GDS = klayout -zz -r flow/gds.py -rd def=$(1)/final.def -rd out=$(1)/final.gds \
+	-rd platform=$(PLATFORM_DIR) -rd extra_lefs="$(2)" -rd extra_gds="$(3)"
+
 RTL := $(sort $(wildcard rtl/*.sv))
 BANK_RTL := rtl/pre_pkg.sv $(filter-out rtl/pre_pkg.sv rtl/lancetfish_pre.sv,$(RTL))
 TOP_RTL := rtl/pre_pkg.sv $(filter-out rtl/pre_pkg.sv,$(RTL))
@@ -19,8 +24,8 @@ BANK_COMMON := $(COMMON) flow/pre_bank.tcl constraints/pre_bank_func.sdc
 TOP_COMMON := $(COMMON) flow/lancetfish_pre.tcl constraints/lancetfish_pre_func.sdc
 TOP_LAYOUT := $(TOP_COMMON) $(BANK)/pre_bank.lef $(BANK)/pre_bank_ss.lib
 
-.PHONY: all synth-bank floorplan-bank place-bank synth-top floorplan-top place-top pictures clean-flow FORCE
-all: place-top
+.PHONY: all synth-bank floorplan-bank place-bank route-bank bank synth-top floorplan-top place-top route-top top power-sources pictures clean-flow FORCE
+all: top
 
 # stage LEVEL_DIR NAME PREVIOUS INPUTS RECIPE
 # A stage's .sum holds the hash of its inputs and its command line, and is
@@ -53,19 +58,31 @@ $(eval $(call stage,$(BANK),5_scan_stitch,$(BANK)/4_global_place.done,$(BANK)/4_
 	$$(call LAYOUT,pre_bank,$(BANK),flow/scan_stitch.tcl,5_scan_stitch)))
 $(eval $(call stage,$(BANK),6_detail_place,$(BANK)/5_scan_stitch.done,$(BANK)/5_scan_stitch.odb flow/place.tcl $(BANK_COMMON),\
 	STEP=detail $$(call LAYOUT,pre_bank,$(BANK),flow/place.tcl,6_detail_place)))
-$(eval $(call stage,$(BANK),7_views,$(BANK)/6_detail_place.done,$(BANK)/6_detail_place.odb flow/views.tcl $(BANK_COMMON),\
-	CORNER=SS $$(call LAYOUT,pre_bank,$(BANK),flow/views.tcl,7_views_ss) && \
-	CORNER=TT $$(call LAYOUT,pre_bank,$(BANK),flow/views.tcl,7_views_tt) && \
-	CORNER=FF $$(call LAYOUT,pre_bank,$(BANK),flow/views.tcl,7_views_ff)))
+$(eval $(call stage,$(BANK),7_cts,$(BANK)/6_detail_place.done,$(BANK)/6_detail_place.odb flow/cts.tcl $(BANK_COMMON),\
+	CORNERS="SS FF" $$(call LAYOUT,pre_bank,$(BANK),flow/cts.tcl,7_cts)))
+$(eval $(call stage,$(BANK),8_global_route,$(BANK)/7_cts.done,$(BANK)/7_cts.odb flow/route.tcl $(BANK_COMMON),\
+	STEP=global CORNERS="SS FF" $$(call LAYOUT,pre_bank,$(BANK),flow/route.tcl,8_global_route)))
+$(eval $(call stage,$(BANK),9_detail_route,$(BANK)/8_global_route.done,$(BANK)/8_global_route.odb flow/route.tcl $(BANK_COMMON),\
+	STEP=detail $$(call LAYOUT,pre_bank,$(BANK),flow/route.tcl,9_detail_route)))
+$(eval $(call stage,$(BANK),10_final,$(BANK)/9_detail_route.done,$(BANK)/9_detail_route.odb flow/finish.tcl $(BANK_COMMON),\
+	CORNERS="SS FF" $$(call LAYOUT,pre_bank,$(BANK),flow/finish.tcl,10_final)))
+$(eval $(call stage,$(BANK),11_gds,$(BANK)/10_final.done,$(BANK)/final.def flow/gds.py,\
+	$$(call MERGE_GDS,$(BANK),) > $(BANK)/11_gds.log 2>&1))
+$(eval $(call stage,$(BANK),12_views,$(BANK)/10_final.done,$(BANK)/final.odb flow/views.tcl $(BANK_COMMON),\
+	CORNER=SS $$(call LAYOUT,pre_bank,$(BANK),flow/views.tcl,12_views_ss) && \
+	CORNER=TT $$(call LAYOUT,pre_bank,$(BANK),flow/views.tcl,12_views_tt) && \
+	CORNER=FF $$(call LAYOUT,pre_bank,$(BANK),flow/views.tcl,12_views_ff)))
 
 synth-bank: $(BANK)/synth.done
 floorplan-bank: $(BANK)/1_floorplan.done
-place-bank: $(BANK)/7_views.done
+place-bank: $(BANK)/6_detail_place.done
+route-bank: $(BANK)/9_detail_route.done
+bank: $(BANK)/11_gds.done $(BANK)/12_views.done
 
-# Top, with the placed partition as a macro
+# Top, with the routed partition as a macro
 $(eval $(call stage,$(TOP),synth,,$(TOP_RTL) tools/synth.tcl $(TOP_COMMON),\
 	SYNTH_BLACKBOX=pre_bank $$(call SYNTHESIZE,lancetfish_pre,$(TOP)/synth,constraints/lancetfish_pre_func.sdc,$(TOP_RTL))))
-$(eval $(call stage,$(TOP),1_floorplan,$(TOP)/synth.done $(BANK)/7_views.done,$(TOP)/synth/lancetfish_pre.v flow/floorplan.tcl flow/outline_strip.tcl \
+$(eval $(call stage,$(TOP),1_floorplan,$(TOP)/synth.done $(BANK)/12_views.done,$(TOP)/synth/lancetfish_pre.v flow/floorplan.tcl flow/outline_strip.tcl \
 	flow/macros.tcl flow/pins.tcl flow/channel_taps.tcl $(TOP_LAYOUT),\
 	$$(call LAYOUT,lancetfish_pre,$(TOP),flow/floorplan.tcl,1_floorplan)))
 $(eval $(call stage,$(TOP),2_pdn,$(TOP)/1_floorplan.done,$(TOP)/1_floorplan.odb flow/pdn.tcl $(TOP_LAYOUT),\
@@ -79,14 +96,31 @@ $(eval $(call stage,$(TOP),5_scan_stitch,$(TOP)/4_global_place.done,$(TOP)/4_glo
 $(eval $(call stage,$(TOP),6_detail_place,$(TOP)/5_scan_stitch.done,$(TOP)/5_scan_stitch.odb flow/place.tcl $(TOP_LAYOUT),\
 	STEP=detail $$(call LAYOUT,lancetfish_pre,$(TOP),flow/place.tcl,6_detail_place)))
 
+$(eval $(call stage,$(TOP),7_cts,$(TOP)/6_detail_place.done,$(TOP)/6_detail_place.odb flow/cts.tcl $(TOP_LAYOUT),\
+	CORNERS="SS FF" $$(call LAYOUT,lancetfish_pre,$(TOP),flow/cts.tcl,7_cts)))
+$(eval $(call stage,$(TOP),8_global_route,$(TOP)/7_cts.done,$(TOP)/7_cts.odb flow/route.tcl $(TOP_LAYOUT),\
+	STEP=global CORNERS="SS FF" $$(call LAYOUT,lancetfish_pre,$(TOP),flow/route.tcl,8_global_route)))
+$(eval $(call stage,$(TOP),9_detail_route,$(TOP)/8_global_route.done,$(TOP)/8_global_route.odb flow/route.tcl $(TOP_LAYOUT),\
+	STEP=detail CORNERS="SS FF" $$(call LAYOUT,lancetfish_pre,$(TOP),flow/route.tcl,9_detail_route)))
+$(eval $(call stage,$(TOP),10_final,$(TOP)/9_detail_route.done,$(TOP)/9_detail_route.odb flow/finish.tcl $(TOP_LAYOUT),\
+	CORNERS="SS FF" $$(call LAYOUT,lancetfish_pre,$(TOP),flow/finish.tcl,10_final)))
+$(eval $(call stage,$(TOP),11_gds,$(TOP)/10_final.done $(BANK)/11_gds.done,$(TOP)/final.def $(BANK)/final.gds flow/gds.py,\
+	$$(call MERGE_GDS,$(TOP),$(BANK)/pre_bank.lef,$(BANK)/final.gds) > $(TOP)/11_gds.log 2>&1))
+
 synth-top: $(TOP)/synth.done
 floorplan-top: $(TOP)/1_floorplan.done
 place-top: $(TOP)/6_detail_place.done
+route-top: $(TOP)/9_detail_route.done
+top: $(TOP)/11_gds.done
 
-# Layout pictures of the placed levels
-pictures: $(BANK)/6_detail_place.done $(TOP)/6_detail_place.done | $(FIGURES)
-	LEVEL=pre_bank FLOW_OUT=$(BANK) FIGURE=$(CURDIR)/$(FIGURES)/pre_bank_placed.png $(call PICTURE,flow/picture.tcl,$(BANK)/picture.log)
-	LEVEL=lancetfish_pre FLOW_OUT=$(TOP) FIGURE=$(CURDIR)/$(FIGURES)/lancetfish_pre_placed.png $(call PICTURE,flow/picture.tcl,$(TOP)/picture.log)
+# Feed points of the top's drop analysis, for [power] sources in its sign-off configuration
+power-sources: $(TOP)/2_pdn.done
+	$(call LAYOUT,lancetfish_pre,$(TOP),flow/power_sources.tcl,power_sources)
+
+# Layout pictures of the routed levels
+pictures: $(BANK)/10_final.done $(TOP)/10_final.done | $(FIGURES)
+	LEVEL=pre_bank FLOW_OUT=$(BANK) FIGURE=$(CURDIR)/$(FIGURES)/pre_bank_routed.png $(call PICTURE,flow/picture.tcl,$(BANK)/picture.log)
+	LEVEL=lancetfish_pre FLOW_OUT=$(TOP) FIGURE=$(CURDIR)/$(FIGURES)/lancetfish_pre_routed.png $(call PICTURE,flow/picture.tcl,$(TOP)/picture.log)
 
 clean-flow:
 	rm -rf $(FLOW)

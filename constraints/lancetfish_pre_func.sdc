@@ -43,9 +43,9 @@ set_input_delay {*}$outside_ahb -min 0 [get_ports {hresetn hsel haddr* htrans* h
 set_output_delay {*}$outside_ahb -max 1100 [get_ports {hrdata* hreadyout hresp}]
 set_output_delay {*}$outside_ahb -min 0 [get_ports {hrdata* hreadyout hresp}]
 
-# Engine reset and test ports, the scan ports against the clock of their chain
-set_input_delay {*}$outside -max 450 [get_ports {rst_n scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21]}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21]}]
+# Test ports, the scan ports against the clock of their chain
+set_input_delay {*}$outside -max 450 [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21]}]
 set_output_delay {*}$outside -max 450 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21]}]
 set_input_delay {*}$outside_ahb -max 450 [get_ports {scan_in[22] scan_in[23]}]
@@ -55,7 +55,10 @@ set_output_delay {*}$outside_ahb -min 0 [get_ports {scan_out[22] scan_out[23]}]
 
 # Engine reset
 # rst_n is asynchronous to both clocks and enters each through a two-flop synchronizer,
-# so only its latest arrival is bounded, to one clk period
+# so only its latest arrival is bounded, to one clk period. Its delay counts from the clock
+# edge, not from the tree's mean arrival, because the bound leaves clock latency out.
+set_input_delay -clock clk -max 450 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
 set_max_delay 1119 -ignore_clock_latency -from [get_ports rst_n]
 # rst_n has no hold relation to either clock
 set_false_path -hold -from [get_ports rst_n]
@@ -71,10 +74,11 @@ set_max_delay 2219 -ignore_clock_latency -from [get_ports hresetn] -to [get_pins
 set_max_delay 1119 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # Acknowledge toggles from clk into hclk synchronizers and the held snapshot word are bounded alike
 set_max_delay 1119 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-# The first synchronizer stages sample an unrelated clock, so they have no hold relation to it
-set_false_path -hold -from [get_clocks hclk] -to [get_pins {u_hreset_sync.meta*/D u_cfg_clk.u_*_sync.meta*/D}]
-# The same for the first stages in the hclk domain
-set_false_path -hold -from [get_clocks clk] -to [get_pins u_ahb_slave.u_*_sync.meta*/D]
+# The first synchronizer stages sample an unrelated clock, and the held words are stable while
+# a request is open, so no path from hclk to clk has a hold relation
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# The same from clk to hclk, for the acknowledge synchronizers and the held snapshot word
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
 # Scan paths
 # scan_en holds every flop on D in functional mode, so scan_in data is never captured and may take two cycles

@@ -28,8 +28,8 @@ set outside [at_mean_arrival clk]
 set outside_ahb [at_mean_arrival hclk]
 
 # Every port, against the clock of its chain or interface
-set_input_delay {*}$outside -max 3000 [get_ports {rst_n pkt_valid pkt_addr* pkt_len* scan_en test_mode}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n pkt_valid pkt_addr* pkt_len* scan_en test_mode}]
+set_input_delay {*}$outside -max 3000 [get_ports {pkt_valid pkt_addr* pkt_len* scan_en test_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {pkt_valid pkt_addr* pkt_len* scan_en test_mode}]
 set_input_delay {*}$outside -max 3000 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21]}]
 set_output_delay {*}$outside -max 3000 [get_ports {pkt_ready score_*}]
@@ -43,7 +43,10 @@ set_output_delay {*}$outside_ahb -max 3000 [get_ports {hrdata* hreadyout hresp s
 set_output_delay {*}$outside_ahb -min 0 [get_ports {hrdata* hreadyout hresp scan_out[22] scan_out[23]}]
 
 # Engine reset
-# rst_n is asynchronous to both clocks, so only its latest arrival is bounded, to one shift period
+# rst_n is asynchronous to both clocks, so only its latest arrival is bounded, to one shift
+# period. Its delay counts from the clock edge, because the bound leaves clock latency out.
+set_input_delay -clock clk -max 3000 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
 # rst_n has no hold relation to either clock
 set_false_path -hold -from [get_ports rst_n]
@@ -54,7 +57,8 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # The same from clk to hclk
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-# The first synchronizer stages sample an unrelated clock, so they have no hold relation to it
-set_false_path -hold -from [get_clocks hclk] -to [get_pins {u_hreset_sync.meta*/D u_cfg_clk.u_*_sync.meta*/D}]
-# The same for the first stages in the hclk domain
-set_false_path -hold -from [get_clocks clk] -to [get_pins u_ahb_slave.u_*_sync.meta*/D]
+# The first synchronizer stages sample an unrelated clock, and the held words are stable while
+# a request is open, so no path from hclk to clk has a hold relation
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# The same from clk to hclk
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

@@ -15,8 +15,10 @@ set signal_layers M2-M7
 # Buses between the hub and the partitions run over them on M6 and M7, so wires are estimated there
 set signal_wire_layers {M6 M7}
 
-# Strip of AHB region, way-0 partitions, hub and way-1 partitions
-set start_utilization 0.50
+# Strip of AHB region, way-0 partitions, hub and way-1 partitions. The hub starts at 40%,
+# because at 50% the clock tree, 3,500 hold buffers and repair filled its rows and global
+# route repair was taken back for want of room (RSZ-9988).
+set start_utilization 0.40
 set core_margin 2.16
 # Channels of 8.64 um keep rows between the partitions, for repeaters on the long nets
 set bank_channel 8.64
@@ -32,3 +34,25 @@ set scan_chains {clk {16 17 18 19 20 21} hclk {22 23}}
 
 # Placement
 set place_density 0.70
+
+# Clock trees. The clk tree is balanced against the partitions' insertion delay, which
+# their timing views give, and the hclk tree stays in the AHB region with its flops.
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set cts_root_buffer BUFx12_ASAP7_75t_R
+set cts_max_skew 30
+set cts_leaf_size 12
+
+# Share of tracks held back in global routing, by layer
+set routing_adjustment {M2 0.25 M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+
+# Repair after detailed routing. Nets of the hub reached 720 ps of slew on their routed wires,
+# against a limit of 320.
+set routed_repair 1
+
+# Fill after routing, in each threshold flavour, since a filler must match its row's implant
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Repair margins (ps)
+set setup_margin 10
+set hold_margin 15

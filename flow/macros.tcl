@@ -9,33 +9,41 @@ set core_top [expr {double([$core yMax]) / $dbu}]
 set macro_y_step 2.16
 
 if {$shape eq "bank"} {
-    # Three facing pairs in name order, with the last pair (the metadata SRAMs) in the middle
+    # Key SRAMs come first in name order, the metadata SRAM last
     set srams [lsort -dictionary [lmap inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $sram_master} continue
         $inst getName
     }]]
-    set pairs {}
-    foreach {west east} $srams { lappend pairs [list $west $east] }
-    set pairs [linsert [lrange $pairs 0 end-1] 1 [lindex $pairs end]]
+    lassign $srams key_west key_east meta
+    set core_right [expr {double([$core xMax]) / $dbu}]
+    set site_width 0.054
+    set y [expr {round(($core_bottom + $core_top - $sram_height) / 2 / $macro_y_step) * $macro_y_step}]
 
-    set y [expr {floor(($core_bottom + $core_top - $sram_height) / 2 / $macro_y_step) * $macro_y_step}]
-    set x [expr {$core_left + $logic_strip}]
-    foreach pair $pairs {
-        # The west macro is mirrored so that both pin edges face the channel
-        place_macro -macro_name [lindex $pair 0] -location [list $x $y] -orientation MY
-        place_macro -macro_name [lindex $pair 1] -location [list [expr {$x + $sram_width + $sram_channel}] $y] -orientation R0
-        set x [expr {$x + $pair_width}]
-    }
+    # The key pair faces across its channel, the west one mirrored so that both pin edges face in
+    set x_east [expr {floor(($core_right - $sram_width) / $site_width + 1e-9) * $site_width}]
+    set x_west [expr {$x_east - $sram_channel - $sram_width}]
+    place_macro -macro_name $key_east -location [list $x_east $y] -orientation R0
+    place_macro -macro_name $key_west -location [list $x_west $y] -orientation MY
 
-    # Channels only partly filled, to leave room for hold buffers at the SRAM inputs.
+    # The metadata SRAM stands back to back with the west key SRAM, pins facing the logic strip
+    set x_meta [expr {$x_west - $sram_gap - $sram_width}]
+    place_macro -macro_name $meta -location [list $x_meta $y] -orientation R0
+
+    # Channel only partly filled, to leave room for hold buffers at the SRAM inputs.
     # The blockage stops short of the row ends, where the end caps go.
     set inset [expr {$sram_halo + 0.54}]
-    set x [expr {$core_left + $logic_strip + $sram_width + $inset}]
-    foreach pair $pairs {
-        set blockage [odb::dbBlockage_create $block [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] \
-            [expr {round(($x + $sram_channel - 2 * $inset) * $dbu)}] [expr {round(($y + $sram_height) * $dbu)}]]
-        $blockage setMaxDensity $channel_density
-        set x [expr {$x + $pair_width}]
+    set blockage [odb::dbBlockage_create $block [expr {round(($x_west + $sram_width + $inset) * $dbu)}] [expr {round($y * $dbu)}] \
+        [expr {round(($x_east - $inset) * $dbu)}] [expr {round(($y + $sram_height) * $dbu)}]]
+    $blockage setMaxDensity $channel_density
+
+    # Bands along the row's north and south edges are kept from global placement, so that the
+    # channel's nets can fan out of its mouths. Without them global routing overflowed at the
+    # SRAM corners. The blockage is soft because taps stand in the bands.
+    set left [expr {round($x_meta * $dbu)}]
+    set right [expr {round(($x_east + $sram_width) * $dbu)}]
+    foreach {bottom top} [list [expr {$y - $mouth_band}] $y [expr {$y + $sram_height}] [expr {$y + $sram_height + $mouth_band}]] {
+        set blockage [odb::dbBlockage_create $block $left [expr {round($bottom * $dbu)}] $right [expr {round($top * $dbu)}]]
+        $blockage setSoft
     }
 } else {
     # Way 0 west of the hub from l3 to l0, way 1 east of it from l0 to l3

@@ -14,7 +14,7 @@ if {$::env(STEP) eq "global"} {
 
     # Port buffers and electrical repair, then setup against ideal clocks
     buffer_ports
-    repair_design -slew_margin 10 -cap_margin 10
+    repair_electrical
     repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_R/L
     repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_R/H
     detailed_placement
@@ -22,7 +22,7 @@ if {$::env(STEP) eq "global"} {
     repair_timing -setup -setup_margin 0 -repair_tns 100
 
     # Timing repair can leave a few slews over the limit
-    repair_design -slew_margin 10 -cap_margin 10
+    repair_electrical
 
     # Legal placement
     detailed_placement

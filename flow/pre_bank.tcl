@@ -7,23 +7,31 @@ set extra_layer_rc {}
 set signal_layers M2-M5
 set signal_wire_layers {}
 
-# Core at 53% of cells and macros, as wide as the SRAM row plus a logic strip at the pins
+# Core at 53% of cells and macros. Height over width follows from a strip of eight
+# partitions, hub and AHB region at about 6:1 (Partition floorplan in the specification).
 set start_utilization 0.53
-set core_margin 1.08
-set logic_strip 21.6
-set least_height 100
+set bank_aspect 1.6
+set core_margin 2.16
 
-# Three facing SRAM pairs in one row along the east edge
+# The two key SRAMs face across a channel and the metadata SRAM stands back to back with
+# the west one. The row stands in the middle of the height, so that the channel opens to
+# logic at both ends. A channel of 9 um left 969 nets to cross its mouths on 646 tracks
+# in global routing, so it is 18 um wide.
 set sram_master fakeram_256x128
-set sram_channel 9.0
+set sram_channel 18.0
+set sram_gap 0.0
 set sram_halo 0.54
+set logic_strip 18.0
+set logic_band 40.0
 
 # Pins on the west edge, which faces the hub for the way-1 copies
 set pin_edge left
 set pin_layer M4
 
-# The channels are filled to at most this share, to leave room for hold buffers at the SRAM inputs
+# The channel is filled to at most this share, to leave room for hold buffers at the SRAM
+# inputs, and bands at its mouths are left to the wires that leave it
 set channel_density 60
+set mouth_band 4.32
 
 # M1 and M2 rails, and M5 straps that are also the supply pins
 set power_pin_layer M5
@@ -33,4 +41,24 @@ set strap_pitch 10.8
 set scan_chains {clk {0 1}}
 
 # Placement
-set place_density 0.62
+set place_density 0.55
+
+# Clock tree, RVT like the flops (ps)
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set cts_root_buffer BUFx12_ASAP7_75t_R
+set cts_max_skew 30
+set cts_leaf_size 12
+
+# Share of tracks held back in global routing, by layer. M2 keeps more for pin access.
+set routing_adjustment {M2 0.25 M3 0.15 M4 0.15 M5 0.15}
+
+# No repair after detailed routing, since the partition met its limits on the routed wires
+set routed_repair 0
+
+# Fill after routing, in each threshold flavour, since a filler must match its row's implant
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Repair margins (ps). Hold inside a partition reads a few ps worse in flat timing of the top.
+set setup_margin 10
+set hold_margin 15

@@ -97,6 +97,29 @@ proc output_net {inst} {
     return $net
 }
 
+# The constant that synthesis drove scan_out with, through ties and buffers, loses its last
+# load when the port moves to a chain. It goes, since a net left behind under the port's
+# name reads as a second driver of the port in the written netlist.
+proc remove_dead_driver {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set loads 0
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+        }
+        if {$loads} return
+        set next "NULL"
+        if {$driver ne ""} {
+            if {![regexp {^(TIE|BUF|INV|HB)} [[$driver getMaster] getName]]} return
+            set input [$driver findITerm A]
+            if {$input ne "NULL"} { set next [$input getNet] }
+            odb::dbInst_destroy $driver
+        }
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
 dict for {root chains} $scan_chains {
     # Columns by x, one share of the flops for each chain
     set sorted [lsort -integer -index 0 [lmap inst [dict get $flops $root] {
@@ -141,13 +164,7 @@ dict for {root chains} $scan_chains {
         set old [$out_port getNet]
         $out_port disconnect
         $out_port connect $previous
-        if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
-            foreach iterm [$old getITerms] {
-                set inst [$iterm getInst]
-                if {[string match TIE* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
-            }
-            if {[llength [$old getITerms]] == 0} { odb::dbNet_destroy $old }
-        }
+        remove_dead_driver $old
         puts "scan stitch: chain $chain has [llength $order] flops, ends on [[lindex $order end] getName]"
     }
 }

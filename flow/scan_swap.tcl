@@ -48,6 +48,32 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
+# Every clock gate opens while shifting, so that chains pass through gated flops.
+# Synthesis ties the SE pin of inferred gates low, and a tie cell left without loads goes.
+set gates 0
+set ties {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set se [$inst findITerm SE]
+    set old [$se getNet]
+    if {$old eq $scan_en} continue
+    $se disconnect
+    $se connect $scan_en
+    if {$old ne "NULL"} { lappend ties $old }
+    incr gates
+}
+set removed 0
+foreach net [lsort -unique $ties] {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] || [llength [$net getBTerms]]} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match TIE* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst; incr removed }
+    }
+    odb::dbNet_destroy $net
+}
+puts "scan swap: $gates clock gates moved to scan_en, $removed tie cells removed"
+
 puts "scan swap: $swapped flops swapped"
 if {[llength $left]} {
     puts "scan swap: [llength $left] flops without a scan twin: [lrange $left 0 9]"

@@ -17,17 +17,23 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeram_256x128.lef
 foreach lef $extra_lefs { read_lef $lef }
 
-# One corner a session, the slow one unless CORNER names another
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+# The slow corner, or the corners that CORNERS names (the first one leads)
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]}]
+set corner [lindex $corners 0]
+if {[llength $corners] > 1} { define_corners {*}$corners }
 set nldm $platform/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-    foreach group {INVBUF SIMPLE AO OA} {
-        read_liberty [lindex [lsort [glob $nldm/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
+foreach library_corner $corners {
+    set scope [expr {[llength $corners] > 1 ? [list -corner $library_corner] : {}}]
+    foreach vt {RVT LVT SLVT} {
+        foreach group {INVBUF SIMPLE AO OA} {
+            read_liberty {*}$scope [lindex [lsort [glob $nldm/asap7sc7p5t_${group}_${vt}_${library_corner}_nldm_2*.lib.gz]] 0]
+        }
+        read_liberty {*}$scope [glob $nldm/asap7sc7p5t_SEQ_${vt}_${library_corner}_nldm_2*.lib]
     }
-    read_liberty [glob $nldm/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_2*.lib]
+    # The SRAM has a typical view only, which every corner shares
+    read_liberty {*}$scope $nldm/fakeram_256x128.lib
+    foreach lib $extra_libs { read_liberty {*}$scope [string map [list @CORNER@ [string tolower $library_corner]] $lib] }
 }
-read_liberty $nldm/fakeram_256x128.lib
-foreach lib $extra_libs { read_liberty [string map [list @CORNER@ [string tolower $corner]] $lib] }
 
 set sdc_func $project_dir/constraints/${level}_func.sdc
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF* DHL* DLL* *DC_ASAP7*}
@@ -42,8 +48,37 @@ proc open_stage {name} {
     if {[llength $::signal_wire_layers]} {
         set_wire_rc -signal -layers $::signal_wire_layers
     }
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_clock [all_clocks] }
     set_dont_use $::dont_use_cells
     set_routing_layers -signal $::signal_layers
+}
+
+# Electrical repair. scan_en and test_mode are constant in both modes, so the timer gives
+# their nets no slew and repair would leave their loads unbuffered, while sign-off still
+# judges those slews. Their case is lifted while the design is repaired.
+proc repair_electrical {} {
+    set held [get_ports -quiet {scan_en test_mode}]
+    unset_case_analysis $held
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 $held
+}
+
+# Figures of a stage, worst over the loaded corners and paths at each
+proc report_stage_timing {report_dir stage} {
+    set slack $report_dir/${stage}_slack.txt
+    report_worst_slack -max -digits 1 > $slack
+    report_tns -max -digits 1 >> $slack
+    report_worst_slack -min -digits 1 >> $slack
+    report_tns -min -digits 1 >> $slack
+    foreach corner $::corners {
+        set scope [expr {[llength $::corners] > 1 ? [list -corner $corner] : {}}]
+        set name [string tolower $corner]
+        report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 {*}$scope > $report_dir/${stage}_setup_$name.txt
+        report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 {*}$scope > $report_dir/${stage}_hold_$name.txt
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_electrical.txt
+    report_design_area > $report_dir/${stage}_area.txt
+    report_cell_usage > $report_dir/${stage}_cells.txt
 }
 
 proc save_stage {name} {

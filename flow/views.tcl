@@ -1,4 +1,4 @@
-# Views of the placed partition, Liberty for the session's CORNER and the LEF from the slow one
+# Views of the routed partition, Liberty for the session's CORNER and the LEF from the slow one
 
 source [file join [file dirname [info script]] setup.tcl]
 
@@ -13,8 +13,9 @@ close $sdc_text
 close $stripped
 set sdc_func $views_sdc
 
-open_stage 6_detail_place
-estimate_parasitics -placement
+set ::clock_tree_built 1
+open_stage final
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 
 set name [string tolower $corner]
 write_timing_model -library_name ${level}_$name $out_dir/${level}_$name.lib

@@ -59,3 +59,8 @@ scheme = "static"
 from = ["scan_en"]
 modes = ["shift"]
 reason = "scan enable is held for a whole shift"
+
+[[coverage.exclude]]
+module = "pre_bank"
+text = ["if (side_age[i] != '1) begin"]
+reason = "a side row is released by age 10, so its 4-bit age never reaches the saturation value 15"

@@ -264,6 +264,14 @@ Keys are matched against the relocation registers first and then the stash
 entries. An entry that enters the stash has used one attempt, so it gets
 three retries before it is dropped.
 
+A move that has been written is still held in its register until its report
+arrives, up to nine cycles later. If a packet evicts the moved key again in
+that window, the key would sit in two registers at once. So when a victim
+takes its register (edge A+8), any other entry that holds the victim's key is
+marked stale, like a cancelled one: it is no longer matched, and its report
+frees it without counting anything. Such an entry can only be a written
+move, since the key was just found in a bucket.
+
 Each level has six relocation registers (ids 0 to 5) and a four-entry stash
 (ids 8 to 11). A register holds a victim from its decision until its report,
 which is 16 cycles. Victims come at most once a frame, so six registers are
@@ -485,13 +493,42 @@ from hub to partition.
 Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
 
-An SRAM is 16.72 by 84 um with all its pins on its west edge on M4. Six SRAMs
-stand as three facing pairs: in each pair one macro is mirrored so that the
-two pin edges face each other across a channel that holds the compare and
-kept-row logic of those slots. The partition's own pins are on the edge that
-faces the hub. At 53% starting utilization (cells and macros over the core),
-the core is sized from the synthesized cell area; the run records give the
-figures.
+An SRAM is 16.72 by 84 um with all its pins on its west edge on M4. At
+``SLOTS`` = 4 a partition holds three of them. The two key SRAMs stand as a
+facing pair, the west one mirrored, so that both pin edges face a channel that
+holds the compare and kept-row logic of the key slots. The metadata SRAM
+stands back to back with the west key SRAM, with its pins facing the logic on
+the west side. The row of three sits in the middle of the height, so the
+channel opens into logic at both ends, and the partition's own pins are on the
+west edge, which faces the hub (the way-0 copies are mirrored).
+
+The channel is 18 um wide. At 9 um, global routing found 969 nets that had to
+leave the channel through its two mouths, against 646 vertical tracks on M3
+and M5, because M2 to M4 are blocked over the SRAMs. Bands of 4.32 um along
+the row's north and south edges are kept free of cells in global placement,
+so that these nets can fan out.
+
+The core is sized from the synthesized netlist at 53% starting utilization,
+with areas taken from the LEF footprints.
+
+====================================== =============
+Item                                   Area (um2)
+====================================== =============
+standard cells, synthesized            2,104
+three SRAMs, 3 x 16.72 x 84            4,213
+core, (2,104 + 4,213) / 0.53           11,920
+====================================== =============
+
+The shape follows from the top. With partitions of width ``w`` and height
+``h``, channels of 8.64 um, and the hub and AHB region holding the top's own
+7,150 um2 of cells at 40%, the strip is ``8w + 9 x 8.64 + 17,900/h`` wide and
+about ``h`` tall. A width of ``6h`` with ``w h`` = 11,920 would give ``h`` =
+144 um and ``w`` = 83 um, but the SRAM row (3 x 16.72 + 18 = 68.2 um) then
+leaves under 15 um of logic west of it. We keep at least 18 um there, at a
+height over width of 1.6. After snapping to sites and rows the core is 86.3
+by 138.2 um and the die, with a margin of 2.16 um, is 90.7 by 142.6 um. The
+strip then comes out at 6.4:1 (941 by 143 um of core, with a hub 122 um
+wide).
 
 Power
 ~~~~~
@@ -509,8 +546,10 @@ Clock structure
 ``clk`` enters above the hub and runs east and west along the strip into each
 partition's clock pin; the top's leaves are balanced against the partitions'
 insertion delay from their timing views. ``hclk`` stays inside the AHB
-region. Clock gates are ICG cells behind ``pre_clock_gate``, with the test
-enable on ``scan_en``.
+region. The kept rows are gated by ICG cells behind ``pre_clock_gate``, and
+synthesis infers further gates for register groups of eight or more flops
+with a common enable (never behind an instantiated gate). The test enable of
+every gate is on ``scan_en``, so the chains shift through gated flops.
 
 Scan
 ~~~~

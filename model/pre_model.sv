@@ -937,6 +937,15 @@ package pre_model_pkg;
         victims[l]++;
         if (free < 0) fail($sformatf("model: no free relocation register at level %0d", l));
         else begin
+          // another entry with the victim's key is a written move whose report is still on its way: stale
+          for (int i = 0; i < RELOC_REGS; i++)
+            if (relocation[l][i].used && !relocation[l][i].cancelling && relocation[l][i].key == old.key)
+              relocation[l][i].cancelling = 1;
+          for (int i = 0; i < STASH_ENTRIES; i++)
+            if (stash[l][i].used && !stash[l][i].cancelling && stash[l][i].key == old.key) begin
+              if (stash[l][i].retry_out) stash[l][i].cancelling = 1;
+              else stash[l][i].used = 0;
+            end
           relocation[l][free] = '{used: 1, cancelling: 0, retry_out: 0, attempts: 0, key: old.key,
                                   score: SCORE_W'(lowest_score[way]), stamp: p.epoch, way: 1 - way,
                                   bucket: hash_index(old.key, seed[l][1-way], 1 - way)};

@@ -805,9 +805,20 @@ module pre_bank
   assign res_data = res_q;
   assign scan_out = '0;
 
+`ifndef SYNTHESIS
+  // Checks start once a reset has been seen, so that a simulation from a
+  // random power-up state judges nothing before the reset has acted.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n_q) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Checks
   always_ff @(posedge clk) begin
-    if (reset_n_q) begin
+    if (checks_armed && reset_n_q) begin
       for (int m = 0; m < BANK_SRAMS; m++) begin
         logic [SIDE_ROWS+5:0] users;
         users = '0;
@@ -847,6 +858,8 @@ module pre_bank
       end
     end
   end
+
+`endif
 
   logic unused;
   assign unused = ^scan_in;

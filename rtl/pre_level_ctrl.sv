@@ -142,6 +142,17 @@ module pre_level_ctrl
   logic [EPOCH_W-1:0] match_stamp;
   logic [SCORE_W-1:0] prev_decayed;
 
+  // A victim's key held by another entry can only be a move that has been
+  // written and not yet reported, since the key was just found in a bucket.
+  // That entry is stale: it is no longer matched, and its report frees it.
+  logic [ENTRIES-1:0] stale;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      stale[e] = dec_victim && dec_victim_entry != ENTRY_W'(e) && entry_key[e] == dec_victim_key;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       match_early <= '0;
@@ -150,7 +161,7 @@ module pre_level_ctrl
         if (dec_victim && dec_victim_entry == ENTRY_W'(e)) begin
           match_early[e] <= dec_victim_key == stage_key;
         end else begin
-          match_early[e] <= entry_valid[e] && !entry_cancel[e] && entry_key[e] == stage_key;
+          match_early[e] <= entry_valid[e] && !entry_cancel[e] && !stale[e] && entry_key[e] == stage_key;
         end
       end
     end
@@ -486,7 +497,7 @@ module pre_level_ctrl
 
   assign apply_report = report_valid && report_known && entry_valid[report_entry];
   assign report_stash = report_entry >= ENTRY_W'(RELOC_REGS);
-  assign report_to_stash = apply_report && !entry_cancel[report_entry] && !report_stash && stash_free
+  assign report_to_stash = apply_report && !entry_cancel[report_entry] && !stale[report_entry] && !report_stash && stash_free
       && (report_outcome == OUTCOME_ABANDONED || report_outcome == OUTCOME_REFUSED);
 
   always_ff @(posedge clk) begin
@@ -529,6 +540,18 @@ module pre_level_ctrl
       end
 
       // The victim takes its register at A+8, with the sibling bucket
+      if (phase == 2'd2) begin
+        for (int e = 0; e < ENTRIES; e++) begin
+          if (stale[e] && entry_valid[e] && !entry_cancel[e]) begin
+            if (entry_running[e]) begin
+              entry_cancel[e] <= 1'b1;
+            end else begin
+              entry_valid[e] <= 1'b0;
+            end
+          end
+        end
+      end
+
       if (phase == 2'd2 && dec_victim) begin
         entry_valid[dec_victim_entry] <= 1'b1;
         entry_running[dec_victim_entry] <= 1'b1;
@@ -559,7 +582,7 @@ module pre_level_ctrl
       end
 
       if (apply_report) begin
-        if (entry_cancel[report_entry]) begin
+        if (entry_cancel[report_entry] || stale[report_entry]) begin
           entry_valid[report_entry] <= 1'b0;
           entry_cancel[report_entry] <= 1'b0;
         end else begin
@@ -682,7 +705,7 @@ module pre_level_ctrl
   logic [7:0][1:0] increment_next;
   logic report_move;
 
-  assign report_move = apply_report && !entry_cancel[report_entry];
+  assign report_move = apply_report && !entry_cancel[report_entry] && !stale[report_entry];
 
   always_comb begin
     increment_next = '0;
@@ -731,9 +754,19 @@ module pre_level_ctrl
   end
 
 `ifndef SYNTHESIS
+  // Checks start once a reset has been seen, so that a simulation from a
+  // random power-up state judges nothing before the reset has acted.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A key is in at most one way of a level
   always_ff @(posedge clk) begin
-    if (rst_n && decide) begin
+    if (checks_armed && rst_n && decide) begin
       assert (!(hit[0] && hit[1]))
         else $error("key %h hits in both ways", stage_key);
     end
@@ -741,7 +774,7 @@ module pre_level_ctrl
 
   // A victim always finds a free relocation register
   always_ff @(posedge clk) begin
-    if (rst_n && take_victim) begin
+    if (checks_armed && rst_n && take_victim) begin
       assert (register_free)
         else $error("victim with all relocation registers busy");
     end
@@ -749,14 +782,14 @@ module pre_level_ctrl
 
   // Victim relocation commands leave two edges after the decision (read at A+11, eight after A+3)
   property victim_command_timing;
-    @(posedge clk) disable iff (!rst_n || clear_command)
+    @(posedge clk) disable iff (!checks_armed || !rst_n || clear_command)
       (relocation_issue && !relocation_retry) |-> $past(take_victim, 2);
   endproperty
   assert property (victim_command_timing)
     else $error("victim relocation command out of step with its decision");
 
   property victim_command_sent;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!checks_armed || !rst_n)
       ($past(take_victim && register_free, 2) && relocation_enable) |-> (relocation_issue && !relocation_retry);
   endproperty
   assert property (victim_command_sent)
@@ -764,7 +797,7 @@ module pre_level_ctrl
 
   // Matchable entries hold distinct keys
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       for (int i = 0; i < ENTRIES; i++) begin
         for (int j = i + 1; j < ENTRIES; j++) begin
           assert (!(entry_valid[i] && !entry_cancel[i] && entry_valid[j] && !entry_cancel[j]

@@ -86,3 +86,14 @@ clocks. Cell counts leave out taps and fill.
      - 19,325
      - 12,925 (die)
      - :doc:`04-partition-signoff`
+   * - 05
+     - lancetfish_pre
+     - routed, whole sign-off run
+     - -84
+     - -940
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 156,137 (all levels)
+     - 138,897 (die)
+     - :doc:`05-top-signoff`

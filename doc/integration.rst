@@ -69,7 +69,9 @@ clock domains. In ``shift`` mode every clock gate is held open by
 Views
 -----
 
-``make`` builds the hand-off views of the block under ``build/``: GDS, LEF,
-Liberty for the SS, TT and FF corners, the final netlist, SPEF and the SDC
-of each mode. The SRAM timing comes from a typical-only Liberty, so every
-figure that depends on it is an estimate.
+``make handoff`` gathers the hand-off views under ``build/handoff``: the
+top's GDS, DEF and SPEF, its synthesized netlist, each SDC, and the
+partition's GDS, SPEF, LEF and Liberty for the SS, TT and FF corners. The
+top's own LEF and Liberty and its routed netlist are not written yet. The
+SRAM timing comes from a typical-only Liberty, so every figure that depends
+on it is an estimate.

@@ -314,3 +314,26 @@ own-faults-fast-clock:
 .PHONY: $(addprefix ci-,$(CI_STEPS)) $(addprefix faults-,$(FAULT_CASES)) \
 	$(addprefix own-,$(filter-out timing-%,$(OWN_STEPS))) $(addprefix own-faults-,$(OWN_FAULT_CASES)) \
 	check-placed-bank check-partition-bank check-utilization-bank early-bank early-top equivalence-bank equivalence-fault
+
+# Whole sign-off from a clean checkout: both levels to GDS, the sign-off
+# command on each level, then the project's own checks. Every step runs, and
+# the target fails if any of them did.
+.PHONY: signoff handoff
+signoff:
+	$(MAKE) bank top
+	status=0; \
+	signoff run signoff/pre_bank.toml --out build/signoff/pre_bank || status=1; \
+	signoff run signoff/lancetfish_pre.toml --out build/signoff/lancetfish_pre || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# Hand-off views for chip integration, gathered from the flow's outputs
+HANDOFF := build/handoff
+handoff: bank top
+	mkdir -p $(HANDOFF)
+	cp build/flow/lancetfish_pre/final.gds build/flow/lancetfish_pre/final.def build/flow/lancetfish_pre/final.spef $(HANDOFF)/
+	cp build/flow/lancetfish_pre/synth/lancetfish_pre.v $(HANDOFF)/lancetfish_pre_synth.v
+	cp build/flow/pre_bank/final.gds $(HANDOFF)/pre_bank.gds
+	cp build/flow/pre_bank/final.spef $(HANDOFF)/pre_bank.spef
+	cp build/flow/pre_bank/pre_bank.lef build/flow/pre_bank/pre_bank_ss.lib build/flow/pre_bank/pre_bank_tt.lib build/flow/pre_bank/pre_bank_ff.lib $(HANDOFF)/
+	cp constraints/lancetfish_pre_func.sdc constraints/lancetfish_pre_shift.sdc $(HANDOFF)/

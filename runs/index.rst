@@ -90,7 +90,7 @@ clocks. Cell counts leave out taps and fill.
      - lancetfish_pre
      - routed, whole sign-off run
      - -84
-     - -940
+     - -1,966
      - +4.3 (FF)
      - 0
      - 0

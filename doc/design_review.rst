@@ -57,7 +57,7 @@ Ordinary operation
      - medium
      - A stash hit cancels the running move and reinserts the entry with
        the packet's own write.
-     - ``stash``
+     - ``moves``
 
 Limits, errors and mode changes
 -------------------------------
@@ -155,7 +155,7 @@ Second reading
      - high
      - A kept side row records every slot written since its read, and a
        move whose chosen slot was written is abandoned.
-     - ``miss``
+     - ``moves``
    * - R2
      - Three relocation registers ran out in a sustained miss flood, and
        the partition needed a fourth kept row.
@@ -169,7 +169,7 @@ Second reading
      - high
      - A stash hit reinserts the entry with the packet's write and cancels
        the move.
-     - ``stash``
+     - ``moves``, ``stash``
    * - R4
      - ``hresetn`` alone reset the seeds under a live table, so a key could
        end up in both ways.

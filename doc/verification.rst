@@ -32,6 +32,9 @@ miss         new keys into one bucket pair with a victim every frame, all aimed
 stash        a flood keeps one bucket in flight, so moves are abandoned, the
              stash overflows and entries run out of attempts; hits on stashed
              keys; the stash drains to zero in ``STATUS``
+moves        a relocation whose chosen slot a later insert takes is abandoned and
+             retried; a flooding prefix is evicted and hit every frame through
+             cancel, abandon and stash, and keeps its whole score
 epoch        a short epoch length set before a flush; decay over 18 epochs;
              ``EPOCH``; an entry older than 4,096 epochs removed by the scrub
 rst          ``rst_n`` alone in mid-traffic; ERROR on counter and status reads
@@ -60,3 +63,8 @@ Known gaps
 * Counter saturation at 2^32 - 1 is not reached.
 * The scan ports are not exercised by this bench; the scan chains are
   checked by a shift simulation of the netlists.
+* No run yet evicts a key again in the few cycles between its relocation
+  write and the report of it, so the stale marking of the old register is
+  exercised by no directed test.
+* Moves into way 0 are never sustained, and scrubs run in few partitions,
+  which leaves most of the surviving mutants (20 of 30 and 11 of 20 caught).

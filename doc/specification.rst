@@ -50,8 +50,9 @@ Keys live in ``SLOTS/2`` key SRAMs (two 64-bit keys per 128-bit row) and the
 metadata in ``ceil(SLOTS/4)`` metadata SRAMs (four fields per row). Slot
 ``s`` has its key in key SRAM ``s/2`` at bits ``64*(s%2)`` upward and its
 field in metadata SRAM ``s/4`` at bits ``32*(s%4)`` upward. Every SRAM of a
-partition is addressed by the bucket number. At ``SLOTS`` = 8 a partition has
-four key SRAMs and two metadata SRAMs, 48 SRAMs in all. The SRAMs have no
+partition is addressed by the bucket number. ``SLOTS`` is 4, so a partition
+has two key SRAMs and one metadata SRAM, 24 SRAMs in all (at 8 slots it would
+be four and two, 48 in all). The SRAMs have no
 write mask, so every write is a whole 128-bit row.
 
 The key of a level is the packet's source address cut to the level's prefix
@@ -467,14 +468,19 @@ Item                     Figure    Derivation
 ======================== ========= =============================================
 kept rows per partition  5         2 lookup rows (life A+4 to A+10, one new per
                                    frame) and 3 side rows (life r+1 to r+8)
-kept row                 768 bits  8 keys of 64 and 8 metadata fields of 32
-row flops per partition  3,840     5 rows of 768
+kept row                 384 bits  4 keys of 64 and 4 metadata fields of 32
+row flops per partition  1,920     5 rows of 384
 relocation registers     6         life 16 cycles, one victim a frame
-SRAMs                    48        8 partitions, 4 key and 2 metadata each
+SRAMs                    24        8 partitions, 2 key and 1 metadata each
 ======================== ========= =============================================
 
-The cell counts of the first synthesis, and the choice of ``SLOTS`` that
-follows from them, are in the run records (runs/).
+``SLOTS`` was chosen from the cell counts of the first synthesis. At 8 slots
+a partition synthesized to 24,564 cells and placed at 29,141, and the top
+placed at 72,921, about 306,000 placed cells in all. At 4 slots the partition
+synthesized to 13,860, and the whole design placed and routed at 156,137 cells,
+which is nearest the 185,000 of the requirements among the accepted values
+(6 slots would give about 257,000). Throughput does not depend on it. The run
+records give the details.
 
 Floorplan
 ---------

@@ -434,7 +434,7 @@ counters and the read snapshot.
 Partition
 ~~~~~~~~~
 
-``pre_bank`` registers its command word, drives the six SRAMs through
+``pre_bank`` registers its command word, drives its three SRAMs through
 ``pre_sram`` wrappers, keeps two lookup rows and three side rows, computes
 the lookup results and relocation choices, arbitrates the R and W slots,
 runs the scrub and the metadata clear, and registers its result word. Every

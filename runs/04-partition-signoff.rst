@@ -28,8 +28,9 @@ Five items failed:
 
 * ``gatesim``: the RTL assertions of the level controller fired at the first
   clock edge of a random power-up start, before the reset had acted
-  ("entries 1 and 2 hold key ..."). The checks now wait until a reset has been
-  seen.
+  ("entries 1 and 2 hold key ..."). Since commit f3c13b2 the checks wait until
+  a reset has been seen, and a gate-simulation run on that RTL (out folder
+  ``bank_gs``, the same partition netlist) passed all 12 items in 621 s.
 * ``structure``: ``scan_out[0]`` and ``scan_out[1]`` each had two drivers,
   the last flop of the chain and the tie cell that drives them in the RTL.
 * ``coverage``: 80.2% of lines and 71.5% of branches, because the

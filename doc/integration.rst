@@ -53,7 +53,7 @@ Modes and constraints
 
 There are two modes, each with its own SDC in ``constraints/``:
 ``func`` (``scan_en`` and ``test_mode`` at 0) and ``shift`` (``scan_en`` at
-1, both clocks at 10 ns). The SDCs source the sign-off command's helper for
+1, both clocks at 10 ns). The SDCs source the sign-off command's SDC procedures for
 the mean clock arrival, so the chip's own constraints should take the
 budgets above rather than read these files.
 

@@ -42,3 +42,11 @@ Five items failed:
 
 The SRAM timing comes from a typical-only Liberty, so the slacks through the
 SRAMs and the SRAM power are estimates.
+
+Lines from the report (``pre_bank_full``)::
+
+    pass setup/func/SS: 0.07662 ns (at least 0), stage_decayed[33]$_DFF_P_/QN to side_slot[4]$_SDFFE_PP0P_/D
+    pass drop/VDD: 0.33371 % (at most 1), 2.34 mV at clkbuf_leaf_10_clk (60.048, 123.39)
+    pass port_skew/func/SS/clk: 0.020758 ns (at most 0.05595); 0 of 336 port registers over
+    pass deck: ran 258 rules
+    fail mutants/all: 26.667 % (at least 85), 8 of 30 caught (3 others proved equivalent)

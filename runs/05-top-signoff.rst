@@ -36,3 +36,13 @@ the function leaves unread (``pkt_addr[63:0]``, ``pkt_len[6:0]``,
 run (``top_sc``) passes both. Gate simulation failed on the partitions'
 assertions at power-up, which commit f3c13b2 addresses. None of the checks
 was rerun on that commit's RTL.
+
+Lines from the report (``top_full``)::
+
+    fail setup/func/SS: -0.083504 ns (at least 0), rst_hub_n$_DFF_P_/QN to
+        g_level[3].u_level_ctrl.result[0][156]$_DFF_P_/D; 135 of 23195 endpoints miss
+    fail drop/VDD: 7.1367 % (at most 2), 50 mV at u_bank_l1_w1 (694.662, 73.44)
+    fail drop/VSS: 6.767 % (at most 2), 47.4 mV at u_bank_l3_w1 (893.082, 73.44)
+    fail slew/func/SS: 27 pins over; worst load_slew36824/A 0.527 ns (at most 0.32)
+    fail mutants/all: 66.667 % (at least 85), 20 of 30 caught (1 set aside)
+    fail mutants/control: 55 % (at least 70), 11 of 20 caught

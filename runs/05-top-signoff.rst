@@ -34,8 +34,10 @@ the function leaves unread (``pkt_addr[63:0]``, ``pkt_len[6:0]``,
 ``haddr[1:0]``, ``htrans[0]``) and 4,031 crossings without an entry. With
 ``[[allow]]`` and ``[[crossing]]`` entries added, a ``structure,crossings``
 run (``top_sc``) passes both. Gate simulation failed on the partitions'
-assertions at power-up, which commit f3c13b2 addresses. None of the checks
-was rerun on that commit's RTL.
+assertions at power-up; with commit f3c13b2, whose assertions wait for a
+reset, a gate-simulation run on the same netlists (``top_gs``) passed all 22
+items, every bench run on the synthesized and final netlists from random
+starts and all ones. The other checks were not rerun on that commit's RTL.
 
 Lines from the report (``top_full``)::
 

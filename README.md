@@ -51,8 +51,8 @@ routing and GDS of both levels; the partition's LEF and Liberty views; the
 CI target and the project's own checks.
 
 Open: top setup (-83.5 ps on the hub reset's fanout), top slew and IR drop,
-mutants under the bars, the top's gate simulation and the whole runs on the
-RTL of commit f3c13b2 (the partition's gate simulation passes on it), the
+mutants under the bars, the whole runs on the RTL of commit f3c13b2 (gate
+simulation of both levels passes on it, runs bank_gs and top_gs), the
 top's own views and routed netlist for hand-off, RTL freeze, and the
 functional ECO. `make ci` passes all seven of its steps from a fresh clone
 in about 15 minutes.

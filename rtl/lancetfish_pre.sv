@@ -35,7 +35,12 @@ module lancetfish_pre
 
   // Resets
   logic rst_n_sync;
-  logic rst_hub_n;
+  logic rst_engine_n;
+  logic rst_ingress_n;
+  logic rst_config_n;
+  logic rst_merge_n;
+  logic [LEVELS-1:0] rst_level_n;
+  logic [LEVELS-1:0][WAYS-1:0] rst_bank_n;
   logic hreset_clk_n;
 
   pre_reset_sync u_reset_sync (
@@ -45,8 +50,15 @@ module lancetfish_pre
     .rst_n_out(rst_n_sync)
   );
 
+  // One reset copy for each unit and partition. A single hub register drove the
+  // whole strip and missed setup, and these copies are placed beside their loads.
   always_ff @(posedge clk) begin
-    rst_hub_n <= rst_n_sync;
+    rst_engine_n <= rst_n_sync;
+    rst_ingress_n <= rst_n_sync;
+    rst_config_n <= rst_n_sync;
+    rst_merge_n <= rst_n_sync;
+    rst_level_n <= {LEVELS{rst_n_sync}};
+    rst_bank_n <= {LEVELS*WAYS{rst_n_sync}};
   end
 
   pre_sync u_hreset_sync (
@@ -109,7 +121,7 @@ module lancetfish_pre
 
   pre_engine_ctrl u_engine_ctrl (
     .clk(clk),
-    .rst_n(rst_hub_n),
+    .rst_n(rst_engine_n),
     .enable(enable),
     .epoch_length(epoch_length),
     .flush_request(flush_request),
@@ -138,7 +150,7 @@ module lancetfish_pre
 
   pre_ingress u_ingress (
     .clk(clk),
-    .rst_n(rst_hub_n),
+    .rst_n(rst_ingress_n),
     .phase(phase),
     .accept(accept),
     .prefix(pkt_addr[127:64]),
@@ -168,7 +180,7 @@ module lancetfish_pre
   for (genvar l = 0; l < LEVELS; l++) begin : g_level
     pre_level_ctrl u_level_ctrl (
       .clk(clk),
-      .rst_n(rst_hub_n),
+      .rst_n(rst_level_n[l]),
       .phase(phase),
       .clear_command(clear_command),
       .relocation_enable(relocation_enable),
@@ -192,35 +204,35 @@ module lancetfish_pre
   end
 
   pre_bank u_bank_l0_w0 (
-    .clk(clk), .rst_n(rst_hub_n), .cmd_data(cmd_data[0][0]), .res_data(res_data[0][0]),
+    .clk(clk), .rst_n(rst_bank_n[0][0]), .cmd_data(cmd_data[0][0]), .res_data(res_data[0][0]),
     .scan_en(scan_en), .scan_in(scan_in[1:0]), .scan_out(scan_out[1:0])
   );
   pre_bank u_bank_l0_w1 (
-    .clk(clk), .rst_n(rst_hub_n), .cmd_data(cmd_data[0][1]), .res_data(res_data[0][1]),
+    .clk(clk), .rst_n(rst_bank_n[0][1]), .cmd_data(cmd_data[0][1]), .res_data(res_data[0][1]),
     .scan_en(scan_en), .scan_in(scan_in[3:2]), .scan_out(scan_out[3:2])
   );
   pre_bank u_bank_l1_w0 (
-    .clk(clk), .rst_n(rst_hub_n), .cmd_data(cmd_data[1][0]), .res_data(res_data[1][0]),
+    .clk(clk), .rst_n(rst_bank_n[1][0]), .cmd_data(cmd_data[1][0]), .res_data(res_data[1][0]),
     .scan_en(scan_en), .scan_in(scan_in[5:4]), .scan_out(scan_out[5:4])
   );
   pre_bank u_bank_l1_w1 (
-    .clk(clk), .rst_n(rst_hub_n), .cmd_data(cmd_data[1][1]), .res_data(res_data[1][1]),
+    .clk(clk), .rst_n(rst_bank_n[1][1]), .cmd_data(cmd_data[1][1]), .res_data(res_data[1][1]),
     .scan_en(scan_en), .scan_in(scan_in[7:6]), .scan_out(scan_out[7:6])
   );
   pre_bank u_bank_l2_w0 (
-    .clk(clk), .rst_n(rst_hub_n), .cmd_data(cmd_data[2][0]), .res_data(res_data[2][0]),
+    .clk(clk), .rst_n(rst_bank_n[2][0]), .cmd_data(cmd_data[2][0]), .res_data(res_data[2][0]),
     .scan_en(scan_en), .scan_in(scan_in[9:8]), .scan_out(scan_out[9:8])
   );
   pre_bank u_bank_l2_w1 (
-    .clk(clk), .rst_n(rst_hub_n), .cmd_data(cmd_data[2][1]), .res_data(res_data[2][1]),
+    .clk(clk), .rst_n(rst_bank_n[2][1]), .cmd_data(cmd_data[2][1]), .res_data(res_data[2][1]),
     .scan_en(scan_en), .scan_in(scan_in[11:10]), .scan_out(scan_out[11:10])
   );
   pre_bank u_bank_l3_w0 (
-    .clk(clk), .rst_n(rst_hub_n), .cmd_data(cmd_data[3][0]), .res_data(res_data[3][0]),
+    .clk(clk), .rst_n(rst_bank_n[3][0]), .cmd_data(cmd_data[3][0]), .res_data(res_data[3][0]),
     .scan_en(scan_en), .scan_in(scan_in[13:12]), .scan_out(scan_out[13:12])
   );
   pre_bank u_bank_l3_w1 (
-    .clk(clk), .rst_n(rst_hub_n), .cmd_data(cmd_data[3][1]), .res_data(res_data[3][1]),
+    .clk(clk), .rst_n(rst_bank_n[3][1]), .cmd_data(cmd_data[3][1]), .res_data(res_data[3][1]),
     .scan_en(scan_en), .scan_in(scan_in[15:14]), .scan_out(scan_out[15:14])
   );
 
@@ -230,7 +242,7 @@ module lancetfish_pre
   // Configuration, counters and snapshot on the clk side
   pre_cfg_clk u_cfg_clk (
     .clk(clk),
-    .rst_n(rst_hub_n),
+    .rst_n(rst_config_n),
     .hreset_n(hreset_clk_n),
     .config_request(config_request),
     .config_index(config_index),
@@ -260,7 +272,7 @@ module lancetfish_pre
 
   pre_merge u_merge (
     .clk(clk),
-    .rst_n(rst_hub_n),
+    .rst_n(rst_merge_n),
     .phase(phase),
     .decision_valid(decision_valid),
     .decision_score(decision_score),

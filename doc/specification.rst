@@ -369,9 +369,11 @@ cells and nets and 10% on the SRAMs, whose Liberty is typical only. Figures
 that depend on the SRAM model are estimates.
 
 ``rst_n`` is asynchronous to everything and passes a two-flop synchronizer
-in the ``clk`` domain. Its synchronized copy is registered once more at the
-hub and once inside each partition, so the whole engine leaves reset within
-one cycle and starts a clear. Every register resets synchronously, because
+in the ``clk`` domain. Its synchronized copy is registered once more in a
+copy for each unit of the hub and each partition (placed beside its loads, as
+one register could not drive the whole strip within a cycle), and once more
+inside each partition, so the whole engine leaves reset within one cycle and
+starts a clear. Every register resets synchronously, because
 ASAP7 has no scan flop with an asynchronous reset.
 
 ``hresetn`` is released on an ``hclk`` edge by the fabric, so the slave
@@ -545,6 +547,26 @@ budget for each rail is shared out as 1% inside a partition and 2% at the
 top, at 5 mW for each SRAM and the workload's activity. The top's supplies
 are fed at points on the M9 straps 50 um apart for each rail, which stand for
 the chip's bump array.
+
+The grid is sized for the partitions, which draw nearly all of the current
+(27.5 mW each in the workload, most of it in the SRAMs).
+
+======== ===================================================================
+Layer    Straps (width and pitch for each rail)
+======== ===================================================================
+M5       partition supply pins, 0.216 um every 5.4 um
+M6       top, 0.288 um every 5.4 um over cells and partitions
+M7       top, 1.2 um every 5.4 um over the partitions, 0.544 um every 10.8 um elsewhere
+M8, M9   top, 2.0 um (the widest the kit allows) every 7.2 um
+======== ===================================================================
+
+The drop analysis draws a partition's current at the middle of its supply
+pins, so the current of a whole partition passes the vias at mid-height.
+With straps at 10.8 um in the partition, 0.544 um M7 and 1.6 um M8 and M9
+straps every 25 um at the top, the drop was 7.1% (the top's run 05). The
+denser partition pins, the M7 over the partitions and the M8 and M9 mesh
+each took off a share of it, and a grid-only estimate of the present sizes
+gave 1.3% on ``VDD``.
 
 Clock structure
 ~~~~~~~~~~~~~~~

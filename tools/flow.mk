@@ -8,7 +8,7 @@ export THREADS PLATFORM_DIR
 SYNTHESIZE = gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) > $(2)/synth.log 2>&1
 
 # Layout stage: LEVEL OUT_DIR SCRIPT LOG
-LAYOUT = LEVEL=$(1) FLOW_OUT=$(2) laypnr -threads $(THREADS) -no_init -no_splash -exit $(3) > $(2)/$(4).log 2>&1
+LAYOUT = LEVEL=$(1) FLOW_OUT=$(2) ROUTED_REPAIR=$(CURDIR)/tools/routed_repair.tcl laypnr -threads $(THREADS) -no_init -no_splash -exit $(3) > $(2)/$(4).log 2>&1
 
 # Pictures: DEF-reading script, in the open GUI build without a display
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1

@@ -62,7 +62,7 @@ $(eval $(call stage,$(BANK),7_cts,$(BANK)/6_detail_place.done,$(BANK)/6_detail_p
 	CORNERS="SS FF" $$(call LAYOUT,pre_bank,$(BANK),flow/cts.tcl,7_cts)))
 $(eval $(call stage,$(BANK),8_global_route,$(BANK)/7_cts.done,$(BANK)/7_cts.odb flow/route.tcl $(BANK_COMMON),\
 	STEP=global CORNERS="SS FF" $$(call LAYOUT,pre_bank,$(BANK),flow/route.tcl,8_global_route)))
-$(eval $(call stage,$(BANK),9_detail_route,$(BANK)/8_global_route.done,$(BANK)/8_global_route.odb flow/route.tcl $(BANK_COMMON),\
+$(eval $(call stage,$(BANK),9_detail_route,$(BANK)/8_global_route.done,$(BANK)/8_global_route.odb flow/route.tcl tools/routed_repair.tcl $(BANK_COMMON),\
 	STEP=detail $$(call LAYOUT,pre_bank,$(BANK),flow/route.tcl,9_detail_route)))
 $(eval $(call stage,$(BANK),10_final,$(BANK)/9_detail_route.done,$(BANK)/9_detail_route.odb flow/finish.tcl $(BANK_COMMON),\
 	CORNERS="SS FF" $$(call LAYOUT,pre_bank,$(BANK),flow/finish.tcl,10_final)))
@@ -100,7 +100,7 @@ $(eval $(call stage,$(TOP),7_cts,$(TOP)/6_detail_place.done,$(TOP)/6_detail_plac
 	CORNERS="SS FF" $$(call LAYOUT,lancetfish_pre,$(TOP),flow/cts.tcl,7_cts)))
 $(eval $(call stage,$(TOP),8_global_route,$(TOP)/7_cts.done,$(TOP)/7_cts.odb flow/route.tcl $(TOP_LAYOUT),\
 	STEP=global CORNERS="SS FF" $$(call LAYOUT,lancetfish_pre,$(TOP),flow/route.tcl,8_global_route)))
-$(eval $(call stage,$(TOP),9_detail_route,$(TOP)/8_global_route.done,$(TOP)/8_global_route.odb flow/route.tcl $(TOP_LAYOUT),\
+$(eval $(call stage,$(TOP),9_detail_route,$(TOP)/8_global_route.done,$(TOP)/8_global_route.odb flow/route.tcl tools/routed_repair.tcl $(TOP_LAYOUT),\
 	STEP=detail CORNERS="SS FF" $$(call LAYOUT,lancetfish_pre,$(TOP),flow/route.tcl,9_detail_route)))
 $(eval $(call stage,$(TOP),10_final,$(TOP)/9_detail_route.done,$(TOP)/9_detail_route.odb flow/finish.tcl $(TOP_LAYOUT),\
 	CORNERS="SS FF" $$(call LAYOUT,lancetfish_pre,$(TOP),flow/finish.tcl,10_final)))

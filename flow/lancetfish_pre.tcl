@@ -55,4 +55,8 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 
 # Repair margins (ps)
 set setup_margin 10
+
+# Wires over the partitions came out up to three times longer when routed than their
+# estimates, so slews get a wider margin here
+set slew_margin 30
 set hold_margin 15

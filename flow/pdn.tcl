@@ -13,7 +13,7 @@ if {$shape eq "bank"} {
     define_pdn_grid -name core -voltage_domains CORE -pins $power_pin_layer
     add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3 -extend_to_core_ring
+    add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing 0.072 -pitch $strap_pitch -offset 0.3 -extend_to_core_ring
     add_pdn_connect -grid core -layers {M1 M2}
     add_pdn_connect -grid core -layers {M2 M5}
 
@@ -28,8 +28,8 @@ if {$shape eq "bank"} {
     add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
     add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
     add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
-    add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 2.0
-    add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 2.0
+    add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 7.2 -offset 2.0
+    add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch 7.2 -offset 2.0
     add_pdn_connect -grid core -layers {M1 M2}
     add_pdn_connect -grid core -layers {M2 M5}
     add_pdn_connect -grid core -layers {M5 M6}
@@ -38,11 +38,14 @@ if {$shape eq "bank"} {
     add_pdn_connect -grid core -layers {M7 M8}
     add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-    # M6 straps over the partitions reach their M5 supply pins
+    # M6 and M7 straps over the partitions reach their M5 supply pins. Their M7 is dense
+    # because the partitions draw nearly all of the current, while M7 carries few signals.
     define_pdn_grid -name bank -voltage_domains CORE -macro -cells $bank_master -halo {0.5 0.5 0.5 0.5}
     add_pdn_stripe -grid bank -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+    add_pdn_stripe -grid bank -layer M7 -width 1.2 -spacing 1.2 -pitch 5.4 -offset 1.0
     add_pdn_connect -grid bank -layers {M5 M6}
     add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.078 0.078}
+    add_pdn_connect -grid bank -layers {M7 M8}
 }
 
 pdngen

@@ -33,9 +33,11 @@ set pin_layer M4
 set channel_density 60
 set mouth_band 4.32
 
-# M1 and M2 rails, and M5 straps that are also the supply pins
+# M1 and M2 rails, and M5 straps that are also the supply pins. The top's drop analysis
+# draws the partition's current at the middle of each strap, so the straps are dense and wide.
 set power_pin_layer M5
-set strap_pitch 10.8
+set strap_pitch 5.4
+set strap_width 0.216
 
 # Scan
 set scan_chains {clk {0 1}}
@@ -61,4 +63,5 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 
 # Repair margins (ps). Hold inside a partition reads a few ps worse in flat timing of the top.
 set setup_margin 10
+set slew_margin 10
 set hold_margin 15

@@ -51,10 +51,9 @@ if {$::env(STEP) eq "global"} {
         -top_routing_layer $top_layer -verbose 1
 
     # Repair on extracted parasitics, where routed wires broke limits that the global routes met
+    # The router's own step, named by ROUTED_REPAIR, since OpenROAD has no single command for it
     if {$routed_repair} {
-        repair_routed_timing -setup_margin 0 -hold_margin 5 \
-            -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-            -design_args {-slew_margin 10 -cap_margin 10}
+        source $::env(ROUTED_REPAIR)
     }
 
     # ASAP7's technology LEF has no antenna rules, so this count documents a clean zero

@@ -59,7 +59,7 @@ proc open_stage {name} {
 proc repair_electrical {} {
     set held [get_ports -quiet {scan_en test_mode}]
     unset_case_analysis $held
-    repair_design -slew_margin 10 -cap_margin 10
+    repair_design -slew_margin $::slew_margin -cap_margin 10
     set_case_analysis 0 $held
 }
 

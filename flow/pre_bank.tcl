@@ -36,7 +36,7 @@ set mouth_band 4.32
 # M1 and M2 rails, and M5 straps that are also the supply pins. The top's drop analysis
 # draws the partition's current at the middle of each strap, so the straps are dense and wide.
 set power_pin_layer M5
-set strap_pitch 5.4
+set strap_pitch 2.7
 set strap_width 0.216
 
 # Scan
@@ -54,8 +54,9 @@ set cts_leaf_size 12
 # Share of tracks held back in global routing, by layer. M2 keeps more for pin access.
 set routing_adjustment {M2 0.25 M3 0.15 M4 0.15 M5 0.15}
 
-# No repair after detailed routing, since the partition met its limits on the routed wires
-set routed_repair 0
+# Repair after detailed routing, for hold on the routed wires (3.6 ps short on two scan
+# inputs at FF without it)
+set routed_repair 1
 
 # Fill after routing, in each threshold flavour, since a filler must match its row's implant
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

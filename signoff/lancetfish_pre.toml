@@ -27,9 +27,10 @@ gds = "build/flow/pre_bank/final.gds"
 lib = { slow = "build/flow/pre_bank/pre_bank_ss.lib", typical = "build/flow/pre_bank/pre_bank_tt.lib", fast = "build/flow/pre_bank/pre_bank_ff.lib" }
 
 # Feed points 50 um apart on each rail's M9 straps, standing for the bump array
+# (written by flow/power_sources.tcl, make power-sources)
 [power]
-sources.VDD = [["M9", 7.360, 27.151], ["M9", 7.360, 77.151], ["M9", 7.360, 127.151], ["M9", 57.360, 27.151], ["M9", 57.360, 77.151], ["M9", 57.360, 127.151], ["M9", 107.360, 27.151], ["M9", 107.360, 77.151], ["M9", 107.360, 127.151], ["M9", 157.360, 27.151], ["M9", 157.360, 77.151], ["M9", 157.360, 127.151], ["M9", 207.360, 27.151], ["M9", 207.360, 77.151], ["M9", 207.360, 127.151], ["M9", 257.360, 27.151], ["M9", 257.360, 77.151], ["M9", 257.360, 127.151], ["M9", 307.360, 27.151], ["M9", 307.360, 77.151], ["M9", 307.360, 127.151], ["M9", 357.360, 27.151], ["M9", 357.360, 77.151], ["M9", 357.360, 127.151], ["M9", 407.360, 27.151], ["M9", 407.360, 77.151], ["M9", 407.360, 127.151], ["M9", 457.360, 27.151], ["M9", 457.360, 77.151], ["M9", 457.360, 127.151], ["M9", 507.360, 27.151], ["M9", 507.360, 77.151], ["M9", 507.360, 127.151], ["M9", 557.360, 27.151], ["M9", 557.360, 77.151], ["M9", 557.360, 127.151], ["M9", 607.360, 27.151], ["M9", 607.360, 77.151], ["M9", 607.360, 127.151], ["M9", 657.360, 27.151], ["M9", 657.360, 77.151], ["M9", 657.360, 127.151], ["M9", 707.360, 27.151], ["M9", 707.360, 77.151], ["M9", 707.360, 127.151], ["M9", 757.360, 27.151], ["M9", 757.360, 77.151], ["M9", 757.360, 127.151], ["M9", 807.360, 27.151], ["M9", 807.360, 77.151], ["M9", 807.360, 127.151], ["M9", 857.360, 27.151], ["M9", 857.360, 77.151], ["M9", 857.360, 127.151], ["M9", 907.360, 27.151], ["M9", 907.360, 77.151], ["M9", 907.360, 127.151]]
-sources.VSS = [["M9", 4.160, 27.151], ["M9", 4.160, 77.151], ["M9", 4.160, 127.151], ["M9", 54.160, 27.151], ["M9", 54.160, 77.151], ["M9", 54.160, 127.151], ["M9", 104.160, 27.151], ["M9", 104.160, 77.151], ["M9", 104.160, 127.151], ["M9", 154.160, 27.151], ["M9", 154.160, 77.151], ["M9", 154.160, 127.151], ["M9", 204.160, 27.151], ["M9", 204.160, 77.151], ["M9", 204.160, 127.151], ["M9", 254.160, 27.151], ["M9", 254.160, 77.151], ["M9", 254.160, 127.151], ["M9", 304.160, 27.151], ["M9", 304.160, 77.151], ["M9", 304.160, 127.151], ["M9", 354.160, 27.151], ["M9", 354.160, 77.151], ["M9", 354.160, 127.151], ["M9", 404.160, 27.151], ["M9", 404.160, 77.151], ["M9", 404.160, 127.151], ["M9", 454.160, 27.151], ["M9", 454.160, 77.151], ["M9", 454.160, 127.151], ["M9", 504.160, 27.151], ["M9", 504.160, 77.151], ["M9", 504.160, 127.151], ["M9", 579.160, 27.151], ["M9", 579.160, 77.151], ["M9", 579.160, 127.151], ["M9", 629.160, 27.151], ["M9", 629.160, 77.151], ["M9", 629.160, 127.151], ["M9", 679.160, 27.151], ["M9", 679.160, 77.151], ["M9", 679.160, 127.151], ["M9", 729.160, 27.151], ["M9", 729.160, 77.151], ["M9", 729.160, 127.151], ["M9", 779.160, 27.151], ["M9", 779.160, 77.151], ["M9", 779.160, 127.151], ["M9", 829.160, 27.151], ["M9", 829.160, 77.151], ["M9", 829.160, 127.151], ["M9", 879.160, 27.151], ["M9", 879.160, 77.151], ["M9", 879.160, 127.151]]
+sources.VDD = [["M9", 7.760, 27.151], ["M9", 7.760, 77.151], ["M9", 7.760, 127.151], ["M9", 58.160, 27.151], ["M9", 58.160, 77.151], ["M9", 58.160, 127.151], ["M9", 108.560, 27.151], ["M9", 108.560, 77.151], ["M9", 108.560, 127.151], ["M9", 158.960, 27.151], ["M9", 158.960, 77.151], ["M9", 158.960, 127.151], ["M9", 209.360, 27.151], ["M9", 209.360, 77.151], ["M9", 209.360, 127.151], ["M9", 259.760, 27.151], ["M9", 259.760, 77.151], ["M9", 259.760, 127.151], ["M9", 310.160, 27.151], ["M9", 310.160, 77.151], ["M9", 310.160, 127.151], ["M9", 360.560, 27.151], ["M9", 360.560, 77.151], ["M9", 360.560, 127.151], ["M9", 410.960, 27.151], ["M9", 410.960, 77.151], ["M9", 410.960, 127.151], ["M9", 461.360, 27.151], ["M9", 461.360, 77.151], ["M9", 461.360, 127.151], ["M9", 511.760, 27.151], ["M9", 511.760, 77.151], ["M9", 511.760, 127.151], ["M9", 562.160, 27.151], ["M9", 562.160, 77.151], ["M9", 562.160, 127.151], ["M9", 612.560, 27.151], ["M9", 612.560, 77.151], ["M9", 612.560, 127.151], ["M9", 662.960, 27.151], ["M9", 662.960, 77.151], ["M9", 662.960, 127.151], ["M9", 713.360, 27.151], ["M9", 713.360, 77.151], ["M9", 713.360, 127.151], ["M9", 763.760, 27.151], ["M9", 763.760, 77.151], ["M9", 763.760, 127.151], ["M9", 814.160, 27.151], ["M9", 814.160, 77.151], ["M9", 814.160, 127.151], ["M9", 864.560, 27.151], ["M9", 864.560, 77.151], ["M9", 864.560, 127.151], ["M9", 914.960, 27.151], ["M9", 914.960, 77.151], ["M9", 914.960, 127.151]]
+sources.VSS = [["M9", 4.160, 27.151], ["M9", 4.160, 77.151], ["M9", 4.160, 127.151], ["M9", 54.560, 27.151], ["M9", 54.560, 77.151], ["M9", 54.560, 127.151], ["M9", 104.960, 27.151], ["M9", 104.960, 77.151], ["M9", 104.960, 127.151], ["M9", 155.360, 27.151], ["M9", 155.360, 77.151], ["M9", 155.360, 127.151], ["M9", 205.760, 27.151], ["M9", 205.760, 77.151], ["M9", 205.760, 127.151], ["M9", 256.160, 27.151], ["M9", 256.160, 77.151], ["M9", 256.160, 127.151], ["M9", 306.560, 27.151], ["M9", 306.560, 77.151], ["M9", 306.560, 127.151], ["M9", 356.960, 27.151], ["M9", 356.960, 77.151], ["M9", 356.960, 127.151], ["M9", 407.360, 27.151], ["M9", 407.360, 77.151], ["M9", 407.360, 127.151], ["M9", 457.760, 27.151], ["M9", 457.760, 77.151], ["M9", 457.760, 127.151], ["M9", 508.160, 27.151], ["M9", 508.160, 77.151], ["M9", 508.160, 127.151], ["M9", 558.560, 27.151], ["M9", 558.560, 77.151], ["M9", 558.560, 127.151], ["M9", 608.960, 27.151], ["M9", 608.960, 77.151], ["M9", 608.960, 127.151], ["M9", 659.360, 27.151], ["M9", 659.360, 77.151], ["M9", 659.360, 127.151], ["M9", 709.760, 27.151], ["M9", 709.760, 77.151], ["M9", 709.760, 127.151], ["M9", 760.160, 27.151], ["M9", 760.160, 77.151], ["M9", 760.160, 127.151], ["M9", 810.560, 27.151], ["M9", 810.560, 77.151], ["M9", 810.560, 127.151], ["M9", 860.960, 27.151], ["M9", 860.960, 77.151], ["M9", 860.960, 127.151], ["M9", 911.360, 27.151], ["M9", 911.360, 77.151], ["M9", 911.360, 127.151]]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -24,7 +24,7 @@ BANK_COMMON := $(COMMON) flow/pre_bank.tcl constraints/pre_bank_func.sdc
 TOP_COMMON := $(COMMON) flow/lancetfish_pre.tcl constraints/lancetfish_pre_func.sdc
 TOP_LAYOUT := $(TOP_COMMON) $(BANK)/pre_bank.lef $(BANK)/pre_bank_ss.lib
 
-.PHONY: all synth-bank floorplan-bank place-bank route-bank bank synth-top floorplan-top place-top route-top top power-sources pictures clean-flow FORCE
+.PHONY: all synth-bank floorplan-bank place-bank route-bank bank synth-top floorplan-top place-top route-top top top-views power-sources pictures clean-flow FORCE
 all: top
 
 # stage LEVEL_DIR NAME PREVIOUS INPUTS RECIPE
@@ -107,11 +107,17 @@ $(eval $(call stage,$(TOP),10_final,$(TOP)/9_detail_route.done,$(TOP)/9_detail_r
 $(eval $(call stage,$(TOP),11_gds,$(TOP)/10_final.done $(BANK)/11_gds.done,$(TOP)/final.def $(BANK)/final.gds flow/gds.py,\
 	$$(call MERGE_GDS,$(TOP),$(BANK)/pre_bank.lef,$(BANK)/final.gds) > $(TOP)/11_gds.log 2>&1))
 
+$(eval $(call stage,$(TOP),12_views,$(TOP)/10_final.done,$(TOP)/final.odb flow/views.tcl $(TOP_LAYOUT),\
+	CORNER=SS $$(call LAYOUT,lancetfish_pre,$(TOP),flow/views.tcl,12_views_ss) && \
+	CORNER=TT $$(call LAYOUT,lancetfish_pre,$(TOP),flow/views.tcl,12_views_tt) && \
+	CORNER=FF $$(call LAYOUT,lancetfish_pre,$(TOP),flow/views.tcl,12_views_ff)))
+
 synth-top: $(TOP)/synth.done
 floorplan-top: $(TOP)/1_floorplan.done
 place-top: $(TOP)/6_detail_place.done
 route-top: $(TOP)/9_detail_route.done
 top: $(TOP)/11_gds.done
+top-views: $(TOP)/12_views.done
 
 # Feed points of the top's drop analysis, for [power] sources in its sign-off configuration
 power-sources: $(TOP)/2_pdn.done

@@ -13,6 +13,7 @@ check_placement -verbose
 # The database and DEF go out before extraction, which drops the router's patches
 write_db $out_dir/final.odb
 write_def $out_dir/final.def
+write_verilog $out_dir/final.v
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/final.spef

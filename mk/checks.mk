@@ -329,11 +329,14 @@ signoff:
 
 # Hand-off views for chip integration, gathered from the flow's outputs
 HANDOFF := build/handoff
-handoff: bank top
+handoff: bank top top-views
 	mkdir -p $(HANDOFF)
 	cp build/flow/lancetfish_pre/final.gds build/flow/lancetfish_pre/final.def build/flow/lancetfish_pre/final.spef $(HANDOFF)/
-	cp build/flow/lancetfish_pre/synth/lancetfish_pre.v $(HANDOFF)/lancetfish_pre_synth.v
+	cp build/flow/lancetfish_pre/final.v $(HANDOFF)/lancetfish_pre.v
+	cp build/flow/lancetfish_pre/lancetfish_pre.lef build/flow/lancetfish_pre/lancetfish_pre_ss.lib \
+	    build/flow/lancetfish_pre/lancetfish_pre_tt.lib build/flow/lancetfish_pre/lancetfish_pre_ff.lib $(HANDOFF)/
 	cp build/flow/pre_bank/final.gds $(HANDOFF)/pre_bank.gds
 	cp build/flow/pre_bank/final.spef $(HANDOFF)/pre_bank.spef
+	cp build/flow/pre_bank/final.v $(HANDOFF)/pre_bank.v
 	cp build/flow/pre_bank/pre_bank.lef build/flow/pre_bank/pre_bank_ss.lib build/flow/pre_bank/pre_bank_tt.lib build/flow/pre_bank/pre_bank_ff.lib $(HANDOFF)/
 	cp constraints/lancetfish_pre_func.sdc constraints/lancetfish_pre_shift.sdc $(HANDOFF)/

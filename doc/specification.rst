@@ -554,20 +554,21 @@ The grid is sized for the partitions, which draw nearly all of the current
 ======== ===================================================================
 Layer    Straps (width and pitch for each rail)
 ======== ===================================================================
-M5       partition supply pins, 0.216 um every 2.7 um
+M5       partition supply pins, 0.216 um every 5.4 um
 M6       top, 0.288 um every 5.4 um over cells and partitions
-M7       top, 0.544 um every 10.8 um
+M7       top, 0.544 um every 5.4 um over the partitions, every 10.8 um elsewhere
 M8, M9   top, 2.0 um (the widest the kit allows) every 7.2 um
 ======== ===================================================================
 
 The drop analysis draws a partition's current at the middle of its supply
 pins, so the current of a whole partition passes the vias at mid-height.
-With straps every 10.8 um in the partition and 1.6 um M8 and M9 straps every
-25 um at the top, the drop was 7.1% (the top's run 05). The denser partition
-pins share that current among four times as many vias, and the M8 and M9 mesh
-spreads it from the feed points. Dense M7 over the partitions lowered the
-drop further but overflowed global routing at the channels, so M7 stays as
-it was.
+With straps every 10.8 um in the partition, M7 every 10.8 um and 1.6 um M8
+and M9 straps every 25 um at the top, the drop was 7.1% (the top's run 05).
+The denser partition pins share that current among twice as many vias, M7
+over the partitions takes it up to M8, and the M8 and M9 mesh spreads it from
+the feed points. Wider M7 straps (1.2 um) overflowed the top's global routing
+at the channels, and partition pins every 2.7 um took 19 minutes of detailed
+routing against one, so neither was kept.
 
 Clock structure
 ~~~~~~~~~~~~~~~

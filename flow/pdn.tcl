@@ -38,13 +38,15 @@ if {$shape eq "bank"} {
     add_pdn_connect -grid core -layers {M7 M8}
     add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-    # M6 straps over the partitions reach their M5 supply pins. M7 stays sparse there,
-    # because dense M7 over the partitions left the wires to their pins too few vertical
-    # tracks and global routing overflowed at the channels.
+    # M6 and M7 straps over the partitions reach their M5 supply pins. M7 there is twice
+    # as dense as elsewhere, since the partitions draw nearly all of the current. Straps of
+    # 1.2 um at this pitch left too few vertical tracks, and global routing overflowed.
     define_pdn_grid -name bank -voltage_domains CORE -macro -cells $bank_master -halo {0.5 0.5 0.5 0.5}
     add_pdn_stripe -grid bank -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+    add_pdn_stripe -grid bank -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 1.0
     add_pdn_connect -grid bank -layers {M5 M6}
     add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.078 0.078}
+    add_pdn_connect -grid bank -layers {M7 M8}
 }
 
 pdngen

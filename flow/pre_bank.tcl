@@ -36,7 +36,7 @@ set mouth_band 4.32
 # M1 and M2 rails, and M5 straps that are also the supply pins. The top's drop analysis
 # draws the partition's current at the middle of each strap, so the straps are dense and wide.
 set power_pin_layer M5
-set strap_pitch 2.7
+set strap_pitch 5.4
 set strap_width 0.216
 
 # Scan

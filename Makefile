@@ -63,7 +63,7 @@ $(eval $(call stage,$(BANK),7_cts,$(BANK)/6_detail_place.done,$(BANK)/6_detail_p
 $(eval $(call stage,$(BANK),8_global_route,$(BANK)/7_cts.done,$(BANK)/7_cts.odb flow/route.tcl $(BANK_COMMON),\
 	STEP=global CORNERS="SS FF" $$(call LAYOUT,pre_bank,$(BANK),flow/route.tcl,8_global_route)))
 $(eval $(call stage,$(BANK),9_detail_route,$(BANK)/8_global_route.done,$(BANK)/8_global_route.odb flow/route.tcl tools/routed_repair.tcl $(BANK_COMMON),\
-	STEP=detail $$(call LAYOUT,pre_bank,$(BANK),flow/route.tcl,9_detail_route)))
+	STEP=detail CORNERS="SS FF" $$(call LAYOUT,pre_bank,$(BANK),flow/route.tcl,9_detail_route)))
 $(eval $(call stage,$(BANK),10_final,$(BANK)/9_detail_route.done,$(BANK)/9_detail_route.odb flow/finish.tcl $(BANK_COMMON),\
 	CORNERS="SS FF" $$(call LAYOUT,pre_bank,$(BANK),flow/finish.tcl,10_final)))
 $(eval $(call stage,$(BANK),11_gds,$(BANK)/10_final.done,$(BANK)/final.def flow/gds.py,\

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
-open_stage 9_detail_route
+open_stage [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "9_detail_route"}]
 set report_dir $out_dir/reports
 
 # Plain fillers only, since decap cells placed after routing can break spacing to wires

@@ -46,6 +46,40 @@ lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $report_dir/eco_route_drc.rpt -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer -verbose 1
 
+read_extracted 9_eco_wide
+
+# Setup repair on the extracted wires. Cells that it resizes or adds, and cells that
+# legalization then moves, lose the wires of their nets, which are routed again.
+proc cell_places {block} {
+    set places [dict create]
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $places
+}
+set before [cell_places $block]
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -skip_pin_swap
+detailed_placement
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set place [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $place} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [lsearch -exact $changed $net] < 0} { lappend changed $net }
+    }
+}
+foreach net $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: setup repair changed [llength $changed] nets"
+global_route -end_incremental
+detailed_route -output_drc $report_dir/eco_route_drc_setup.rpt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer -verbose 1
+
 read_extracted 9_eco_after
 report_check_types -max_slew -violators > $report_dir/eco_slew_after.txt
 report_stage_timing $report_dir eco

@@ -61,6 +61,7 @@
    "+test=miss",
    "+test=stash",
    "+test=moves",
+   "+test=ways",
    "+test=epoch",
    "+test=rst",
    "+test=hreset",

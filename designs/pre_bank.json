@@ -50,6 +50,7 @@
    "+test=miss",
    "+test=stash",
    "+test=moves",
+   "+test=ways",
    "+test=epoch",
    "+test=flush"
   ]

@@ -96,7 +96,7 @@ module lancetfish_pre_tb;
   int edge_count;
   bit clear_requested;
   bit clearing = 1'b1;
-  int rst_fall_edge = -100;
+  int rst_fall_edge = 0;
   int rst_rise_edge = -1;
   bit check_restart;
   int accepted;
@@ -186,6 +186,8 @@ module lancetfish_pre_tb;
     if (!rst_n && edge_count > rst_fall_edge + 4) begin
       expect_true($sformatf("edge %0d: pkt_ready or score_valid high while rst_n is low", edge_count),
                   !pkt_ready && !score_valid);
+      expect_true($sformatf("edge %0d: scores %0d %0d %0d %0d while rst_n is low", edge_count, score_p64, score_p56,
+                            score_p48, score_p32), {score_p64, score_p56, score_p48, score_p32} == '0);
     end
     ready = pkt_ready && !window;
     if (ready && model.active && model.access_of(edge_count) != 0)
@@ -595,6 +597,7 @@ module lancetfish_pre_tb;
   // Every packet new, victims all aimed at way 1
   task automatic test_miss();
     localparam int MOVERS = 120;
+    logic [63:0] spread_base = 64'h0000_0000_0002_0000;
     logic [63:0] keys [$];
     logic [63:0] full [$];
     logic [63:0] candidates [$];
@@ -617,11 +620,14 @@ module lancetfish_pre_tb;
 
     // Victims every frame again, but each one has room in its sibling bucket, so no key may be lost.
     // Way-1 bucket 200 is full of weight-16 entries and every newcomer evicts a weight-1 resident from way 0.
+    // Nibble 4 of these keys is 2 rather than 0, so the moved keys are lost if the lookup hash and the
+    // relocation hash of way 1 disagree on that nibble. Level 3 drops the nibble and runs the same
+    // scenario in other buckets.
     ahb_write(CTRL, 32'h3);
     wait_engine();
     model.registers_peak[0] = 0;
-    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 7, 200, 2 * SLOTS, full);
-    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 2, 0, 200, 4 * MOVERS, candidates);
+    colliding_keys(spread_base, 1, model.seed[0][0], model.seed[0][1], 3, 7, 200, 2 * SLOTS, full);
+    colliding_keys(spread_base, 1, model.seed[0][0], model.seed[0][1], 2, 0, 200, 4 * MOVERS, candidates);
     used_bucket = '0;
     used_bucket[7] = 1'b1;
     spread_keys(candidates, used_bucket, MOVERS, newcomers);
@@ -629,7 +635,7 @@ module lancetfish_pre_tb;
     foreach (newcomers[i]) begin
       logic [63:0] found [$];
       int taken = 0;
-      colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 1,
+      colliding_keys(spread_base, 1, model.seed[0][0], model.seed[0][1], 1,
                      hash_index(newcomers[i], model.seed[0][0], 0), 0, SLOTS + 4, found);
       // the first resident of a bucket is the one evicted, so its sibling bucket must keep room
       foreach (found[k]) begin
@@ -899,15 +905,179 @@ module lancetfish_pre_tb;
     check_status(1);
   endtask
 
+  // Keys of one way-0 bucket whose way-1 buckets are outside the list
+  function automatic void keys_avoiding(int bucket, int avoid [$], int count, ref logic [63:0] picked [$]);
+    logic [63:0] found [$];
+    int wanted = picked.size() + count;
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 1, bucket, 0, 4 * count + 8, found);
+    foreach (found[i]) begin
+      int sibling = hash_index(found[i], model.seed[0][1], 1);
+      if (picked.size() < wanted && !(sibling inside {avoid})) picked.push_back(found[i]);
+    end
+  endfunction
+
+  // A packet needs a victim right after the packet ahead took the last empty slot of the same way-0
+  // bucket 36, so the victim comes from the corrected way 0. Way 0 holds weight 16 in slots 0 and 2,
+  // weight 1 in slot 1 and the weight-16 newcomer in slot 3, and way-1 bucket 33 holds weight 4.
+  // Slot 1 must go, and it has room in way-1 bucket 39. Any other entry would be dropped.
+  task automatic previous_slot_victim();
+    int avoid [$] = '{33, 39, 41, 45};
+    logic [63:0] blockers [$];
+    logic [63:0] sibling_full [$];
+    logic [63:0] residents [$];
+    logic [63:0] pair [$];
+    logic [63:0] low_home [$];
+    logic [63:0] lowest [$];
+    logic [63:0] way1_keys [$];
+    level_counters_t earlier;
+    level_counters_t later;
+    keys_avoiding(30, avoid, SLOTS, blockers);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 30, 33, SLOTS, sibling_full);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 36, 39, 1, residents);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 36, 41, 2, residents);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 36, 45, 3, residents);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 36, 33, 2, pair);
+    expect_equal("keys found for the corrected victim",
+                 blockers.size() + sibling_full.size() + residents.size() + pair.size(), 2 * SLOTS + 5);
+    foreach (blockers[i]) send(address_of(blockers[i]), 1500);
+    foreach (sibling_full[i]) send(address_of(sibling_full[i]), 200);
+    send(address_of(residents[1]), 1500);
+    send(address_of(residents[0]), 64);
+    send(address_of(pair[0]), 1500);
+    wait_idle();
+    read_level_counters(0, earlier);
+    send(address_of(residents[2]), 1500);
+    send(address_of(pair[1]), 64);
+    wait_idle();
+    read_level_counters(0, later);
+    expect_equal("victims of the second packet", later[3] - earlier[3], 1);
+    expect_equal("victim moved to way-1 bucket 39", later[4] - earlier[4], 1);
+    expect_equal("entries dropped", later[6] - earlier[6], 0);
+    send(address_of(residents[0]), 64);
+    send(address_of(pair[0]), 64);
+    wait_idle();
+    check_counters();
+
+    // The same in way 1: way-0 bucket 30 is full at weight 16, and way-1 bucket 50 takes a weight-4
+    // entry at home in way-0 bucket 52 (full at weight 1), two weight-8 entries and then the newcomer.
+    // The weight-4 entry must go and replaces a blocker at home; the second lowest would be dropped.
+    avoid = '{50};
+    keys_avoiding(52, avoid, SLOTS, low_home);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 52, 50, 1, lowest);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 30, 50, 4, way1_keys);
+    expect_equal("keys found for the corrected way-1 victim", low_home.size() + lowest.size() + way1_keys.size(),
+                 SLOTS + 5);
+    foreach (low_home[i]) send(address_of(low_home[i]), 64);
+    send(address_of(lowest[0]), 200);
+    send(address_of(way1_keys[0]), 700);
+    send(address_of(way1_keys[1]), 700);
+    wait_idle();
+    read_level_counters(0, earlier);
+    send(address_of(way1_keys[2]), 1500);
+    send(address_of(way1_keys[3]), 64);
+    wait_idle();
+    read_level_counters(0, later);
+    expect_equal("victims of the second packet", later[3] - earlier[3], 1);
+    expect_equal("victim moved to way-0 bucket 52", later[4] - earlier[4], 1);
+    expect_equal("blockers replaced", later[6] - earlier[6], 1);
+    send(address_of(lowest[0]), 64);
+    wait_idle();
+    check_counters();
+  endtask
+
+  // Moves into way 0, and victims chosen from a corrected bucket
+  task automatic test_ways();
+    reset_shadow();
+    enable();
+    way0_moves('{21, 43, 87, 131, 177, 219}, '{12, 58, 99, 140, 188, 240}, 9, 0);
+    previous_slot_victim();
+
+    // Into empty slots: with epochs of 16 cycles the weight-1 blockers read zero after one epoch, and
+    // the scrub empties way-0 buckets 20 to 30 about 20 epochs after the flush. The residents wait in
+    // way-1 buckets that the scrub pointer does not reach, and are hit again before the newcomers.
+    ahb_write(EPOCH_LENGTH, 16);
+    ahb_write(CTRL, 32'h3);
+    wait_engine();
+    way0_moves('{20, 22, 24, 26, 28, 30}, '{201, 206, 211, 216, 221, 226}, 250, 1);
+  endtask
+
+  // Victims of way 1 moved into way 0, one every frame. The fence is a way-0 bucket of weight 16. Each
+  // round has a home bucket of weight-1 blockers in way 0 and an away bucket in way 1 with four weight-4
+  // residents, which went there because their home was full. A newcomer of the fence and the away
+  // bucket then evicts a resident, which outscores a blocker at home (or finds it scrubbed) and takes
+  // its slot. Consecutive newcomers belong to different rounds, so three moves into way 0 overlap and
+  // every side row is used.
+  task automatic way0_moves(int home [6], int away [6], int fence_bucket, bit scrubbed);
+    localparam int ROUNDS = 6;
+    int avoid [$];
+    logic [63:0] fence [$];
+    logic [63:0] blockers [$];
+    logic [63:0] residents [$];
+    logic [63:0] newcomers [$];
+    level_counters_t earlier;
+    level_counters_t later;
+    foreach (away[j]) avoid.push_back(away[j]);
+    keys_avoiding(fence_bucket, avoid, SLOTS, fence);
+    for (int j = 0; j < ROUNDS; j++) begin
+      keys_avoiding(home[j], avoid, SLOTS, blockers);
+      colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, home[j], away[j], (j + 1) * SLOTS, residents);
+      colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, fence_bucket, away[j], (j + 1) * SLOTS,
+                     newcomers);
+    end
+    expect_equal("keys found for the moves into way 0",
+                 fence.size() + blockers.size() + residents.size() + newcomers.size(), (3 * ROUNDS + 1) * SLOTS);
+    foreach (fence[i]) send(address_of(fence[i]), 1500);
+    foreach (blockers[i]) send(address_of(blockers[i]), 64);
+    foreach (residents[i]) send(address_of(residents[i]), 200);
+    read_level_counters(0, earlier);
+    wait_idle();
+    read_level_counters(0, later);
+    expect_equal("residents inserted without victims", later[3] - earlier[3], 0);
+    // The residents return at weight 16 and the fence at 32, so the moves carry nonzero scores
+    if (scrubbed) begin
+      while (model.scrub_pointer[0][0] <= home[ROUNDS - 1]) wait_clocks(16);
+      foreach (residents[i]) send(address_of(residents[i]), 1500);
+      for (int round = 0; round < 2; round++) foreach (fence[i]) send(address_of(fence[i]), 1500);
+      wait_idle();
+    end
+    read_level_counters(0, earlier);
+    for (int k = 0; k < SLOTS; k++)
+      for (int j = 0; j < ROUNDS; j++) send(address_of(newcomers[j * SLOTS + k]), 1500);
+    wait_idle();
+    read_level_counters(0, later);
+    expect_equal("victims of the newcomers", later[3] - earlier[3], ROUNDS * SLOTS);
+    if (scrubbed) begin
+      expect_true("moves into way 0 written", later[4] - earlier[4] >= (ROUNDS - 1) * SLOTS);
+      expect_true("moves into way 0 mostly into empty slots", later[6] - earlier[6] <= SLOTS);
+    end else begin
+      expect_equal("moves into way 0 written", later[4] - earlier[4], ROUNDS * SLOTS);
+      expect_equal("blockers replaced", later[6] - earlier[6], ROUNDS * SLOTS);
+    end
+    // every key once more, from the table as the moves left it
+    foreach (residents[i]) send(address_of(residents[i]), 64);
+    foreach (blockers[i]) send(address_of(blockers[i]), 64);
+    foreach (newcomers[i]) send(address_of(newcomers[i]), 64);
+    wait_idle();
+    check_counters();
+    check_status(1);
+  endtask
+
   // Decay by epochs, the scrub, and a stamp older than 4096 epochs
   task automatic test_epoch();
     logic [127:0] fading = {64'h2001_0db8_0700_0001, 64'h5};
     logic [127:0] aged = {64'h2001_0db8_0800_0001, 64'h6};
+    logic [127:0] crossing = {64'h2001_0db8_0b00_0001, 64'h7};
     logic [63:0] pool [$];
     transfer_t xs [$];
     int low;
     int high;
     int aged_edge;
+    logic [63:0] fillers [$];
+    logic [63:0] aged_way1 [$];
+    logic [63:0] unvisited [$];
+    int unvisited_epoch;
+    bit revisited;
+    int next_pool;
     reset_shadow();
     build_pool(pool);
     ahb_write(CTRL, 32'h1);
@@ -919,6 +1089,14 @@ module lancetfish_pre_tb;
     for (int k = 1; k <= 18; k++) send(fading, 64 + 100 * (k % 4), 16 * k - 2 + k % 3);
     send(aged, 1500);
     send(aged, 1500);
+    // a flood across epoch boundaries, so each packet decays the one just ahead of it
+    wait_idle();
+    for (int i = 0; i < 60; i++) send(crossing, 64 + 500 * (i % 3));
+    // a second aged key in way 1, behind a full way-0 bucket
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 150, 160, SLOTS, fillers);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 150, 161, 1, aged_way1);
+    foreach (fillers[i]) send(address_of(fillers[i]), 64);
+    send(address_of(aged_way1[0]), 1500);
     wait_idle();
     aged_edge = edge_count;
     for (int i = 0; i < 300; i++) send(address_of(pick(pool)), random_length(), random_word() % 8);
@@ -929,11 +1107,38 @@ module lancetfish_pre_tb;
     high = model.epoch_of(xs[0].done_edge);
     expect_true($sformatf("EPOCH %0d outside %0d to %0d", xs[0].rdata, low, high),
                 xs[0].rdata[11:0] >= low && xs[0].rdata[11:0] <= high && xs[0].rdata[31:12] == 0);
-    // Without the scrub the stamp would alias 4100 epochs later and read four epochs old
+    // Without the scrub the stamp would alias 4100 epochs later and read four epochs old.
+    // Meanwhile a way-1 entry is left to decay to zero from epoch 488 to 620, in a bucket that the
+    // scrub pointer does not reach in that time, and is then hit again; a scrub of it would turn the
+    // hit into an insert. Epochs 512 to 1023 are the first with bit 9 set.
+    next_pool = edge_count;
     while (edge_count < aged_edge + 4100 * 16 - 2000) begin
-      if (tx.size() == 0) send(address_of(pick(pool)), random_length());
-      wait_clocks(997);
+      if (edge_count >= next_pool) begin
+        if (tx.size() == 0) send(address_of(pick(pool)), random_length());
+        next_pool += 997;
+      end
+      if (unvisited.size() == 0 && model.epoch_of(edge_count) >= 488) begin
+        int behind = (model.scrub_pointer[0][1] + BUCKETS - 10) % BUCKETS;
+        colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, (behind + 128) % BUCKETS, behind,
+                       SLOTS + 1, unvisited);
+        foreach (unvisited[i]) send(address_of(unvisited[i]), 1500);
+        unvisited_epoch = model.epoch_of(edge_count);
+      end
+      if (unvisited.size() != 0 && !revisited && model.epoch_of(edge_count) >= 620) begin
+        level_counters_t earlier;
+        level_counters_t later;
+        wait_idle();
+        read_level_counters(3, earlier);
+        send(address_of(unvisited[SLOTS]), 64);
+        wait_idle();
+        read_level_counters(3, later);
+        expect_equal("level-3 hits on the decayed way-1 entry", later[0] - earlier[0], 1);
+        expect_equal("level-3 score of the decayed way-1 entry", model.last_base[3], 0);
+        revisited = 1;
+      end
+      wait_clocks(16);
     end
+    expect_true("the decayed way-1 entry was hit again", revisited && unvisited_epoch < 512);
     wait_idle();
     wait_clocks(aged_edge + 4100 * 16 - edge_count);
     expect_true("the aged stamp would alias to an age below 16",
@@ -941,6 +1146,11 @@ module lancetfish_pre_tb;
     send(aged, 64);
     wait_idle();
     expect_equal("level-0 score of the aged prefix before its weight", model.last_base[0], 0);
+    send(address_of(aged_way1[0]), 64);
+    wait_idle();
+    for (int l = 0; l < LEVELS; l++)
+      expect_equal($sformatf("level-%0d score of the aged way-1 key before its weight", l), model.last_base[l], 0);
+    check_counters();
   endtask
 
   // rst_n alone during traffic; configuration kept, counters cleared, offers refused until the clear ends
@@ -1248,6 +1458,7 @@ module lancetfish_pre_tb;
       "miss": test_miss();
       "stash": test_stash();
       "moves": test_moves();
+      "ways": test_ways();
       "epoch": test_epoch();
       "rst": test_rst();
       "hreset": test_hreset();

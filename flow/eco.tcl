@@ -18,6 +18,9 @@ read_extracted 9_eco_before
 # horizontal layer. They go round full tracks for two to three times the distance,
 # no repeater can stand over the partition, and the slew at the far end is set by the
 # wire's resistance. Twice the width halves it.
+# Sign-off's extraction reads slightly more slew than the flow's, so nets within
+# 10% of the cells' 320 ps limit are taken too.
+set_max_transition 288 [current_design]
 set violators $report_dir/eco_slew_before.txt
 report_check_types -max_slew -violators > $violators
 set nets {}

@@ -529,14 +529,34 @@ core, (2,104 + 4,213) / 0.53           11,920
 
 The shape follows from the top. With partitions of width ``w`` and height
 ``h``, channels of 8.64 um, and the hub and AHB region holding the top's own
-7,150 um2 of cells at 40%, the strip is ``8w + 9 x 8.64 + 17,900/h`` wide and
+7,150 um2 of cells at 40% (as first synthesized), the strip is
+``8w + 9 x 8.64 + 17,900/h`` wide and
 about ``h`` tall. A width of ``6h`` with ``w h`` = 11,920 would give ``h`` =
 144 um and ``w`` = 83 um, but the SRAM row (3 x 16.72 + 18 = 68.2 um) then
 leaves under 15 um of logic west of it. We keep at least 18 um there, at a
 height over width of 1.6. After snapping to sites and rows the core is 86.3
 by 138.2 um and the die, with a margin of 2.16 um, is 90.7 by 142.6 um. The
-strip then comes out at 6.4:1 (941 by 143 um of core, with a hub 122 um
+strip then came out at 6.4:1 (941 by 143 um of core, with a hub 122 um
 wide).
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 2a5ed48. From then on the outline below is kept,
+and a functional change is made as an ECO on the routed databases.
+
+============== ============================ ================ ===============
+Level          Die (um)                     Die area (um2)   Start use
+============== ============================ ================ ===============
+``pre_bank``   90.666 x 142.56              12,925           52.9%
+top            953.64 x 146.88 (6.5:1)      140,071          40.0% of hub
+============== ============================ ================ ===============
+
+The partition's core is sized as above from its 2,104 um2 of synthesized
+cells. The top's own cells grew to 7,617 um2 by freeze, mostly with the stale
+marking of relocation registers, so the hub is 130.0 um wide at 40%, and the
+strip is 8 x 90.666 + 9 x 8.64 + 130.0 + 16.2 (AHB region) + 2 x 2.16
+(margins) = 953.64 um wide.
 
 Power
 ~~~~~

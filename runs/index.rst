@@ -97,3 +97,47 @@ clocks. Cell counts leave out taps and fill.
      - 156,137 (all levels)
      - 138,897 (die)
      - :doc:`05-top-signoff`
+   * - 06
+     - pre_bank
+     - routed, whole sign-off run
+     - +65.5
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 19,695
+     - 12,925 (die)
+     - :doc:`06-partition-supply-grid`
+   * - 07
+     - lancetfish_pre
+     - global route, dense M7
+     - -
+     - -
+     - -
+     - 5,822
+     - -
+     - -
+     - -
+     - :doc:`07-top-rebuild`
+   * - 07
+     - lancetfish_pre
+     - routed, before the ECO (``top_t1``)
+     - -28.6
+     - -28.6
+     - +12.8 (FF)
+     - 0
+     - -
+     - 161,823 (all levels)
+     - 140,071 (die)
+     - :doc:`07-top-rebuild`
+   * - 07
+     - lancetfish_pre
+     - routed ECO, whole sign-off run
+     - +18.6
+     - 0
+     - +12.8 (FF)
+     - 0
+     - 1,991
+     - 161,823 (all levels)
+     - 140,071 (die)
+     - :doc:`07-top-rebuild`

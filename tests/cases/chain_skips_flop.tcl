@@ -1,14 +1,16 @@
 # Chain 0 bypasses its first flop, which is then in no chain
 set net [[$block findBTerm "scan_in\[0\]"] getNet]
 set first {}
-for {set depth 0} {$depth < 8 && $first eq ""} {incr depth} {
+for {set depth 0} {$depth < 64 && $first eq ""} {incr depth} {
+    set load {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} { set first [$iterm getInst] }
+        if {![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getName] eq "SI"} { set first [$iterm getInst] }
+        set load [$iterm getInst]
     }
-    # Through the port buffer
+    # Through the port, hold and repair buffers
     if {$first eq ""} {
-        set buffer [[lindex [$net getITerms] 0] getInst]
-        foreach out [$buffer getITerms] {
+        foreach out [$load getITerms] {
             if {[$out isOutputSignal]} { set net [$out getNet] }
         }
     }

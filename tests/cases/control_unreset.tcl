@@ -1,6 +1,6 @@
 # The flop behind hreadyout feeds back its own output, so it never leaves X
 set net [[$block findBTerm hreadyout] getNet]
-for {set depth 0} {$depth < 8} {incr depth} {
+for {set depth 0} {$depth < 64} {incr depth} {
     set driver {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }

@@ -70,8 +70,18 @@ Views
 -----
 
 ``make handoff`` gathers the hand-off views under ``build/handoff``: the
-top's GDS, DEF and SPEF, its synthesized netlist, each SDC, and the
-partition's GDS, SPEF, LEF and Liberty for the SS, TT and FF corners. The
-top's own LEF and Liberty and its routed netlist are not written yet. The
-SRAM timing comes from a typical-only Liberty, so every figure that depends
-on it is an estimate.
+top's GDS, DEF, SPEF, routed netlist, LEF and Liberty for the SS, TT and FF
+corners, each SDC, and the partition's GDS, SPEF, routed netlist, LEF and
+Liberty for the same corners. Each Liberty view was written in a session
+with its corner alone, from an SDC without the driving cells. The SRAM
+timing comes from a typical-only Liberty, so every figure that depends on it
+is an estimate.
+
+Supplies
+--------
+
+The M9 straps are 2.0 um wide, one ``VDD`` and one ``VSS`` every 7.2 um,
+and the M8 straps cross them at the same pitch. The static drop of 1.6%
+on each rail (the top's run 08) was computed with feed points 50 um apart
+on each rail's M9 straps, so the chip's bump array should feed the block
+at least that densely.

@@ -35,9 +35,9 @@ foreach line [split [read $file] "\n"] {
 close $file
 puts "eco: [llength $nets] nets over the slew limit get wide wires"
 
-# M4 keeps its own width, since the kit bars M4 widths that are even multiples of the
-# minimum (M4.W.3, 1,991 markers with M4 doubled too)
-create_ndr -name wide_wire -width {M2:M3 *2 M4 *1 M5:M7 *2}
+# Only M6 and M7 are widened. The kit bars M4 shapes whose width is an even multiple of
+# its minimum (M4.W.3), and wide M3 or M5 wires put such M4 pads under their vias.
+create_ndr -name wide_wire -width {M2:M5 *1 M6:M7 *2}
 set block [ord::get_db_block]
 global_route -start_incremental
 foreach name $nets {

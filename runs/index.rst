@@ -141,3 +141,14 @@ clocks. Cell counts leave out taps and fill.
      - 161,823 (all levels)
      - 140,071 (die)
      - :doc:`07-top-rebuild`
+   * - 08
+     - lancetfish_pre
+     - routed ECO (wide M2 to M7 but M4), whole sign-off run
+     - +17.9
+     - 0
+     - +12.8 (FF)
+     - 0
+     - 1,991
+     - 161,823 (all levels)
+     - 140,071 (die)
+     - :doc:`08-top-signoff`

@@ -1,0 +1,53 @@
+Run 08: the top's whole sign-off run on the frozen RTL
+======================================================
+
+The top was rebuilt in a fresh clone from the committed files (flow of
+commit 4927df8, whose ECO leaves M4 at its own width and takes nets within
+10% of the slew limit) and run through the whole sign-off command with the
+twelve-run bench of commit 72883be (out folder ``lancetfish_pre``,
+recorded). The partitions are those of run 06, whose own run on the same
+bench (out folder ``pre_bank``, recorded) is OPEN on its mutant draw alone.
+A partition rebuilt in the clone gave a final DEF equal to the signed-off
+one, byte for byte.
+
+Verdict: SIGNOFF FAIL, on DRC alone, with the cell count and the
+partition's run open.
+
+================================== ===================================
+Check                              Result
+================================== ===================================
+setup, func, SS                    +17.9 ps
+hold, func, FF                     +12.8 ps
+slew, capacitance                  no pin over (worst 294 ps of 320)
+static IR drop                     1.62% VDD, 1.65% VSS (at most 2%)
+clock latency, skew, slew (TT)     907 ps, 100 ps, 28.0 ps
+port skew                          36.6 ps (at most 56)
+power, workload, TT                242.9 mW, 220.9 mW of it in the SRAMs
+mutants                            27 of 30, 15 of 20 (bars 26, 14)
+coverage                           99.5% of lines, 99.2% of branches
+bench, gate simulation             12 runs, 24 items, all pass
+equivalence, RTL, crossings        pass
+LVS, routing                       clean
+DRC                                1,991 markers of M4.W.3
+synthesized cells                  53,919 (at most 51,000)
+all levels, placed cells           161,823
+================================== ===================================
+
+Lines from the report::
+
+    fail rule/M4.W.3: 1991 of 'M4 vertical width may not be an even integer
+        multiple of its minimum width' at (646.54, 48.19) in lancetfish_pre
+    pass setup/func/SS 0.017923 ns (at least 0), g_level[1].u_level_ctrl.result[1][157]$_DFF_P_/QN
+        to g_level[1].u_level_ctrl.dec_victim_key[24]$_DFFE_PP_/D
+    pass all 90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 1 set aside)
+    pass control 75 % (at least 70), 15 of 20 caught
+
+The markers are the vertical edges of M4 pads 0.096 um tall, where the
+ECO's wide wires change layer in the channels (x = 646.5 um, beside
+``u_bank_l0_w1``, and at the other channels the widened nets pass). M4
+itself was no longer widened, so the pads come from the vias of the wide
+M3 and M5 wires. The ECO now widens M6 and M7 alone (commit f077ea2); the
+flow then reads setup +8.9 ps, hold +12.8 ps and no slew or router
+violation. That database was checked again with ``--only drc,lvs,routing``
+(out folder ``top_drc``) and ``--only slack,electrical,clocks,equiv,routing``
+(out folder ``top_timing2``, recorded); see the README for their results.

@@ -35,8 +35,8 @@ foreach line [split [read $file] "\n"] {
 close $file
 puts "eco: [llength $nets] nets over the slew limit get wide wires"
 
-# Only M6 and M7 are widened. The kit bars M4 shapes whose width is an even multiple of
-# its minimum (M4.W.3), and wide M3 or M5 wires put such M4 pads under their vias.
+# Only M6 and M7, the layers over the partitions, are widened. The kit bars some widths
+# that are even multiples of a layer's minimum (M4.W.3), which the lower layers would risk.
 create_ndr -name wide_wire -width {M2:M5 *1 M6:M7 *2}
 set block [ord::get_db_block]
 global_route -start_incremental

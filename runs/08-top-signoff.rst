@@ -42,12 +42,16 @@ Lines from the report::
     pass all 90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 1 set aside)
     pass control 75 % (at least 70), 15 of 20 caught
 
-The markers are the vertical edges of M4 pads 0.096 um tall, where the
-ECO's wide wires change layer in the channels (x = 646.5 um, beside
-``u_bank_l0_w1``, and at the other channels the widened nets pass). M4
-itself was no longer widened, so the pads come from the vias of the wide
-M3 and M5 wires. The ECO now widens M6 and M7 alone (commit f077ea2); the
-flow then reads setup +8.9 ps, hold +12.8 ps and no slew or router
-violation. That database was checked again with ``--only drc,lvs,routing``
-(out folder ``top_drc``) and ``--only slack,electrical,clocks,equiv,routing``
-(out folder ``top_timing2``, recorded); see the README for their results.
+The markers are the vertical edges of M4 pads 0.216 um wide and 0.096 um
+tall in the top cell, at x = 646.5 um beside ``u_bank_l0_w1`` and over the
+other partitions. We first took them for the vias of the ECO's wide M3 and
+M5 wires, and the ECO now widens M6 and M7 alone (commit f077ea2; the flow
+then reads setup +8.9 ps, hold +12.8 ps and no slew or router violation).
+That database was checked again with ``--only drc,lvs,routing`` (out folder
+``top_drc``) and ``--only slack,electrical,clocks,equiv,routing`` (out folder
+``top_timing2``, recorded). Slack, slew, LVS and routing pass there (setup
++18.7 ps at SS, hold +12.8 ps at FF), but DRC still finds exactly 1,991
+M4.W.3 markers at the same places, so the ECO is not their cause. Run 05 was
+clean, and the pads are as wide as the partitions' new supply pins (0.216
+um, run 06), which points at the grid change, but the cause was not found
+before this record was written. The item stands in ``signoff/pending``.

@@ -13,49 +13,83 @@ partition (`pre_bank`), three SRAMs each, 24 in all.
 
 ## Targets and results
 
-Figures come from the runs recorded in `runs/` (run number in brackets). Runs
-04 and 05 used the RTL of commit 84f6053 and the flow of commit 7592d28;
-commit f3c13b2 changed the RTL after them (a stale relocation register and
-assertion timing), and its layouts have not been rebuilt yet.
+The RTL is frozen at commit 2a5ed48. The figures below come from the whole
+sign-off runs of both levels on that RTL, with the twelve-run bench of
+commit 72883be: the partition's run 06 (layout flow of commit ec6fe51, out
+folder `pre_bank`) and the top's run 08 (layout flow of commit 4927df8, out
+folder `lancetfish_pre`). The top's final database (ECO of commit f077ea2)
+was checked again with `--only` runs (out folders `top_drc` and
+`top_timing2`); where those differ from run 08, the table gives theirs and
+says so. The main figures are in `runs/signoff.csv`. Own checks are those of
+`make own-checks` on the final databases.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained rate | 297.6 Mpps or more | 297.9 Mpps | bench workload (05) |
-| Acceptance to score | 10 cycles or less | 10 cycles | bench workload (05) |
-| Partition setup slack, routed, SS | 0 or more | +77 ps | (04) |
-| Partition hold slack, routed, FF | 0 or more | +11.5 ps | (04) |
-| Top setup slack, routed, SS | 0 or more | -83.5 ps, 135 endpoints | (05) |
-| Top hold slack, routed, FF | 0 or more | +4.3 ps | (05) |
-| Partition start utilization | 53% | 52.9% | (04) |
-| Outline | about 6:1 | 945.6 x 146.9 um, 6.4:1 | (05) |
-| Top synthesized cells | 51,000 or fewer (1.5 x 34,000) | 48,279 | (05) |
-| Placed cells, whole design | about 185,000 | 156,137 at `SLOTS` = 4 | (05) |
-| Static IR drop | 1% partition, 2% top | 0.33%, 7.1% | (04), (05) |
-| DRC, LVS | clean | clean at both levels | (04), (05) |
-| Clock slew at registers, TT | 60 ps or less | 29.7 ps partition, 98 ps top | (04), (05) |
-| SLVT share | 28% of cells or less | 5.3% in the partition; top not measured on its routed netlist | own check |
-| Coverage, lines and branches | 90% | 100%, 100% | (05) |
-| Mutants caught | 26 of 30, 14 of 20 | 20 of 30, 11 of 20 | (05) |
+| Sustained rate | 297.6 Mpps or more | 297.9 Mpps | bench workload (08) |
+| Acceptance to score | 10 cycles or less | 10 cycles | bench workload (08) |
+| Partition setup slack, routed, SS | 0 or more | +65.5 ps | (06) |
+| Partition hold slack, routed, FF | 0 or more | +6.3 ps | (06) |
+| Top setup slack, routed, SS | 0 or more | +18.7 ps (final database; +17.9 ps in run 08) | (08) |
+| Top hold slack, routed, FF | 0 or more | +12.8 ps | (08) |
+| Flat timing across the hierarchy, routed | 0 or more | setup +8.9 ps (SS), hold +5.1 ps (FF) | own check |
+| Slew, capacitance | Liberty limits | no pin over at either level (final database and run 08) | (06), (08) |
+| Partition start utilization | 53% | 52.9% | own check |
+| Outline at freeze | about 6:1 | 953.64 x 146.88 um, 6.5:1; partition 90.666 x 142.56 um | (08) |
+| Top synthesized cells | 51,000 or fewer (1.5 x 34,000) | 53,919 | (08) |
+| Placed cells, whole design | about 185,000 | 161,823 at `SLOTS` = 4 | (08) |
+| Static IR drop | 1% partition, 2% top | 0.15%, 1.62% VDD, 1.65% VSS | (06), (08) |
+| DRC, LVS | clean | partition clean; top LVS clean, DRC 1,991 markers of M4.W.3 (final database, `top_drc`) | (06), (08) |
+| Clock slew at registers, TT | 60 ps or less | 34.6 ps partition, 28.0 ps top | (06), (08) |
+| Clock skew | 30 ps (the tree builder's bound) | 90.6 ps partition, 111.8 ps top | own check |
+| SLVT share | 28% of cells or less | 12.1% over both levels | own check |
+| Scan shift, every chain | pattern through | 24 chains at the top, 2 in the partition | own check |
+| Control outputs after reset | never unknown | known in all 400 cycles | own check |
+| Coverage, lines and branches | 90% | 99.5%, 99.2% top, 100% partition | (08), (06) |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 top; 20 of 30, 18 of 20 partition | (08), (06) |
 
 ## State
 
-The design is **not signed off**. Both levels have routed GDS and one whole
-sign-off run each; every miss stands in `signoff/pending` with its figure and
-cause.
+The design is **not signed off**. Both levels have routed GDS, hand-off
+views and one whole sign-off run each on the frozen RTL, and every miss
+stands in `signoff/pending` with its figure and cause. The partition's run
+is OPEN on its mutants alone (20 of 30 against 26). The top's run 08 fails
+on DRC alone (1,991 M4.W.3 markers, cause not yet found) and leaves its
+cell count and the partition's run open; every other check passes,
+including setup, hold, slew, IR drop, mutants, LVS and gate simulation.
 
 Closed: the specification, interface specification, review table and
-verification plan; the reference model and self-checking testbench (eleven
-runs, all passing); the RTL of every unit at full size, with `SLOTS` = 4;
-constraints for both modes; synthesis, floorplan, placement, clock trees,
-routing and GDS of both levels; the partition's LEF and Liberty views; the
-CI target and the project's own checks.
+verification plan; the reference model and the self-checking testbench
+(twelve runs, 25 s together); the RTL of every unit at full size, with
+`SLOTS` = 4, frozen at commit 2a5ed48 with the outline in the
+specification; constraints for both modes; synthesis, floorplan, scan,
+placement, clock trees, routing, a routed ECO stage (wide wires and setup
+repair) and GDS of both levels; LEF and Liberty for each corner of both
+levels and the routed netlists (`make handoff`); the project's own checks
+on the routed databases (scan shift through all 26 chains, reset to known
+values, SLVT share, start utilization, flat timing in both modes at SS and
+FF); CI.
 
-Open: top setup (-83.5 ps on the hub reset's fanout), top slew and IR drop,
-mutants under the bars, the whole runs on the RTL of commit f3c13b2 (gate
-simulation of both levels passes on it, runs bank_gs and top_gs), the
-top's own views and routed netlist for hand-off, RTL freeze, and the
-functional ECO. `make ci` passes all seven of its steps from a fresh clone
-in about 15 minutes.
+Open:
+
+- Top DRC: 1,991 markers of M4.W.3, M4 pads 0.216 by 0.096 um in the top
+  cell over and beside the partitions. Run 05 was clean; the count did not
+  change with three different ECO wire widths, and the pads are as wide as
+  the partitions' new supply pins.
+- The top's synthesized cells, 53,919 against 51,000 (1.5 times the planned
+  34,000). The stale marking of relocation registers (commit f3c13b2) added
+  about 5,400 with ten 64-bit key comparators in each level controller.
+- The partition's own mutant draw, 20 of 30 against 26 (control 18 of 20
+  passes). The survivors and the reason for each are in the verification
+  plan.
+- Clock skew against the tree builder's 30 ps bound, which the
+  specification does not yet state as a target: 90.6 ps in the partition,
+  111.8 ps at the top (sign-off's port skew passes at both levels).
+- No directed test evicts a key in the window that the stale marking covers
+  (its four lines are the only ones the runs leave unreached).
+- The functional ECO.
+
+`make ci` passes all seven of its steps from a fresh clone with an empty
+HOME in about 16 minutes (commit bd8c80a).
 
 ## Using it
 
@@ -65,12 +99,16 @@ place, route, simulate and check equivalence, with their versions and the
 steps that each runs, are listed in [tools/README.rst](tools/README.rst).
 
     make ci               # the test command: what continuous integration runs
-    make top              # both levels from RTL to routed GDS
+    make top              # both levels from RTL to routed GDS, ECO included
     make signoff          # both levels, the sign-off command on each, the own checks
+    make own-checks       # the project's own checks on the routed databases
     make handoff          # the views for chip integration, in build/handoff
-    make check-faults     # each own check seen to fail on a bad input
+    make check-faults     # each CI check seen to fail on a bad input
+    make own-check-faults # each own check seen to fail on a bad input
     make pictures         # layout pictures in doc/figures
 
 `build/` holds every result and is never committed; the flow rebuilds it
 from the committed files. The documents are in `doc/`: the specification,
-the interface specification, the review table and the verification plan.
+the interface specification, the review table, the verification plan and
+the integration notes. `runs/` holds the run table and a record of each run
+that decided something.

@@ -51,7 +51,10 @@ That database was checked again with ``--only drc,lvs,routing`` (out folder
 ``top_drc``) and ``--only slack,electrical,clocks,equiv,routing`` (out folder
 ``top_timing2``, recorded). Slack, slew, LVS and routing pass there (setup
 +18.7 ps at SS, hold +12.8 ps at FF), but DRC still finds exactly 1,991
-M4.W.3 markers at the same places, so the ECO is not their cause. Run 05 was
-clean, and the pads are as wide as the partitions' new supply pins (0.216
-um, run 06), which points at the grid change, but the cause was not found
-before this record was written. The item stands in ``signoff/pending``.
+M4.W.3 markers at the same places, so the ECO is not their cause. A look at
+the merged GDS puts the first marker on the M4 pad of a
+``via4_5_216_96_2_1`` array, the M4 to M5 vias under the partitions' 0.216
+um supply pins (run 06). Run 05, with 0.12 um pins, was clean, and the
+partition's own run does not flag these pads; why the top's run does was not
+found before this record was written. The item stands in
+``signoff/pending``.

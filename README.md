@@ -71,10 +71,10 @@ FF); CI.
 
 Open:
 
-- Top DRC: 1,991 markers of M4.W.3, M4 pads 0.216 by 0.096 um in the top
-  cell over and beside the partitions. Run 05 was clean; the count did not
-  change with three different ECO wire widths, and the pads are as wide as
-  the partitions' new supply pins.
+- Top DRC: 1,991 markers of M4.W.3 on the M4 pads (0.216 by 0.096 um) of
+  the M4 to M5 via arrays under the partitions' 0.216 um supply pins. The
+  partition's own run does not flag them and run 05, with 0.12 um pins, was
+  clean; the count did not change with three ECO wire widths.
 - The top's synthesized cells, 53,919 against 51,000 (1.5 times the planned
   34,000). The stale marking of relocation registers (commit f3c13b2) added
   about 5,400 with ten 64-bit key comparators in each level controller.

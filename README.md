@@ -89,7 +89,7 @@ Open:
 - The functional ECO.
 
 `make ci` passes all seven of its steps from a fresh clone with an empty
-HOME in about 16 minutes (commit bd8c80a).
+HOME in about 14 minutes (commit 7a7948e).
 
 ## Using it
 

@@ -421,15 +421,20 @@ module pre_bank
   // SRAMs
   row_t sram_read_data;
 
+  // Bits that hold no slot are written as zero and their read data is not used
   for (genvar m = 0; m < BANK_SRAMS; m++) begin : g_sram
+    logic [SRAM_W-1:0] read_word;
+
     pre_sram u_sram (
       .clk(clk),
       .enable(read_go || write_enable[m]),
       .write_enable(write_enable[m]),
       .address(write_enable[m] ? write_bucket : read_address),
-      .write_data(write_data[m]),
-      .read_data(sram_read_data[m])
+      .write_data(write_data[m] & column_mask(m)),
+      .read_data(read_word)
     );
+
+    assign sram_read_data[m] = read_word & column_mask(m);
   end
 
   // Row captured after a read, with the write of the same edge applied. Only a lookup write can

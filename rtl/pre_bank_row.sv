@@ -35,7 +35,8 @@ module pre_bank_row
       end
     end
 
-    assign row_data[c] = chunk_q;
+    // Bits that hold no slot stay unread, so synthesis keeps no register for them
+    assign row_data[c] = chunk_q & column_mask(c);
   end
 
 endmodule

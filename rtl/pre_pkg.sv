@@ -2,7 +2,7 @@
 package pre_pkg;
 
   // Table geometry
-  localparam int SLOTS = 4;
+  localparam int SLOTS = 5;
   localparam int LEVELS = 4;
   localparam int WAYS = 2;
   localparam int BUCKETS = 256;
@@ -15,11 +15,28 @@ package pre_pkg;
   localparam int SRAM_W = 128;
   localparam int KEYS_PER_SRAM = SRAM_W / KEY_W;
   localparam int METAS_PER_SRAM = SRAM_W / META_FIELD_W;
-  localparam int KEY_SRAMS = SLOTS / KEYS_PER_SRAM;
+  localparam int KEY_SRAMS = (SLOTS + KEYS_PER_SRAM - 1) / KEYS_PER_SRAM;
   localparam int META_SRAMS = (SLOTS + METAS_PER_SRAM - 1) / METAS_PER_SRAM;
   localparam int BANK_SRAMS = KEY_SRAMS + META_SRAMS;
   localparam int ROW_KEY_W = KEY_SRAMS * SRAM_W;
   localparam int ROW_META_W = META_SRAMS * SRAM_W;
+
+  // Bits of SRAM column c that hold a slot. At a SLOTS that does not fill the last key or
+  // metadata SRAM, the rest of its row is written as zero and never read.
+  function automatic logic [SRAM_W-1:0] column_mask(int c);
+    logic [SRAM_W-1:0] mask;
+    mask = '0;
+    if (c < KEY_SRAMS) begin
+      for (int k = 0; k < KEYS_PER_SRAM; k++) begin
+        if (c * KEYS_PER_SRAM + k < SLOTS) mask[k * KEY_W +: KEY_W] = '1;
+      end
+    end else begin
+      for (int f = 0; f < METAS_PER_SRAM; f++) begin
+        if ((c - KEY_SRAMS) * METAS_PER_SRAM + f < SLOTS) mask[f * META_FIELD_W +: META_FIELD_W] = '1;
+      end
+    end
+    return mask;
+  endfunction
 
   // Metadata field of one slot, bits inside its 32-bit field
   localparam int META_SCORE_LSB = 0;

@@ -24,6 +24,7 @@ BANK_COMMON := $(COMMON) flow/pre_bank.tcl constraints/pre_bank_func.sdc
 TOP_COMMON := $(COMMON) flow/lancetfish_pre.tcl constraints/lancetfish_pre_func.sdc
 TOP_LAYOUT := $(TOP_COMMON) $(BANK)/pre_bank.lef $(BANK)/pre_bank_ss.lib
 
+.PHONY: slots-sweep
 .PHONY: all synth-bank floorplan-bank place-bank route-bank bank synth-top floorplan-top place-top route-top top top-views power-sources pictures clean-flow FORCE
 all: top
 
@@ -129,6 +130,33 @@ power-sources: $(TOP)/2_pdn.done
 pictures: $(BANK)/10_final.done $(TOP)/10_final.done | $(FIGURES)
 	LEVEL=pre_bank FLOW_OUT=$(BANK) FIGURE=$(CURDIR)/$(FIGURES)/pre_bank_routed.png $(call PICTURE,flow/picture.tcl,$(BANK)/picture.log)
 	LEVEL=lancetfish_pre FLOW_OUT=$(TOP) FIGURE=$(CURDIR)/$(FIGURES)/lancetfish_pre_routed.png $(call PICTURE,flow/picture.tcl,$(TOP)/picture.log)
+
+# Slot count by measurement: both levels synthesized from the same RTL and settings at
+# 4, 5 and 6 slots, with only SLOTS in the package changed, and counted as the sign-off
+# size check counts (scripts/count_cells.py), into build/slots/table.rst.
+SWEEP := build/slots
+SWEEP_SLOTS := 4 5 6
+
+$(SWEEP)/%/rtl.done: $(RTL)
+	rm -rf $(SWEEP)/$*/rtl && mkdir -p $(SWEEP)/$*/rtl
+	cp $(RTL) $(SWEEP)/$*/rtl/
+	sed -i 's/localparam int SLOTS = [0-9]*;/localparam int SLOTS = $*;/' $(SWEEP)/$*/rtl/pre_pkg.sv
+	grep -q 'localparam int SLOTS = $*;' $(SWEEP)/$*/rtl/pre_pkg.sv
+	touch $@
+
+$(SWEEP)/%/bank.done: $(SWEEP)/%/rtl.done tools/synth.tcl constraints/pre_bank_func.sdc
+	mkdir -p $(SWEEP)/$*/pre_bank
+	$(call SYNTHESIZE,pre_bank,$(SWEEP)/$*/pre_bank,constraints/pre_bank_func.sdc,$(addprefix $(SWEEP)/$*/,$(BANK_RTL)))
+	touch $@
+
+$(SWEEP)/%/top.done: $(SWEEP)/%/rtl.done tools/synth.tcl constraints/lancetfish_pre_func.sdc
+	mkdir -p $(SWEEP)/$*/lancetfish_pre
+	SYNTH_BLACKBOX=pre_bank $(call SYNTHESIZE,lancetfish_pre,$(SWEEP)/$*/lancetfish_pre,constraints/lancetfish_pre_func.sdc,$(addprefix $(SWEEP)/$*/,$(TOP_RTL)))
+	touch $@
+
+slots-sweep: $(foreach n,$(SWEEP_SLOTS),$(SWEEP)/$(n)/bank.done $(SWEEP)/$(n)/top.done)
+	scripts/count_cells.py $(SWEEP)/table.rst \
+	    $(foreach n,$(SWEEP_SLOTS),$(n):$(SWEEP)/$(n)/pre_bank/pre_bank.v:$(SWEEP)/$(n)/lancetfish_pre/lancetfish_pre.v)
 
 clean-flow:
 	rm -rf $(FLOW)

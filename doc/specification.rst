@@ -33,7 +33,7 @@ Table organization
 ------------------
 
 Each partition holds 256 buckets of ``SLOTS`` slots. ``SLOTS`` is a constant
-of the package ``pre_pkg`` (accepted values 4, 6 and 8). A slot holds a
+of the package ``pre_pkg``, and any value from 4 to 8 is accepted. A slot holds a
 64-bit key and a 32-bit metadata field:
 
 ========= ======= =====================================================
@@ -46,14 +46,18 @@ Bits      Field   Meaning
 31:30     \-      written as zero
 ========= ======= =====================================================
 
-Keys live in ``SLOTS/2`` key SRAMs (two 64-bit keys per 128-bit row) and the
-metadata in ``ceil(SLOTS/4)`` metadata SRAMs (four fields per row). Slot
-``s`` has its key in key SRAM ``s/2`` at bits ``64*(s%2)`` upward and its
-field in metadata SRAM ``s/4`` at bits ``32*(s%4)`` upward. Every SRAM of a
-partition is addressed by the bucket number. ``SLOTS`` is 4, so a partition
-has two key SRAMs and one metadata SRAM, 24 SRAMs in all (at 8 slots it would
-be four and two, 48 in all). The SRAMs have no
-write mask, so every write is a whole 128-bit row.
+Keys live in ``ceil(SLOTS/2)`` key SRAMs (two 64-bit keys per 128-bit row)
+and the metadata in ``ceil(SLOTS/4)`` metadata SRAMs (four fields per row).
+Slot ``s`` has its key in key SRAM ``s/2`` at bits ``64*(s%2)`` upward and
+its field in metadata SRAM ``s/4`` at bits ``32*(s%4)`` upward. Every SRAM of
+a partition is addressed by the bucket number. The SRAMs have no write mask,
+so every write is a whole 128-bit row. Where ``SLOTS`` does not fill the last
+key or metadata SRAM, the rest of its row holds no slot. Those bits are
+always written as zero, and their read data is not used.
+
+``SLOTS`` is 5, so a partition has three key SRAMs and two metadata SRAMs,
+40 SRAMs in all. The upper half of key SRAM 2 and three of the four fields
+of metadata SRAM 1 are unused.
 
 The key of a level is the packet's source address cut to the level's prefix
 length and zero-filled to 64 bits: ``addr[127:64]`` for ``l0``,
@@ -470,51 +474,137 @@ Item                     Figure    Derivation
 ======================== ========= =============================================
 kept rows per partition  5         2 lookup rows (life A+4 to A+10, one new per
                                    frame) and 3 side rows (life r+1 to r+8)
-kept row                 384 bits  4 keys of 64 and 4 metadata fields of 32
-row flops per partition  1,920     5 rows of 384
+kept row                 480 bits  5 keys of 64 and 5 metadata fields of 32
+row flops per partition  2,400     5 rows of 480 (unused SRAM bits keep none)
 relocation registers     6         life 16 cycles, one victim a frame
-SRAMs                    24        8 partitions, 2 key and 1 metadata each
+SRAMs                    40        8 partitions, 3 key and 2 metadata each
 ======================== ========= =============================================
 
-``SLOTS`` was chosen from the cell counts of the first synthesis. At 8 slots
-a partition synthesized to 24,564 cells and placed at 29,141, and the top
-placed at 72,921, about 306,000 placed cells in all. At 4 slots the partition
-synthesized to 13,860, and the whole design placed and routed at 156,137 cells,
-which is nearest the 185,000 of the requirements among the accepted values
-(6 slots would give about 257,000). Throughput does not depend on it. The run
-records give the details.
+``SLOTS`` is set by measurement. Both levels were synthesized at 4, 5 and 6
+slots from the same RTL and settings, with only ``SLOTS`` changed
+(``make slots-sweep``), and counted the way the sign-off size check counts
+them (buffers, ties and macros aside), with all levels as eight partitions
+plus the top's own cells:
+
+===== =========== =========== ============ =====
+SLOTS Partition   Top's own   All levels   SRAMs
+===== =========== =========== ============ =====
+4     13,430      53,178      160,618      24
+5     16,002      53,285      181,301      40
+6     18,870      53,334      204,294      40
+===== =========== =========== ============ =====
+
+Five slots is nearest the 185,000 cells of the requirements. Each slot adds
+about 2,700 cells to a partition (its key compare, decay, victim-tree inputs
+and 96 bits of each kept row), and the top's own cells hardly change. The
+rate and the latency do not depend on ``SLOTS``, since every lookup reads a
+whole bucket in one SRAM access.
+
+The planned size of each level is its synthesized cell count at ``SLOTS`` =
+5, by unit. Each unit was also synthesized alone with the same settings
+(``make unit-counts``). Flat synthesis shares logic across the units, so
+their sum is a little above the level's count.
+
+============================================== ======= ======== =========
+Unit                                           Alone   Copies   Cells
+============================================== ======= ======== =========
+kept row (``pre_bank_row``)                    1,942   5        9,710
+slot compare (``pre_bank_compare``)            233     5        1,165
+two lowest entries (``pre_bank_lowest``)       283     1        283
+victim decay (``pre_bank_decay``)              89      1        89
+command, result, writes, scrub (``pre_bank``)  \-      1        4,755
+**partition**, flat                                             **16,002**
+level controller (``pre_level_ctrl``)          10,673  4        42,692
+ingress with eight hashes (``pre_ingress``)    4,091   1        4,091
+``clk`` side of the configuration, counters    7,351   1        7,351
+AHB-Lite slave (``pre_ahb_slave``)             2,645   1        2,645
+engine control (``pre_engine_ctrl``)           366     1        366
+score merge (``pre_merge``)                    327     1        327
+**top's own cells**, flat (sum 57,472)                          **53,285**
+============================================== ======= ======== =========
+
+The partition's own part is its flat count less the units inside it. The
+sign-off limits plan 21,000 cells for one partition and 54,000 for the top,
+both at or above these counts. All levels come to 8 x 16,002 + 53,285 =
+181,301 cells at synthesis.
 
 Floorplan
 ---------
 
-The outline is a wide strip, about 6:1, with the parser above (north) and the
-policer below (south). From west to east: the AHB region, the way-0
-partitions ``l3 l2 l1 l0``, the hub, and the way-1 partitions ``l0 l1 l2
-l3``. The two ways of a level are the same distance from the hub, so both
-results of a lookup arrive together, and every relocation passes through the
-hub's hash on its way to the sibling. Channels between partitions are at most
-10 um. The hub holds ingress and hashes at its north end, the controllers in
-the middle and the merge at the south end under the score pins. Command and
-result buses run over the partitions on M6 and M7, one registered cycle
-from hub to partition.
+The outline is a wide strip, with the parser above (north) and the policer
+below (south). From west to east: the AHB region, the way-0 partitions ``l3
+l2 l1 l0``, the hub, and the way-1 partitions ``l0 l1 l2 l3``. The two ways
+of a level are the same distance from the hub, so both results of a lookup
+arrive together, and every relocation passes through the hub's hash on its
+way to the sibling. Channels between partitions are 8.64 um. The hub holds
+ingress and hashes at its north end, the controllers in the middle and the
+merge at the south end under the score pins.
+
+The strip is about 5:1 rather than 6:1. A partition's five SRAMs stand in two
+rows of 84 um with a band between them (see below), which sets its height at
+194.4 um, and the width follows from the area. A flatter strip would need the
+SRAMs in one row, and the partition would then be about 140 um wide, which
+makes the strip over 9:1.
+
+Buses over the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A partition's pins face the hub, so the command and result buses of levels 1
+to 3 run over the nearer partitions on M6, the only horizontal layer that the
+top has there, and drop to the pins on M7 and below in the channel beside the
+partition. Each partition has 334 bus pins: the 130-bit command, the 203-bit
+result (at ``SLOTS`` = 5) and its reset copy. The table counts them against
+the M6 tracks over one partition (194.4 um at a 64 nm pitch is 3,037 tracks,
+less about 14% under the M6 supply straps).
+
+================ =================== ============== ===================
+Partition        Buses that cross it Bits           M6 signal tracks
+================ =================== ============== ===================
+``l0``           ``l1``, ``l2``, ``l3``  1,002        about 2,600 (39% used)
+``l1``           ``l2``, ``l3``        668          about 2,600 (26%)
+``l2``           ``l3``              334          about 2,600 (13%)
+================ =================== ============== ===================
+
+The tracks are enough, but a wire across two or three partitions (up to 330
+um) cannot be buffered where it runs, because no cell stands over a
+partition, and in the four-slot layout such wires were routed two to three
+times their span and broke the slew limit. So every bus net of levels 2 and
+3 gets a repeater (``BUFx4``) in each channel that it passes, at the height
+of the partition's pin, and no wire runs over more than one partition
+unbuffered. That is 334 repeaters for each level-2 partition and 668 for
+each level-3 partition, 2,004 in all. The channel between ``l0`` and ``l1``
+holds 668 of them on each side, about 5% of its rows. The repeaters are
+placed and locked at the floorplan (``flow/repeaters.tcl``), and timing
+repair may still resize them. The scan ports run to the top's own ports and
+are buffered by repair like other nets.
 
 Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
 
-An SRAM is 16.72 by 84 um with all its pins on its west edge on M4. At
-``SLOTS`` = 4 a partition holds three of them. The two key SRAMs stand as a
-facing pair, the west one mirrored, so that both pin edges face a channel that
-holds the compare and kept-row logic of the key slots. The metadata SRAM
-stands back to back with the west key SRAM, with its pins facing the logic on
-the west side. The row of three sits in the middle of the height, so the
-channel opens into logic at both ends, and the partition's own pins are on the
-west edge, which faces the hub (the way-0 copies are mirrored).
+An SRAM is 16.72 by 84 um with all its pins on its west edge on M4, and
+M1 to M4 are blocked over it, so the only free layer there is M5. A partition
+holds five SRAMs in three columns and two rows, flush with its north and
+south edges:
 
-The channel is 18 um wide. At 9 um, global routing found 969 nets that had to
-leave the channel through its two mouths, against 646 vertical tracks on M3
-and M5, because M2 to M4 are blocked over the SRAMs. Bands of 4.32 um along
-the row's north and south edges are kept free of cells in global placement,
-so that these nets can fan out.
+========== ==================== ============== ==========================
+Column     North                South          Pins face
+========== ==================== ============== ==========================
+A          key SRAM 0           key SRAM 1     the logic strip (west)
+B          metadata SRAM 0      key SRAM 2     the channel (mirrored)
+C          (logic)              metadata SRAM 1 the channel
+========== ==================== ============== ==========================
+
+Key SRAMs 0 and 1 hold four of the five keys and face the logic strip on the
+west side, where the compare and victim logic and the partition's pins are.
+Metadata SRAM 0 and key SRAM 2 stand back to back with column A and face an
+18 um channel, with metadata SRAM 1, whose single used field has few pins,
+across it. The channel's nets reach the strip through the band between the
+two rows, on M2 and M4. With a band of 11 um, global routing counted 844
+nets across the line west of column B against 476 tracks, so the band is
+21.84 um and kept free of cells in global placement. The channel is filled
+to at most 60%, to leave room for hold buffers at the SRAM inputs. The
+partition's own pins are on the west edge, which faces the hub (the way-0
+copies are mirrored).
 
 The core is sized from the synthesized netlist at 53% starting utilization,
 with areas taken from the LEF footprints.
@@ -522,22 +612,15 @@ with areas taken from the LEF footprints.
 ====================================== =============
 Item                                   Area (um2)
 ====================================== =============
-standard cells, synthesized            2,104
-three SRAMs, 3 x 16.72 x 84            4,213
-core, (2,104 + 4,213) / 0.53           11,920
+standard cells, synthesized            2,523
+five SRAMs, 5 x 16.72 x 84             7,022
+core, (2,523 + 7,022) / 0.53           18,010
 ====================================== =============
 
-The shape follows from the top. With partitions of width ``w`` and height
-``h``, channels of 8.64 um, and the hub and AHB region holding the top's own
-7,150 um2 of cells at 40% (as first synthesized), the strip is
-``8w + 9 x 8.64 + 17,900/h`` wide and
-about ``h`` tall. A width of ``6h`` with ``w h`` = 11,920 would give ``h`` =
-144 um and ``w`` = 83 um, but the SRAM row (3 x 16.72 + 18 = 68.2 um) then
-leaves under 15 um of logic west of it. We keep at least 18 um there, at a
-height over width of 1.6. After snapping to sites and rows the core is 86.3
-by 138.2 um and the die, with a margin of 2.16 um, is 90.7 by 142.6 um. The
-strip then came out at 6.4:1 (941 by 143 um of core, with a hub 122 um
-wide).
+The height is two SRAMs and the band, 2 x 84 + 21.6 = 189.6 um, which
+rounds up to 190.08 um of rows, and the width is the area over the height,
+95.04 um after snapping to sites. That leaves a logic strip of 26.86 um west
+of column A. The die, with a margin of 2.16 um, is 99.36 by 194.40 um.
 
 RTL freeze
 ~~~~~~~~~~
@@ -600,6 +683,31 @@ region. The kept rows are gated by ICG cells behind ``pre_clock_gate``, and
 synthesis infers further gates for register groups of eight or more flops
 with a common enable (never behind an instantiated gate). The test enable of
 every gate is on ``scan_en``, so the chains shift through gated flops.
+
+The trees are built to these targets, read at SS on the routed wires:
+
+============================ ========== ===================================
+Target                       Figure     Derivation
+============================ ========== ===================================
+partition skew (own flops)   56 ps      5% of the period
+partition insertion delay    600 ps     see below
+top skew (own flops and      112 ps     10% of the period
+partition leaves)
+top insertion delay          1,100 ps   partition's 600 ps plus the trunk
+============================ ========== ===================================
+
+Skew comes out of the same cycle as the 34 ps of setup uncertainty. Inside a
+partition most paths run from a kept row or an SRAM through the compare and
+victim logic in one cycle, and a late capture clock only moves slack between
+neighbouring stages, so we give the partition's own tree 5% of the period.
+The top adds the trunk along the strip, about 500 um to the outermost
+partition, and a partition's leaves are its clock pin's arrival plus its own
+insertion delay, so the top may spread over 10% of the period, with every
+partition's leaves within half of that (56 ps) of the top's mean. The
+partition's insertion delay is bounded so that the trunk to the far
+partitions, about 500 ps at SS, still leaves the top's leaves under 1.1 ns,
+where the hold repair of the ports stays small. The tree builder is given a
+tighter bound (30 ps) than these targets, since it spends what it is given.
 
 Scan
 ~~~~

@@ -50,6 +50,33 @@ if {$shape eq "bank"} {
 }
 
 pdngen
+
+# The generated M4-M5 vias on the SRAMs' supply pins cover the whole 96 nm pin height,
+# an even multiple of the M4 width, which the kit's M4.W.3 rule forbids (the SRAM itself
+# is an empty cell in the GDS). Each is swapped for the single-bar via of the rails,
+# whose M4 pad is 24 nm high and lies inside the pin.
+if {$shape eq "bank"} {
+    set block [ord::get_db_block]
+    set bar_via [$block findVia via4_5_216_32_1_1_250_58]
+    if {$bar_via eq "NULL"} { error "no single-bar M4-M5 via in the grid" }
+    set swapped 0
+    foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia]} continue
+                set via [$box getBlockVia]
+                if {$via eq "NULL" || ![string match via4_5_216_96_* [$via getName]]} continue
+                lassign [$box getViaXY] x y
+                set shape_type [$box getWireShapeType]
+                odb::dbSBox_destroy $box
+                odb::dbSBox_create $swire $bar_via $x $y $shape_type
+                incr swapped
+            }
+        }
+    }
+    puts "SRAM supply vias swapped: $swapped"
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

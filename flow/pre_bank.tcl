@@ -7,31 +7,28 @@ set extra_layer_rc {}
 set signal_layers M2-M5
 set signal_wire_layers {}
 
-# Core at 53% of cells and macros. Height over width follows from a strip of eight
-# partitions, hub and AHB region at about 6:1 (Partition floorplan in the specification).
+# Core at 53% of cells and macros (Partition floorplan in the specification)
 set start_utilization 0.53
-set bank_aspect 1.6
 set core_margin 2.16
 
-# The two key SRAMs face across a channel and the metadata SRAM stands back to back with
-# the west one. The row stands in the middle of the height, so that the channel opens to
-# logic at both ends. A channel of 9 um left 969 nets to cross its mouths on 646 tracks
-# in global routing, so it is 18 um wide.
+# Five SRAMs in three columns of two rows. Column A faces the logic strip, columns B and C
+# face each other across a channel, as the key pair of the four-slot floorplan did: a
+# channel of 9 um there left 969 nets to cross its mouths on 646 tracks in global routing,
+# so it is 18 um wide. Over the SRAMs only M5 is free, so the channel's nets reach the
+# strip through the band between the rows on M2 and M4. A band of 11 um gave 476 tracks
+# for 844 nets in global routing, so it is twice that.
 set sram_master fakeram_256x128
 set sram_channel 18.0
-set sram_gap 0.0
+set sram_band 21.6
 set sram_halo 0.54
 set logic_strip 18.0
-set logic_band 40.0
 
 # Pins on the west edge, which faces the hub for the way-1 copies
 set pin_edge left
 set pin_layer M4
 
-# The channel is filled to at most this share, to leave room for hold buffers at the SRAM
-# inputs, and bands at its mouths are left to the wires that leave it
+# The channel is filled to at most this share, to leave room for hold buffers at the SRAM inputs
 set channel_density 60
-set mouth_band 4.32
 
 # M1 and M2 rails, and M5 straps that are also the supply pins. The top's drop analysis
 # draws the partition's current at the middle of each strap, so the straps are dense and wide.

@@ -49,5 +49,8 @@ source $flow_dir/pins.tcl
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 source $flow_dir/channel_taps.tcl
+if {$shape eq "strip"} {
+    source $flow_dir/repeaters.tcl
+}
 
 save_stage 1_floorplan

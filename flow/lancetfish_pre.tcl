@@ -26,6 +26,9 @@ set bank_margin_y 0
 set ahb_patterns {u_ahb_slave.* u_hreset_sync.*}
 set ahb_least_width 16.2
 
+# Repeaters for the buses of levels 2 and 3, one in each channel that they cross
+set repeater_cell BUFx4_ASAP7_75t_R
+
 # Pins on M4 at the west edge and M5 at the north and south
 set pin_layer M4
 

@@ -24,7 +24,7 @@ BANK_COMMON := $(COMMON) flow/pre_bank.tcl constraints/pre_bank_func.sdc
 TOP_COMMON := $(COMMON) flow/lancetfish_pre.tcl constraints/lancetfish_pre_func.sdc
 TOP_LAYOUT := $(TOP_COMMON) $(BANK)/pre_bank.lef $(BANK)/pre_bank_ss.lib
 
-.PHONY: slots-sweep
+.PHONY: slots-sweep unit-counts
 .PHONY: all synth-bank floorplan-bank place-bank route-bank bank synth-top floorplan-top place-top route-top top top-views power-sources pictures clean-flow FORCE
 all: top
 
@@ -84,7 +84,7 @@ bank: $(BANK)/11_gds.done $(BANK)/12_views.done
 $(eval $(call stage,$(TOP),synth,,$(TOP_RTL) tools/synth.tcl $(TOP_COMMON),\
 	SYNTH_BLACKBOX=pre_bank $$(call SYNTHESIZE,lancetfish_pre,$(TOP)/synth,constraints/lancetfish_pre_func.sdc,$(TOP_RTL))))
 $(eval $(call stage,$(TOP),1_floorplan,$(TOP)/synth.done $(BANK)/12_views.done,$(TOP)/synth/lancetfish_pre.v flow/floorplan.tcl flow/outline_strip.tcl \
-	flow/macros.tcl flow/pins.tcl flow/channel_taps.tcl $(TOP_LAYOUT),\
+	flow/macros.tcl flow/pins.tcl flow/channel_taps.tcl flow/repeaters.tcl $(TOP_LAYOUT),\
 	$$(call LAYOUT,lancetfish_pre,$(TOP),flow/floorplan.tcl,1_floorplan)))
 $(eval $(call stage,$(TOP),2_pdn,$(TOP)/1_floorplan.done,$(TOP)/1_floorplan.odb flow/pdn.tcl $(TOP_LAYOUT),\
 	$$(call LAYOUT,lancetfish_pre,$(TOP),flow/pdn.tcl,2_pdn)))
@@ -157,6 +157,21 @@ $(SWEEP)/%/top.done: $(SWEEP)/%/rtl.done tools/synth.tcl constraints/lancetfish_
 slots-sweep: $(foreach n,$(SWEEP_SLOTS),$(SWEEP)/$(n)/bank.done $(SWEEP)/$(n)/top.done)
 	scripts/count_cells.py $(SWEEP)/table.rst \
 	    $(foreach n,$(SWEEP_SLOTS),$(n):$(SWEEP)/$(n)/pre_bank/pre_bank.v:$(SWEEP)/$(n)/lancetfish_pre/lancetfish_pre.v)
+
+# Cells by unit: each unit of either level synthesized alone with the same settings, for the
+# specification's planned size (flat synthesis merges across units, so the sum differs)
+UNITS := pre_bank_compare pre_bank_decay pre_bank_lowest pre_bank_row pre_level_ctrl pre_hash \
+	pre_ingress pre_cfg_clk pre_ahb_slave pre_engine_ctrl pre_merge
+
+$(SWEEP)/units/%.done: $(RTL) tools/synth.tcl
+	mkdir -p $(SWEEP)/units/$*
+	$(call SYNTHESIZE,$*,$(SWEEP)/units/$*,constraints/pre_bank_func.sdc,$(BANK_RTL) $(filter-out $(BANK_RTL),$(TOP_RTL)))
+	touch $@
+
+unit-counts: $(foreach unit,$(UNITS),$(SWEEP)/units/$(unit).done)
+	@for unit in $(UNITS); do \
+	    scripts/count_cells.py --unit $(SWEEP)/units/$$unit/$$unit.v; \
+	done
 
 clean-flow:
 	rm -rf $(FLOW)

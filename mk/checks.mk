@@ -251,13 +251,17 @@ own-utilization-bank:
 own-utilization-top:
 	@$(call layout_check,lancetfish_pre,$(TOP),check_utilization,$(TOP)/1_floorplan.odb,$(OWN)/lancetfish_pre/utilization.log)
 
+# Skew and insertion delay targets at SS (ps), from the specification's Clock structure
+BANK_CLOCK_TARGETS := SKEW_TARGET=56 INSERTION_TARGET=600
+TOP_CLOCK_TARGETS := SKEW_TARGET=112 INSERTION_TARGET=1100
+
 own-clocks-bank:
 	@$(call layout_check,pre_bank,$(BANK),check_clocks,$(BANK_OWN).odb,$(OWN)/pre_bank/clocks.log,\
-	    SPEF=$(call spef_of,$(BANK)) CLOCK_TABLE=$(OWN)/pre_bank/clocks.txt)
+	    $(BANK_CLOCK_TARGETS) SPEF=$(call spef_of,$(BANK)) CLOCK_TABLE=$(OWN)/pre_bank/clocks.txt)
 
 own-clocks-top:
 	@$(call layout_check,lancetfish_pre,$(TOP),check_clocks,$(TOP_OWN).odb,$(OWN)/lancetfish_pre/clocks.log,\
-	    SPEF=$(call spef_of,$(TOP)) CLOCK_TABLE=$(OWN)/lancetfish_pre/clocks.txt PARTITION_CLOCKS=$(OWN)/pre_bank/clocks.txt)
+	    $(TOP_CLOCK_TARGETS) SPEF=$(call spef_of,$(TOP)) CLOCK_TABLE=$(OWN)/lancetfish_pre/clocks.txt PARTITION_CLOCKS=$(OWN)/pre_bank/clocks.txt)
 
 # flat_timing MODE CORNER
 flat_timing = $(call layout_check,lancetfish_pre,$(TOP),flat_timing,none,$(OWN)/timing/$(1)_$(2).log,\
@@ -302,7 +306,7 @@ own-faults-clock-bypass:
 	@STAGE_DB=$(BANK_OWN).odb FAULT=tests/cases/clock_bypass.tcl FAULT_DB=$(OWN_FAULTS)/clock_bypass.odb \
 	    $(call CHECK_LAYOUT,pre_bank,$(BANK),scripts/apply_fault.tcl,$(OWN_FAULTS)/clock_bypass_apply.log)
 	@$(call expect_failure,$(call layout_check,pre_bank,$(BANK),check_clocks,$(OWN_FAULTS)/clock_bypass.odb,$(OWN_FAULTS)/clocks.log,\
-	    SPEF=$(call spef_of,$(BANK)) CLOCK_TABLE=$(OWN_FAULTS)/clocks.txt),$(OWN_FAULTS)/clocks.log,skew)
+	    $(BANK_CLOCK_TARGETS) SPEF=$(call spef_of,$(BANK)) CLOCK_TABLE=$(OWN_FAULTS)/clocks.txt),$(OWN_FAULTS)/clocks.log,skew)
 
 own-faults-fast-clock:
 	@$(call expect_failure,$(call layout_check,lancetfish_pre,$(TOP),flat_timing,none,$(OWN_FAULTS)/timing.log,\
@@ -319,11 +323,14 @@ own-faults-fast-clock:
 # command on each level, then the project's own checks. Every step runs, and
 # the target fails if any of them did.
 .PHONY: signoff handoff
+# SIGNOFF_FLAGS=--record writes the runs into runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) bank top
 	status=0; \
-	signoff run signoff/pre_bank.toml --out build/signoff/pre_bank || status=1; \
-	signoff run signoff/lancetfish_pre.toml --out build/signoff/lancetfish_pre || status=1; \
+	signoff run signoff/pre_bank.toml --out build/signoff/pre_bank $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/lancetfish_pre.toml --out build/signoff/lancetfish_pre $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -24,9 +24,13 @@ if {[info exists ::env(PARTITION_CLOCKS)]} {
     close $file
 }
 
-if {![info exists cts_max_skew]} {
-    puts "FAIL $level: the settings give no skew target (cts_max_skew)"
-    exit 1
+# Targets of the specification (Clock structure), in ps
+foreach {target variable} {clock_skew_target SKEW_TARGET clock_insertion_target INSERTION_TARGET} {
+    if {![info exists ::env($variable)]} {
+        puts "FAIL $level: no $variable given"
+        exit 1
+    }
+    set $target $::env($variable)
 }
 
 set table [open $::env(CLOCK_TABLE) w]
@@ -50,9 +54,9 @@ foreach clock [all_clocks] {
     set high [tcl::mathfunc::max {*}$latencies]
     set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
     puts $table "$name $mean $low $high"
-    set summary [format "%s %s: insertion delay %.1f to %.1f ps (mean %.1f) at %d flops, skew %.1f ps, target %s ps" \
-        $level $name $low $high $mean [llength $latencies] [expr {$high - $low}] $cts_max_skew]
-    if {$high - $low <= $cts_max_skew} {
+    set summary [format "%s %s: insertion delay %.1f to %.1f ps (mean %.1f, target %s) at %d flops, skew %.1f ps (target %s)" \
+        $level $name $low $high $mean $clock_insertion_target [llength $latencies] [expr {$high - $low}] $clock_skew_target]
+    if {$high - $low <= $clock_skew_target && $high <= $clock_insertion_target} {
         puts "PASS $summary"
     } else {
         puts "FAIL $summary"
@@ -60,7 +64,7 @@ foreach clock [all_clocks] {
     }
 
     # A partition's leaves are its clock pin's arrival plus its own insertion delay,
-    # held against the mean of the top's leaves
+    # held within half the skew target of the mean of the top's leaves
     foreach partition $partitions {
         lassign $partition instance arrival
         if {![dict exists $partition_delay $name]} {
@@ -69,8 +73,9 @@ foreach clock [all_clocks] {
             continue
         }
         set leaf [expr {$arrival + [dict get $partition_delay $name]}]
-        set summary [format "%s %s: partition leaves at %.1f ps against the top's mean of %.1f ps" $instance $name $leaf $mean]
-        if {abs($leaf - $mean) <= $cts_max_skew} {
+        set summary [format "%s %s: partition leaves at %.1f ps against the top's mean of %.1f ps (within %.1f)" \
+            $instance $name $leaf $mean [expr {$clock_skew_target / 2.0}]]
+        if {abs($leaf - $mean) <= $clock_skew_target / 2.0} {
             puts "PASS $summary"
         } else {
             puts "FAIL $summary"

@@ -2,6 +2,7 @@
 """Cell counts of synthesized netlists, the way the sign-off size check counts them.
 
 count_cells.py TABLE_OUT SLOTS:BANK_NETLIST:TOP_NETLIST ...
+count_cells.py --unit NETLIST
 
 logic cells are all cell instances except macros (SRAMs, partitions), buffers and tie
 cells; all levels counts eight partitions and the top's own cells. Writes a table in
@@ -34,6 +35,10 @@ def count(path):
 
 
 def main():
+    if sys.argv[1] == "--unit":
+        cells, macros = count(sys.argv[2])
+        print("%-60s %7d cells %2d macros" % (sys.argv[2], cells, macros))
+        return
     out = sys.argv[1]
     rows = []
     for spec in sys.argv[2:]:

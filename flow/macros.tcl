@@ -20,39 +20,47 @@ if {$shape eq "bank"} {
     lassign $srams key0 key1 key2 meta0 meta1
     set core_right [expr {double([$core xMax]) / $dbu}]
     set site_width 0.054
+
+    # Key SRAMs 0 and 1, which hold four of the five keys, stand one above the other at the
+    # east edge with their pins west, facing the bands where the compare logic goes
+    set x_keys [expr {floor(($core_right - $sram_width) / $site_width + 1e-9) * $site_width}]
     set y_south [expr {ceil($core_bottom / $macro_y_step - 1e-9) * $macro_y_step}]
     set y_north [expr {floor(($core_top - $sram_height) / $macro_y_step + 1e-9) * $macro_y_step}]
+    place_macro -macro_name $key0 -location [list $x_keys $y_north] -orientation R0
+    place_macro -macro_name $key1 -location [list $x_keys $y_south] -orientation R0
 
-    # Column A faces the logic strip: key SRAMs 0 and 1, which hold four of the five keys.
-    # Column B stands back to back with it and faces the channel: metadata SRAM 0 and key
-    # SRAM 2. Column C, at the east edge, holds metadata SRAM 1 facing the channel, whose
-    # single used field has few pins. The slot north of it is left to logic.
-    set x_c [expr {floor(($core_right - $sram_width) / $site_width + 1e-9) * $site_width}]
-    set x_b [expr {$x_c - $sram_channel - $sram_width}]
-    set x_a [expr {$x_b - $sram_width}]
-    place_macro -macro_name $key0 -location [list $x_a $y_north] -orientation R0
-    place_macro -macro_name $key1 -location [list $x_a $y_south] -orientation R0
-    place_macro -macro_name $meta0 -location [list $x_b $y_north] -orientation MY
-    place_macro -macro_name $key2 -location [list $x_b $y_south] -orientation MY
-    place_macro -macro_name $meta1 -location [list $x_c $y_south] -orientation R0
+    # A row of three at mid-height: key SRAM 2 faces the key pair across the first channel,
+    # back to back with metadata SRAM 0, which faces metadata SRAM 1 across the second one
+    # at the west edge. The logic stands in the bands north and south of the row.
+    set y_row [expr {round(($core_bottom + $core_top - $sram_height) / 2 / $macro_y_step) * $macro_y_step}]
+    set x_meta1 [expr {ceil($core_left / $site_width - 1e-9) * $site_width}]
+    set x_meta0 [expr {$x_meta1 + $sram_width + $sram_channel}]
+    set x_key2 [expr {$x_meta0 + $sram_width}]
+    place_macro -macro_name $key2 -location [list $x_key2 $y_row] -orientation MY
+    place_macro -macro_name $meta0 -location [list $x_meta0 $y_row] -orientation R0
+    place_macro -macro_name $meta1 -location [list $x_meta1 $y_row] -orientation MY
+    set row_bottom $y_row
+    set row_top [expr {$y_row + $sram_height}]
 
-    # Channel only partly filled, to leave room for hold buffers at the SRAM inputs.
-    # The blockage stops short of the row ends, where the end caps go.
-    # The band's rows run on through the channel with taps in them, so the band is left out.
+    # Channels only partly filled, to leave room for hold buffers at the SRAM inputs.
+    # The blockages stop short of the row ends, where the end caps go.
     set inset [expr {$sram_halo + 0.54}]
-    foreach y [list $y_south $y_north] {
-        set blockage [odb::dbBlockage_create $block [expr {round(($x_b + $sram_width + $inset) * $dbu)}] \
-            [expr {round($y * $dbu)}] [expr {round(($x_c - $inset) * $dbu)}] [expr {round(($y + $sram_height) * $dbu)}]]
+    foreach {left right} [list [expr {$x_key2 + $sram_width}] $x_keys [expr {$x_meta1 + $sram_width}] $x_meta0] {
+        set blockage [odb::dbBlockage_create $block [expr {round(($left + $inset) * $dbu)}] [expr {round($y_row * $dbu)}] \
+            [expr {round(($right - $inset) * $dbu)}] [expr {round(($y_row + $sram_height) * $dbu)}]]
         $blockage setMaxDensity $channel_density
     }
 
-    # The band between the rows carries the channel's nets west to the strip, so global
-    # placement leaves it to them. The blockage is soft because taps stand in the band.
-    set blockage [odb::dbBlockage_create $block [expr {round($x_a * $dbu)}] [expr {round(($y_south + $sram_height) * $dbu)}] \
-        [expr {round(($core_right - $inset) * $dbu)}] [expr {round($y_north * $dbu)}]]
-    $blockage setSoft
-    puts [format "bank SRAMs: logic strip %.2f um, band %.2f um, channel %.2f um" \
-        [expr {$x_a - $core_left}] [expr {$y_north - $y_south - $sram_height}] $sram_channel]
+    # Bands along the row's edges are kept from global placement, so that the channels' nets
+    # can fan out of their mouths. The blockage is soft because taps stand in the bands.
+    set mouth_bands [list [expr {$row_bottom - $mouth_band}] $row_bottom $row_top [expr {$row_top + $mouth_band}]]
+    foreach {bottom top} $mouth_bands {
+        set blockage [odb::dbBlockage_create $block [expr {round($core_left * $dbu)}] [expr {round($bottom * $dbu)}] \
+            [expr {round($x_keys * $dbu)}] [expr {round($top * $dbu)}]]
+        $blockage setSoft
+    }
+    puts [format "bank SRAMs: bands of %.2f and %.2f um, channels of %.2f and %.2f um" \
+        [expr {$core_top - $row_top}] [expr {$row_bottom - $core_bottom}] [expr {$x_keys - $x_key2 - $sram_width}] $sram_channel]
 } else {
     # Way 0 west of the hub from l3 to l0, way 1 east of it from l0 to l3
     set y [expr {ceil(($core_bottom + $bank_margin_y) / $macro_y_step) * $macro_y_step}]

@@ -1,18 +1,17 @@
-# Bank outline, from the synthesized area at the start utilization. The SRAMs stand in two
-# rows, at the north and south edges, with a band between them, so the height follows from
-# the SRAM height and the width from the area.
+# Bank outline, from the synthesized area at the start utilization and the aspect that the strip needs
 set sram [[ord::get_db] findMaster $sram_master]
 set sram_width [expr {double([$sram getWidth]) / $dbu}]
 set sram_height [expr {double([$sram getHeight]) / $dbu}]
 
 set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
-set core_height [expr {2 * $sram_height + $sram_band}]
+set core_height [expr {sqrt($core_area * $bank_aspect)}]
 set core_width [expr {$core_area / $core_height}]
 
-# Three SRAM columns and the channel leave the logic strip on the west side
-set logic_width [expr {$core_width - 3 * $sram_width - $sram_channel}]
-if {$logic_width < $logic_strip} {
-    error [format "bank outline %.1f x %.1f um leaves a logic strip of %.1f um" $core_width $core_height $logic_width]
+# Two key SRAMs stand one above the other at the east edge, and the row of three west of
+# them needs its two channels
+set row_width [expr {4 * $sram_width + 2 * $sram_channel}]
+if {$core_width < $row_width || $core_height < 2 * $sram_height + 0.5} {
+    error [format "bank outline %.1f x %.1f um is too small for the SRAMs" $core_width $core_height]
 }
 set macro_halo_x $sram_halo
 set macro_halo_y $sram_halo

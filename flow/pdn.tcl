@@ -53,12 +53,18 @@ pdngen
 
 # The generated M4-M5 vias on the SRAMs' supply pins cover the whole 96 nm pin height,
 # an even multiple of the M4 width, which the kit's M4.W.3 rule forbids (the SRAM itself
-# is an empty cell in the GDS). Each is swapped for the single-bar via of the rails,
-# whose M4 pad is 24 nm high and lies inside the pin.
+# is an empty cell in the GDS). Each is swapped for a single-bar via like the rails'
+# one, whose M4 pad is 24 nm high and lies inside the pin.
 if {$shape eq "bank"} {
     set block [ord::get_db_block]
-    set bar_via [$block findVia via4_5_216_32_1_1_250_58]
-    if {$bar_via eq "NULL"} { error "no single-bar M4-M5 via in the grid" }
+    set tech [[ord::get_db] getTech]
+    set dbu [$block getDbUnitsPerMicron]
+    set half_width [expr {round(0.108 * $dbu)}]
+    set half_height [expr {round(0.012 * $dbu)}]
+    set bar_via [odb::dbVia_create $block sram_supply_via4_5]
+    foreach layer {M4 V4 M5} {
+        odb::dbBox_create $bar_via [$tech findLayer $layer] -$half_width -$half_height $half_width $half_height
+    }
     set swapped 0
     foreach net [list [$block findNet VDD] [$block findNet VSS]] {
         foreach swire [$net getSWires] {

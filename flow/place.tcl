@@ -4,7 +4,8 @@ source [file join [file dirname [info script]] setup.tcl]
 
 if {$::env(STEP) eq "global"} {
     open_stage 3_scan_swap
-    global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+    set routability [expr {[info exists place_routability] && $place_routability ? {-routability_driven} : {}}]
+    global_placement -timing_driven {*}$routability -density $place_density -pad_left 1 -pad_right 1
     estimate_parasitics -placement
     report_worst_slack -max -digits 1
     save_stage 4_global_place

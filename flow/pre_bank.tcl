@@ -11,24 +11,25 @@ set signal_wire_layers {}
 set start_utilization 0.53
 set core_margin 2.16
 
-# Five SRAMs in three columns of two rows. Column A faces the logic strip, columns B and C
-# face each other across a channel, as the key pair of the four-slot floorplan did: a
-# channel of 9 um there left 969 nets to cross its mouths on 646 tracks in global routing,
-# so it is 18 um wide. Over the SRAMs only M5 is free, so the channel's nets reach the
-# strip through the band between the rows on M2 and M4. A band of 11 um gave 476 tracks
-# for 844 nets in global routing, so it is twice that.
+# Height over width follows from a strip of eight partitions, hub and AHB region at about
+# 6:1 (Partition floorplan in the specification). Key SRAMs 0 and 1 stand one above the
+# other at the east edge, and key SRAM 2 and the two metadata SRAMs form a row at
+# mid-height with a channel on each side of the middle one. A channel of 9 um between two
+# facing SRAMs left 969 nets to cross its mouths on 646 tracks in global routing in the
+# four-slot floorplan, so the channels are 18 um.
+set bank_aspect 1.6
 set sram_master fakeram_256x128
 set sram_channel 18.0
-set sram_band 21.6
 set sram_halo 0.54
-set logic_strip 18.0
 
 # Pins on the west edge, which faces the hub for the way-1 copies
 set pin_edge left
 set pin_layer M4
 
-# The channel is filled to at most this share, to leave room for hold buffers at the SRAM inputs
+# The channels are filled to at most this share, to leave room for hold buffers at the SRAM
+# inputs, and bands along the row's edges are left to the wires that leave their mouths
 set channel_density 60
+set mouth_band 4.32
 
 # M1 and M2 rails, and M5 straps that are also the supply pins. The top's drop analysis
 # draws the partition's current at the middle of each strap, so the straps are dense and wide.
@@ -39,8 +40,9 @@ set strap_width 0.216
 # Scan
 set scan_chains {clk {0 1}}
 
-# Placement
+# Placement, spread for the wires at the channel mouths
 set place_density 0.55
+set place_routability 1
 
 # Clock tree, RVT like the flops (ps)
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}

@@ -1,7 +1,9 @@
 # Top level of the source-prefix reputation engine, with eight pre_bank partitions.
 kind = "block"
 kit = "asap7"
-cells = 34000
+# Planned own cells, corrected to the synthesis count of the frozen RTL: the first
+# estimate of 17,000 left out the level controllers' stash and relocation registers.
+cells = 54000
 
 # Main clock in functional mode
 [[timing.clock]]

@@ -1,7 +1,8 @@
 # Bank partition, hardened and placed eight times in lancetfish_pre.
 kind = "block"
 kit = "asap7"
-cells = 42000
+# Planned cells of one partition, the specification's estimate
+cells = 21000
 
 # Main clock in functional mode
 [[timing.clock]]

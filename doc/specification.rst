@@ -18,12 +18,12 @@ the interface specification wins.
 Levels and names
 ----------------
 
-======== ================= ================================ ==========================
-Level    Module            Instances                        Routing
-======== ================= ================================ ==========================
-top      ``lancetfish_pre`` 1                               M1 to M7, supplies M8, M9
-partition ``pre_bank``     ``u_bank_l0_w0`` .. ``u_bank_l3_w1`` M1 to M5
-======== ================= ================================ ==========================
+========== ==================== ======================================== ==========================
+Level      Module               Instances                                Routing
+========== ==================== ======================================== ==========================
+top        ``lancetfish_pre``   1                                        M1 to M7, supplies M8, M9
+partition  ``pre_bank``         ``u_bank_l0_w0`` .. ``u_bank_l3_w1``     M1 to M5
+========== ==================== ======================================== ==========================
 
 Level ``l0`` is the /64 prefix, ``l1`` the /56, ``l2`` the /48 and ``l3`` the
 /32. Ways ``w0`` and ``w1`` are the two cuckoo ways of a level, and each way
@@ -440,7 +440,7 @@ counters and the read snapshot.
 Partition
 ~~~~~~~~~
 
-``pre_bank`` registers its command word, drives its three SRAMs through
+``pre_bank`` registers its command word, drives its five SRAMs through
 ``pre_sram`` wrappers, keeps two lookup rows and three side rows, computes
 the lookup results and relocation choices, arbitrates the R and W slots,
 runs the scrub and the metadata clear, and registers its result word. Every
@@ -540,11 +540,8 @@ way to the sibling. Channels between partitions are 8.64 um. The hub holds
 ingress and hashes at its north end, the controllers in the middle and the
 merge at the south end under the score pins.
 
-The strip is about 5:1 rather than 6:1. A partition's five SRAMs stand in two
-rows of 84 um with a band between them (see below), which sets its height at
-194.4 um, and the width follows from the area. A flatter strip would need the
-SRAMs in one row, and the partition would then be about 140 um wide, which
-makes the strip over 9:1.
+The partitions are 1.6 times as tall as they are wide, which makes the strip
+about 6:1 (see Partition floorplan for the sizes).
 
 Buses over the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -554,18 +551,18 @@ to 3 run over the nearer partitions on M6, the only horizontal layer that the
 top has there, and drop to the pins on M7 and below in the channel beside the
 partition. Each partition has 334 bus pins: the 130-bit command, the 203-bit
 result (at ``SLOTS`` = 5) and its reset copy. The table counts them against
-the M6 tracks over one partition (194.4 um at a 64 nm pitch is 3,037 tracks,
+the M6 tracks over one partition (174.42 um at a 64 nm pitch is 2,725 tracks,
 less about 14% under the M6 supply straps).
 
-================ =================== ============== ===================
-Partition        Buses that cross it Bits           M6 signal tracks
-================ =================== ============== ===================
-``l0``           ``l1``, ``l2``, ``l3``  1,002        about 2,600 (39% used)
-``l1``           ``l2``, ``l3``        668          about 2,600 (26%)
-``l2``           ``l3``              334          about 2,600 (13%)
-================ =================== ============== ===================
+========== ========================== ======= =====================
+Partition  Buses that cross it        Bits    M6 signal tracks
+========== ========================== ======= =====================
+``l0``     ``l1``, ``l2`` and ``l3``  1,002   about 2,340 (43%)
+``l1``     ``l2`` and ``l3``          668     about 2,340 (29%)
+``l2``     ``l3``                     334     about 2,340 (14%)
+========== ========================== ======= =====================
 
-The tracks are enough, but a wire across two or three partitions (up to 330
+The tracks are enough, but a wire across two or three partitions (up to 360
 um) cannot be buffered where it runs, because no cell stands over a
 partition, and in the four-slot layout such wires were routed two to three
 times their span and broke the slew limit. So every bus net of levels 2 and
@@ -582,29 +579,35 @@ Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
 
 An SRAM is 16.72 by 84 um with all its pins on its west edge on M4, and
-M1 to M4 are blocked over it, so the only free layer there is M5. A partition
-holds five SRAMs in three columns and two rows, flush with its north and
-south edges:
+M1 to M4 are blocked over it, so the only free layer there is M5. Key SRAMs
+0 and 1, which hold four of the five keys, stand one above the other at the
+east edge with their pins facing west. Key SRAM 2 and the two metadata SRAMs
+form a row at mid-height, starting at the west edge:
 
-========== ==================== ============== ==========================
-Column     North                South          Pins face
-========== ==================== ============== ==========================
-A          key SRAM 0           key SRAM 1     the logic strip (west)
-B          metadata SRAM 0      key SRAM 2     the channel (mirrored)
-C          (logic)              metadata SRAM 1 the channel
-========== ==================== ============== ==========================
+=================== ============= ===================================
+SRAM                Orientation   Pins face
+=================== ============= ===================================
+metadata SRAM 1     mirrored      the second channel (18 um)
+metadata SRAM 0     as drawn      the second channel
+key SRAM 2          mirrored      the first channel (21.2 um)
+key SRAMs 0 and 1   as drawn      the first channel and the bands
+=================== ============= ===================================
 
-Key SRAMs 0 and 1 hold four of the five keys and face the logic strip on the
-west side, where the compare and victim logic and the partition's pins are.
-Metadata SRAM 0 and key SRAM 2 stand back to back with column A and face an
-18 um channel, with metadata SRAM 1, whose single used field has few pins,
-across it. The channel's nets reach the strip through the band between the
-two rows, on M2 and M4. With a band of 11 um, global routing counted 844
-nets across the line west of column B against 476 tracks, so the band is
-21.84 um and kept free of cells in global placement. The channel is filled
-to at most 60%, to leave room for hold buffers at the SRAM inputs. The
-partition's own pins are on the west edge, which faces the hub (the way-0
-copies are mirrored).
+The logic stands in two bands of about 43 um, north and south of the row,
+and the channels open into both. Bands of 4.32 um along the row's edges are
+kept free of cells in global placement, so that the channels' nets can fan
+out of their mouths, and the channels are filled to at most 60%, to leave
+room for hold buffers at the SRAM inputs. The partition's own pins are on the
+west edge, in the bands (not beside the row), and that edge faces the hub
+(the way-0 copies are mirrored).
+
+Three other arrangements were placed and globally routed first (run 09).
+With the SRAMs in two rows of columns and the logic in a strip west of them
+(a 4.9:1 strip), the channel's nets reached the strip only through the band
+between the rows, and routing left 24 violations and 202 ps of setup. With
+the row of three at mid-height but no free bands at its edges, and with the
+row along the south edge and one band of logic, global routing overflowed at
+the channel mouths (5,160 and 2,340 tracks).
 
 The core is sized from the synthesized netlist at 53% starting utilization,
 with areas taken from the LEF footprints.
@@ -617,10 +620,13 @@ five SRAMs, 5 x 16.72 x 84             7,022
 core, (2,523 + 7,022) / 0.53           18,010
 ====================================== =============
 
-The height is two SRAMs and the band, 2 x 84 + 21.6 = 189.6 um, which
-rounds up to 190.08 um of rows, and the width is the area over the height,
-95.04 um after snapping to sites. That leaves a logic strip of 26.86 um west
-of column A. The die, with a margin of 2.16 um, is 99.36 by 194.40 um.
+The shape follows from the top. With partitions of width ``w`` and height
+``h``, channels of 8.64 um, and the hub and AHB region holding the top's own
+cells at 40%, the strip is ``8w + 9 x 8.64 + A/h`` wide and about ``h``
+tall, where ``A`` is the hub's and AHB region's area. A height of 1.6 times
+the width gives a 106.11 by 170.10 um core (170.1 um holds the two stacked
+key SRAMs, 168 um), and with a margin of 2.16 um a die of 110.43 by 174.42
+um.
 
 RTL freeze
 ~~~~~~~~~~

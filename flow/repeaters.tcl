@@ -2,9 +2,10 @@
 #
 # The partitions' pins face the hub, so the buses of levels 2 and 3 run over the nearer
 # partitions, where no cell can stand. Each such net gets one repeater in every channel that
-# it crosses on the way, placed at the height of the partition's pin, so that no wire runs
-# unbuffered over more than one partition. The repeaters are locked, and timing repair may
-# still resize them.
+# it crosses on the way, so that no wire runs unbuffered over more than one partition. A
+# partition's pins stand in two groups of about 40 um, so the repeaters are spread over the
+# channel's height in the order of their pins, and the wires between them use the M6 tracks
+# over the whole partition. The repeaters are locked, and timing repair may still resize them.
 
 set repeater_master [[ord::get_db] findMaster $repeater_cell]
 set repeater_width [$repeater_master getWidth]
@@ -91,12 +92,16 @@ dict for {way levels} $banks {
     dict for {bank_level bank} $levels {
         if {$bank_level < 2} continue
 
+        set added_here 0
+
         # Channels from the hub outwards, between levels 0 and 1, 1 and 2, and so on
         set spans {}
         for {set near 0} {$near < $bank_level - 1} {incr near} {
             lappend spans [channel_span [dict get $levels $near] [dict get $levels [expr {$near + 1}]]]
         }
 
+        # Bus pins in the order of their height
+        set bus {}
         foreach iterm [$bank getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$iterm isInputSignal] == [$iterm isOutputSignal]} continue
@@ -105,11 +110,24 @@ dict for {way levels} $banks {
             if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
             lassign [$iterm getAvgXY] found pin_x pin_y
             if {!$found} { error "no shape for pin $pin of [$bank getName]" }
+            lappend bus [list $pin_y $iterm]
+        }
+        set bus [lsort -integer -index 0 $bus]
+        set core [$block getCoreArea]
+        set bank_box [$bank getBBox]
+        set bottom [expr {max([$core yMin], [$bank_box yMin])}]
+        set height [expr {min([$core yMax], [$bank_box yMax]) - $bottom}]
+
+        foreach entry $bus {
+            set iterm [lindex $entry 1]
+            set net [$iterm getNet]
+            set target_y [expr {$bottom + round(($added_here + 0.5) * $height / [llength $bus])}]
+            incr added_here
 
             # Repeater chain, hub side first
             set chain {}
             foreach span $spans {
-                lassign [free_place $span $pin_y] x y
+                lassign [free_place $span $target_y] x y
                 set name [format "repeater_l%d_w%d_%d" $bank_level $way [incr added]]
                 set repeater [odb::dbInst_create $block $repeater_master $name]
                 $repeater setOrient [row_orient $y]

@@ -41,7 +41,9 @@
    "tb/lancetfish_pre_tb.sv"
   ],
   "inc": [],
-  "data": [],
+  "data": [
+   "tests/cases/workload_scores.txt"
+  ],
   "seconds": 40,
   "timescale": "1ns/1ps",
   "instance": "dut.u_bank_l0_w0",

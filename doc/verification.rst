@@ -11,19 +11,27 @@ counters back once traffic has drained. A run ends with ``BENCH PASS`` only
 when every comparison held and a run-specific number of checks was made. The
 partition is tested where it stands, through the top.
 
+The scenarios are written for any ``SLOTS`` from 4 to 8 (two exceptions at 8
+are listed under Known gaps). They count their keys in slots, so a bucket
+that a scenario fills holds exactly ``SLOTS`` entries, and a scenario that
+needs one empty slot leaves the last one free.
+
 Runs
 ----
 
 Each run is selected with ``+test=NAME`` and has a watchdog that ends it with
-``BENCH FAIL``. All runs together take well under the 40 seconds that the
-sign-off command allows.
+``BENCH FAIL``. All runs together take 41 seconds, just over the 40 seconds
+that the sign-off command asks for, which slows its gate-level and mutant
+checks. Most of it goes to ``moves`` (16 s) and ``ways`` (13 s), whose
+scenarios search for keys of given buckets.
 
 ============ ===================================================================
 Run          What it exercises
 ============ ===================================================================
 workload     6,000 packets at full rate from 640 prefixes with skewed reuse and
              mixed lengths; prints ``FIGURE mpps`` and
-             ``FIGURE score_latency_cycles``, and gives the activity for power
+             ``FIGURE score_latency_cycles``, and gives the activity for power;
+             the score trace is compared with its reference (below)
 floods       one prefix flooded new and then established; new prefixes back to
              back into one bucket and one bucket pair; hits in relocation
              registers and their cancels
@@ -35,11 +43,18 @@ stash        a flood keeps one bucket in flight, so moves are abandoned, the
              keys; the stash drains to zero in ``STATUS``
 moves        a relocation whose chosen slot a later insert takes is abandoned and
              retried; a flooding prefix is evicted and hit every frame through
-             cancel, abandon and stash, and keeps its whole score
+             cancel, abandon and stash, and keeps its whole score; a key evicted
+             again after its move was written and before its report, with the
+             second eviction four and five frames after the first; with epochs
+             of 128 cycles, a victim needed right after the packet ahead filled
+             a slot that the scrub emptied, and a scrub and a move that wait for
+             the same bucket
 ways         victims from way 1 moved into way 0 every frame, overlapping so
              that all three side rows are busy, first over weaker entries and
              then into slots that the scrub emptied; a victim needed right after
-             the packet ahead filled the same bucket, in each way
+             the packet ahead filled the same bucket, in each way; four moves
+             into way 0 in consecutive frames that wait, drop and are cancelled
+             while every side row is busy
 epoch        a short epoch length set before a flush; decay over 18 epochs;
              ``EPOCH``; an entry older than 4,096 epochs removed by the scrub,
              also in way 1; a way-1 entry left to decay for 132 epochs in a
@@ -63,6 +78,49 @@ SRAM gets two accesses in one cycle, that a side row is free whenever a read
 needs one, that a victim's relocation command leaves the hub at A+9, and that
 no relocation register is needed while all six are busy.
 
+Score trace
+-----------
+
+The workload run prints one line for every cycle in which a score leaves the
+policer port, and compares it with the reference
+``tests/cases/workload_scores.txt``:
+
+======================= ========================================================
+Field                   Contents
+======================= ========================================================
+cycle                   ``clk`` edges since ``rst_n`` rose, in decimal
+word                    ``{score_p64, score_p56, score_p48, score_p32}``, 16 hex
+                        digits
+======================= ========================================================
+
+The bench prints the pair as ``SCORE cycle word``, and the reference holds the
+pairs alone, after header lines that begin with ``#``. The run fails at the
+first pair that differs, at a score beyond the end of the reference, when the
+reference has pairs left over, and when the reference cannot be read. A header
+line names the ``SLOTS`` that the reference was written at, and a run at any
+other ``SLOTS`` fails, because the victims and so the scores may differ. The
+reference is listed as bench data of both levels, so the gate-level
+simulations of the synthesized and final netlists make the same comparison.
+
+The reference is written by the bench itself, at RTL. When a change of the
+design or of the workload is meant to change the scores, run the bench and
+then repeat its workload run with ``+scores=none``, which prints the trace and
+compares nothing:
+
+.. code-block:: sh
+
+   signoff run signoff/lancetfish_pre.toml --only design,bench --out build/signoff/scores
+   slots=$(sed -n 's/.*int SLOTS = \([0-9]*\);.*/\1/p' rtl/pre_pkg.sv)
+   { echo "# score trace of bench run test=workload at SLOTS = $slots, written at RTL by that run" \
+          "of 'signoff run signoff/lancetfish_pre.toml --only design,bench --out build/signoff/scores'" \
+          "repeated from its command file with +scores=none"
+     sh -c "$(cat 'build/signoff/scores/bench/run.test=workload.log.cmd') +scores=none" |
+       sed -n 's/^SCORE //p'; } > tests/cases/workload_scores.txt
+
+The workload run of the first command fails when the scores have changed,
+and the other runs must pass. Look through the differences before the new
+reference is committed.
+
 Known gaps
 ----------
 
@@ -71,23 +129,47 @@ Known gaps
 * Counter saturation at 2^32 - 1 is not reached.
 * The scan ports are not exercised by this bench; the scan chains are
   checked by a shift simulation of the netlists.
-* No run yet evicts a key again in the few cycles between its relocation
-  write and the report of it, so the stale marking of the old register is
-  exercised by no directed test. Its four lines (``pre_level_ctrl``, the
-  marking in the victim phase) are the only ones that the runs leave
-  unreached: 99.5% of lines and 99.2% of branches at the top.
-* Surviving mutants at the top, each with the reason it changes no output
-  or is not yet targeted: an empty slot's field (always zero except after a
-  parity error, which the ports cannot produce); a step's age compared with
-  the first-choice age (a step is pending only at its choice edge); a side
-  row's done flag (it only feeds an assertion); the relocation epoch of a
-  victim decided in an epoch's last frame (the decayed score comes out the
-  same except in a strict comparison that a 150-victim trial did not reach);
-  a clock gate's test pin; three stash entries of one level bound for
-  different ways; a scrub racing a waiting move in side row 2; and a
-  counter read right after an ``rst_n`` pulse of a few ns, whose result the
-  specification leaves open.
-* Surviving mutants in the partition's own draw are of the same kinds, plus
-  an extra report word on the partition's result port during a clear, which
-  the top's ports never show, and several that need an empty slot 2 while
-  the lowest entry is used or a move through side row 2 into key SRAM 1.
+* At ``SLOTS`` = 8 two scenarios still fail on their timing, while every
+  run passes at 4 and 5. In ``ways`` the scrubbed moves into way 0 take
+  about 20 epochs of 16 cycles to set up, so the scrub pointer passes the
+  first home buckets before their blockers have decayed. In ``moves`` the
+  counter read ahead of the scrub race leaves too little time before the
+  epoch tick, so the race is not placed.
+* The runs reach every line and branch of the RTL but one branch of the
+  stale marking in ``pre_level_ctrl``, which frees a stale entry at once when
+  its step is not running (99.8% of lines and 99.7% of branches at the top).
+  An entry that holds a victim's key is a written move whose report has not
+  come back, so its step is always still running.
+* The top's draw at ``SLOTS`` = 5 is caught 27 of 30 and, in control logic,
+  15 of 20. Its survivors, each with the reason it changes no output or is
+  not yet targeted: the second lowest entry of a lookup result built without
+  its two-ahead term (the controller reads it only when the lowest entry is
+  the slot that the packet ahead wrote); an empty slot's field in a scrubbed
+  row (always zero except after a parity error, which the ports cannot
+  produce); the way of an entry moved to the stash (needs stash entries of
+  one level bound for different ways); a scrub's changed-slot mask; the
+  epoch of the previous decision taken on the wrong phase; a step's age
+  compared with the first write chance (a step is pending only from its
+  choice edge); a side row's done flag taken with its busy flag inverted;
+  and the reset of the snapshot acknowledge synchronizer.
+* The partition's own draw at ``SLOTS`` = 5 leaves five survivors, so it
+  stands at 25 of 30 against the 26 asked for. The first is not yet
+  targeted, and the other four change no output of the top:
+
+  - a flipped key bit of slot 3 in what side row 2 merges. It reaches an
+    SRAM only if that row then writes slot 2 after a write with a key to
+    slot 3 of the same bucket. A lookup never makes that write, because
+    inserts take the lowest empty slot and a write to the chosen slot
+    abandons the move. An older move into slot 3 can, but only if a scrub
+    empties slot 2 between the two reads, and no run arranges that;
+  - the clock of lookup row 0's second metadata chunk held high. At
+    ``SLOTS`` = 5 that chunk holds slot 4 alone, and a lookup write replaces
+    the whole field;
+  - the second lowest entry of a result in which slot 4 is empty. The
+    controller reads the second entry only when the lowest is the slot that
+    the packet ahead wrote, and an empty slot left after that correction
+    means an insert without a victim;
+  - side row 0 left busy by a reset or a clear. Its report word comes during
+    the clear, when every relocation register is already free;
+  - a step's age compared with the first write chance. A step is pending
+    only from its choice edge, the edge before its first chance.

@@ -50,6 +50,7 @@ package pre_model_pkg;
     logic [SCORE_W-1:0] score;
     logic [EPOCH_W-1:0] stamp;
     logic [EPOCH_W-1:0] epoch;
+    int cancel_edge;
   } model_command_t;
 
   // One weight write, open until its completion edge is known
@@ -632,18 +633,20 @@ package pre_model_pkg;
         mark_written(s.level, s.way, s.bucket, edge_number, SLOTS'(1) << s.slot);
         finish(s, edge_number, (s.action == ACTION_EMPTY) ? OUTCOME_WRITTEN : OUTCOME_REPLACED);
       end else begin
-        logic [SLOTS-1:0] touched = '0;
+        logic [SLOTS-1:0] altered = '0;
         for (int i = 0; i < SLOTS; i++) begin
           model_slot_t slot = sram[s.level][s.way][s.bucket][i];
+          model_slot_t scrubbed;
           if (!slot.valid) continue;
-          touched[i] = 1'b1;
-          slot.score = decay(slot.score, slot.stamp, s.epoch);
-          slot.stamp = s.epoch;
-          if (slot.score == 0) slot.valid = 1'b0;
-          sram[s.level][s.way][s.bucket][i] = slot;
+          scrubbed = slot;
+          scrubbed.score = decay(slot.score, slot.stamp, s.epoch);
+          scrubbed.stamp = s.epoch;
+          if (scrubbed.score == 0) scrubbed.valid = 1'b0;
+          altered[i] = scrubbed != slot;
+          sram[s.level][s.way][s.bucket][i] = scrubbed;
         end
-        // every valid slot counts as changed for a waiting relocation, since the scrub rewrites it
-        mark_written(s.level, s.way, s.bucket, edge_number, touched);
+        // a waiting relocation sees only the slots whose field the scrub alters
+        mark_written(s.level, s.way, s.bucket, edge_number, altered);
         scrub_pending[s.level][s.way] = 0;
         scrub_pointer[s.level][s.way] = (scrub_pointer[s.level][s.way] + 1) % BUCKETS;
         finish(s, edge_number, OUTCOME_WRITTEN);
@@ -702,6 +705,7 @@ package pre_model_pkg;
       s.id = c.id;
       s.retry = c.retry;
       s.read_edge = edge_number;
+      s.cancel_edge = c.cancel_edge;
       s.key = c.key;
       s.epoch = c.epoch;
       s.score = decay(c.score, c.stamp, c.epoch);
@@ -885,7 +889,12 @@ package pre_model_pkg;
       insert(p, l, base, edge_number);
     endfunction
 
+    // A cancel counts from its capture, also for a victim whose read is still to come
     function void cancel(int level, int way, int id, int arrival);
+      foreach (commands[i])
+        if (commands[i].level == level && commands[i].way == way && commands[i].id == id &&
+            commands[i].cancel_edge == NEVER)
+          commands[i].cancel_edge = arrival;
       foreach (steps[i])
         if (!steps[i].done && steps[i].level == level && steps[i].way == way && steps[i].id == id &&
             steps[i].kind == STEP_RELOCATION && steps[i].cancel_edge == NEVER)
@@ -966,6 +975,7 @@ package pre_model_pkg;
       model_command_t c;
       if (edge_number + 2 >= stop_commands) return;
       c.read_edge = edge_number + 4;
+      c.cancel_edge = NEVER;
       c.level = l;
       c.epoch = epoch_of(edge_number - 7);
       if (victim_register[l] >= 0) begin

@@ -174,6 +174,67 @@ module lancetfish_pre_tb;
     return {prefix, random_word(), random_word()};
   endfunction
 
+  // Score trace of the workload run and its reference, one line a score_valid cycle: the cycle
+  // counted from the rise of rst_n and the word {score_p64, score_p56, score_p48, score_p32}
+  string scores_path = "tests/cases/workload_scores.txt";
+  bit score_trace;
+  int reference_cycle [$];
+  logic [63:0] reference_word [$];
+  int scores_compared;
+
+  function automatic int header_slots(string line);
+    int value = -1;
+    for (int i = 0; i + 8 <= line.len(); i++)
+      if (line.substr(i, i + 7) == "SLOTS = ") void'($sscanf(line.substr(i + 8, line.len() - 1), "%d", value));
+    return value;
+  endfunction
+
+  // +scores=none prints the trace without a reference, to write a new one
+  function automatic void read_scores_reference();
+    int file;
+    int slots = -1;
+    int number = 0;
+    string line;
+    void'($value$plusargs("scores=%s", scores_path));
+    score_trace = 1;
+    if (scores_path == "none") return;
+    file = $fopen(scores_path, "r");
+    if (file == 0) begin
+      bench_fail($sformatf("score reference %s cannot be read", scores_path));
+      return;
+    end
+    while ($fgets(line, file) > 0) begin
+      int cycle;
+      logic [63:0] word;
+      number++;
+      if (line.len() > 0 && line[0] == "#") begin
+        if (header_slots(line) >= 0) slots = header_slots(line);
+      end else if ($sscanf(line, "%d %h", cycle, word) == 2) begin
+        reference_cycle.push_back(cycle);
+        reference_word.push_back(word);
+      end else if (line != "\n") begin
+        bench_fail($sformatf("%s line %0d cannot be read: %s", scores_path, number, line));
+      end
+    end
+    $fclose(file);
+    if (slots != SLOTS)
+      bench_fail($sformatf("%s was written at SLOTS = %0d and the design has %0d", scores_path, slots, SLOTS));
+  endfunction
+
+  function automatic void trace_score(int cycle, logic [63:0] word);
+    int n = scores_compared;
+    $display("SCORE %0d %016h", cycle, word);
+    if (scores_path == "none") return;
+    if (n >= reference_cycle.size()) begin
+      bench_fail($sformatf("score at cycle %0d beyond the %0d of %s", cycle, reference_cycle.size(), scores_path));
+      return;
+    end
+    if (reference_cycle[n] != cycle || reference_word[n] != word)
+      bench_fail($sformatf("score %0d differs from %s: expected cycle %0d word %016h, actual cycle %0d word %016h",
+                           n + 1, scores_path, reference_cycle[n], reference_word[n], cycle, word));
+    scores_compared++;
+  endfunction
+
   // Monitor: samples every clk edge and steps the model
   always @(posedge clk) begin
     logic [15:0] scores [LEVELS];
@@ -210,6 +271,8 @@ module lancetfish_pre_tb;
     model.clock(edge_count, ready, pkt_valid, pkt_addr, pkt_len, score_valid, scores, !window);
     if (model.errors != 0) bench_fail(model.message);
     if (score_valid && !window) last_score = scores;
+    if (score_trace && score_valid && !window)
+      trace_score(edge_count - rst_rise_edge, {score_p64, score_p56, score_p48, score_p32});
     for (int l = 0; l < LEVELS; l++) stash_seen[l][edge_count % HISTORY] = model.stash_count(l);
     if (ready && pkt_valid) begin
       if (count_accepts) begin
@@ -536,11 +599,16 @@ module lancetfish_pre_tb;
     real microseconds;
     reset_shadow();
     build_pool(pool);
+    read_scores_reference();
     enable();
     count_accepts = 1;
     send_pool(pool, 6000);
     wait_idle();
     count_accepts = 0;
+    if (scores_path != "none") begin
+      expect_equal("scores compared with the reference", scores_compared, accepted);
+      expect_equal("lines of the score reference", reference_cycle.size(), scores_compared);
+    end
     microseconds = (last_accept - first_accept + 3) * period_ns * 1.0e-3;
     $display("FIGURE mpps %0.1f", accepted / microseconds);
     $display("FIGURE score_latency_cycles %0d", model.latency_max);
@@ -878,6 +946,70 @@ module lancetfish_pre_tb;
     ahb_write(WEIGHT + 12, 16);
   endtask
 
+  // A key evicted again while the report of its written move is still on its way. The key K sits at
+  // weight 4 in way-0 bucket home, beside weight-16 entries, and its sibling is way-1 bucket away,
+  // which has one empty slot among weight-16 entries. The first packet (weight 1) evicts K, and K is
+  // written into away at A+14. Fillers into empty buckets keep the frame count, and the packet
+  // accepted later_frames frames after the first evicts K from away again, so K takes a second
+  // register while the first still holds it and the first one must be marked stale. At four frames
+  // the marking comes at A+20 and K returns in the next frame, so it must match the new register
+  // alone. At five frames the marking meets the report of the first register.
+  task automatic evicted_again(int home, int away, int full_way0, int full_way1, int filler_base,
+                               int later_frames);
+    logic [63:0] key [$];
+    logic [63:0] neighbours [$];
+    logic [63:0] evictor [$];
+    logic [63:0] full [$];
+    logic [63:0] second [$];
+    logic [63:0] fillers [$];
+    level_counters_t earlier;
+    level_counters_t later;
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, home, away, 1, key);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, home, away ^ 1, SLOTS - 1, neighbours);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, home, full_way1, 1, evictor);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, full_way0 + 1, full_way1, 2 * SLOTS, full);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, full_way0, away, 2 * SLOTS, second);
+    for (int i = 0; i < later_frames - 1; i++)
+      colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, filler_base + i, filler_base + i + 100,
+                     i + 1, fillers);
+    expect_equal("keys found for the key evicted again",
+                 key.size() + neighbours.size() + evictor.size() + full.size() + second.size() + fillers.size(),
+                 5 * SLOTS + later_frames);
+    foreach (full[i]) send(address_of(full[i]), 1500);
+    for (int i = 0; i < 2 * SLOTS - 1; i++) send(address_of(second[i]), 1500);
+    send(address_of(key[0]), 200);
+    foreach (neighbours[i]) send(address_of(neighbours[i]), 1500);
+    wait_idle();
+    read_level_counters(0, earlier);
+    expect_equal("victims while the buckets filled", earlier[3], model.victims[0]);
+    send(address_of(evictor[0]), 64);
+    foreach (fillers[i]) send(address_of(fillers[i]), 64);
+    send(address_of(second[2 * SLOTS - 1]), 1500);
+    if (later_frames == 4) send(address_of(key[0]), 64);
+    wait_idle();
+    read_level_counters(0, later);
+    if (later_frames == 4) begin
+      // K is found in its second register, whose move is cancelled; its return evicts the first packet
+      expect_equal("victims of the evictor, the second packet and K's return", later[3] - earlier[3], 3);
+      expect_equal("stash hits on K", later[1] - earlier[1], 1);
+      expect_equal("moves counted", later[4] - earlier[4], 0);
+      expect_equal("entries dropped", later[6] - earlier[6], 1);
+      expect_equal("level-0 score of K in its second register", last_score[0], 5);
+    end else begin
+      // K's second move replaces the weight-1 evictor at home
+      expect_equal("victims of the evictor and the second packet", later[3] - earlier[3], 2);
+      expect_equal("stash hits", later[1] - earlier[1], 0);
+      expect_equal("moves counted", later[4] - earlier[4], 1);
+      expect_equal("entries dropped", later[6] - earlier[6], 1);
+    end
+    expect_equal("moves abandoned", later[5] - earlier[5], 0);
+    send(address_of(key[0]), 64);
+    wait_idle();
+    read_level_counters(0, earlier);
+    expect_equal("K found in one bucket", earlier[0] - later[0], 1);
+    expect_equal("level-0 score of K", last_score[0], (later_frames == 4) ? 6 : 5);
+  endtask
+
   // Way-0 bucket 100 and way-1 bucket 103 are full, so each further key of the pair makes a victim
   task automatic test_moves();
     int scenario_buckets [13] = '{20, 30, 60, 63, 65, 66, 68, 71, 72, 75, 80, 82, 100};
@@ -885,6 +1017,7 @@ module lancetfish_pre_tb;
     enable();
     moves_buckets = '0;
     foreach (scenario_buckets[i]) moves_buckets[scenario_buckets[i]] = 1'b1;
+    for (int b = 110; b < 136; b++) moves_buckets[b] = 1'b1;
     colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 100, 103, 2 * SLOTS + 16,
                    busy_keys);
     expect_equal("keys of the busy pair", busy_keys.size(), 2 * SLOTS + 16);
@@ -899,10 +1032,20 @@ module lancetfish_pre_tb;
     evicted_flood(68, 190, 6);
     // victims every frame leave the stash entry idle when the prefix returns
     evicted_flood(71, 204, 5, 6);
+    evicted_again(110, 230, 112, 232, 120, 4);
+    evicted_again(114, 234, 116, 236, 126, 5);
     high_score_move();
     wait_idle();
     check_counters();
     check_status(1);
+
+    // Scrubs placed against moves, with epochs of 128 cycles. No scrub has run before in this run, so
+    // the flush leaves the scrub pointer at bucket 0 here as in the model.
+    ahb_write(EPOCH_LENGTH, 128);
+    ahb_write(CTRL, 32'h3);
+    wait_engine();
+    scrubbed_hole();
+    scrub_race();
   endtask
 
   // Keys of one way-0 bucket whose way-1 buckets are outside the list
@@ -917,8 +1060,8 @@ module lancetfish_pre_tb;
   endfunction
 
   // A packet needs a victim right after the packet ahead took the last empty slot of the same way-0
-  // bucket 36, so the victim comes from the corrected way 0. Way 0 holds weight 16 in slots 0 and 2,
-  // weight 1 in slot 1 and the weight-16 newcomer in slot 3, and way-1 bucket 33 holds weight 4.
+  // bucket 36, so the victim comes from the corrected way 0. Way 0 holds weight 1 in slot 1, weight 16
+  // in every other slot and the weight-16 newcomer in the last one, and way-1 bucket 33 holds weight 4.
   // Slot 1 must go, and it has room in way-1 bucket 39. Any other entry would be dropped.
   task automatic previous_slot_victim();
     int avoid [$] = '{33, 39, 41, 45};
@@ -935,15 +1078,16 @@ module lancetfish_pre_tb;
     colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 30, 33, SLOTS, sibling_full);
     colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 36, 39, 1, residents);
     colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 36, 41, 2, residents);
-    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 36, 45, 3, residents);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 36, 45, SLOTS - 1, residents);
     colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 36, 33, 2, pair);
     expect_equal("keys found for the corrected victim",
-                 blockers.size() + sibling_full.size() + residents.size() + pair.size(), 2 * SLOTS + 5);
+                 blockers.size() + sibling_full.size() + residents.size() + pair.size(), 3 * SLOTS + 1);
     foreach (blockers[i]) send(address_of(blockers[i]), 1500);
     foreach (sibling_full[i]) send(address_of(sibling_full[i]), 200);
     send(address_of(residents[1]), 1500);
     send(address_of(residents[0]), 64);
     send(address_of(pair[0]), 1500);
+    for (int i = 3; i < SLOTS - 1; i++) send(address_of(residents[i]), 1500);
     wait_idle();
     read_level_counters(0, earlier);
     send(address_of(residents[2]), 1500);
@@ -959,22 +1103,22 @@ module lancetfish_pre_tb;
     check_counters();
 
     // The same in way 1: way-0 bucket 30 is full at weight 16, and way-1 bucket 50 takes a weight-4
-    // entry at home in way-0 bucket 52 (full at weight 1), two weight-8 entries and then the newcomer.
-    // The weight-4 entry must go and replaces a blocker at home; the second lowest would be dropped.
+    // entry at home in way-0 bucket 52 (full at weight 1), weight-8 entries up to its last slot and then
+    // the newcomer. The weight-4 entry must go and replaces a blocker at home; the second lowest would
+    // be dropped.
     avoid = '{50};
     keys_avoiding(52, avoid, SLOTS, low_home);
     colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 52, 50, 1, lowest);
-    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 30, 50, 4, way1_keys);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 30, 50, SLOTS, way1_keys);
     expect_equal("keys found for the corrected way-1 victim", low_home.size() + lowest.size() + way1_keys.size(),
-                 SLOTS + 5);
+                 2 * SLOTS + 1);
     foreach (low_home[i]) send(address_of(low_home[i]), 64);
     send(address_of(lowest[0]), 200);
-    send(address_of(way1_keys[0]), 700);
-    send(address_of(way1_keys[1]), 700);
+    for (int i = 0; i < SLOTS - 2; i++) send(address_of(way1_keys[i]), 700);
     wait_idle();
     read_level_counters(0, earlier);
-    send(address_of(way1_keys[2]), 1500);
-    send(address_of(way1_keys[3]), 64);
+    send(address_of(way1_keys[SLOTS - 2]), 1500);
+    send(address_of(way1_keys[SLOTS - 1]), 64);
     wait_idle();
     read_level_counters(0, later);
     expect_equal("victims of the second packet", later[3] - earlier[3], 1);
@@ -985,12 +1129,86 @@ module lancetfish_pre_tb;
     check_counters();
   endtask
 
+  // Four moves into way 0 in consecutive frames, so the fourth takes side row 0 while rows 1 and 2 are
+  // busy. Newcomers of the fence (way-0 bucket 150, weight 16) evict one resident from each away bucket
+  // (way-1 buckets 170 to 176) towards its home (way-0 buckets 160 to 166):
+  //   move 0  resident 8 replaces the weight-4 blocker of home 0, held back two chances by newcomer 2,
+  //           whose own way-0 bucket is home 0, and written at its fourth chance
+  //   move 1  resident 4 dropped against a home of weight 16, while move 0 still waits in row 0
+  //   move 2  resident 1 dropped the same way
+  //   move 3  resident 8, bound to replace the weight-4 blocker of home 3, is cancelled by the
+  //           resident's own packet in the next frame; that packet reinserts it into way 1 over the
+  //           weight-1 newcomer 3, which is dropped at the fence
+  // A packet on another away bucket keeps the frame, and the key of move 0 returns two frames after
+  // its write, once its register is free.
+  task automatic way0_overlap();
+    int home [4] = '{160, 162, 164, 166};
+    int away [4] = '{170, 172, 174, 176};
+    int resident_length [4] = '{700, 200, 64, 700};
+    int avoid [$];
+    logic [63:0] fence [$];
+    logic [63:0] blockers [$];
+    logic [63:0] residents [$];
+    logic [63:0] newcomers [$];
+    level_counters_t earlier;
+    level_counters_t later;
+    foreach (away[j]) avoid.push_back(away[j]);
+    keys_avoiding(150, avoid, SLOTS, fence);
+    for (int j = 0; j < 4; j++) begin
+      keys_avoiding(home[j], avoid, SLOTS, blockers);
+      colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, home[j], away[j], (j + 1) * SLOTS, residents);
+    end
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 150, away[0], 1, newcomers);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 150, away[1], 2, newcomers);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, home[0], away[2], 3, newcomers);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 150, away[3], 4, newcomers);
+    expect_equal("keys found for the overlapping moves",
+                 fence.size() + blockers.size() + residents.size() + newcomers.size(), 9 * SLOTS + 4);
+    foreach (fence[i]) send(address_of(fence[i]), 1500);
+    for (int j = 0; j < 4; j++)
+      for (int s = 0; s < SLOTS; s++) send(address_of(blockers[j * SLOTS + s]), (s == 0 && j % 3 == 0) ? 200 : 1500);
+    for (int j = 0; j < 4; j++)
+      for (int s = 0; s < SLOTS; s++) send(address_of(residents[j * SLOTS + s]), (s == 0) ? resident_length[j] : 1500);
+    wait_idle();
+    read_level_counters(0, earlier);
+    expect_equal("victims while the buckets filled", earlier[3], model.victims[0]);
+    for (int j = 0; j < 3; j++) send(address_of(newcomers[j]), 1500);
+    send(address_of(newcomers[3]), 64);
+    send(address_of(residents[3 * SLOTS]), 64);
+    send(address_of(residents[SLOTS + 1]), 64);
+    send(address_of(residents[0]), 64);
+    wait_idle();
+    read_level_counters(0, later);
+    expect_equal("hits on resident 0 and on away bucket 1", later[0] - earlier[0], 2);
+    expect_equal("stash hits on resident 3", later[1] - earlier[1], 1);
+    expect_equal("newcomers inserted", later[2] - earlier[2], 4);
+    expect_equal("victims of the newcomers and of resident 3", later[3] - earlier[3], 5);
+    expect_equal("moves written", later[4] - earlier[4], 1);
+    expect_equal("moves abandoned", later[5] - earlier[5], 0);
+    expect_equal("entries dropped", later[6] - earlier[6], 4);
+    expect_equal("level-0 score of resident 0 at home", last_score[0], 9);
+    // resident 3 is in way 1 alone, and the blocker that its move would have replaced is still at home
+    send(address_of(residents[3 * SLOTS]), 64);
+    wait_idle();
+    expect_equal("level-0 score of resident 3", last_score[0], 10);
+    send(address_of(blockers[3 * SLOTS]), 64);
+    wait_idle();
+    expect_equal("level-0 score of the weight-4 blocker of home 3", last_score[0], 5);
+    check_counters();
+  endtask
+
   // Moves into way 0, and victims chosen from a corrected bucket
   task automatic test_ways();
     reset_shadow();
     enable();
     way0_moves('{21, 43, 87, 131, 177, 219}, '{12, 58, 99, 140, 188, 240}, 9, 0);
+    // the blockers that the moves replaced came back as new keys into way-1 buckets of their own
+    ahb_write(CTRL, 32'h3);
+    wait_engine();
     previous_slot_victim();
+    ahb_write(CTRL, 32'h3);
+    wait_engine();
+    way0_overlap();
 
     // Into empty slots: with epochs of 16 cycles the weight-1 blockers read zero after one epoch, and
     // the scrub empties way-0 buckets 20 to 30 about 20 epochs after the flush. The residents wait in
@@ -1001,8 +1219,107 @@ module lancetfish_pre_tb;
     way0_moves('{20, 22, 24, 26, 28, 30}, '{201, 206, 211, 216, 221, 226}, 250, 1);
   endtask
 
+  // The scrub of a way-0 bucket three ahead of the scrub pointer and a move into its slot 0 wait at
+  // once, and the scrub, being older, writes first. Slot 0 was hit in the scrub's own epoch, so the
+  // scrub leaves its field as it was and the move must not be abandoned. The frames are placed from
+  // the epoch tick t that starts the scrub (the first relocation edge that sees the new epoch):
+  //   t-8 to t+1   four newcomers of the fence (way-0 bucket 101) evict weight-1 residents of way-1
+  //                bucket 141, which are dropped at their full home 100; their reads at t+3 to t+12
+  //                take the relocation slots, and the last one leaves its row in side row 0
+  //   t+4          a hit on slot 0 of the scrubbed bucket, written at t+14
+  //   t+7          a newcomer evicts a weight-8 resident of way-1 bucket 140, whose move reads the
+  //                scrubbed bucket at t+18 and picks slot 0
+  //   t+15         the scrub reads its bucket into side row 1 and writes it at t+20, and the move
+  //                writes at t+21
+  task automatic scrub_race();
+    int bucket = (model.scrub_pointer[0][0] + 3) % BUCKETS;
+    logic [63:0] home_keys [$];
+    logic [63:0] race_keys [$];
+    logic [63:0] fence [$];
+    logic [63:0] newcomers [$];
+    int avoid [$] = '{140, 141};
+    int tick;
+    level_counters_t earlier;
+    level_counters_t later;
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 100, 141, 2 * SLOTS, home_keys);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, bucket, 140, 2 * SLOTS, race_keys);
+    keys_avoiding(101, avoid, SLOTS, fence);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 101, 141, 4, newcomers);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 101, 140, 5, newcomers);
+    expect_equal("keys found for the scrub race",
+                 home_keys.size() + race_keys.size() + fence.size() + newcomers.size(), 5 * SLOTS + 5);
+    while (model.scrub_pointer[0][0] != (bucket + BUCKETS - 1) % BUCKETS) wait_clocks(1);
+    foreach (home_keys[i]) send(address_of(home_keys[i]), (i < SLOTS) ? 1500 : 64);
+    foreach (race_keys[i]) send(address_of(race_keys[i]), (i == 0) ? 64 : (i < SLOTS) ? 1500 : 700);
+    foreach (fence[i]) send(address_of(fence[i]), 1500);
+    wait_idle();
+    while (model.scrub_pointer[0][0] != bucket) wait_clocks(1);
+    tick = edge_count + 1;
+    while (model.access_of(tick) != ACCESS_RELOC || model.epoch_of(tick - 2) == model.epoch_of(edge_count)) tick++;
+    expect_true("time to place the race", tick - 12 > edge_count);
+    read_level_counters(0, earlier);
+    while (edge_count < tick - 12) @(negedge clk);
+    count_accepts = 1;
+    first_accept = -1;
+    for (int i = 0; i < 4; i++) send(address_of(newcomers[i]), 1500);
+    send(address_of(race_keys[0]), 64);
+    send(address_of(newcomers[4]), 1500);
+    while (edge_count < tick + 20) @(negedge clk);
+    expect_equal("first newcomer of the race accepted", first_accept, tick - 8);
+    expect_equal("scrub of the race written", model.written_at[0][0], tick + 20);
+    expect_equal("scrub pointer after the race", model.scrub_pointer[0][0], (bucket + 1) % BUCKETS);
+    @(negedge clk);
+    expect_equal("move into slot 0 written", model.written_at[0][0], tick + 21);
+    count_accepts = 0;
+    wait_idle();
+    read_level_counters(0, later);
+    expect_equal("hits in the race", later[0] - earlier[0], 1);
+    expect_equal("victims in the race", later[3] - earlier[3], 5);
+    expect_equal("moves written in the race", later[4] - earlier[4], 1);
+    expect_equal("moves abandoned in the race", later[5] - earlier[5], 0);
+    expect_equal("entries dropped in the race", later[6] - earlier[6], 5);
+    send(address_of(race_keys[SLOTS]), 64);
+    wait_idle();
+    check_counters();
+  endtask
+
+  // The scrub empties slot 2 alone of a way-0 bucket a few buckets ahead of the scrub pointer, the
+  // next packet fills it, and the one after needs a victim from the corrected way 0. Every key has
+  // the same way-1 bucket, which is full at weight 16, so the victim is dropped. The bucket is filled
+  // two scrubs ahead of the pointer with weight 16, except slot 1 at weight 8, the lowest for the
+  // next four epochs, and slot 2 at weight 1, which reads zero at the scrub. The key of slot 1 must
+  // be the one evicted: it then misses.
+  task automatic scrubbed_hole();
+    logic [63:0] keys [$];
+    int bucket = (model.scrub_pointer[0][0] + 4) % BUCKETS;
+    level_counters_t earlier;
+    level_counters_t later;
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, bucket, (bucket + 60) % BUCKETS, 2 * SLOTS + 2,
+                   keys);
+    expect_equal("keys found for the scrubbed slot", keys.size(), 2 * SLOTS + 2);
+    while (model.scrub_pointer[0][0] != (bucket + BUCKETS - 2) % BUCKETS) wait_clocks(1);
+    for (int s = 0; s < SLOTS; s++) send(address_of(keys[s]), (s == 1) ? 700 : (s == 2) ? 64 : 1500);
+    for (int s = SLOTS; s < 2 * SLOTS; s++) send(address_of(keys[s]), 1500);
+    while (model.scrub_pointer[0][0] != (bucket + 1) % BUCKETS) wait_clocks(1);
+    for (int s = 0; s < SLOTS; s++)
+      expect_equal($sformatf("slot %0d of way-0 bucket %0d valid after the scrub", s, bucket),
+                   model.sram[0][0][bucket][s].valid, s != 2);
+    read_level_counters(0, earlier);
+    send(address_of(keys[2 * SLOTS]), 1500);
+    send(address_of(keys[2 * SLOTS + 1]), 1500);
+    wait_idle();
+    read_level_counters(0, later);
+    expect_equal("victims after the scrubbed slot was filled", later[3] - earlier[3], 1);
+    expect_equal("victims dropped at the full way-1 bucket", later[6] - earlier[6], 1);
+    send(address_of(keys[1]), 64);
+    wait_idle();
+    read_level_counters(0, earlier);
+    expect_equal("inserts of the evicted slot-1 key", earlier[2] - later[2], 1);
+    check_counters();
+  endtask
+
   // Victims of way 1 moved into way 0, one every frame. The fence is a way-0 bucket of weight 16. Each
-  // round has a home bucket of weight-1 blockers in way 0 and an away bucket in way 1 with four weight-4
+  // round has a home bucket of weight-1 blockers in way 0 and an away bucket in way 1 full of weight-4
   // residents, which went there because their home was full. A newcomer of the fence and the away
   // bucket then evicts a resident, which outscores a blocker at home (or finds it scrubbed) and takes
   // its slot. Consecutive newcomers belong to different rounds, so three moves into way 0 overlap and

@@ -183,3 +183,160 @@ Second reading
      - Write commands are taken at A+9 and relocation commands at A+10, so
        the three commands have their own phases.
      - every run; the command word carries its access kind
+
+Five slots
+----------
+
+With ``SLOTS`` = 5 each partition holds three key SRAMs and two metadata
+SRAMs, 40 in all, and the partition's floorplan, the strip, the buses, the
+power grid and the clock targets changed with it. The cases below were worked
+against the specification as it first stood for five slots (a partition of
+two SRAM rows and a band, 99.36 by 194.40 um). Figures that rest on the
+four-slot runs or on synthesis before repair are estimates. The Fix column
+says what was done; run 09 and the run table give the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - A bucket of five slots holds 480 bits, and the mapping spreads it over
+       five SRAMs (640 bits), leaving the upper half of key SRAM 2 and three
+       fields of metadata SRAM 1 empty. Slot 4's 32-bit field fits in the
+       free half of key SRAM 2, so four SRAMs (512 bits) would do. The fifth
+       SRAM costs 8 x 1,404.5 = 11,236 um2 of macros and 40 mW at 5 mW each,
+       and five slots take as many SRAMs (40) as six.
+     - medium
+     - Not taken. The packing rule of Table organization (key SRAMs
+       ``ceil(SLOTS/2)``, metadata SRAMs ``ceil(SLOTS/4)``) holds for every
+       ``SLOTS`` from 4 to 8 and keeps a slot's field in the same place
+       whatever ``SLOTS`` is; the cost of the fifth SRAM is carried in the
+       area and power figures. Packing slot 4's field into key SRAM 2 stays
+       a possible change, with the runs named here as its tests.
+     - open
+   * - S2
+     - The 99.36 by 194.40 um partition gives a strip of about 975 by 199 um
+       (hub and AHB region of 7,617 um2 at 40%), 4.9:1 against about 6:1.
+       The stated reason does not hold, because only two SRAMs need to stand
+       one above the other. A core of 106.06 by 170.1 um (the same
+       18,010 um2) holds key SRAMs 0 and 1 stacked at the east edge with
+       pins west. Key SRAM 2 faces them across an 18 um channel and stands
+       back to back with metadata SRAM 0, which faces metadata SRAM 1 across
+       a second 18 um channel. These three stand in one row at mid-height
+       (4 x 16.72 + 2 x 18 = 102.9 um). Bands of 43 um above and below the
+       row take the crossing nets and the 340 pins, and the strip comes to
+       1,074 by 179 um, 6.0:1.
+     - high
+     - Taken, with soft bands of 4.32 um along the row of three, which it
+       needed to route (Partition floorplan). The core is 106.11 by
+       170.10 um and the strip 6.1:1.
+     - run 09: global and detailed routing of the partition, the top's
+       floorplan; CI floorplan check
+   * - S3
+     - Planned size by unit says that the sign-off limits plan 21,000 cells
+       for a partition and 54,000 for the top. The locked limits plan 42,000
+       and 34,000, and the size check allows 1.5 times the plan, so the top's
+       own 53,285 cells at five slots exceed the 51,000 allowed by 2,285.
+     - high
+     - The project's copies of the locked limits were out of date. They now
+       equal the lock (21,000 and 54,000 planned cells, so 81,000 allowed at
+       the top), as Planned size quotes.
+     - sign-off size check of both levels
+   * - S4
+     - Power sizes the grid for 27.5 mW a partition, which is the four-slot
+       figure. At five SRAMs a partition draws 5 x 5 + 5.8 = 30.8 mW (its
+       4.9 mW of logic scaled by 16,002 / 13,430 cells), or 43.7 mW if each
+       SRAM draws the 7.57 mW that the four-slot sign-off reported (22.7 mW
+       in three). The top then draws 268.7 mW (384 mA at 0.7 V) or 371 mW
+       (531 mA) against 242.9 mW (347 mA). Static drop is linear in current,
+       so the four-slot top's 1.62% (VDD) and 1.65% (VSS) become 1.79% and
+       1.83%, or 2.48% and 2.52% against 2%. The partition's own drop stays
+       under 0.25% of its 1%.
+     - medium
+     - The feed points now stand for 16 um bump pads, with points on every
+       M9 strap of the rail under a pad, in place of one point a bump. No
+       grid-only analysis was run; the whole sign-off run of the top gives
+       the drop.
+     - sign-off static IR drop of the top
+   * - S5
+     - At 1.119 ns the five-slot partition synthesized (ideal clocks, wires
+       by fan-out, before repair) with a worst slack of -59.3 ps and a total
+       of -2,947 ps, against -22.0 ps and -150 ps at four slots. The
+       four-slot worst paths ran from the decayed scores into the relocation
+       choice. At five slots all ten worst start at the write command's slot
+       and bucket bits in the command register and end in the decayed scores
+       or in chunk 4 of a kept row, which is the merge of the edge-A+4 write
+       into the captured row. The top's own worst slack goes from -40.3 to
+       -58.3 ps.
+     - medium
+     - None needed so far: the partition placed at +76.9 ps (ideal clocks)
+       and the routed run passes sign-off setup. The proposed one-hot decode
+       stays on file for a later change of the RTL.
+     - setup at SS after the partition's first placement, then sign-off
+       setup
+   * - S6
+     - Clock structure sets 56 ps of skew at SS for the partition's own
+       flops. The routed four-slot partition, with the same tree settings,
+       had 90.6 ps at SS (leaves 463.6 to 554.1 ps), three times the 30 ps
+       bound given to the tree builder, so the builder does not spend only
+       what it is given. The five-slot core is 38% taller and 51% larger,
+       with 2,400 row flops against 1,920. The top's target of 112 ps equals
+       the 111.8 ps of the four-slot top, which leaves nothing for the
+       taller partitions.
+     - medium
+     - Proposed: derive the skew targets from the measured trees (90.6 ps
+       and 111.8 ps at four slots) with a margin for the taller partition,
+       and hold the port registers to the 56 ps that sign-off checks
+       (27.9 ps in the four-slot partition). Otherwise, name the tree change
+       that reaches 56 ps and show it in a run.
+     - the project's clock check on the routed partition and top;
+       sign-off port skew
+   * - S7
+     - The floorplan stage still builds the four-slot partition. Its macro
+       placement takes the SRAMs in name order into one row of three (key
+       SRAMs 0, 1 and 2) and leaves both metadata SRAMs unplaced, its outline
+       follows a 1.6 aspect rather than two SRAM rows and a band, and the
+       repeater placement that Buses over the partitions describes does not
+       exist yet. The RTL is already at ``SLOTS`` = 5.
+     - medium
+     - Done: macro placement, outline, pins and repeaters follow the
+       floorplan chosen under S2.
+     - CI flow through global placement of the partition; CI floorplan
+       check
+   * - S8
+     - RTL freeze still names commit 2a5ed48 as frozen, with a partition of
+       90.666 by 142.56 um and a strip of 953.64 by 146.88 um (6.5:1), kept
+       from then on. The five-slot RTL changes ``pre_pkg`` after that commit,
+       and Partition floorplan now gives 99.36 by 194.40 um, so the
+       specification states two outlines for one design.
+     - medium
+     - Done: RTL freeze names the five-slot commit and the new outline.
+     - CI floorplan check (outline and utilization)
+   * - S9
+     - Partition (under Micro-architecture) still says that the partition
+       drives three SRAMs. Partition floorplan derives the height with a
+       21.6 um band while its text fixes 21.84 um (both round up to
+       190.08 um of rows, which leaves 22.08 um between the rows), and
+       gives a logic strip of 26.86 um where 95.04 - (3 x 16.72 + 18) =
+       26.88 um. Planned size by unit cites ``make unit-counts``, which the
+       Makefile does not have.
+     - low
+     - Done: the micro-architecture says five SRAMs, the band and strip
+       figures left with the floorplan of S2, and ``make unit-counts`` is in
+       the Makefile.
+     - the specification's own tables
+
+These cases held: a bucket is still one access at the bucket address in
+every SRAM, the partition's core is at 52.8% start utilization, its 340 pins
+need about 340 of the 1,980 places at two M4 tracks on its west edge, the
+band's 844 crossing nets meet about 945 tracks, the buses use at most 1,002
+of about 2,600 M6 tracks over a partition, the 2,004 repeaters fill 4.6% of
+a 7.56 um channel at two per pin height, the five-input lowest-two matrix
+is not among the ten worst synthesized paths, and the clock table's
+arithmetic is right, with the four-slot top's leaves at 916 to 1,028 ps at
+SS under its 1,100 ps insertion target.

@@ -81,7 +81,8 @@ Supplies
 --------
 
 The M9 straps are 2.0 um wide, one ``VDD`` and one ``VSS`` every 7.2 um,
-and the M8 straps cross them at the same pitch. The static drop of 1.6%
-on each rail (the top's run 08) was computed with feed points 50 um apart
-on each rail's M9 straps, so the chip's bump array should feed the block
-at least that densely.
+and the M8 straps cross them at the same pitch. The static drop was
+computed with a bump every 50 um in both directions for each rail, the VSS
+bumps offset by half a pitch both ways, each a 16 um pad that joins the M9
+straps of its rail under it (the top's run 10 gives the figure). The chip's
+bump array should feed the block at least that densely.

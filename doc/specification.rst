@@ -566,9 +566,13 @@ The tracks are enough, but a wire across two or three partitions (up to 360
 um) cannot be buffered where it runs, because no cell stands over a
 partition, and in the four-slot layout such wires were routed two to three
 times their span and broke the slew limit. So every bus net of levels 2 and
-3 gets a repeater (``BUFx4``) in each channel that it passes, at the height
-of the partition's pin, and no wire runs over more than one partition
-unbuffered. That is 334 repeaters for each level-2 partition and 668 for
+3 gets a repeater (``BUFx4``) in each channel that it passes, and no wire
+runs over more than one partition unbuffered. A partition's bus pins stand in
+about 35 um of its edge, in the north band, so the repeaters are spread over
+the channel's whole height in the order of their pins, and the wires between
+them use the M6 tracks over the whole partition. With the repeaters at the
+pins' height, global routing of the top overflowed by 4,095 tracks at the
+channels between levels 0 and 1. That is 334 repeaters for each level-2 partition and 668 for
 each level-3 partition, 2,004 in all. The channel between ``l0`` and ``l1``
 holds 668 of them on each side, about 5% of its rows. The repeaters are
 placed and locked at the floorplan (``flow/repeaters.tcl``), and timing
@@ -598,8 +602,9 @@ and the channels open into both. Bands of 4.32 um along the row's edges are
 kept free of cells in global placement, so that the channels' nets can fan
 out of their mouths, and the channels are filled to at most 60%, to leave
 room for hold buffers at the SRAM inputs. The partition's own pins are on the
-west edge, in the bands (not beside the row), and that edge faces the hub
-(the way-0 copies are mirrored).
+west edge in name order, which takes about 35 um of the north band (none
+stand beside the row), and that edge faces the hub (the way-0 copies are
+mirrored).
 
 Three other arrangements were placed and globally routed first (run 09).
 With the SRAMs in two rows of columns and the logic in a strip west of them
@@ -631,21 +636,21 @@ um.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 2a5ed48. From then on the outline below is kept,
-and a functional change is made as an ECO on the routed databases.
+The RTL is frozen again at commit bc7b404, which sets ``SLOTS`` to 5. From
+then on the outline below is kept, and a functional change is made as an ECO
+on the routed databases.
 
 ============== ============================ ================ ===============
 Level          Die (um)                     Die area (um2)   Start use
 ============== ============================ ================ ===============
-``pre_bank``   90.666 x 142.56              12,925           52.9%
-top            953.64 x 146.88 (6.5:1)      140,071          40.0% of hub
+``pre_bank``   110.43 x 174.42              19,261           52.9%
+top            1,088.42 x 178.74 (6.1:1)    194,545          40.0% of hub
 ============== ============================ ================ ===============
 
-The partition's core is sized as above from its 2,104 um2 of synthesized
-cells. The top's own cells grew to 7,617 um2 by freeze, mostly with the stale
-marking of relocation registers, so the hub is 130.0 um wide at 40%, and the
-strip is 8 x 90.666 + 9 x 8.64 + 130.0 + 16.2 (AHB region) + 2 x 2.16
-(margins) = 953.64 um wide.
+The partition's core is sized as above from its 2,523 um2 of synthesized
+cells. The top's own cells synthesize to 7,637 um2, so the hub is 106.7 um
+wide at 40%, and the strip is 8 x 110.43 + 9 x 8.64 + 106.7 + 16.2 (AHB
+region) + 2 x 2.16 (margins) = 1,088.42 um wide.
 
 Power
 ~~~~~
@@ -654,11 +659,13 @@ The top carries power on M8 and M9 and drops to M6 and M7 straps over the
 partitions, which reach the partitions' M5 supply pins. The 3% static drop
 budget for each rail is shared out as 1% inside a partition and 2% at the
 top, at 5 mW for each SRAM and the workload's activity. The top's supplies
-are fed at points on the M9 straps 50 um apart for each rail, which stand for
-the chip's bump array.
+are fed from a bump array with a bump every 50 um in both directions for each
+rail, the VSS bumps offset from the VDD ones by half a pitch both ways. A bump
+is a 16 um pad, which joins every M9 strap of its rail that it covers, so the
+drop analysis feeds each such strap at five points across the pad.
 
-The grid is sized for the partitions, which draw nearly all of the current
-(27.5 mW each in the workload, most of it in the SRAMs).
+The grid is sized for the partitions, which draw nearly all of the current,
+most of it in their five SRAMs.
 
 ======== ===================================================================
 Layer    Straps (width and pitch for each rail)

@@ -322,7 +322,7 @@ slots whose field it actually alters. A scrub whose bucket is in flight at
 every chance, or whose bucket was written at all since its read, stays
 pending and tries again. With 256 buckets every bucket is visited about every
 256 epochs. A tick that comes while a scrub is still pending is not queued,
-and a clear drops a pending scrub.
+and a clear drops a pending scrub and starts the scrub again at bucket 0.
 
 Clear and flush
 ---------------

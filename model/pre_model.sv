@@ -311,6 +311,7 @@ package pre_model_pkg;
           for (int b = 0; b < BUCKETS; b++)
             for (int s = 0; s < SLOTS; s++) sram[l][w][b][s] = '0;
           scrub_pending[l][w] = 0;
+          scrub_pointer[l][w] = 0;
           scrub_ended[l][w] = -1;
           written_at[l][w] = -1;
         end

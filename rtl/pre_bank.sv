@@ -811,13 +811,23 @@ module pre_bank
   assign scan_out = '0;
 
 `ifndef SYNTHESIS
-  // Checks start once a reset has been seen, so that a simulation from a
-  // random power-up state judges nothing before the reset has acted.
+  // Checks start once a reset has been held for four cycles, so that a simulation from a
+  // random power-up state judges nothing before the reset has acted. A single low cycle is
+  // not enough: from such a state the hub's reset copy can pulse low for one cycle before
+  // its synchronizer has settled.
   logic checks_armed = 1'b0;
+  logic [2:0] reset_cycles = '0;
 
   always_ff @(posedge clk) begin
     if (!reset_n_q) begin
-      checks_armed <= 1'b1;
+      if (reset_cycles != 3'd7) begin
+        reset_cycles <= reset_cycles + 1'b1;
+      end
+      if (reset_cycles >= 3'd3) begin
+        checks_armed <= 1'b1;
+      end
+    end else begin
+      reset_cycles <= '0;
     end
   end
 

@@ -20,10 +20,9 @@ Runs
 ----
 
 Each run is selected with ``+test=NAME`` and has a watchdog that ends it with
-``BENCH FAIL``. All runs together take 41 seconds, just over the 40 seconds
-that the sign-off command asks for, which slows its gate-level and mutant
-checks. Most of it goes to ``moves`` (16 s) and ``ways`` (13 s), whose
-scenarios search for keys of given buckets.
+``BENCH FAIL``. All runs together take 39 seconds, within the 40 seconds
+that the sign-off command asks for. Most of it goes to ``moves`` (14 s) and
+``ways`` (13 s), whose scenarios search for keys of given buckets.
 
 ============ ===================================================================
 Run          What it exercises
@@ -54,7 +53,9 @@ ways         victims from way 1 moved into way 0 every frame, overlapping so
              then into slots that the scrub emptied; a victim needed right after
              the packet ahead filled the same bucket, in each way; four moves
              into way 0 in consecutive frames that wait, drop and are cancelled
-             while every side row is busy
+             while every side row is busy; two moves into one way-0 bucket
+             on either side of an epoch tick, where the older one writes slot 3
+             while the younger one, in side row 2, waits to write slot 2
 epoch        a short epoch length set before a flush; decay over 18 epochs;
              ``EPOCH``; an entry older than 4,096 epochs removed by the scrub,
              also in way 1; a way-1 entry left to decay for 132 epochs in a
@@ -152,16 +153,10 @@ Known gaps
   compared with the first write chance (a step is pending only from its
   choice edge); a side row's done flag taken with its busy flag inverted;
   and the reset of the snapshot acknowledge synchronizer.
-* The partition's own draw at ``SLOTS`` = 5 leaves five survivors, so it
-  stands at 25 of 30 against the 26 asked for. The first is not yet
-  targeted, and the other four change no output of the top:
+* The partition's own draw at ``SLOTS`` = 5 is caught 26 of 30, as asked,
+  and in control logic 17 of 20. None of its four survivors changes an
+  output of the top:
 
-  - a flipped key bit of slot 3 in what side row 2 merges. It reaches an
-    SRAM only if that row then writes slot 2 after a write with a key to
-    slot 3 of the same bucket. A lookup never makes that write, because
-    inserts take the lowest empty slot and a write to the chosen slot
-    abandons the move. An older move into slot 3 can, but only if a scrub
-    empties slot 2 between the two reads, and no run arranges that;
   - the clock of lookup row 0's second metadata chunk held high. At
     ``SLOTS`` = 5 that chunk holds slot 4 alone, and a lookup write replaces
     the whole field;

@@ -1197,6 +1197,89 @@ module lancetfish_pre_tb;
     check_counters();
   endtask
 
+  // Two moves into way-0 bucket 70 on either side of an epoch tick, in side rows 1 and 2. Bucket 70
+  // is filled in one epoch at weight 16, except slot 2 (two packets of weight 1) and slot 3 (one).
+  // The older move reads it in the next epoch, where slot 3 is the lowest at zero, and the younger
+  // one an epoch later, where slots 2 and 3 both read zero and slot 2 wins the tie. The older move
+  // waits for the younger one's read and writes slot 3 two edges after it, so the younger row must
+  // merge that key before it writes slot 2, which shares the key SRAM word. Way-1 bucket 90 holds
+  // the three movers at weight 4, and newcomers of the fence (way-0 bucket 74) evict them one frame
+  // apart. The first mover goes to side row 0 and is dropped at its full home, way-0 bucket 72.
+  task automatic moves_across_tick();
+    int avoid [$] = '{90};
+    logic [63:0] home [$];
+    logic [63:0] blockers [$];
+    logic [63:0] fence [$];
+    logic [63:0] movers [$];
+    logic [63:0] newcomers [$];
+    int fill_epoch;
+    int accept;
+    level_counters_t earlier;
+    level_counters_t later;
+    keys_avoiding(70, avoid, SLOTS, home);
+    keys_avoiding(72, avoid, SLOTS, blockers);
+    keys_avoiding(74, avoid, SLOTS, fence);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 72, 90, 1, movers);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 70, 90, SLOTS, movers);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 74, 90, 3, newcomers);
+    expect_equal("keys found for the moves across a tick",
+                 home.size() + blockers.size() + fence.size() + movers.size() + newcomers.size(), 4 * SLOTS + 3);
+    ahb_write(EPOCH_LENGTH, 256);
+    ahb_write(CTRL, 32'h3);
+    wait_engine();
+
+    // Every resident in one epoch, from its first edge
+    fill_epoch = model.epoch_of(edge_count + 8) + 1;
+    while (model.epoch_of(edge_count + 2) != fill_epoch) @(negedge clk);
+    foreach (blockers[i]) send(address_of(blockers[i]), 1500);
+    for (int s = 0; s < SLOTS; s++) send(address_of(home[s]), (s == 2 || s == 3) ? 64 : 1500);
+    send(address_of(home[2]), 64);
+    foreach (fence[i]) send(address_of(fence[i]), 1500);
+    foreach (movers[i]) send(address_of(movers[i]), (i < 3) ? 200 : 1500);
+    wait_idle();
+    for (int s = 0; s < SLOTS; s++) begin
+      expect_true($sformatf("slot %0d of way-0 bucket 70 filled in epoch %0d", s, fill_epoch),
+                  model.sram[0][0][70][s].key == home[s] && model.sram[0][0][70][s].stamp == fill_epoch);
+      expect_true($sformatf("slot %0d of way-1 bucket 90 filled in epoch %0d", s, fill_epoch),
+                  model.sram[0][1][90][s].key == movers[s] && model.sram[0][1][90][s].stamp == fill_epoch);
+    end
+
+    // Newcomers at A-3 and A in the next epoch, and at A+3 in the one after
+    read_level_counters(0, earlier);
+    accept = edge_count;
+    while (model.access_of(accept) != 0 || model.epoch_of(accept) != fill_epoch + 1 ||
+           model.epoch_of(accept + 3) != fill_epoch + 2) accept++;
+    expect_true("time to place the moves across a tick", accept - 7 > edge_count);
+    while (edge_count < accept - 7) @(negedge clk);
+    count_accepts = 1;
+    first_accept = -1;
+    foreach (newcomers[i]) send(address_of(newcomers[i]), 1500);
+    while (edge_count < accept + 16) @(negedge clk);
+    expect_equal("first newcomer across the tick accepted", first_accept, accept - 3);
+    expect_equal("older move into slot 3 written", model.written_at[0][0], accept + 16);
+    @(negedge clk);
+    expect_equal("younger move into slot 2 written", model.written_at[0][0], accept + 17);
+    count_accepts = 0;
+    wait_idle();
+    read_level_counters(0, later);
+    expect_equal("victims of the newcomers", later[3] - earlier[3], 3);
+    expect_equal("moves written into way-0 bucket 70", later[4] - earlier[4], 2);
+    expect_equal("moves abandoned", later[5] - earlier[5], 0);
+    expect_equal("first mover and slots 2 and 3 of bucket 70 dropped", later[6] - earlier[6], 3);
+    expect_true("older mover in slot 3", model.sram[0][0][70][3].key == movers[1]);
+    expect_true("younger mover in slot 2", model.sram[0][0][70][2].key == movers[2]);
+
+    // Both movers and the rest of the bucket read back from the SRAM word that both moves wrote
+    send(address_of(movers[1]), 64);
+    send(address_of(movers[2]), 64);
+    for (int s = 0; s < SLOTS; s++) if (s != 2 && s != 3) send(address_of(home[s]), 64);
+    wait_idle();
+    read_level_counters(0, earlier);
+    expect_equal("movers and residents found in way-0 bucket 70", earlier[0] - later[0], SLOTS);
+    expect_equal("inserts after the moves", earlier[2] - later[2], 0);
+    check_counters();
+  endtask
+
   // Moves into way 0, and victims chosen from a corrected bucket
   task automatic test_ways();
     reset_shadow();
@@ -1209,6 +1292,7 @@ module lancetfish_pre_tb;
     ahb_write(CTRL, 32'h3);
     wait_engine();
     way0_overlap();
+    moves_across_tick();
 
     // Into empty slots: with epochs of 16 cycles the weight-1 blockers read zero after one epoch, and
     // the scrub empties way-0 buckets 20 to 30 about 20 epochs after the flush. The residents wait in

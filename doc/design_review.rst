@@ -260,9 +260,9 @@ says what was done; run 09 and the run table give the figures.
      - medium
      - The feed points now stand for 16 um bump pads, with points on every
        M9 strap of the rail under a pad, in place of one point a bump. No
-       grid-only analysis was run; the whole sign-off run of the top gives
-       the drop.
-     - sign-off static IR drop of the top
+       grid-only analysis was run. On the routed five-slot top the drop is
+       1.51% VDD and 1.41% VSS, with 43.6 mW a partition.
+     - sign-off static IR drop of the top (run 10)
    * - S5
      - At 1.119 ns the five-slot partition synthesized (ideal clocks, wires
        by fan-out, before repair) with a worst slack of -59.3 ps and a total
@@ -289,11 +289,11 @@ says what was done; run 09 and the run table give the figures.
        the 111.8 ps of the four-slot top, which leaves nothing for the
        taller partitions.
      - medium
-     - Proposed: derive the skew targets from the measured trees (90.6 ps
-       and 111.8 ps at four slots) with a margin for the taller partition,
-       and hold the port registers to the 56 ps that sign-off checks
-       (27.9 ps in the four-slot partition). Otherwise, name the tree change
-       that reaches 56 ps and show it in a run.
+     - The targets stay as derived, and the routed trees miss them
+       (pending, with figures). The builder's ``-balance_levels`` changed
+       nothing; clock wires on M4 and M5 with estimates to match, and delay
+       buffers on the early port registers, narrowed the estimated spread
+       but not the routed one, so neither was kept (run 09).
      - the project's clock check on the routed partition and top;
        sign-off port skew
    * - S7

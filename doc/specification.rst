@@ -636,9 +636,11 @@ um.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen again at commit bc7b404, which sets ``SLOTS`` to 5. From
-then on the outline below is kept, and a functional change is made as an ECO
-on the routed databases.
+The RTL is frozen again at commit 3664cfa. Commit bc7b404 set ``SLOTS`` to
+5, and the later change only arms the partition's simulation checks after a
+reset of four cycles, outside synthesis, so the netlists are those of
+bc7b404. From then on the outline below is kept, and a functional change is
+made as an ECO on the routed databases.
 
 ============== ============================ ================ ===============
 Level          Die (um)                     Die area (um2)   Start use
@@ -665,7 +667,9 @@ is a 16 um pad, which joins every M9 strap of its rail that it covers, so the
 drop analysis feeds each such strap at five points across the pad.
 
 The grid is sized for the partitions, which draw nearly all of the current,
-most of it in their five SRAMs.
+most of it in their five SRAMs (43.6 mW a partition and 369.2 mW in all in
+the workload, run 10). The drop is 0.40% in a partition and 1.51% at the top
+(the top's ``--only ir`` run on the layout of run 10).
 
 ======== ===================================================================
 Layer    Straps (width and pitch for each rail)

@@ -85,3 +85,45 @@ the partition's supply pins as first thought, and the partition's own run did
 not flag them because its DRC checked 36 windows, none over an SRAM's supply
 pins (the top's run checked 288). The grid now swaps each of them for a
 single-bar via with a 24 nm M4 pad inside the pin (3,395 in a partition).
+
+The top on the new partitions
+-----------------------------
+
+The partition's bus pins are placed in name order and take about 35 um of
+its edge, in the north band. With each repeater at its pin's height, the
+channel between levels 0 and 1 held the pins of level 1 and 668 repeaters in
+that span, and global routing of the top overflowed (4,095 tracks at x = 720
+and 380 um, y = 120 to 170 um, mostly M6). Splitting the pins into a command
+group north and a result group south made the partition's detailed routing
+crawl (over 80 violations after 40 minutes) and was dropped. Spreading the
+repeaters over the channel's height in the order of their pins passed: the
+top's global routing ended with no overflow, setup +42.8 ps and hold +15.0 ps
+after repair, and the routed top read setup +7.5 ps and hold +14.0 ps in the
+flow, with one net widened by the ECO stage.
+
+Clock trees
+-----------
+
+Sign-off's port-skew check failed on the routed partition (layout checks
+only, this floorplan): the port registers spread 66.6 ps against 55.95 ps
+(5% of the period), with ``cmd_q[125]`` at 516.4 ps against a mean of 583 ps.
+The project's clock check read 551.3 to 708.8 ps over all flops at SS, a
+skew of 157.5 ps against the specification's 56 ps; the latest flops are the
+32-bit chunk of metadata SRAM 1 in the kept rows, behind their own gates.
+Three changes were tried on the same placement and none was kept:
+
+================================================ ============== ===============
+Change                                           Tree estimate  Routed, flow
+================================================ ============== ===============
+none                                             420 to 452 ps  551 to 709 ps
+builder's ``-balance_levels``                    420 to 452 ps  (same tree)
+clock wires on M4 and M5, estimated there        534 to 669 ps  540 to 728 ps
+================================================ ============== ===============
+
+On top of the M4 and M5 wires, 50 BUFx2 delays in front of the early port
+registers (four rounds after the tree) brought the estimated spread of the
+324 port registers from 43.4 to 30.7 ps, but on the routed wires their worst
+distance from the mean grew from 29.3 to 70.5 ps in the flow's extraction.
+That extraction read 29.3 ps on the unchanged tree where sign-off read
+66.6 ps, so the flow's figures do not predict sign-off's port skew here. Both
+clock misses stand in the pending list.

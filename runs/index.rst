@@ -152,3 +152,59 @@ clocks. Cell counts leave out taps and fill.
      - 161,823 (all levels)
      - 140,071 (die)
      - :doc:`08-top-signoff`
+   * - 09
+     - both
+     - synthesis at 4, 5 and 6 slots
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 160,618, 181,301 and 204,294 (all levels)
+     - -
+     - :doc:`09-five-slots`
+   * - 09
+     - pre_bank
+     - routed, two SRAM rows and a band (rejected)
+     - -202 (flow)
+     - -
+     - -
+     - 0
+     - 24 (router)
+     - -
+     - 18,010 (core)
+     - :doc:`09-five-slots`
+   * - 09
+     - pre_bank
+     - routed, key pair east and row at mid-height, layout checks only
+       (``bank_layout``)
+     - +21.0
+     - 0
+     - +0.7 (FF)
+     - 0
+     - 0
+     - 26,386
+     - 19,261 (die)
+     - :doc:`09-five-slots`
+   * - 10
+     - pre_bank
+     - routed, whole sign-off run from a fresh clone
+     - +21.0
+     - 0
+     - +0.7 (FF)
+     - 0
+     - 0
+     - 26,386
+     - 19,261 (die)
+     - :doc:`10-five-slot-signoff`
+   * - 10
+     - lancetfish_pre
+     - routed ECO, whole sign-off run from a fresh clone
+     - +15.1
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 0
+     - 182,506 (all levels)
+     - 194,545 (die)
+     - :doc:`10-five-slot-signoff`

@@ -64,6 +64,6 @@ ir, top                   pass: 1.51% VDD, 1.41% VSS         ``top_ir``
 ========================= ================================== ==============
 
 The partition's port skew and the clock targets stay open (run 09 gives the
-attempts). The partition's mutants reached 26 of 30 with the bench of commit
-750840b (``--only mutants``, out folder ``mut_bank4`` of that bench's
-worktree).
+attempts). The partition's mutants reached 26 of 30 (control 17 of 20) with the bench
+of commit 750840b, in an ``--only mutants`` run on that bench (out folder
+``mut_bank4``).

@@ -99,7 +99,7 @@ Open:
   unused SRAM bits of the kept rows, which the RTL masks and synthesis
   removes. Sign-off's own `equiv` and `rtl` checks pass on both levels.
 - Partition hold slack is thin at FF (+0.7 ps).
-- The reviewer's proposal to pack slot 4's field into key SRAM 2 (four SRAMs
+- The review's proposal to pack slot 4's field into key SRAM 2 (four SRAMs
   a partition) was not taken; the packing rule stays as specified.
 - The functional ECO.
 

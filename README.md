@@ -104,7 +104,8 @@ Open:
 - The functional ECO.
 
 `make ci` passed 6 of its 7 steps from a fresh clone with an empty HOME on
-commit fed98a1; the equivalence step above is the one that failed.
+commit 8f7ff0b (about 25 minutes), as on commit fed98a1; the equivalence
+step above is the one that failed. Later commits change documents only.
 
 ## Using it
 

@@ -4,7 +4,7 @@
 CHECK_LAYOUT = LEVEL=$(1) FLOW_OUT=$(2) laypnr -threads $(THREADS) -no_init -no_splash -exit $(3) > $(4) 2>&1
 
 # Equivalence of a layout netlist with the RTL: TOP FOLDER RTL..
-# Both designs lie in FOLDER/inputs. The check runs in FOLDER by its real path,
+# Both designs and the synthesis hints lie in FOLDER/inputs. The check runs in FOLDER by its real path,
 # because it refuses inputs in its working folder or behind the build link.
 EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,\
 	$(foreach group,INVBUF SIMPLE AO OA,$(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)))) \
@@ -16,6 +16,9 @@ EQUIV_REFERENCE = gatesyn ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBS)) --rem
 
 # Job file of an equivalence run: TOP FOLDER
 # The reference has x where the RTL reads past the end of an array, which may take any value.
+# The hints of synthesis name the clock-gate reading that the proof needs (a library clock
+# gate stands for the enable of its flip-flops); without them the search found no relation
+# between the registers at five slots.
 EQUIV_JOB = printf '%s\n' \
 	"input_paths:" \
 	"  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
@@ -28,6 +31,8 @@ EQUIV_JOB = printf '%s\n' \
 	"coarse_cells: true" \
 	"clock: ['clk']" \
 	"constants: {scan_en: 0}" \
+	"clock_gates: as_enables" \
+	"hints: ['inputs/hints']" \
 	"budget_wall_s: 1200" \
 	"threads: $(THREADS)" \
 	"report_json: 'report.json'" > $(2)/job.yaml

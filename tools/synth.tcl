@@ -51,10 +51,13 @@ if {[llength $gates]} { set_dont_touch $gates }
 # branches of the clock tree and the builder padded every other branch to match.
 set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8 -not_behind_gates
 
-synthesize -effort medium
+# The inner stages and the hints guide the equivalence proof of the layout netlist;
+# they leave the netlist as it was (compared byte for byte on both levels)
+synthesize -effort medium -stages $out_dir/stages
 
 file mkdir $out_dir
 report_results > $out_dir/synth_results.txt
 report_cell_usage > $out_dir/synth_cells.txt
 report_checks -path_count 10 -format end > $out_dir/synth_paths.txt
 write_netlist $out_dir/$top.v
+write_hints $out_dir/hints

@@ -94,11 +94,12 @@ early-bank:
 early-top:
 	signoff run signoff/lancetfish_pre.toml --early $(TOP_SYNTH) --out $(SIGNOFF_OUT)/early_top
 
-# Equivalence of the placed partition with its RTL
+# Equivalence of the placed partition with its RTL, guided by the hints of its synthesis
 # equivalence LEVEL DATABASE FOLDER RTL
 define equivalence
 	@rm -rf $(3) && mkdir -p $(3)/inputs
 	@$(call layout_check,$(1),$(FLOW)/$(1),write_netlist,$(2),$(3)/netlist.log,NETLIST=$(3)/inputs/netlist.v DROP_PORTS='scan_out*')
+	@cp -r $(FLOW)/$(1)/synth/hints $(3)/inputs/hints
 	$(call EQUIV_REFERENCE,$(1),$(3),$(4))
 	$(call EQUIV_JOB,$(1),$(3))
 	@status=0; $(call EQUIV,$(3)) || status=$$?; \
@@ -124,7 +125,7 @@ fault_database = mkdir -p $(FAULTS); STAGE_DB=$(2) FAULT=tests/cases/$(1).tcl FA
 	$(call CHECK_LAYOUT,pre_bank,$(BANK),scripts/apply_fault.tcl,$(FAULTS)/$(1)_apply.log)
 
 FAULT_CASES := sdc-misnamed-port sdc-no-output-delay macro-overlap supply-open pin-north sram-turned \
-	cell-in-halo channel-dense pin-on-m6 chain-skips-flop floorplan-sparse gate-swapped
+	cell-in-halo channel-dense pin-on-m6 chain-skips-flop floorplan-sparse gate-swapped gate-swapped-sram
 
 check-faults: flow-for-checks
 	$(call counted,faults,$(FAULT_CASES))
@@ -166,12 +167,20 @@ faults-chain-skips-flop:
 faults-floorplan-sparse:
 	@$(call fault_on_layout,floorplan_sparse,check_utilization,1_floorplan,start utilization)
 
+# The first AND2 turned OR: since the proof takes the hints of synthesis, it ends
+# undecided (exit 2) at its time budget on this case, which the check fails, rather than
+# with a difference (exit 1) as before (Verification plan, Weaknesses).
 faults-gate-swapped:
 	@$(call fault_database,gate_swapped,$(BANK_PLACED).odb)
-	@$(call expect_failure,$(MAKE) --no-print-directory equivalence-fault > $(FAULTS)/gate_swapped.log 2>&1,$(FAULTS)/gate_swapped.log,exit 1:)
+	@$(call expect_failure,$(MAKE) --no-print-directory equivalence-fault FAULT_CASE=gate_swapped > $(FAULTS)/gate_swapped.log 2>&1,$(FAULTS)/gate_swapped.log,exit [12]:)
+
+# An OR2 before an SRAM pin turned AND: the proof must show the difference (exit 1)
+faults-gate-swapped-sram:
+	@$(call fault_database,gate_swapped_sram,$(BANK_PLACED).odb)
+	@$(call expect_failure,$(MAKE) --no-print-directory equivalence-fault FAULT_CASE=gate_swapped_sram > $(FAULTS)/gate_swapped_sram.log 2>&1,$(FAULTS)/gate_swapped_sram.log,exit 1:)
 
 equivalence-fault:
-	$(call equivalence,pre_bank,$(FAULTS)/gate_swapped.odb,$(FAULTS)/equivalence,$(BANK_RTL))
+	$(call equivalence,pre_bank,$(FAULTS)/$(FAULT_CASE).odb,$(FAULTS)/equivalence_$(FAULT_CASE),$(BANK_RTL))
 
 # Own sign-off checks, after the whole flow
 # OWN_STAGE names the databases to judge. Parasitics are read only from the

@@ -168,7 +168,7 @@ faults-floorplan-sparse:
 	@$(call fault_on_layout,floorplan_sparse,check_utilization,1_floorplan,start utilization)
 
 # The first AND2 turned OR: since the proof takes the hints of synthesis, it ends
-# undecided (exit 2) at its time budget on this case, which the check fails, rather than
+# undecided (exit 2) after about ten minutes on this case, which the check fails, rather than
 # with a difference (exit 1) as before (Verification plan, Weaknesses).
 faults-gate-swapped:
 	@$(call fault_database,gate_swapped,$(BANK_PLACED).odb)

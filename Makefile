@@ -65,8 +65,10 @@ $(eval $(call stage,$(BANK),8_global_route,$(BANK)/7_cts.done,$(BANK)/7_cts.odb 
 	STEP=global CORNERS="SS FF" $$(call LAYOUT,pre_bank,$(BANK),flow/route.tcl,8_global_route)))
 $(eval $(call stage,$(BANK),9_detail_route,$(BANK)/8_global_route.done,$(BANK)/8_global_route.odb flow/route.tcl tools/routed_repair.tcl $(BANK_COMMON),\
 	STEP=detail CORNERS="SS FF" $$(call LAYOUT,pre_bank,$(BANK),flow/route.tcl,9_detail_route)))
-$(eval $(call stage,$(BANK),10_final,$(BANK)/9_detail_route.done,$(BANK)/9_detail_route.odb flow/finish.tcl $(BANK_COMMON),\
-	CORNERS="SS FF" $$(call LAYOUT,pre_bank,$(BANK),flow/finish.tcl,10_final)))
+$(eval $(call stage,$(BANK),9_clock_eco,$(BANK)/9_detail_route.done,$(BANK)/9_detail_route.odb flow/clock_eco.tcl tools/routed_repair.tcl $(BANK_COMMON),\
+	CORNERS="SS FF" $$(call LAYOUT,pre_bank,$(BANK),flow/clock_eco.tcl,9_clock_eco)))
+$(eval $(call stage,$(BANK),10_final,$(BANK)/9_clock_eco.done,$(BANK)/9_clock_eco.odb flow/finish.tcl $(BANK_COMMON),\
+	FINISH_FROM=9_clock_eco CORNERS="SS FF" $$(call LAYOUT,pre_bank,$(BANK),flow/finish.tcl,10_final)))
 $(eval $(call stage,$(BANK),11_gds,$(BANK)/10_final.done,$(BANK)/final.def flow/gds.py,\
 	$$(call MERGE_GDS,$(BANK),) > $(BANK)/11_gds.log 2>&1))
 $(eval $(call stage,$(BANK),12_views,$(BANK)/10_final.done,$(BANK)/final.odb flow/views.tcl $(BANK_COMMON),\

@@ -726,6 +726,18 @@ partitions, about 500 ps at SS, still leaves the top's leaves under 1.1 ns,
 where the hold repair of the ports stays small. The tree builder is given a
 tighter bound (30 ps) than these targets, since it spends what it is given.
 
+A partition's port registers (the flops that an input port reaches through
+logic, or that reach an output port, the scan chains' first and last flops
+included) are budgeted from the mean clock arrival of all its flops, and each
+of them stays within 5% of the period (55.95 ps) of that mean at every
+corner. They sit beside the pins and the clock pin, so the tree clocks them
+first. After detailed routing, a clock ECO measures them on the extracted
+wires and gives every leaf net that drives port registers more than 40 ps
+before the mean one buffer in front of those registers, placed at their
+centre; the changed clock nets alone are routed again. A second round takes
+those still more than 36 ps early, and the routed repair then mends hold
+(record "Run 11: partition clock ECO, both levels again from a fresh clone").
+
 Scan
 ~~~~
 

@@ -208,3 +208,25 @@ clocks. Cell counts leave out taps and fill.
      - 182,506 (all levels)
      - 194,545 (die)
      - :doc:`10-five-slot-signoff`
+   * - 11
+     - pre_bank
+     - routed clock ECO, whole sign-off run from a fresh clone: SIGNOFF PASS
+     - +20.9
+     - 0
+     - +0.7 (FF)
+     - 0
+     - 0
+     - 26,432
+     - 19,261 (die)
+     - :doc:`11-clock-eco-signoff`
+   * - 11
+     - lancetfish_pre
+     - routed ECO, whole sign-off run from a fresh clone: SIGNOFF PASS
+     - +15.8
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0
+     - 182,506 (all levels)
+     - 194,545 (die)
+     - :doc:`11-clock-eco-signoff`

@@ -142,14 +142,15 @@ Known gaps
   An entry that holds a victim's key is a written move whose report has not
   come back, so its step is always still running.
 * The top's draw at ``SLOTS`` = 5 is caught 27 of 30 and, in control logic,
-  15 of 20. Its survivors, each with the reason it changes no output or is
-  not yet targeted: the second lowest entry of a lookup result built without
+  16 of 20 in sign-off run 11 (the decision epoch taken on the wrong
+  phase, which survived run 10, is caught there by ``ways``). Its
+  survivors, each with the reason it changes no output or is not yet
+  targeted: the second lowest entry of a lookup result built without
   its two-ahead term (the controller reads it only when the lowest entry is
   the slot that the packet ahead wrote); an empty slot's field in a scrubbed
   row (always zero except after a parity error, which the ports cannot
   produce); the way of an entry moved to the stash (needs stash entries of
-  one level bound for different ways); a scrub's changed-slot mask; the
-  epoch of the previous decision taken on the wrong phase; a step's age
+  one level bound for different ways); a scrub's changed-slot mask; a step's age
   compared with the first write chance (a step is pending only from its
   choice edge); a side row's done flag taken with its busy flag inverted;
   and the reset of the snapshot acknowledge synchronizer.

@@ -272,10 +272,15 @@ own-clocks-top:
 	@$(call layout_check,lancetfish_pre,$(TOP),check_clocks,$(TOP_OWN).odb,$(OWN)/lancetfish_pre/clocks.log,\
 	    $(TOP_CLOCK_TARGETS) SPEF=$(call spef_of,$(TOP)) CLOCK_TABLE=$(OWN)/lancetfish_pre/clocks.txt PARTITION_CLOCKS=$(OWN)/pre_bank/clocks.txt)
 
-# flat_timing MODE CORNER
-flat_timing = $(call layout_check,lancetfish_pre,$(TOP),flat_timing,none,$(OWN)/timing/$(1)_$(2).log,\
-	MODE=$(1) CORNER=$(2) TOP_NETLIST=$(OWN)/lancetfish_pre/netlist.v PARTITION_NETLIST=$(OWN)/pre_bank/netlist.v \
-	TOP_SPEF=$(call spef_of,$(TOP)) PARTITION_SPEF=$(call spef_of,$(BANK)))
+# flat_timing MODE CORNER [SDC]
+# A first pass writes the constraints with the ports budgeted from the top's own flops,
+# and the second times the flat design with them.
+flat_timing_inputs = MODE=$(1) CORNER=$(2) TOP_NETLIST=$(OWN)/lancetfish_pre/netlist.v PARTITION_NETLIST=$(OWN)/pre_bank/netlist.v \
+	TOP_SPEF=$(call spef_of,$(TOP)) PARTITION_SPEF=$(call spef_of,$(BANK))
+flat_timing = ( $(call layout_check,lancetfish_pre,$(TOP),flat_timing,none,$(OWN)/timing/$(1)_$(2)_reference.log,\
+	$(call flat_timing_inputs,$(1),$(2)) $(if $(3),SDC=$(3)) REFERENCE_SDC=$(OWN)/timing/$(1)_$(2).sdc) ) && \
+	$(call layout_check,lancetfish_pre,$(TOP),flat_timing,none,$(OWN)/timing/$(1)_$(2).log,\
+	$(call flat_timing_inputs,$(1),$(2)) SDC=$(OWN)/timing/$(1)_$(2).sdc)
 
 own-timing-%:
 	@$(call flat_timing,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)))
@@ -318,10 +323,11 @@ own-faults-clock-bypass:
 	    $(BANK_CLOCK_TARGETS) SPEF=$(call spef_of,$(BANK)) CLOCK_TABLE=$(OWN_FAULTS)/clocks.txt),$(OWN_FAULTS)/clocks.log,skew)
 
 own-faults-fast-clock:
-	@$(call expect_failure,$(call layout_check,lancetfish_pre,$(TOP),flat_timing,none,$(OWN_FAULTS)/timing.log,\
-	    SDC=tests/cases/lancetfish_pre_fast_clock.sdc MODE=func CORNER=SS TOP_NETLIST=$(OWN)/lancetfish_pre/netlist.v \
-	    PARTITION_NETLIST=$(OWN)/pre_bank/netlist.v TOP_SPEF=$(call spef_of,$(TOP)) PARTITION_SPEF=$(call spef_of,$(BANK))),\
-	    $(OWN_FAULTS)/timing.log,setup)
+	@mkdir -p $(OWN_FAULTS)
+	@$(call expect_failure,( $(call layout_check,lancetfish_pre,$(TOP),flat_timing,none,$(OWN_FAULTS)/timing_reference.log,\
+	    $(call flat_timing_inputs,func,SS) SDC=tests/cases/lancetfish_pre_fast_clock.sdc REFERENCE_SDC=$(OWN_FAULTS)/fast_clock.sdc) ) && \
+	    $(call layout_check,lancetfish_pre,$(TOP),flat_timing,none,$(OWN_FAULTS)/timing.log,\
+	    $(call flat_timing_inputs,func,SS) SDC=$(OWN_FAULTS)/fast_clock.sdc),$(OWN_FAULTS)/timing.log,setup)
 
 # Targets made by pattern rules stay off this list, which would hide the rules
 .PHONY: $(addprefix ci-,$(CI_STEPS)) $(addprefix faults-,$(FAULT_CASES)) \

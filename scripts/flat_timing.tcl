@@ -41,8 +41,55 @@ if {$::env(TOP_SPEF) ne "none"} {
     set ::clock_tree_built 0
 }
 
-read_sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$project_dir/constraints/lancetfish_pre_$mode.sdc"}]
+set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$project_dir/constraints/lancetfish_pre_$mode.sdc"}]
+read_sdc $sdc_file
 if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
+
+# The top's ports are budgeted from the mean clock arrival of its own flops, as when the
+# partitions stand as macros with their views (specification, Clock structure). Read
+# flat, the constraints would take the register nearest the mean of all flops, the
+# partitions' included. With REFERENCE_SDC set, this pass writes a copy of the
+# constraints whose port delays refer to the top's own flop nearest its own mean, at
+# this corner, for the timing pass to read as SDC.
+if {[info exists ::env(REFERENCE_SDC)]} {
+    set file [open $sdc_file]
+    set text [read $file]
+    close $file
+    foreach clock {clk hclk} {
+        set call "\[at_mean_arrival $clock\]"
+        if {[string first $call $text] < 0} {
+            puts "FAIL $mode $corner: $sdc_file has no $call"
+            exit 1
+        }
+        set arrivals {}
+        foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+            set cell [get_cells -of_objects $pin]
+            if {[string first / [get_full_name $cell]] >= 0 || [get_property $cell is_macro]} continue
+            if {[string match ICG* [get_property $cell ref_name]]} continue
+            set late [get_property $pin arrival_max_rise]
+            set early [get_property $pin arrival_min_rise]
+            lappend arrivals [list [get_full_name $pin] [expr {($late + $early) / 2.0}]]
+        }
+        if {[llength $arrivals] == 0} {
+            puts "FAIL $mode $corner: no flop of the top on $clock"
+            exit 1
+        }
+        set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals { lindex $item 1 }]] / [llength $arrivals]}]
+        set ranked [lsort -real -index 1 [lmap item $arrivals { list [lindex $item 0] [expr {abs([lindex $item 1] - $mean)}] }]]
+        set reference [lindex $ranked 0 0]
+        if {[llength [get_pins -quiet $reference]] != 1} {
+            puts "FAIL $mode $corner: the reference pin $reference is not found again by name"
+            exit 1
+        }
+        set text [string map [list $call "\[list -clock $clock -reference_pin \[get_pins {$reference}\]\]"] $text]
+        puts [format "note: %s %s %s: port delays from %s, %d flops of the top, mean %.1f ps" \
+            $mode $corner $clock $reference [llength $arrivals] $mean]
+    }
+    set file [open $::env(REFERENCE_SDC) w]
+    puts -nonewline $file $text
+    close $file
+    exit 0
+}
 
 # Setup counts at the slow corner only, hold at every corner
 set checks [expr {$corner eq "SS" ? {max min} : {min}}]

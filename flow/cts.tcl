@@ -17,11 +17,12 @@ if {$shape eq "bank"} {
     }
 }
 
-# The tree is built without timing. With it, the builder spent 100 to 350 ps of skew on
-# data paths, which hold repair then paid for with thousands of buffers. Leaves of at most
-# twelve flops kept the routed clock pins under 50 ps at TT, against a limit of 60.
+# Leaves of at most twelve flops kept the routed clock pins under 50 ps at TT, against a
+# limit of 60. The router's own options for each level (cts_options) come from the file
+# that CLOCK_TREE names.
+source $::env(CLOCK_TREE)
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew \
-    -sink_clustering_size $cts_leaf_size -no_timing -apply_ndr root_only
+    -sink_clustering_size $cts_leaf_size -apply_ndr root_only {*}$cts_options
 set_propagated_clock [all_clocks]
 
 # Each SRAM clock pin gets a buffer of its own, driven by the net that feeds the nearest

@@ -99,7 +99,7 @@ $(eval $(call stage,$(TOP),5_scan_stitch,$(TOP)/4_global_place.done,$(TOP)/4_glo
 $(eval $(call stage,$(TOP),6_detail_place,$(TOP)/5_scan_stitch.done,$(TOP)/5_scan_stitch.odb flow/place.tcl $(TOP_LAYOUT),\
 	STEP=detail $$(call LAYOUT,lancetfish_pre,$(TOP),flow/place.tcl,6_detail_place)))
 
-$(eval $(call stage,$(TOP),7_cts,$(TOP)/6_detail_place.done,$(TOP)/6_detail_place.odb flow/cts.tcl tools/clock_tree.tcl $(TOP_LAYOUT),\
+$(eval $(call stage,$(TOP),7_cts,$(TOP)/6_detail_place.done,$(TOP)/6_detail_place.odb flow/cts.tcl tools/clock_tree.tcl $(BANK)/pre_bank_clock.txt $(TOP_LAYOUT),\
 	CORNERS="SS FF" $$(call LAYOUT,lancetfish_pre,$(TOP),flow/cts.tcl,7_cts)))
 $(eval $(call stage,$(TOP),8_global_route,$(TOP)/7_cts.done,$(TOP)/7_cts.odb flow/route.tcl $(TOP_LAYOUT),\
 	STEP=global CORNERS="SS FF" $$(call LAYOUT,lancetfish_pre,$(TOP),flow/route.tcl,8_global_route)))

@@ -83,6 +83,65 @@ foreach pin $detached {
 }
 if {$count} { detailed_placement }
 
+# The top balances its own flops against the partitions' clock pins from their timing
+# views. Those views give the clock tree paths at their earliest and latest sinks, the
+# SRAMs included, and the builder left every partition's flops 26 to 59 ps after the mean
+# of the top's own flops (run 13, routed, SS). A partition whose flops, its clock pin's
+# arrival plus its mean insertion delay from the views stage, come more than
+# partition_late ps after that mean loses the buffer that drives its clock pin alone, and
+# takes the clock from the net above it.
+if {$shape eq "strip"} {
+    set file [open $bank_dir/${bank_master}_clock.txt]
+    set partition_insertion [dict create {*}[read $file]]
+    close $file
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        if {![dict exists $partition_insertion $name]} continue
+        set arrivals {}
+        set partitions {}
+        foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+            set cell [get_cells -of_objects $pin]
+            set master [[[$block findInst [get_full_name $cell]] getMaster] getName]
+            if {$master eq $bank_master} {
+                lappend partitions $pin
+            } elseif {![get_property $cell is_macro] && ![string match ICG* [get_property $cell ref_name]]} {
+                lappend arrivals [get_property $pin arrival_max_rise]
+            }
+        }
+        if {[llength $arrivals] == 0} continue
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set moved {}
+        foreach pin $partitions {
+            set leaves [expr {[get_property $pin arrival_max_rise] + [dict get $partition_insertion $name]}]
+            set late [expr {$leaves - $mean}]
+            puts [format "cts: %s flops at %.1f ps, %.1f ps from the mean of the top's %s flops (%.1f)" \
+                [get_full_name $pin] $leaves $late $name $mean]
+            if {$late <= $partition_late} continue
+            set iterm [$block findITerm [get_full_name $pin]]
+            set net [$iterm getNet]
+            set driver [driver_of $net]
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength [$net getITerms]] != 2} {
+                puts "cts: [get_full_name $pin] has no buffer of its own, and stays"
+                continue
+            }
+            set upstream [[$driver findITerm A] getNet]
+            $iterm disconnect
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            $iterm connect $upstream
+            lappend moved [get_full_name $pin]
+        }
+        if {[llength $moved]} {
+            estimate_parasitics -placement
+            foreach pin $moved {
+                puts [format "cts: %s now clocked at %.1f ps" $pin [get_property [get_pins $pin] arrival_max_rise]]
+            }
+        }
+    }
+}
+
 # Port budgets count from the built tree, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $sdc_func

@@ -44,6 +44,11 @@ set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set cts_root_buffer BUFx12_ASAP7_75t_R
 set cts_max_skew 30
 set cts_leaf_size 12
+# A partition whose flops come later than this after the mean of the top's own (ps) takes
+# its clock from the net above its clock pin's buffer. The tree stage's estimates read the
+# partitions 18 to 42 ps less late than the routed wires (run 13), so any partition after
+# the mean moves; Clock structure in the specification holds them within 56 ps.
+set partition_late 0
 
 # Share of tracks held back in global routing, by layer
 set routing_adjustment {M2 0.25 M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.15}

@@ -726,6 +726,18 @@ partitions, about 500 ps at SS, still leaves the top's leaves under 1.1 ns,
 where the hold repair of the ports stays small. The tree builder is given a
 tighter bound (30 ps) than these targets, since it spends what it is given.
 
+Four of five of the partition's flops sit behind clock gates, up to 128
+behind one gate, spread over the partition. The partition's tree therefore
+copies its clock gates, so that each copy drives a cluster of its flops
+beside it and the gated branches are balanced like the rest, and it is
+built with no skew on purpose. The top's tree is built without timing. The
+partition's views stage writes the mean insertion delay of its flops from
+the clock pin at SS, and after the top's tree is built, a partition whose
+flops (its clock pin's arrival plus that delay) come after the mean of the
+top's own flops takes its clock from the net above the buffer that drives
+its clock pin alone (record "Run 13: clock trees to the specification's
+targets").
+
 A partition's port registers (the flops that an input port reaches through
 logic, or that reach an output port, the scan chains' first and last flops
 included) are budgeted from the mean clock arrival of all its flops, and each
@@ -737,6 +749,9 @@ before the mean one buffer in front of those registers, placed at their
 centre; the changed clock nets alone are routed again. A second round takes
 those still more than 36 ps early, and the routed repair then mends hold
 (record "Run 11: partition clock ECO, both levels again from a fresh clone").
+With the copied clock gates the port registers lie within 19 ps of the mean
+on the flow's extraction, and the ECO finds none to delay (run 13); it stays
+in the flow as the guard of that limit.
 
 Scan
 ~~~~

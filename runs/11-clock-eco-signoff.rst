@@ -12,7 +12,7 @@ Verdicts::
 
     SIGNOFF PASS pre_bank: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
     SIGNOFF PASS lancetfish_pre: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
-    own checks: 10 passed, 4 failed (clocks-bank, clocks-top, timing-func-FF, timing-shift-FF)
+    own checks: 8 passed, 4 failed (clocks-bank, clocks-top, timing-func-FF, timing-shift-FF)
 
 Partition clock ECO
 -------------------
@@ -110,7 +110,7 @@ The worst setup path runs from ``rst_n`` to ``score_valid``.
 Own checks
 ----------
 
-Ten of fourteen pass: scan shift through all 26 chains, control outputs
+Eight of twelve pass: scan shift through all 26 chains, control outputs
 known after reset, SLVT 13.6% of 300,178 cells, start utilization 52.9%
 and 41.0%, and flat timing at SS (setup +4.8 ps, hold +5.5 ps).
 

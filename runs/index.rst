@@ -230,3 +230,14 @@ clocks. Cell counts leave out taps and fill.
      - 182,506 (all levels)
      - 194,545 (die)
      - :doc:`11-clock-eco-signoff`
+   * - 12
+     - both
+     - run 11 repeated from a fresh clone; flat timing budgets its ports from the top's own flops: both levels SIGNOFF PASS, flat timing passes
+     - +20.9 / +15.8
+     - 0
+     - +0.7 / +12.4 (FF)
+     - 0
+     - 0
+     - 182,506 (all levels)
+     - 194,545 (die)
+     - :doc:`12-flat-timing-budgets`

@@ -241,3 +241,36 @@ clocks. Cell counts leave out taps and fill.
      - 182,506 (all levels)
      - 194,545 (die)
      - :doc:`12-flat-timing-budgets`
+   * - 13
+     - both
+     - trial of the clock trees: partition gates copied, top's partition clock pins balanced; partition sign-off 26 passed (record failed on the changed figures), own clock checks pass
+     - +70.9 / -
+     - 0
+     - +10.0 (FF) / -
+     - 0
+     - 0
+     - 23,349 (partition, placed)
+     - 19,261 (partition die)
+     - :doc:`13-clock-targets`
+   * - 14
+     - pre_bank
+     - new clock trees, whole sign-off run from a fresh clone: SIGNOFF PASS
+     - +70.9
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 23,349
+     - 19,261 (die)
+     - :doc:`14-clock-targets-signoff`
+   * - 14
+     - lancetfish_pre
+     - new clock trees, whole sign-off run from a fresh clone: SIGNOFF PASS, own checks 12 of 12
+     - +40.6
+     - 0
+     - +14.1 (FF)
+     - 0
+     - 0
+     - 182,506 (all levels)
+     - 194,545 (die)
+     - :doc:`14-clock-targets-signoff`

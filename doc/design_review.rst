@@ -289,11 +289,16 @@ says what was done; run 09 and the run table give the figures.
        the 111.8 ps of the four-slot top, which leaves nothing for the
        taller partitions.
      - medium
-     - The targets stay as derived, and the routed trees miss them
-       (pending, with figures). The builder's ``-balance_levels`` changed
-       nothing; clock wires on M4 and M5 with estimates to match, and delay
-       buffers on the early port registers, narrowed the estimated spread
-       but not the routed one, so neither was kept (run 09).
+     - The targets stay as derived. The builder's ``-balance_levels``
+       changed nothing; clock wires on M4 and M5 with estimates to match,
+       and delay buffers on the early port registers, narrowed the
+       estimated spread but not the routed one, so neither was kept (run
+       09). The spread lay in the gated branches, one clock gate standing
+       for up to 128 flops across the partition: the partition's tree now
+       copies its gates and is timed with no skew on purpose, and the top
+       moves a partition whose flops come after its own mean onto the net
+       above its clock pin's buffer (run 13). Both levels then meet the
+       targets (run 14).
      - the project's clock check on the routed partition and top;
        sign-off port skew
    * - S7

@@ -17,50 +17,50 @@ SRAMs, 40 in all.
 `SLOTS` = 5 was set from measured cell counts at 4, 5 and 6 slots (run 09).
 The RTL is frozen at commit 3664cfa; its netlists are those of commit
 bc7b404, since the one later change is in simulation checks only. Unless a
-row says otherwise, the figures come from run 11: `make signoff
-SIGNOFF_FLAGS=--record` in a fresh clone of commit 2f4e1b4, which built both
+row says otherwise, the figures come from run 14: `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of commit ec20836, which built both
 levels from RTL to GDS, ran the sign-off command on each (out folders
-`pre_bank` and `lancetfish_pre`) and then the project's own checks. Its main
-figures are in `runs/signoff.csv`; run 10 (commit fed98a1) is the run before
-the partition's clock ECO.
+`pre_bank` and `lancetfish_pre`) and then the project's own checks, followed
+by `make own-check-faults`. Its main figures are in `runs/signoff.csv`; run
+12 (commit 3091445) is the last run with the earlier clock trees.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained rate | 297.6 Mpps or more | 297.9 Mpps | bench workload (11) |
-| Acceptance to score | 10 cycles or less | 10 cycles | bench workload (11) |
-| Partition setup slack, routed, SS | 0 or more | +20.9 ps | (11) |
-| Partition hold slack, routed, FF | 0 or more | +0.7 ps | (11) |
-| Top setup slack, routed, SS | 0 or more | +15.8 ps | (11) |
-| Top hold slack, routed, FF | 0 or more | +12.4 ps | (11) |
-| Flat timing across the hierarchy, routed | 0 or more | setup +4.8 ps (SS), hold +5.5 ps (SS), -9.5 ps (FF) on input ports only, +6.6 ps from registers: **missed** | own check (11) |
-| Slew, capacitance | Liberty limits | no pin over at either level | (11) |
-| Partition port skew at SS | 55.95 ps (5% of the period) | 40.5 ps (66.6 ps in run 10, before the clock ECO) | (11) |
-| Top port skew, worst clock and corner | 55.95 ps (`clk`), 100 ps (`hclk`) | 22.6 ps `clk` at SS, 23.2 ps `hclk` at FF | (11) |
-| Partition start utilization | 53% | 52.9% | own check (11) |
-| Outline at freeze | about 6:1 | 1,088.42 x 178.74 um, 6.1:1; partition 110.43 x 174.42 um | (11) |
-| Partition synthesized cells | 31,500 or fewer (1.5 x 21,000) | 16,060 | (11) |
-| Top synthesized cells | 81,000 or fewer (1.5 x 54,000) | 54,026 | (11) |
-| Cells over all levels | about 185,000 | 182,506 (8 x 16,060 + 54,026) | (11) |
-| Static IR drop | 1% partition, 2% top | 0.40%; top 1.51% VDD, 1.41% VSS | (11) |
-| DRC, LVS | clean | clean at both levels | (11) |
-| Gate-level simulation | every run, three random starts and all ones | partition 14 of 14, top 24 of 24 | (11) |
-| Clock skew and insertion, SS | 56 / 600 ps partition, 112 / 1,100 ps top | partition 157.5 / 708.8 ps; top 47.7 / 1,172.8 ps, partition leaves 63 to 105 ps before the top's mean: **missed** | own check (11) |
-| SLVT share | 28% of cells or less | 13.6% over both levels | own check (11) |
-| Scan shift, every chain | pattern through | 24 chains at the top, 2 in the partition | own check (11) |
-| Control outputs after reset | never unknown | known in all 400 cycles | own check (11) |
-| Coverage, lines and branches | 90% | 99.8%, 99.7% top; 100% partition | (11) |
-| Mutants caught | 26 of 30, 14 of 20 | partition 26 of 30, 17 of 20; top 27 of 30, 16 of 20 | (11) |
-| Power, workload, TT | none | 370.0 mW, 349.2 mW of it in the 40 SRAMs | (11) |
-| CI, fresh clone, empty HOME | every step passes | 7 of 7 on commit 2f4e1b4 (18 minutes) | `make ci` |
+| Sustained rate | 297.6 Mpps or more | 297.9 Mpps | bench workload (14) |
+| Acceptance to score | 10 cycles or less | 10 cycles | bench workload (14) |
+| Partition setup slack, routed, SS | 0 or more | +70.9 ps | (14) |
+| Partition hold slack, routed, FF | 0 or more | +10.0 ps | (14) |
+| Top setup slack, routed, SS | 0 or more | +40.6 ps | (14) |
+| Top hold slack, routed, FF | 0 or more | +14.1 ps | (14) |
+| Flat timing across the hierarchy, routed | 0 or more | func: setup +19.2 ps, hold +27.8 ps (SS), +6.5 ps (FF); shift: hold +27.8 ps (SS), +6.5 ps (FF) | own check (14) |
+| Slew, capacitance | Liberty limits | no pin over at either level | (14) |
+| Partition port skew at SS | 55.95 ps (5% of the period) | 18.8 ps | (14) |
+| Top port skew at SS | 55.95 ps (`clk`), 100 ps (`hclk`) | 14.6 ps `clk`, 7.6 ps `hclk` | (14) |
+| Clock skew and insertion, SS | 56 / 600 ps partition, 112 / 1,100 ps top, partitions within 56 ps of the top's mean | partition 43.3 / 483.5 ps; top 59.1 / 823.7 ps; partitions -23.1 to +29.8 ps from the top's mean | own check (14) |
+| Partition start utilization | 53% | 52.9% | own check (14) |
+| Outline at freeze | about 6:1 | 1,088.42 x 178.74 um, 6.1:1; partition 110.43 x 174.42 um | (14) |
+| Partition synthesized cells | 31,500 or fewer (1.5 x 21,000) | 16,060 | (14) |
+| Top synthesized cells | 81,000 or fewer (1.5 x 54,000) | 54,026 | (14) |
+| Cells over all levels | about 185,000 | 182,506 (8 x 16,060 + 54,026) | (14) |
+| Static IR drop | 1% partition, 2% top | 0.15%; top 1.51% VDD, 1.41% VSS | (14) |
+| DRC, LVS | clean | clean at both levels | (14) |
+| Gate-level simulation | every run, three random starts and all ones | partition 14 of 14, top 24 of 24 | (14) |
+| SLVT share | 28% of cells or less | 12.3% over both levels | own check (14) |
+| Scan shift, every chain | pattern through | 24 chains at the top, 2 in the partition | own check (14) |
+| Control outputs after reset | never unknown | known in all 400 cycles | own check (14) |
+| Coverage, lines and branches | 90% | 99.8%, 99.7% top; 100% partition | (14) |
+| Mutants caught | 26 of 30, 14 of 20 | partition 26 of 30, 17 of 20; top 27 of 30, 16 of 20 | (14) |
+| Power, workload, TT | none | 369.2 mW at the top, 43.6 mW a partition | (14) |
+| CI, fresh clone, empty HOME | every step passes | CI_RESULT | `make ci` |
 
 ## State
 
-Both levels are **signed off by the sign-off command**: run 11 ends with
+Both levels are **signed off by the sign-off command**: run 14 ends with
 SIGNOFF PASS on `pre_bank` (26 checks passed) and on `lancetfish_pre` (28
 passed, its levels check reading the partition's PASS), from a fresh clone
-in one `make signoff`. DRC and LVS are clean at both levels. Four of the
-project's own checks fail and stand in `signoff/pending`: the clock targets
-of the specification at both levels, and flat hold at FF in both modes.
+in one `make signoff`, which exited 0. DRC and LVS are clean at both
+levels. All twelve of the project's own checks pass, and each of its five
+fault cases is rejected. `signoff/pending` is empty.
 
 Closed: `SLOTS` = 5 from measured counts, with any value from 4 to 8
 accepted by the RTL, model and bench; the planned size of each level by
@@ -70,30 +70,24 @@ that no wire runs unbuffered over more than one partition; the review of
 the changed architecture (`doc/design_review.rst`, rows S1 to S9); a
 directed test of the stale-marking window; the score trace of the sustained
 workload as the reference for the gate-level runs; the RTL freeze with the
-outline of both levels in the specification; the partition's port skew, by
-a routed clock ECO that puts 37 delay buffers in front of the early port
-registers (66.6 to 40.5 ps); the CI proof of the placed partition against
-its RTL, which now takes the hints of synthesis (proved in 25 s in CI; it
-was inconclusive at five slots); `make signoff` end to end from a fresh
-clone.
+outline of both levels in the specification; the partition's port skew;
+the clock trees against the specification's targets at both levels, by
+copies of the partition's clock gates and a top tree balanced against the
+partition's insertion delay (runs 13 and 14); flat timing with the top's
+ports budgeted from its own flops (run 12); the CI proof of the placed
+partition against its RTL; `make signoff` end to end from a fresh clone.
 
 Open:
 
-- Clock trees against the specification's own targets: partition skew
-  157.5 ps (56), insertion 708.8 ps (600); top insertion 1,172.8 ps
-  (1,100), and the partitions' leaves 63 to 105 ps before the top's mean.
-- Flat hold at FF, -9.5 ps, on the `pkt_addr` inputs into
-  `u_ingress.address` alone. The flat check takes input delays from the
-  register nearest the mean arrival of all flops, partitions' included
-  (505.0 ps), where the top budgets its ports from its own mean (583.5 ps);
-  sign-off's run of the top reads +12.4 ps hold. The check has not been
-  changed to use the top's own mean.
-- Partition hold slack is thin at FF (+0.7 ps). The flow's extraction reads
-  the worst path at +13.4 ps; most of the difference lies on one long clock
-  net (run 11).
+- The functional ECO of the requirements (the stash-full insert rule and
+  its status bit, as a script on the frozen top, with its own sign-off
+  configuration) has not been started, so only the base revision is
+  delivered.
 - The review's proposal to pack slot 4's field into key SRAM 2 (four SRAMs
   a partition) was not taken; the packing rule stays as specified.
-- The functional ECO.
+- Flat hold at FF reads +6.5 ps, the thinnest hold margin at any level
+  (the partition alone reads +10.0 ps, the top +14.1 ps). The flat check
+  prints the worst slack only, so the path was not traced.
 
 ## Using it
 

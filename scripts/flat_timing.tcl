@@ -100,6 +100,11 @@ foreach check $checks {
     set kind [expr {$check eq "max" ? "setup" : "hold"}]
     set summary [format "%s %s %s across %d partitions: worst slack %.1f ps, total negative %.1f ps" \
         $mode $corner $kind [llength $partitions] $slack $total]
+    # The worst path's ends, so that a thin margin can be traced from the log
+    foreach path_end [find_timing_paths -path_delay $check -group_path_count 1] {
+        puts [format "note: worst %s path %s to %s, %.1f ps" $kind [get_full_name [$path_end startpoint]] \
+            [get_full_name [$path_end endpoint]] [sta::time_sta_ui [$path_end slack]]]
+    }
     if {$slack >= 0} {
         puts "PASS $summary"
     } else {

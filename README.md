@@ -86,8 +86,11 @@ Open:
 - The review's proposal to pack slot 4's field into key SRAM 2 (four SRAMs
   a partition) was not taken; the packing rule stays as specified.
 - Flat hold at FF reads +6.5 ps, the thinnest hold margin at any level
-  (the partition alone reads +10.0 ps, the top +14.1 ps). The flat check
-  prints the worst slack only, so the path was not traced.
+  (the partition alone reads +10.0 ps, the top +14.1 ps). The path lies
+  inside `u_bank_l0_w0`, from a kept-row flop
+  (`g_side_row[1].u_row.g_chunk[3].chunk_q[4]`) into SRAM 3's write data
+  `wd_in[4]`; the check now names its worst paths (rerun with `make
+  own-timing-func-FF` on run 14's databases).
 
 ## Using it
 

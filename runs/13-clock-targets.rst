@@ -29,11 +29,11 @@ Tree builder's options                       All flops      Gated       Free
                                              (ps, SS)       spread      spread
 ============================================ ============== =========== ==========
 untimed (runs 11 and 12)                     560.5 - 702.9  131.9       44.5
-untimed, ``-max_skew`` 10 ps or 0.03         unchanged      -           -
+untimed, skew bound 10 ps or 0.03            unchanged      -           -
 untimed, clock wires estimated on M5         unchanged      -           -
 untimed, LVT tree buffers                    418.7 - 509.1  90.4        57.3
 untimed, leaves of 8 flops                   474.3 - 649.8  175.5       25.2
-untimed, ``-max_slew`` 30 ps                 530.0 - 673.3  143.3       11.6
+untimed, slew aim 30 ps at the registers     530.0 - 673.3  143.3       11.6
 timed, no skew on purpose                    521.4 - 599.1  77.7        43.5
 the same, then four rounds of tree repair    520.1 - 591.1  71.0        41.7
 untimed, clock gates copied                  511.5 - 580.6  69.1        25.5

@@ -142,9 +142,9 @@ Known gaps
   An entry that holds a victim's key is a written move whose report has not
   come back, so its step is always still running.
 * The top's draw at ``SLOTS`` = 5 is caught 27 of 30 and, in control logic,
-  16 of 20 in sign-off runs 11 and 14, with the same survivors in both (the
-  decision epoch taken on the wrong
-  phase, which survived run 10, is caught there by ``ways``). Its
+  16 of 20 in sign-off runs 11, 12 and 14, and runs 12 and 14 leave the
+  same survivors (the decision epoch taken on the wrong phase, which
+  survived run 10, is caught there by ``ways``). Its
   survivors, each with the reason it changes no output or is not yet
   targeted: the second lowest entry of a lookup result built without
   its two-ahead term (the controller reads it only when the lowest entry is
@@ -156,8 +156,8 @@ Known gaps
   choice edge); a side row's done flag taken with its busy flag inverted;
   and the reset of the snapshot acknowledge synchronizer.
 * The partition's own draw at ``SLOTS`` = 5 is caught 26 of 30, as asked,
-  and in control logic 17 of 20 (sign-off runs 11 and 14, the same mutants
-  surviving). None of its four survivors changes an
+  and in control logic 17 of 20 (sign-off runs 11, 12 and 14; runs 12 and
+  14 leave the same survivors). None of its four survivors changes an
   output of the top:
 
   - the clock of lookup row 0's second metadata chunk held high. At

@@ -51,7 +51,7 @@ by `make own-check-faults`. Its main figures are in `runs/signoff.csv`; run
 | Coverage, lines and branches | 90% | 99.8%, 99.7% top; 100% partition | (14) |
 | Mutants caught | 26 of 30, 14 of 20 | partition 26 of 30, 17 of 20; top 27 of 30, 16 of 20 | (14) |
 | Power, workload, TT | none | 369.2 mW at the top, 43.6 mW a partition | (14) |
-| CI, fresh clone, empty HOME | every step passes | 7 of 7 on commit 6c5e10f (15 minutes) | `make ci` |
+| CI, fresh clone, empty HOME | every step passes | 7 of 7 on commit 29a0a5a (15 minutes) | `make ci` |
 
 ## State
 

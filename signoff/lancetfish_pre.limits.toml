@@ -83,3 +83,8 @@ min = 297.6
 [[goal]]
 figure = "bench_score_latency_cycles"
 max = 10
+
+# Outline at RTL freeze: 1,088.42 x 178.74 um, about 6:1, channels of at most 10 um
+[[goal]]
+figure = "die_area_um2"
+max = 194545

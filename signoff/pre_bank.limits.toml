@@ -1,8 +1,9 @@
 # Bank partition, hardened and placed eight times in lancetfish_pre.
 kind = "block"
 kit = "asap7"
-# Planned cells of one partition, the specification's estimate
-cells = 21000
+# Planned cells of one partition at five slots a bucket, the specification's count
+# by unit; the first estimate of 21,000 was made for eight slots
+cells = 16000
 
 # Main clock in functional mode
 [[timing.clock]]
@@ -28,3 +29,8 @@ top_supply_layer = "M5"
 
 [power]
 macro_mw.fakeram_256x128 = 5.0
+
+# Outline at RTL freeze: 110.43 x 174.42 um, 53% start utilization
+[[goal]]
+figure = "die_area_um2"
+max = 19262

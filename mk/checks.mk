@@ -59,14 +59,14 @@ $(foreach step,equivalence early floorplan,$(CHECKS)/ci/$(step).result): | $(CHE
 ci-lock:
 	signoff lock
 
-# Mutants repeat the top's bench many times. CI_TOP_ONLY=lock,design,bench leaves them out.
-CI_TOP_ONLY ?= lock,design,bench,mutants
+# Mutants repeat the top's bench many times. CI_TOP_ONLY=lock,design,bench,coverage leaves them out.
+CI_TOP_ONLY ?= lock,design,bench,coverage,mutants
 
 ci-function-top:
 	signoff run signoff/lancetfish_pre.toml --only $(CI_TOP_ONLY) --out $(SIGNOFF_OUT)/ci_top
 
 ci-function-bank:
-	signoff run signoff/pre_bank.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_bank
+	signoff run signoff/pre_bank.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/ci_bank
 
 ci-layout: check-sdc-bank-func check-sdc-bank-shift check-placed-bank
 ci-equivalence: equivalence-bank

@@ -172,9 +172,9 @@ Address      Name                      Access Reset        Contents
                                                            to clear the table (reads 0). Bit 2 CLEAR_COUNTERS:
                                                            write 1 to zero every counter (reads 0).
 0x004        STATUS                    RO                  bit 0 RUNNING (accepting), bit 1 CLEARING, bits 7:4
-                                                           zero (reserved for one sticky bit per level), bits
-                                                           18:16, 21:19, 24:22, 27:25 stash entries of levels
-                                                           0 to 3.
+                                                           HELD of levels 0 to 3 in the ECO revision (zero in
+                                                           the base), bits 18:16, 21:19, 24:22, 27:25 stash
+                                                           entries of levels 0 to 3.
 0x008        EPOCH_LENGTH              RW     1,000,000    epoch length in clk cycles; below 16 acts as 16
 0x00C        EPOCH                     RO                  bits 11:0 current epoch number
 0x010 + 4w   WEIGHT0 to WEIGHT3        RW     1, 4, 8, 16  bits 15:0 frame weight of length class w
@@ -217,6 +217,80 @@ nothing and holds ``hreadyout`` high. It returns every register to its
 reset value, which clears ``ENABLE`` (``pkt_ready`` falls within a few
 ``clk`` cycles) and clears the table. Packets already accepted finish and
 send their scores. The first transfer after ``hresetn`` rises is served.
+
+ECO revision: insert hold
+-------------------------
+
+The ECO revision keeps a flood of new prefixes from churning established
+ones. Once a level's stash is full, that level stops inserting new prefixes
+and only updates the keys it already holds, until its stash has drained to
+one entry. Everything in this section applies to the ECO revision only. The
+base revision behaves as if the hold flag were always clear, and reads zero
+in ``STATUS`` bits 7:4.
+
+Each level has a hold flag. At every ``clk`` edge the flag is set if the
+level's stash holds four entries, cleared if it holds one entry or none, and
+otherwise kept. The count is the one standing before that edge (the
+``STATUS`` stash field), so a stash that fills at edge t sets the flag at
+edge t+1. ``rst_n`` and every table clear (after either reset, a flush or a
+seed write) clear the flag. Relocation registers do not count.
+
+A packet decided at edge A+7 uses its level's flag as it stands before A+7.
+While the flag is set, the level classifies the packet as in the base
+revision, except for a miss:
+
+============================= ===============================================================
+Case at A+7, flag set         Outcome
+============================= ===============================================================
+Bucket hit                    As in the base: the slot is updated with the decayed score plus
+                              the weight, which is the score sent. ``HITS`` counts it.
+Stash hit (relocation         As in the base: the entry is reinserted with its decayed score
+register or stash entry)      plus the weight, a running move is cancelled, and a victim may
+                              be evicted for the reinsert. ``STASH_HITS`` counts it.
+Miss (held miss)              The score sent is the frame weight. Nothing is written to the
+                              table, no victim is evicted, no relocation command follows, and
+                              no counter changes. The next packet of the same prefix misses
+                              again, and gets its own weight.
+============================= ===============================================================
+
+A held miss writes nothing, so the packets that follow it are not corrected
+for it: a later packet of the same key in the same bucket is a miss, and a
+new prefix may take the slot that the held miss would have taken.
+
+Relocation carries on as in the base while the flag is set. Moves and
+retries run, reports free registers, and an abandoned move enters the stash
+if there is room or is dropped. With no new victims, every frame offers a
+retry of the lowest idle stash entry, so the stash drains through written,
+dropped and abandoned retries (four attempts at most for each entry) and
+through stash hits.
+
+The ``HELD`` bit of level l (``STATUS`` bit 4+l) records that the level has
+held. At every ``clk`` edge it is set if the level's flag stands set before
+that edge, and it is cleared by a ``CLEAR_COUNTERS`` write only if the flag
+is clear at the edge at which the clear applies. Otherwise it keeps its
+value. The bit is read through the ``STATUS`` snapshot, so a read returns the
+bit as it stood at the ``clk`` edge that took the snapshot.
+
+================================================= =========================================================
+Case                                              Outcome
+================================================= =========================================================
+A bucket hit at the edge at which the flag is set The decision used the flag from before that edge, so the
+                                                  packet is decided as in the base whatever it is.
+A miss at the edge at which the stash becomes     Not held: the flag is set one edge later.
+full
+Flag set and ``CLEAR_COUNTERS`` at one edge       ``HELD`` stays set (setting wins); it is cleared by the
+                                                  first ``CLEAR_COUNTERS`` that applies while the flag
+                                                  is clear.
+Flush or seed write while the level holds         The clear empties the stash and clears the flag; packets
+                                                  accepted before ``pkt_ready`` fell are decided with the
+                                                  flag as it stood at their A+7. ``HELD`` is kept.
+``rst_n`` alone                                   Clears the flag and ``HELD``. A ``STATUS`` read is
+                                                  answered with ERROR while ``rst_n`` is low; the first
+                                                  read after it ends returns ``HELD`` = 0.
+``hresetn`` alone                                 The table clear that follows clears the flag. ``HELD``
+                                                  is kept, like the counters, and the first ``STATUS``
+                                                  read after ``hresetn`` rises returns it.
+================================================= =========================================================
 
 Test ports
 ----------

@@ -1,0 +1,18 @@
+# ECO revision (insert hold): the patched sources, built in a copy so that the
+# frozen base rebuilds unchanged
+
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(wildcard eco/*.patch)
+ECO_BASE_SOURCES := $(RTL) $(wildcard model/*.sv) $(wildcard tb/*.sv) $(wildcard tb/models/*.sv)
+
+.PHONY: eco-sources
+
+# Sources: the base files with the patches applied in name order
+$(ECO_SRC)/done: $(ECO_PATCHES) $(ECO_BASE_SOURCES)
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl model tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; done
+	touch $@
+
+eco-sources: $(ECO_SRC)/done

@@ -232,8 +232,9 @@ Each level has a hold flag. At every ``clk`` edge the flag is set if the
 level's stash holds four entries, cleared if it holds one entry or none, and
 otherwise kept. The count is the one standing before that edge (the
 ``STATUS`` stash field), so a stash that fills at edge t sets the flag at
-edge t+1. ``rst_n`` and every table clear (after either reset, a flush or a
-seed write) clear the flag. Relocation registers do not count.
+edge t+1. ``rst_n`` clears the flag. Every table clear (after either reset, a
+flush or a seed write) empties the stash, so the flag clears at the edge
+after the clear takes the stash. Relocation registers do not count.
 
 A packet decided at edge A+7 uses its level's flag as it stands before A+7.
 While the flag is set, the level classifies the packet as in the base
@@ -281,7 +282,7 @@ full
 Flag set and ``CLEAR_COUNTERS`` at one edge       ``HELD`` stays set (setting wins); it is cleared by the
                                                   first ``CLEAR_COUNTERS`` that applies while the flag
                                                   is clear.
-Flush or seed write while the level holds         The clear empties the stash and clears the flag; packets
+Flush or seed write while the level holds         The clear empties the stash, which clears the flag; packets
                                                   accepted before ``pkt_ready`` fell are decided with the
                                                   flag as it stood at their A+7. ``HELD`` is kept.
 ``rst_n`` alone                                   Clears the flag and ``HELD``. A ``STATUS`` read is

@@ -94,18 +94,19 @@ diff -ru a/rtl/pre_level_ctrl.sv b/rtl/pre_level_ctrl.sv
        end
        pre_prev_key <= dec_key == stage_key;
        pre_prev_decayed <= prev_decayed;
-@@ -330,8 +332,22 @@
+@@ -330,8 +332,23 @@
  
    assign stash_hit = |pre_match;
  
 -  // Inserts are issued here alone, so that a hold of inserts can be added to this term
 -  assign insert_issue = !hit[0] && !hit[1];
 +  // Insert hold: from a full stash until it drains to one entry, a miss that
-+  // is not a stash hit is neither inserted nor written
++  // is not a stash hit is neither inserted nor written. A clear empties the
++  // stash, so the hold ends at the next edge without a term of its own.
 +  logic hold_miss;
 +
 +  always_ff @(posedge clk) begin
-+    if (!rst_n || clear_command) begin
++    if (!rst_n) begin
 +      hold <= 1'b0;
 +    end else if (stash_count == 3'(STASH_ENTRIES)) begin
 +      hold <= 1'b1;
@@ -119,7 +120,7 @@ diff -ru a/rtl/pre_level_ctrl.sv b/rtl/pre_level_ctrl.sv
  
    assign victim_needed = insert_issue && !(|empty[0]) && !(|empty[1]);
  
-@@ -385,6 +401,7 @@
+@@ -385,6 +402,7 @@
        dec_cancel <= 1'b0;
        dec_cancel_way <= 1'b0;
        dec_cancel_id <= '0;
@@ -127,7 +128,7 @@ diff -ru a/rtl/pre_level_ctrl.sv b/rtl/pre_level_ctrl.sv
      end else if (phase == 2'd1) begin
        dec_valid <= stage_valid;
        dec_way <= write_way;
-@@ -402,6 +419,7 @@
+@@ -402,6 +420,7 @@
        dec_cancel <= take_stash && entry_running[stash_entry];
        dec_cancel_way <= entry_way[stash_entry];
        dec_cancel_id <= entry_id(int'(stash_entry));
@@ -135,7 +136,7 @@ diff -ru a/rtl/pre_level_ctrl.sv b/rtl/pre_level_ctrl.sv
      end
    end
  
-@@ -653,7 +671,7 @@
+@@ -653,7 +672,7 @@
  
      for (int w = 0; w < WAYS; w++) begin
        lookup_valid_way[w] = lookup_valid;

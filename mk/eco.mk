@@ -16,3 +16,14 @@ $(ECO_SRC)/done: $(ECO_PATCHES) $(ECO_BASE_SOURCES)
 	touch $@
 
 eco-sources: $(ECO_SRC)/done
+
+# The patched RTL synthesized again, as the reference of the ECO netlist's equivalence
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+
+$(ECO)/synth/done: $(ECO_SRC)/done tools/synth.tcl $(TOP_COMMON)
+	rm -rf $(ECO)/synth && mkdir -p $(ECO)/synth
+	SYNTH_BLACKBOX=pre_bank $(call SYNTHESIZE,lancetfish_pre,$(ECO)/synth,constraints/lancetfish_pre_func.sdc,$(ECO_RTL))
+	touch $@
+
+eco-synth: $(ECO)/synth/done
+.PHONY: eco-synth

@@ -86,3 +86,67 @@ computed with a bump every 50 um in both directions for each rail, the VSS
 bumps offset by half a pitch both ways, each a 16 um pad that joins the M9
 straps of its rail under it (the top's run 10 gives the figure). The chip's
 bump array should feed the block at least that densely.
+
+Placed cells by kind
+--------------------
+
+The tables count every instance of the routed databases of run 14 by kind
+(``make cell-kinds``). A cell whose name and master are those of the
+synthesized netlist is synthesized logic (a scan flop counts as the flop it
+replaced), one that kept its name but not its master was resized or given
+another Vt, and the cells that the flow adds are told apart by the names
+each step gives them, while macros, ties, taps and fill are told apart by
+their masters. The count fails if any instance falls in no kind or in more
+than one.
+
+Partition (``pre_bank``), one copy:
+
+============================ =========
+Kind                         Instances
+============================ =========
+SRAMs                        5
+synthesized logic            11,630
+resized cells                3,459
+hold buffers                 3,224
+clock tree buffers           461
+clock-gate copies            127
+clock-gate enable buffers    45
+port buffers                 309
+timing repair cells          3,911
+slew and load buffers        23
+tie cells                    160
+placed cells                 23,349
+taps                         2,373
+fill                         148,393
+============================ =========
+
+Top (``lancetfish_pre``):
+
+============================ =========
+Kind                         Instances
+============================ =========
+partitions                   8
+synthesized logic            44,434
+resized cells                8,458
+bus repeaters                2,004
+hold buffers                 4,111
+clock tree buffers           669
+port buffers                 208
+timing repair cells          21,194
+slew and load buffers        4,600
+tie cells                    88
+placed cells                 85,766
+taps                         11,632
+fill                         734,522
+============================ =========
+
+Placed cells are all standard cells but taps and fill. Over all levels
+that is 8 x 23,349 + 85,766 = 272,558 placed cells, against 8 x 16,060 +
+54,026 = 182,506 synthesized ones (the netlists hold 16,063 and 54,080
+standard cells, of which 3 and 54 are buffers and ties). The flow keeps
+52,892 synthesized cells of the top and adds 32,874, of which 19,785 are
+buffers of timing repair. The clock-gate enable buffers of the partition
+drive the enable pins of its clock gates and their copies. The bus
+repeaters are the 2,004 that the floorplan plans (specification, Buses
+over the partitions): 334 for each level-2 partition and 668 for each
+level-3 partition, all still ``BUFx4`` and locked in place.

@@ -285,6 +285,29 @@ flat_timing = ( $(call layout_check,lancetfish_pre,$(TOP),flat_timing,none,$(OWN
 own-timing-%:
 	@$(call flat_timing,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)))
 
+# Placed instances of both levels by kind (Integration notes, Placed cells by kind).
+# KINDS_FLOW may name the flow folder of another run, which is only read.
+KINDS_FLOW ?= $(FLOW)
+KINDS := $(CHECKS)/kinds
+
+# cell_kinds LEVEL DATABASE LOG
+cell_kinds = $(call layout_check,$(1),$(KINDS_FLOW)/$(1),cell_kinds,$(2),$(3),SYNTH_NETLIST=$(KINDS_FLOW)/$(1)/synth/$(1).v)
+
+cell-kinds:
+	@$(call cell_kinds,pre_bank,$(KINDS_FLOW)/pre_bank/final.odb,$(KINDS)/pre_bank.log)
+	@sed -n 's/^  //p' $(KINDS)/pre_bank.log
+	@$(call cell_kinds,lancetfish_pre,$(KINDS_FLOW)/lancetfish_pre/final.odb,$(KINDS)/lancetfish_pre.log)
+	@sed -n 's/^  //p' $(KINDS)/lancetfish_pre.log
+
+# A partition instance renamed out of every kind must fail the count
+cell-kinds-fault:
+	@mkdir -p $(KINDS)
+	@STAGE_DB=$(KINDS_FLOW)/pre_bank/final.odb FAULT=tests/cases/cell_renamed.tcl FAULT_DB=$(KINDS)/cell_renamed.odb \
+	    $(call CHECK_LAYOUT,pre_bank,$(KINDS_FLOW)/pre_bank,scripts/apply_fault.tcl,$(KINDS)/cell_renamed_apply.log)
+	@$(call expect_failure,$(call cell_kinds,pre_bank,$(KINDS)/cell_renamed.odb,$(KINDS)/cell_renamed.log),$(KINDS)/cell_renamed.log,in no kind)
+
+.PHONY: cell-kinds cell-kinds-fault
+
 # Fault cases of the own checks, on the same databases
 OWN_FAULTS := $(OWN)/faults
 OWN_FAULT_CASES := scan-skips-flop control-unreset slvt-heavy clock-bypass fast-clock

@@ -249,9 +249,12 @@ Stash hit (relocation         As in the base: the entry is reinserted with its d
 register or stash entry)      plus the weight, a running move is cancelled, and a victim may
                               be evicted for the reinsert. ``STASH_HITS`` counts it.
 Miss (held miss)              The score sent is the frame weight. Nothing is written to the
-                              table, no victim is evicted, no relocation command follows, and
-                              no counter changes. The next packet of the same prefix misses
-                              again, and gets its own weight.
+                              table and no victim is evicted. ``HITS``, ``STASH_HITS``,
+                              ``INSERTS`` and ``VICTIMS`` do not count it, while
+                              ``PARITY_ERRORS`` counts its lookup reads as in the base. The
+                              frame's relocation command, if any, is a stash retry. The next
+                              packet of the same prefix misses again, and gets its own
+                              weight.
 ============================= ===============================================================
 
 A held miss writes nothing, so the packets that follow it are not corrected
@@ -277,8 +280,12 @@ Case                                              Outcome
 ================================================= =========================================================
 A bucket hit at the edge at which the flag is set The decision used the flag from before that edge, so the
                                                   packet is decided as in the base whatever it is.
-A miss at the edge at which the stash becomes     Not held: the flag is set one edge later.
-full
+A miss decided at the edge after the stash        Not held, since the flag sets at that same edge. The
+becomes full                                      stash takes entries only at phase-0 edges and decisions
+                                                  fall on phase-1 edges, so the first held decision comes
+                                                  three edges later. The miss is inserted and may evict a
+                                                  victim, which is dropped if its move is abandoned while
+                                                  the stash is full.
 Flag set and ``CLEAR_COUNTERS`` at one edge       ``HELD`` stays set (setting wins); it is cleared by the
                                                   first ``CLEAR_COUNTERS`` that applies while the flag
                                                   is clear.

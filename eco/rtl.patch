@@ -136,12 +136,45 @@ diff -ru a/rtl/pre_level_ctrl.sv b/rtl/pre_level_ctrl.sv
      end
    end
  
-@@ -653,7 +672,7 @@
- 
-     for (int w = 0; w < WAYS; w++) begin
-       lookup_valid_way[w] = lookup_valid;
--      write_valid_way[w] = dec_valid && dec_way == 1'(w);
-+      write_valid_way[w] = dec_valid && !dec_skip && dec_way == 1'(w);
-       write_cancel_way[w] = dec_cancel && dec_cancel_way == 1'(w);
-       relocation_valid_way[w] = relocation_issue && entry_way[relocation_entry] == 1'(w);
+@@ -659,6 +678,18 @@
      end
+   end
+ 
++  // A held decision sends no write command. skip_write is set only in the cycle
++  // before the write edge, so it may mask the valid bits at every edge.
++  logic skip_write;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      skip_write <= 1'b0;
++    end else begin
++      skip_write <= hold_miss;
++    end
++  end
++
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       command <= '0;
+@@ -670,19 +701,19 @@
+       case (phase)
+         2'd1: begin
+           command <= lookup_command;
+-          command_valid <= lookup_valid_way;
++          command_valid <= lookup_valid_way & ~{WAYS{skip_write}};
+           command_cancel <= '0;
+           command_bucket <= lookup_bucket;
+         end
+         2'd2: begin
+           command <= write_command;
+-          command_valid <= write_valid_way;
++          command_valid <= write_valid_way & ~{WAYS{skip_write}};
+           command_cancel <= write_cancel_way;
+           command_bucket <= {WAYS{write_command.bucket}};
+         end
+         default: begin
+           command <= relocation_command;
+-          command_valid <= relocation_valid_way;
++          command_valid <= relocation_valid_way & ~{WAYS{skip_write}};
+           command_cancel <= '0;
+           command_bucket <= {WAYS{relocation_command.bucket}};
+         end

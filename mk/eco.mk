@@ -27,3 +27,20 @@ $(ECO)/synth/done: $(ECO_SRC)/done tools/synth.tcl $(TOP_COMMON)
 
 eco-synth: $(ECO)/synth/done
 .PHONY: eco-synth
+
+# The ECO on the base top's routed database, then its GDS and timing views as the base's
+$(ECO)/flow/synth:
+	mkdir -p $@
+
+$(eval $(call stage,$(ECO)/flow,1_eco,$(TOP)/10_final.done,$(TOP)/final.odb eco/insert_hold.tcl $(TOP_LAYOUT),\
+	CORNERS="SS FF" $$(call LAYOUT,lancetfish_pre,$(ECO)/flow,eco/insert_hold.tcl,1_eco)))
+$(eval $(call stage,$(ECO)/flow,11_gds,$(ECO)/flow/1_eco.done $(BANK)/11_gds.done,$(ECO)/flow/final.def $(BANK)/final.gds flow/gds.py,\
+	$$(call MERGE_GDS,$(ECO)/flow,$(BANK)/pre_bank.lef,$(BANK)/final.gds) > $(ECO)/flow/11_gds.log 2>&1))
+$(eval $(call stage,$(ECO)/flow,12_views,$(ECO)/flow/1_eco.done,$(ECO)/flow/final.odb flow/views.tcl $(TOP_LAYOUT),\
+	CORNER=SS $$(call LAYOUT,lancetfish_pre,$(ECO)/flow,flow/views.tcl,12_views_ss) && \
+	CORNER=TT $$(call LAYOUT,lancetfish_pre,$(ECO)/flow,flow/views.tcl,12_views_tt) && \
+	CORNER=FF $$(call LAYOUT,lancetfish_pre,$(ECO)/flow,flow/views.tcl,12_views_ff)))
+
+.PHONY: eco eco-views
+eco: $(ECO)/flow/11_gds.done $(ECO)/synth/done
+eco-views: $(ECO)/flow/12_views.done

@@ -19,7 +19,7 @@ figure = "cells_moved"
 max = 400
 
 [frozen]
-start = "build/flow/lancetfish_pre/final.odb"
+start = "build/flow/lancetfish_pre/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "the ECO changes logic in the level controllers and the clk-side configuration only"
 

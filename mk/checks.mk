@@ -49,7 +49,7 @@ layout_check = mkdir -p $(dir $(5)); status=0; \
 # Continuous integration
 # The layout step builds the partition through placement and the top's netlist,
 # which the later steps read, so that no two steps run the same flow stage at once.
-CI_STEPS := lock function-top function-bank layout equivalence early floorplan
+CI_STEPS := lock function-top function-bank function-eco layout equivalence early floorplan
 
 ci:
 	$(call counted,ci,$(CI_STEPS))
@@ -357,19 +357,21 @@ own-faults-fast-clock:
 	$(addprefix own-,$(filter-out timing-%,$(OWN_STEPS))) $(addprefix own-faults-,$(OWN_FAULT_CASES)) \
 	check-placed-bank check-partition-bank check-utilization-bank early-bank early-top equivalence-bank equivalence-fault
 
-# Whole sign-off from a clean checkout: both levels to GDS, the sign-off
-# command on each level, then the project's own checks. Every step runs, and
-# the target fails if any of them did.
+# Whole sign-off from a clean checkout: both levels and the ECO revision to GDS,
+# the sign-off command on each configuration, then the project's own checks on
+# both revisions. Every step runs, and the target fails if any of them did.
 .PHONY: signoff handoff
 # SIGNOFF_FLAGS=--record writes the runs into runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
 signoff:
-	$(MAKE) bank top
+	$(MAKE) bank top eco eco-views
 	status=0; \
 	signoff run signoff/pre_bank.toml --out build/signoff/pre_bank $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/lancetfish_pre.toml --out build/signoff/lancetfish_pre $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/lancetfish_pre_eco.toml --out build/signoff/lancetfish_pre_eco $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks-eco || status=1; \
 	exit $$status
 
 # Hand-off views for chip integration, gathered from the flow's outputs

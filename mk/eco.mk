@@ -44,3 +44,12 @@ $(eval $(call stage,$(ECO)/flow,12_views,$(ECO)/flow/1_eco.done,$(ECO)/flow/fina
 .PHONY: eco eco-views
 eco: $(ECO)/flow/11_gds.done $(ECO)/synth/done
 eco-views: $(ECO)/flow/12_views.done
+
+# Own checks on the ECO revision, in a folder of their own
+.PHONY: own-checks-eco ci-function-eco
+own-checks-eco:
+	$(MAKE) own-checks TOP=$(ECO)/flow CHECKS=build/checks/eco
+
+# CI: the ECO configuration's bench on the patched copy
+ci-function-eco: eco-sources
+	signoff run signoff/lancetfish_pre_eco.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_eco

@@ -181,3 +181,4 @@ clean-flow:
 # Project checks, continuous integration and sign-off
 -include mk/checks.mk
 -include mk/eco.mk
+-include mk/handoff.mk

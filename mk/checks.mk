@@ -360,7 +360,7 @@ own-faults-fast-clock:
 # Whole sign-off from a clean checkout: both levels and the ECO revision to GDS,
 # the sign-off command on each configuration, then the project's own checks on
 # both revisions. Every step runs, and the target fails if any of them did.
-.PHONY: signoff handoff
+.PHONY: signoff
 # SIGNOFF_FLAGS=--record writes the runs into runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
@@ -373,17 +373,3 @@ signoff:
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) own-checks-eco || status=1; \
 	exit $$status
-
-# Hand-off views for chip integration, gathered from the flow's outputs
-HANDOFF := build/handoff
-handoff: bank top top-views
-	mkdir -p $(HANDOFF)
-	cp build/flow/lancetfish_pre/final.gds build/flow/lancetfish_pre/final.def build/flow/lancetfish_pre/final.spef $(HANDOFF)/
-	cp build/flow/lancetfish_pre/final.v $(HANDOFF)/lancetfish_pre.v
-	cp build/flow/lancetfish_pre/lancetfish_pre.lef build/flow/lancetfish_pre/lancetfish_pre_ss.lib \
-	    build/flow/lancetfish_pre/lancetfish_pre_tt.lib build/flow/lancetfish_pre/lancetfish_pre_ff.lib $(HANDOFF)/
-	cp build/flow/pre_bank/final.gds $(HANDOFF)/pre_bank.gds
-	cp build/flow/pre_bank/final.spef $(HANDOFF)/pre_bank.spef
-	cp build/flow/pre_bank/final.v $(HANDOFF)/pre_bank.v
-	cp build/flow/pre_bank/pre_bank.lef build/flow/pre_bank/pre_bank_ss.lib build/flow/pre_bank/pre_bank_tt.lib build/flow/pre_bank/pre_bank_ff.lib $(HANDOFF)/
-	cp constraints/lancetfish_pre_func.sdc constraints/lancetfish_pre_shift.sdc $(HANDOFF)/

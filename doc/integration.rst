@@ -77,6 +77,95 @@ with its corner alone, from an SDC without the driving cells. The SRAM
 timing comes from a typical-only Liberty, so every figure that depends on it
 is an estimate.
 
+Hand-off
+--------
+
+``make handoff`` fills one folder for each revision of the top:
+``build/handoff/base`` for the frozen top and ``build/handoff/eco`` for the
+top after the insert-hold ECO. It only gathers what the flow built and never
+runs a stage itself. The base needs ``make bank top top-views``, and the
+ECO also needs ``make eco eco-views``. A revision whose GDS or views are
+missing, or older than its final database, fails with a line that names
+what to run.
+Files are copied again only when the content of their source changes.
+
+============================================== ================================================
+File                                           Contents
+============================================== ================================================
+``lancetfish_pre.gds``                         the top, merged with the partition's GDS and
+                                               the cell layouts
+``lancetfish_pre.lef``                         the top's abstract
+``lancetfish_pre_ss.lib``, ``_tt``, ``_ff``    the top's timing views at SS, TT and FF
+``lancetfish_pre.v``                           the top's routed netlist
+``lancetfish_pre.spef``                        the top's parasitics
+``lancetfish_pre_func.sdc``, ``_shift.sdc``    constraints of each mode that stand alone
+``pre_bank.gds``, ``.lef``, ``.v``, ``.spef``  the partition's layout, abstract, netlist and
+                                               parasitics
+``pre_bank_ss.lib``, ``_tt``, ``_ff``          the partition's timing views
+``signoff.txt``                                the verdict of each level's sign-off run and the
+                                               status of every check
+``MANIFEST.txt``                               every file with its sha256, size and source
+============================================== ================================================
+
+There is one SPEF for each level, not one for each corner. ASAP7 has a
+single set of extraction rules, so the flow extracts once and sign-off
+times SS, TT and FF on the same parasitics. ``signoff.txt`` copies the
+verdict and check status from the sign-off reports of ``pre_bank`` and
+``lancetfish_pre`` (``lancetfish_pre_eco`` for the ECO). If a report has
+not been written, the file says so and gives no verdict.
+
+The SDCs in ``constraints/`` cannot be handed over as they are, because
+they source the sign-off command's procedure file and take each port
+budget's clock and reference from ``at_mean_arrival``. On a routed database
+that procedure returns ``-clock CLOCK -reference_pin PIN``, where PIN is the
+clock pin of the register nearest the mean clock arrival.
+``scripts/handoff_sdc.tcl`` opens the revision's final database with its
+SPEF at SS, sources the constraints as sign-off does (clock trees built)
+and writes them out with every call resolved. The ``source`` line becomes
+``set_propagated_clock [all_clocks]``, since the procedure propagates the
+clocks as it measures them, and each ``{*}$outside`` becomes what the call
+returned. In the base, the parser inputs then read::
+
+    set_input_delay -clock clk -reference_pin [get_pins {g_level[0].u_level_ctrl.result[1][7]$_DFF_P_/CLK}] -max 450 [get_ports {pkt_valid pkt_addr* pkt_len*}]
+
+The first line of each copy names the database, SPEF, SDC and commit it
+came from. A fresh session then reads the copy alone on the same database.
+Any warning, such as a name that matches nothing, fails the target, and so
+does a worst setup or hold slack more than 0.5 ps from the original's at
+SS or at FF. A session at FF would pick other reference registers
+(``u_cfg_clk.counter[800]$_DFF_P_`` for ``clk`` in the base), but the
+copy resolved at SS gives the same worst slack there. ``make
+handoff-sdc-fault`` shows the check failing on a copy whose port delays
+count from the clock edge, as the procedure answers before the tree is
+built. That copy is kept in ``tests/cases``.
+
+In both revisions, the copies and the original constraints give the same
+worst slack to the last digit printed:
+
+======== ===== ========= ======== ========= ========
+Revision Mode  Setup, SS Hold, SS Setup, FF Hold, FF
+======== ===== ========= ======== ========= ========
+base     func  +19.203   +27.759  +139.729  +14.753
+base     shift +3874.089 +27.759  +3920.729 +14.753
+ECO      func  +4.481    +12.575  +139.726  +6.435
+ECO      shift +3874.086 +12.575  +3920.726 +6.435
+======== ===== ========= ======== ========= ========
+
+The figures are in ps. They come from the check's own sessions, which read
+the flow's SPEF rather than extracting afresh as sign-off does.
+
+The ECO folder holds the same files as the base, and also the ECO's RTL
+patches and script in a subfolder ``eco`` (``rtl.patch``,
+``insert_hold.tcl``). The partition's files are the same in both, since the
+ECO changes the top only. Every file of the top in the ECO folder comes
+from the ECO database, so its netlist holds the hold flags and the
+``HELD`` bits of levels 0 to 3 in ``STATUS`` bits 7:4, which read zero in
+the base (interface specification, ECO revision: insert hold). The ECO
+keeps the top's ports and pins, so its LEF is the base's and its Liberty
+has the same pins and arcs, with their own timing. The ECO's reference
+register for ``clk`` is ``u_ingress.stage_bucket[24]$_DFFE_PP_``, since
+its own clock arrivals decide it.
+
 Supplies
 --------
 

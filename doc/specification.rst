@@ -760,3 +760,76 @@ Every flop is scanned. Each partition has two chains; the top has its own
 chains for ``clk`` flops and separate ones for ``hclk`` flops, and no chain
 crosses a clock domain or ends on a synchronizer's first stage. The top's
 ``scan_in`` and ``scan_out`` have ``SCAN_CHAINS`` bits.
+
+Functional ECO: insert hold
+---------------------------
+
+The ECO revision adds the insert hold of the interface specification (ECO
+revision: insert hold) to the frozen base. The base's RTL, testbench and
+scripts are unchanged, so ``make`` still rebuilds the base. The RTL change
+stands as a patch in ``eco/``, which ``make eco-sources`` applies to a copy
+in ``build/eco/src``. The layout change is a script, ``eco/insert_hold.tcl``,
+that starts from the base top's routed database and writes the ECO
+revision's database, DEF, netlist and parasitics. The partitions are not
+touched.
+
+RTL change
+~~~~~~~~~~
+
+In each level controller the insert-issue term gains the hold:
+
+.. code-block:: systemverilog
+
+   assign hold_miss = phase == 2'd1 && stage_valid && hold && !hit[0] && !hit[1] && !stash_hit;
+   assign insert_issue = !hit[0] && !hit[1] && !hold_miss;
+
+Three registers are added to each controller and four to the clk-side
+configuration block:
+
+================ ========================== ==================================================
+Register         Clock                      Next value
+================ ========================== ==================================================
+``hold``         ``clk``                    1 at four stash entries, 0 at one or none, else
+                                            kept; 0 at ``rst_n``
+``dec_skip``     ``clk``, phase-1 enable    ``hold_miss``; cleared with the decision register
+``skip_write``   ``clk``                    ``hold_miss`` of the previous edge
+``held[3:0]``    ``clk``                    ``hold | (held & !clear_counters)``; 0 at ``rst_n``
+================ ========================== ==================================================
+
+``dec_skip`` marks the decision register as holding a held miss, so that
+the next packet is not corrected by it. ``skip_write`` is set only in the
+cycle before the write edge of a held decision, and it masks the command
+valid bits. Since it is never set before a lookup or relocation edge, the
+mask can stand at every edge, and no phase decode is needed at the command
+registers. ``held`` drives ``STATUS`` bits 7:4. A table clear empties the
+stash, so ``hold`` ends at the next edge without a clear term of its own.
+
+Gate-level change
+~~~~~~~~~~~~~~~~~
+
+The script finds every object by its register name in the routed netlist.
+The flop that counts ``INSERTS`` already takes the decided packet with no
+bucket hit and no stash hit as its input, which is the held miss before the
+hold term, so the change needs no access to the decision logic itself:
+
+* ``hold`` takes the four stash valid flops through six gates;
+* the inputs of the ``INSERTS``, ``VICTIMS``, ``dec_victim`` and
+  ``dec_write_key`` flops gain an AND with the inverse of the held miss;
+* ``dec_skip`` and ``skip_write`` take the held miss, and ``dec_skip``
+  also the decision register's own input, which is zero at reset and clear;
+* the command valid and previous-decision flops of both ways gain an AND;
+* the configuration block's ``HELD`` flops take ``hold`` and the counter
+  clear, and the snapshot word's bits 7:4 gain an OR with ``HELD`` at the
+  ``STATUS`` address, outside either reset.
+
+A signal with a buffer tree (resets, snapshot address, counter clear) is
+taken from the copy whose pins pass nearest the new gate, so that no new
+load hangs on a long wire. A gate in front of a flop's input stands beside
+that flop, and every other new cell at the mean place of the cells it
+connects to. Each new cell goes on the free sites nearest its place, after
+the fillers there are removed, and no existing cell moves. New flops take
+the clock leaf net of the flops around them (the decision registers' gated
+leaf for ``dec_skip``) and join the scan chain after the nearest flop on
+that same leaf, so that the new scan links need no hold buffers. The script
+then routes only the changed nets, extracts, repairs hold misses with
+buffers only (every existing cell keeps its size), routes again and fills.

@@ -21,7 +21,9 @@ max = 400
 [frozen]
 start = "build/flow/lancetfish_pre/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "the ECO changes logic in the level controllers and the clk-side configuration only"
+except = ["g_level*.u_level_ctrl.hold$_DFFE_PP_", "g_level*.u_level_ctrl.dec_skip$_DFFE_PP_",
+    "g_level*.u_level_ctrl.skip_write$_DFF_P_", "u_cfg_clk.held*$_DFF_P_"]
+reason = "the ECO's sixteen new flops join existing clock leaf nets as sinks (hold, decision-skip and write-skip flags of each level controller, HELD bits); no clock cell is added, moved or resized"
 
 [[mode]]
 name = "func"

@@ -59,7 +59,7 @@ skew, insertion (56, 600)        157.5, 708.8 ps    43.3, 483.5 ps
 clock ECO buffers                37                 0 (port registers
                                                     within 19.0 ps of
                                                     the mean)
-hold buffers, all stages         4,262              2,115
+hold buffers, all stages         6,000              3,389
 flow's final slack, setup, hold  +4.8, +6.6 ps      +50.6, +6.5 ps
 sign-off setup (SS), hold (FF)   +20.9, +0.7 ps     +70.9, +10.0 ps
 sign-off cell area               3,661.2 um2        3,447.3 um2

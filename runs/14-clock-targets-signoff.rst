@@ -56,7 +56,10 @@ coverage, lines and branches   100%, 100%        100%, 100%
 DRC, LVS                       clean             clean
 ============================== ================= =================
 
-Hold buffers over all stages fell from 4,262 to 2,115, and the clock ECO of
+Hold buffers inserted over all stages fell from 6,000 to 3,389 (tree stage
+4,253 to 2,115, global route 1,738 to 1,274; the record first gave only the
+tree stage and the clock ECO), and 3,224 of them remain in the routed
+partition. The clock ECO of
 stage ``9_clock_eco`` found no port register to delay (all 338 within
 19.0 ps of the mean; run 12 put 37 buffers in). The worst setup path runs
 from ``stage_decayed[1]`` to ``res_q[28]``; the worst hold path at FF, +10.0

@@ -82,6 +82,28 @@ proc gate_input {flop pin name master input_pin connections} {
     return $out
 }
 
+# Like gate_input, for a flop input driven by a buffer that drives nothing else: the
+# gate takes the buffer's place and its input, so the path gains no stage
+proc gate_for_buffer {flop pin name master input_pin connections} {
+    set net [[$flop findITerm $pin] getNet]
+    set buffer {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+    }
+    if {[llength [$net getITerms]] != 2 || ![string match BUF* [[$buffer getMaster] getName]]} {
+        return [gate_input $flop $pin $name $master $input_pin $connections]
+    }
+    set buffer_input [[$buffer findITerm A] getNet]
+    set place [$buffer getLocation]
+    puts "eco: $name replaces [$buffer getName] in front of [$flop getName]"
+    odb::dbInst_destroy $buffer
+    touch $net
+    touch $buffer_input
+    add_cell $name $master [concat [list $input_pin $buffer_input Y $net] $connections]
+    dict set ::anchors $name $place
+    return $net
+}
+
 # Gate output on a new net
 proc gate {name master connections} {
     set out [new_net ${name}_y]
@@ -90,8 +112,10 @@ proc gate {name master connections} {
 }
 
 # New scan flop on a clock net; D and scan are connected later
+# New scan flop. With no clock net given, it takes the free-running leaf of the
+# nearest flop once it is placed.
 proc add_flop {name clock_net {master SDFHx1_ASAP7_75t_R}} {
-    set inst [add_cell $name $master [list CLK $clock_net]]
+    set inst [add_cell $name $master [expr {$clock_net eq "" ? {} : [list CLK $clock_net]}]]
     set qn [new_net "[string map {\\ {} $ {} . _ [ _ ] _} $name]_qn"]
     [$inst findITerm QN] connect $qn
     return $inst
@@ -167,8 +191,7 @@ foreach level {0 1 2 3} {
         lappend stash_n [pin_net [member $controller "entry_valid\\\[$entry\\\]\$_DFFE_PP_"] QN]
     }
     lassign $stash_n free6 free7 free8 free9
-    set free_clock [pin_net [member $controller {entry_valid\[6\]$_DFFE_PP_}] CLK]
-    set hold_flop [add_flop "$controller.hold\$_DFFE_PP_" $free_clock]
+    set hold_flop [add_flop "$controller.hold\$_DFFE_PP_" {}]
     set hold_n [pin_net $hold_flop QN]
     set not_full [gate ${prefix}_not_full OR4x1_ASAP7_75t_R [list A $free6 B $free7 C $free8 D $free9]]
     set three [gate ${prefix}_three MAJx2_ASAP7_75t_R [list A $free6 B $free7 C $free8]]
@@ -198,8 +221,7 @@ foreach level {0 1 2 3} {
 
     # A held decision sends no write command: skip_write is set in the cycle before the
     # write edge only, so it masks the command valid bits outright
-    set write_valid0 [member $controller {command_valid\[0\]$_DFF_P_}]
-    set write_flop [add_flop "$controller.skip_write\$_DFF_P_" [pin_net $write_valid0 CLK] SDFHx2_ASAP7_75t_R]
+    set write_flop [add_flop "$controller.skip_write\$_DFF_P_" {} SDFHx2_ASAP7_75t_R]
     set write_n [pin_net $write_flop QN]
     [$write_flop findITerm D] connect [gate ${prefix}_write_next AND2x2_ASAP7_75t_R [list A $miss B $hold]]
 
@@ -219,7 +241,7 @@ set counters_clear [near_copy [pin_net $clear_counters QN] 1 $here eco_counters_
 set config_reset_active [near_copy [pin_net [find_cell {rst_config_n$_DFF_P_}] QN] 0 $here eco_config_reset]
 set held_n_of {}
 foreach level {0 1 2 3} {
-    set held_flop [add_flop [format {u_cfg_clk.held\[%d\]$_DFF_P_} $level] [pin_net $clear_counters CLK]]
+    set held_flop [add_flop [format {u_cfg_clk.held\[%d\]$_DFF_P_} $level] {}]
     set held_n [pin_net $held_flop QN]
     dict set held_n_of $level $held_n
     set kept [gate eco_held${level}_kept NOR2x1_ASAP7_75t_R [list A $held_n B $counters_clear]]
@@ -235,18 +257,18 @@ for {set bit 0} {$bit < 10} {incr bit} {
     lappend address_n [near_copy $address 0 $here eco_address$bit]
 }
 set hreset_active [near_copy [pin_net [find_cell {u_hreset_sync.q$_DFF_P_}] QN] 0 $here eco_hreset]
-set status_low [gate eco_status_low NOR3x1_ASAP7_75t_R [list A [lindex $address_n 0] B $config_reset_active C $hreset_active]]
-set status_a [gate eco_status_a AND4x1_ASAP7_75t_R [list A [lindex $address_n 1] B [lindex $address_n 2] \
+set status_low [gate eco_status_low NOR3x2_ASAP7_75t_R [list A [lindex $address_n 0] B $config_reset_active C $hreset_active]]
+set status_a [gate eco_status_a AND4x2_ASAP7_75t_R [list A [lindex $address_n 1] B [lindex $address_n 2] \
     C [lindex $address_n 3] D [lindex $address_n 4]]]
-set status_b [gate eco_status_b AND4x1_ASAP7_75t_R [list A [lindex $address_n 5] B [lindex $address_n 6] \
+set status_b [gate eco_status_b AND4x2_ASAP7_75t_R [list A [lindex $address_n 5] B [lindex $address_n 6] \
     C [lindex $address_n 7] D [lindex $address_n 8]]]
-set status_c [gate eco_status_c AND2x2_ASAP7_75t_R [list A [lindex $address_n 9] B $status_low]]
-set status_n [gate eco_status_n NAND3x1_ASAP7_75t_R [list A $status_a B $status_b C $status_c]]
+set status_c [gate eco_status_c AND2x4_ASAP7_75t_R [list A [lindex $address_n 9] B $status_low]]
+set status_n [gate eco_status_n NAND3x2_ASAP7_75t_R [list A $status_a B $status_b C $status_c]]
 foreach level {0 1 2 3} {
     set bit [expr {4 + $level}]
     set word [find_cell [format {u_cfg_clk.snapshot_word\[%d\]$_DFFE_PP_} $bit]]
     set held_read [gate eco_status_held$level NOR2x1_ASAP7_75t_R [list A $status_n B [dict get $held_n_of $level]]]
-    gate_input $word D eco_status_bit$bit OR2x2_ASAP7_75t_R A [list B $held_read]
+    gate_for_buffer $word D eco_status_bit$bit OR2x4_ASAP7_75t_R A [list B $held_read]
 }
 puts "eco: [llength $new_cells] cells added before repair"
 
@@ -398,6 +420,26 @@ foreach inst $new_cells {
 }
 puts "eco: [llength $new_cells] cells placed, at most [expr {$farthest / 1000.0}] um from their targets,\
     $removed_fill fillers removed"
+# Clock leaves: a flop without one takes the free-running clk leaf of the nearest flop
+foreach flop $new_cells {
+    if {![string match SDFH* [[$flop getMaster] getName]]} continue
+    set clock_pin [$flop findITerm CLK]
+    if {[$clock_pin getNet] ne "NULL"} continue
+    lassign [$flop getLocation] x y
+    set best {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $start_places [$inst getName]]} continue
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set clock [[$inst findITerm CLK] getNet]
+        if {$clock eq "NULL" || ![string match clknet_leaf_*_clk [$clock getName]]} continue
+        lassign [$inst getLocation] inst_x inst_y
+        set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $clock] }
+    }
+    $clock_pin connect [lindex $best 1]
+    puts "eco: [$flop getName] clocked by [[lindex $best 1] getName]"
+}
+
 # Scan: each new flop follows the nearest clk-domain flop of a chain
 proc scan_neighbour {flop} {
     lassign [$flop getLocation] x y

@@ -32,8 +32,10 @@ eco-synth: $(ECO)/synth/done
 $(ECO)/flow/synth:
 	mkdir -p $@
 
+# The ECO keeps the base's floorplan, which the own utilization check reads
 $(eval $(call stage,$(ECO)/flow,1_eco,$(TOP)/10_final.done,$(TOP)/final.odb eco/insert_hold.tcl $(TOP_LAYOUT),\
-	CORNERS="SS FF" $$(call LAYOUT,lancetfish_pre,$(ECO)/flow,eco/insert_hold.tcl,1_eco)))
+	CORNERS="SS FF" $$(call LAYOUT,lancetfish_pre,$(ECO)/flow,eco/insert_hold.tcl,1_eco) && \
+	cp $(TOP)/1_floorplan.odb $(ECO)/flow/1_floorplan.odb))
 $(eval $(call stage,$(ECO)/flow,11_gds,$(ECO)/flow/1_eco.done $(BANK)/11_gds.done,$(ECO)/flow/final.def $(BANK)/final.gds flow/gds.py,\
 	$$(call MERGE_GDS,$(ECO)/flow,$(BANK)/pre_bank.lef,$(BANK)/final.gds) > $(ECO)/flow/11_gds.log 2>&1))
 $(eval $(call stage,$(ECO)/flow,12_views,$(ECO)/flow/1_eco.done,$(ECO)/flow/final.odb flow/views.tcl $(TOP_LAYOUT),\

@@ -345,3 +345,83 @@ a 7.56 um channel at two per pin height, the five-input lowest-two matrix
 is not among the ten worst synthesized paths, and the clock table's
 arithmetic is right, with the four-slot top's leaves at 916 to 1,028 ps at
 SS under its 1,100 ps insertion target.
+
+ECO revision: insert hold
+-------------------------
+
+The functional ECO (specification, Functional ECO: insert hold) was reviewed
+before its layout by a reader who had not written it, with the
+requirements, the specifications and the planned RTL and gate-level change.
+The reader worked the cases below through the RTL patch and the interface
+specification, traced the routed base netlist and the patched RTL's
+synthesized netlist, ran static timing at SS on the base's routed database,
+and simulated patched and unpatched copies of the sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E1
+     - The patch changed the RTL alone. With the base model and testbench,
+       ``+test=stash`` fails on the ECO RTL ("STATUS reserved bits 7:4:
+       expected 0, actual 0xf") and 24 counters differ from the model
+       (level 0: ``INSERTS`` 34 against 37, ``ABANDONED`` 14 against 23);
+       ``+test=hreset`` fails the same way. No test sends a second packet of
+       a held key, a hit or stash hit while held, or a reset while a level
+       holds.
+     - high
+     - The model implements the revision behind one setting, the bench
+       expects ``HELD`` from it, and directed runs cover each row of the
+       interface table (patch ``eco/verification.patch``).
+     - ECO_TESTS_PLACEHOLDER
+   * - E2
+     - The plan gave ``dec_skip`` the held miss alone, which holds
+       ``rst_n`` but not the clear. The RTL clears ``dec_skip`` with the
+       decision register at ``clear_command``, so at a phase-1 edge with a
+       clear, a valid packet, the hold and no hit, the RTL gives 0 and the
+       plan 1. It cannot happen in operation (the clear follows the drain),
+       but equivalence compares it.
+     - medium
+     - ``dec_skip`` takes the held miss and the decision register's own
+       input (``dec_valid``'s D, which is zero at reset and at a clear).
+     - sign-off ``equiv`` on the ECO netlist (6 of 6 items)
+   * - E3
+     - The interface table said a held miss changes no counter and sends no
+       relocation command. ``PARITY_ERRORS`` counts the lookup reads of
+       every phase-1 edge, held or not, and the frame's relocation command
+       can be a stash retry, which the draining relies on.
+     - medium
+     - The held-miss row names the counters that stay, counts parity
+       errors as in the base, and allows a stash retry in the frame.
+     - the interface specification; parity errors cannot be injected from
+       the ports, so no bench run covers that row
+   * - E4
+     - The table described a miss at the edge at which the stash becomes
+       full. The stash takes entries only at phase-0 edges and decisions
+       fall on phase-1 edges, so that miss cannot happen; the real case is
+       the miss decided at the next edge, which is not held and may evict.
+     - low
+     - The row gives that case and the three-edge gap to the first held
+       decision.
+     - E4_TESTS_PLACEHOLDER
+
+These cases held: the flag is per level, and a held miss scores its weight
+and writes, evicts, inserts and counts nothing while the other levels insert
+as before; a stash hit while held can still evict, as the specification
+says; set at four entries and clear at one leaves no edge-to-edge
+oscillation; with every miss held and no stash hits there are no victims
+and retries end within four attempts, so the stash drains, and the hold
+lasts only while stash hits send victims that are abandoned back into the
+stash; stale marking, victim registers, cancels and reports depend on
+``dec_victim`` and ``dec_cancel``, which are 0 for a held miss; gating the
+previous-decision flops removes every correction by a held decision, and
+neither the A+4 capture nor the kept rows need a write after a lookup;
+``HELD`` is reset by ``rst_n`` only and kept through ``hresetn``; no new
+gate lands on the controller's worst path (``result[0][156]`` to
+``dec_victim_key[7]``), and the gated endpoints had 226 to 530 ps of setup
+slack at SS; the plan's count was about 110 cells against 150.

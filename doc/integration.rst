@@ -53,9 +53,9 @@ Modes and constraints
 
 There are two modes, each with its own SDC in ``constraints/``:
 ``func`` (``scan_en`` and ``test_mode`` at 0) and ``shift`` (``scan_en`` at
-1, both clocks at 10 ns). The SDCs source the sign-off command's SDC procedures for
-the mean clock arrival, so the chip's own constraints should take the
-budgets above rather than read these files.
+1, both clocks at 10 ns). The SDCs source the sign-off command's SDC
+procedures for the mean clock arrival. The hand-off copies of each revision
+have those calls resolved to plain options and stand alone (see Hand-off).
 
 Scan
 ----
@@ -66,16 +66,21 @@ the eight partitions, two chains each; ``scan_in[21:16]`` carry the top's
 clock domains. In ``shift`` mode every clock gate is held open by
 ``scan_en``.
 
-Views
------
+Revisions
+---------
 
-``make handoff`` gathers the hand-off views under ``build/handoff``: the
-top's GDS, DEF, SPEF, routed netlist, LEF and Liberty for the SS, TT and FF
-corners, each SDC, and the partition's GDS, SPEF, routed netlist, LEF and
-Liberty for the same corners. Each Liberty view was written in a session
-with its corner alone, from an SDC without the driving cells. The SRAM
-timing comes from a typical-only Liberty, so every figure that depends on it
-is an estimate.
+Two revisions of the top are delivered, with the same partitions, ports,
+pins and outline. The base is the frozen design. The ECO revision adds the
+insert hold (interface specification, ECO revision: insert hold), made by a
+script on the base's routed database. Software tells them apart by
+``STATUS`` bits 7:4, which read zero in the base and carry the ``HELD`` bit
+of each level in the ECO revision. Both have the same port budgets and
+clock figures below. The ECO revision's own timing views differ from the
+base's only by the delays of the paths that it changed.
+
+Each Liberty view was written in a session with its corner alone, from an
+SDC without the driving cells. The SRAM timing comes from a typical-only
+Liberty, so every figure that depends on it is an estimate.
 
 Hand-off
 --------

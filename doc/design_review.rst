@@ -378,7 +378,8 @@ and simulated patched and unpatched copies of the sources.
      - The model implements the revision behind one setting, the bench
        expects ``HELD`` from it, and directed runs cover each row of the
        interface table (patch ``eco/verification.patch``).
-     - ECO_TESTS_PLACEHOLDER
+     - ECO bench runs ``+test=hold +then=hold_resets``, and every base
+       run with ``+revision=eco``
    * - E2
      - The plan gave ``dec_skip`` the held miss alone, which holds
        ``rst_n`` but not the clear. The RTL clears ``dec_skip`` with the
@@ -408,7 +409,8 @@ and simulated patched and unpatched copies of the sources.
      - low
      - The row gives that case and the three-edge gap to the first held
        decision.
-     - E4_TESTS_PLACEHOLDER
+     - ``+test=hold`` (the model's flag follows the stash as the design
+       holds it, one edge after a report files an abandoned move)
 
 These cases held: the flag is per level, and a held miss scores its weight
 and writes, evicts, inserts and counts nothing while the other levels insert

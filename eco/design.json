@@ -58,18 +58,18 @@
   "seconds": 40,
   "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=workload",
-   "+test=floods",
-   "+test=miss",
-   "+test=stash",
-   "+test=moves",
-   "+test=ways",
-   "+test=epoch",
-   "+test=rst",
-   "+test=hreset",
-   "+test=flush",
-   "+test=config",
-   "+test=ahb"
+   "+revision=eco +test=workload",
+   "+revision=eco +test=floods",
+   "+revision=eco +test=miss",
+   "+revision=eco +test=stash",
+   "+revision=eco +test=moves",
+   "+revision=eco +test=ways",
+   "+revision=eco +test=epoch",
+   "+revision=eco +test=rst",
+   "+revision=eco +test=hreset",
+   "+revision=eco +test=flush +then=config",
+   "+revision=eco +test=ahb",
+   "+revision=eco +test=hold +then=hold_resets"
   ]
  },
  "spec": "doc/specification.rst",

@@ -293,8 +293,11 @@ Flush or seed write while the level holds         The clear empties the stash, w
                                                   accepted before ``pkt_ready`` fell are decided with the
                                                   flag as it stood at their A+7. ``HELD`` is kept.
 ``rst_n`` alone                                   Clears the flag and ``HELD``. A ``STATUS`` read is
-                                                  answered with ERROR while ``rst_n`` is low; the first
-                                                  read after it ends returns ``HELD`` = 0.
+                                                  answered with ERROR while the engine is held in reset,
+                                                  which lasts a few ``clk`` cycles after ``rst_n`` rises
+                                                  (its synchronizer), so a read in the first cycle after
+                                                  it may end in ERROR; the first read that completes
+                                                  returns ``HELD`` = 0.
 ``hresetn`` alone                                 The table clear that follows clears the flag. ``HELD``
                                                   is kept, like the counters, and the first ``STATUS``
                                                   read after ``hresetn`` rises returns it.

@@ -122,6 +122,69 @@ The workload run of the first command fails when the scores have changed,
 and the other runs must pass. Look through the differences before the new
 reference is committed.
 
+ECO revision
+------------
+
+The ECO revision (interface specification, ECO revision: insert hold) is
+verified by the same testbench with one patch, ``eco/verification.patch``,
+which ``make eco-sources`` applies to a copy with the RTL patch. Every run
+of the ECO configuration passes ``+revision=eco``. With that setting the
+model keeps a hold flag and a ``HELD`` bit for each level. At every edge it
+updates the flag from the stash count as the design holds it before that
+edge (an abandoned move, which the model files at its report edge, counts
+from the edge after), decides a packet at A+7 with the flag from before
+A+7, and answers a held miss with the frame weight alone. Without the
+setting the flag stays clear and ``HELD`` reads 0, so the patched bench
+still runs the base design.
+
+Every ``STATUS`` read compares bits 7:4 with the model's ``HELD`` over the
+edges of the snapshot, where the base bench expected zero, and the monitor
+checks that every held miss scores exactly its weight. A ``CLEAR_COUNTERS``
+clears the model's ``HELD`` only if the flag was clear over the whole
+write. Where the model cannot know the bit, it is not compared until the
+flag sets again: when the flag changed during a ``CLEAR_COUNTERS`` write,
+and when the flag set while a table clear was waiting, since the model does
+not place the clear command to the edge.
+
+The sign-off command asks for all runs together to stay under 40 seconds,
+so the ECO configuration keeps twelve runs by pairing ``flush`` with
+``config`` and the two new tests in one simulation each (``+then=NAME``
+starts the second test after both resets, with a fresh model).
+
+============ ===================================================================
+Run          What it checks
+============ ===================================================================
+hold         Levels 1 to 3 get seeds of their own, so only level 0 holds. The
+             stash of level 0 is filled as in ``stash``, then fresh prefixes
+             (each sent twice), evictors and established keys keep coming
+             until the flag has cleared and inserts have resumed. Beside the
+             comparison with the model it checks that misses were held, that
+             a prefix held twice gets its weight again, that evictors were
+             held, hits while held, misses held with two stash entries and an
+             insert with one, level-0 ``INSERTS`` equal to level 1's less the
+             prefixes that level 0 never inserted, level-0 ``VICTIMS`` one for
+             each evictor not held, no held miss and no victim in levels 1 to
+             3, and ``HELD`` = 0001. A second flood writes ``CLEAR_COUNTERS``
+             while the flag is set (``HELD`` stays 1), ``HELD`` is still 1
+             after the flag clears, and a ``CLEAR_COUNTERS`` with the flag
+             clear makes it 0.
+hold_resets  ``rst_n`` alone while level 0 holds: ``STATUS`` answers ERROR
+             while the engine is in reset, a read in the first cycle after
+             ``rst_n`` rises shows ``HELD`` = 0 if it completes, and a read
+             once the engine is out of reset does. ``hresetn`` alone while
+             level 0 holds: the first ``STATUS`` read after it reads ``HELD``
+             = 0001, a new prefix sent twice after the clear scores 1 and then
+             2, and ``HELD`` stays set until a ``CLEAR_COUNTERS``.
+============ ===================================================================
+
+The rule changes three base runs, whose checks now follow the model:
+``stash`` fills the stashes of all four levels (``HELD`` reads 1111 at its
+end), ``hreset`` fills those of levels 1 to 3 before its clear, and ``ahb``
+and every ``STATUS`` check read bits 7:4 that are no longer zero. The
+sustained workload never holds (``HELD`` = 0 on all levels at its end), and
+its score trace with ``+revision=eco`` equals the base's, so
+``tests/cases/workload_scores.txt`` serves both revisions.
+
 Known gaps
 ----------
 

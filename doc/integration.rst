@@ -171,6 +171,52 @@ has the same pins and arcs, with their own timing. The ECO's reference
 register for ``clk`` is ``u_ingress.stage_bucket[24]$_DFFE_PP_``, since
 its own clock arrivals decide it.
 
+Clock tree of the chip
+----------------------
+
+The chip's ``clk`` tree ends at the block's ``clk`` pin, and the block's own
+tree takes it from there to every register. Measured by the project's clock
+check on the routed databases (run 17, SS, flow extraction):
+
+=============================== ===================== =====================
+Figure                          Base                  ECO revision
+=============================== ===================== =====================
+``clk`` insertion, top's flops  764.6 to 823.7 ps     764.9 to 824.6 ps
+                                (mean 783.8 ps)       (mean 784.3 ps)
+``clk`` skew, top's flops       59.1 ps               59.7 ps
+partitions against that mean    -23.1 to +29.8 ps     -23.4 to +29.4 ps
+``hclk`` insertion, skew        480.9 to 498.7 ps,    480.9 to 499.0 ps,
+                                17.8 ps               18.1 ps
+=============================== ===================== =====================
+
+The port budgets above count from the mean arrival, so the chip's tree
+should balance the block's ``clk`` pin against its own registers as if the
+pin's latency were the mean insertion delay.
+
+Power and IR drop
+-----------------
+
+On the sustained workload at TT the top draws 369.2 mW and each partition
+43.6 mW, counted within the top's figure (base, run 14). The block's 3%
+static drop budget for each rail is shared out as 1% inside a partition
+and 2% at the top (specification, Power), since the two drops add. The
+partition alone drops 0.15%, and the top 1.51% on ``VDD`` and 1.41% on
+``VSS`` (run 14), against the bump pattern below. The drop in the chip's
+own supply network comes on top of these.
+
+Margins to watch
+----------------
+
+Flat timing of the whole hierarchy at FF reads +6.5 ps of hold, the
+thinnest margin at any level (runs 14 and 17, both revisions). The path
+lies inside ``u_bank_l0_w0``, from a kept-row flop
+(``g_side_row[1].u_row.g_chunk[3].chunk_q[4]``) into SRAM 3's write data
+``wd_in[4]``. The partition signed off alone reads +10.0 ps there, and the
+top with the partition's timing views +14.1 ps, because a view hides the
+inside of the partition from the top. Only the flat check sees it. The ECO
+revision reads +12.8 ps of hold at its own level against the base's
++14.1 ps (its new flops hang on existing clock leaves).
+
 Supplies
 --------
 

@@ -55,3 +55,8 @@ own-checks-eco:
 # CI: the ECO configuration's bench on the patched copy
 ci-function-eco: eco-sources
 	signoff run signoff/lancetfish_pre_eco.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_eco
+
+# Layout picture of the ECO revision
+.PHONY: pictures-eco
+pictures-eco: $(ECO)/flow/1_eco.done | $(FIGURES)
+	LEVEL=lancetfish_pre FLOW_OUT=$(ECO)/flow FIGURE=$(CURDIR)/$(FIGURES)/lancetfish_pre_eco_routed.png $(call PICTURE,flow/picture.tcl,$(ECO)/flow/picture.log)

@@ -274,3 +274,69 @@ clocks. Cell counts leave out taps and fill.
      - 182,506 (all levels)
      - 194,545 (die)
      - :doc:`14-clock-targets-signoff`
+   * - 15
+     - pre_bank
+     - whole sign-off under the new locked limits, stopped: coverage build killed for want of memory
+     - +70.9
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 23,349
+     - 19,261 (die)
+     - :doc:`15-locked-die-area`
+   * - 16
+     - lancetfish_pre (ECO)
+     - ECO trials on the routed base; sign-off of the last: frozen, electrical, slack, clocks pass
+     - +40.6
+     - 0
+     - +12.8 (FF)
+     - 0
+     - 0
+     - 114 added, 0 moved
+     - 194,545 (die)
+     - :doc:`16-functional-eco`
+   * - 17
+     - both, both revisions
+     - make signoff for the release in a fresh clone: sign-off refused ``--release`` with ``--record``; own checks 12 of 12 on each revision
+     - +19.2 (flat)
+     - 0
+     - +6.5 (flat, FF)
+     - 0
+     - 0
+     - -
+     - -
+     - :doc:`17-release-candidate`
+   * - 18
+     - lancetfish_pre (ECO)
+     - ECO sign-off: whole run killed for want of memory during drc after 27 checks passed; drc, goals and levels then alone, not finished at the end of the stop
+     - +40.6
+     - 0
+     - +12.8 (FF)
+     - 0
+     - 0
+     - 114 added, 0 moved
+     - 194,545 (die)
+     - :doc:`18-eco-signoff`
+   * - 19
+     - pre_bank
+     - release run: SIGNOFF PASS (29 checks)
+     - +70.9
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 23,349
+     - 19,261 (die)
+     - :doc:`19-release-runs`
+   * - 19
+     - lancetfish_pre
+     - release run killed for want of memory after 18 checks passed; lock, size, placement and die-area goal pass in a short run
+     - +40.6
+     - 0
+     - +14.1 (FF)
+     - 0
+     - -
+     - 54,026 (synthesized)
+     - 194,545 (die)
+     - :doc:`19-release-runs`

@@ -90,8 +90,8 @@ database, rebuilt unchanged since. Under the new locked files its `lock`,
 passed 18 checks (`lock`, `design`, `size`, `equiv`, `bench`, `coverage`,
 `slack`, `electrical`, `lvs`, `gatesim` and others) before it was killed
 for want of memory, so its whole run under the new files is still to be
-made. The ECO revision's configuration passed every one of its checks on the
-ECO database, but not in one run: its whole run (run 18) passed 27 checks
+made. The ECO revision's configuration is not signed off: its whole run
+on the final ECO database (run 18) passed 27 checks
 (`equiv` against the patched RTL synthesized again, `frozen` with 114
 cells added and none moved, `bench` 16 of 16, `coverage`, `mutants`,
 `gatesim` 24 of 24, `slack`, `clocks`, `electrical`, `lvs`, `ir`,
@@ -131,9 +131,10 @@ Open:
   before it wrote them, and an earlier recording run's power left out the
   partitions, so its rows were not kept. No mutant of the ECO's draw fell
   in the new logic.
-- CI has not been run on the commits after 8a15798 from a fresh clone; its
-  new step (the ECO configuration's lock, design and bench) was run on
-  its own (run 18).
+- CI has not been run on the commits after 8a15798 from a fresh clone (an
+  attempt was stopped after 3 of 8 steps, when it starved the ECO sign-off
+  run of memory); its new step (the ECO configuration's lock, design and
+  bench) passed when run on its own, 16 of 16 bench items.
 - Flat hold at FF reads +6.5 ps in both revisions, the thinnest hold
   margin at any level (the partition alone reads +10.0 ps, the top
   +14.1 ps, the ECO revision's top +12.8 ps). The path lies inside

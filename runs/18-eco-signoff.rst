@@ -37,13 +37,16 @@ the patched RTL, model and bench. Three runs were made.
        Out of memory: Killed process 13480 (python3) total-vm:17777024kB, anon-rss:13623604kB
 
    The run wrote no report and no figures.
-4. ``--only drc,goals,levels`` alone on the same database. Its deck cut
-   the die into 393 windows at about ten a minute, and it had not ended
-   when this record was written, so the final database's ``drc`` and
-   ``levels`` stand unjudged. ``goals`` passed on this database in run 2
-   (cells added 114 of 150, moved 0 of 400, die area at the bound), and
-   ``drc`` passed 3 of 3 on trial 5's database (run 16), which differs
-   from this one only in the places and wires of the ECO's own cells.
+4. ``--only drc,goals,levels`` alone on the same database::
+
+       PASS  drc          3 of 3 items passed, 2069 s
+       PASS  levels       1 of 1 items passed
+       ERROR goals        0 of 5 items passed (no figure measured in this run)
+
+   ``goals`` had passed on this database in run 2 (cells added 114 of 150,
+   moved 0 of 400, die area at the bound). Every check of the ECO
+   configuration has thus passed on the final ECO database, in three runs;
+   no single run gives SIGNOFF PASS, and ``record`` has no rows for it.
 
 Figures of the ECO revision, from runs 3 and 2 (the same database):
 

@@ -309,7 +309,7 @@ clocks. Cell counts leave out taps and fill.
      - :doc:`17-release-candidate`
    * - 18
      - lancetfish_pre (ECO)
-     - ECO sign-off: whole run killed for want of memory during drc after 27 checks passed; drc, goals and levels then alone, not finished at the end of the stop
+     - ECO sign-off: whole run killed for want of memory during drc after 27 checks passed; drc and levels then pass alone, goals in an earlier run; no figures recorded
      - +40.6
      - 0
      - +12.8 (FF)

@@ -363,13 +363,17 @@ own-faults-fast-clock:
 .PHONY: signoff
 # SIGNOFF_FLAGS=--record writes the runs into runs/signoff.csv
 SIGNOFF_FLAGS ?=
+# Cores for each sign-off run. With all 15, a top-level run compiles several
+# simulators at once and ran out of the machine's 47 GB alone; at 8 it
+# peaked near 27 GB (run 20)
+SIGNOFF_JOBS ?= 8
 
 signoff:
 	$(MAKE) bank top eco eco-views
 	status=0; \
-	signoff run signoff/pre_bank.toml --out build/signoff/pre_bank $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/lancetfish_pre.toml --out build/signoff/lancetfish_pre $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/lancetfish_pre_eco.toml --out build/signoff/lancetfish_pre_eco $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/pre_bank.toml -j $(SIGNOFF_JOBS) --out build/signoff/pre_bank $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/lancetfish_pre.toml -j $(SIGNOFF_JOBS) --out build/signoff/lancetfish_pre $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/lancetfish_pre_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/lancetfish_pre_eco $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) own-checks-eco || status=1; \
 	exit $$status

@@ -340,3 +340,14 @@ clocks. Cell counts leave out taps and fill.
      - 54,026 (synthesized)
      - 194,545 (die)
      - :doc:`19-release-runs`
+   * - 20
+     - lancetfish_pre_eco
+     - figures recorded (8 checks, --only); whole run killed for want of memory at 15 cores
+     - +40.6
+     - 0
+     - +12.8 (FF)
+     - 0
+     - 0
+     - 54,172 (synthesized)
+     - 194,545 (die)
+     - :doc:`20-eco-record`

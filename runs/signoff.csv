@@ -15,6 +15,22 @@ lancetfish_pre,setup_slack_ns,0.040567
 lancetfish_pre,synth_cells,54080
 lancetfish_pre,timed_endpoints,46735
 lancetfish_pre,wire_length_um,1.39273e+06
+lancetfish_pre_eco,bench_mpps,297.9
+lancetfish_pre_eco,bench_score_latency_cycles,10
+lancetfish_pre_eco,cell_area_um2,12239.9
+lancetfish_pre_eco,core_area_um2,169734
+lancetfish_pre_eco,die_area_um2,194545
+lancetfish_pre_eco,excepted_endpoints,2879
+lancetfish_pre_eco,exceptions,21
+lancetfish_pre_eco,hold_slack_ns,0.012841
+lancetfish_pre_eco,max_delays_ns,13.338
+lancetfish_pre_eco,multicycles,3
+lancetfish_pre_eco,period_ns,1.119
+lancetfish_pre_eco,power_mw,369.209
+lancetfish_pre_eco,setup_slack_ns,0.040641
+lancetfish_pre_eco,synth_cells,54172
+lancetfish_pre_eco,timed_endpoints,46799
+lancetfish_pre_eco,wire_length_um,1.39702e+06
 pre_bank,bench_mpps,297.9
 pre_bank,bench_score_latency_cycles,10
 pre_bank,cell_area_um2,3447.34

@@ -201,8 +201,9 @@ On the sustained workload at TT the top draws 369.2 mW and each partition
 static drop budget for each rail is shared out as 1% inside a partition
 and 2% at the top (specification, Power), since the two drops add. The
 partition alone drops 0.15%, and the top 1.51% on ``VDD`` and 1.41% on
-``VSS`` (run 14), against the bump pattern below. The drop in the chip's
-own supply network comes on top of these.
+``VSS`` (run 14), against the bump pattern below. The ECO revision reads
+the same power and drop to the figures given (release run 21). The drop
+in the chip's own supply network comes on top of these.
 
 Margins to watch
 ----------------
@@ -216,6 +217,20 @@ top with the partition's timing views +14.1 ps, because a view hides the
 inside of the partition from the top. Only the flat check sees it. The ECO
 revision reads +12.8 ps of hold at its own level against the base's
 +14.1 ps (its new flops hang on existing clock leaves).
+
+Open items
+----------
+
+Both revisions pass sign-off at every level with the release bars (release
+1.0, run 21). What the chip team should still know:
+
+* The flat hold margin above is the thinnest one, and no margin was added
+  for it.
+* The SRAM has a typical view only, so every timing figure of an SRAM path
+  is an estimate at SS and FF.
+* One fault planted by hand in the ECO logic is not caught by the ECO
+  bench (verification plan, Known gaps). It concerns a held miss followed
+  by the same new prefix in the next packet.
 
 Supplies
 --------

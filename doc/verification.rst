@@ -199,6 +199,13 @@ Known gaps
   count of held misses was lowered from 8 to 6 once the model's flag
   followed the design's stash timing, one edge later than the model had
   first assumed (7 misses are held).
+* The sign-off mutant draw of the ECO configuration has no mutant in the
+  new logic, so seven faults were planted there by hand (run 22). Six are
+  caught by ``stash`` or ``hold``. The seventh survives: with ``dec_skip``
+  stuck at 0, a held decision is still forwarded to the next packet of its
+  bucket, which shows only when the same new prefix arrives in the very
+  next packet while its level holds. No run sends a held prefix in two
+  consecutive packets, so a test that does is still needed.
 * The ECO bench was seen to fail on the base RTL, as it must (``stash``:
   packet 73 scores 1 at every level against the model's 2; ``hold``:
   packet 51 scores 12 at level 0 against the model's 8).

@@ -351,3 +351,47 @@ clocks. Cell counts leave out taps and fill.
      - 54,172 (synthesized)
      - 194,545 (die)
      - :doc:`20-eco-record`
+   * - 21
+     - pre_bank
+     - release 1.0, make signoff --release from a fresh clone: SIGNOFF PASS (29 checks)
+     - +70.9
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 23,349
+     - 19,261 (die)
+     - :doc:`21-release`
+   * - 21
+     - lancetfish_pre
+     - release 1.0: SIGNOFF PASS (30 checks)
+     - +40.6
+     - 0
+     - +14.1 (FF)
+     - 0
+     - 0
+     - 85,766
+     - 194,545 (die)
+     - :doc:`21-release`
+   * - 21
+     - lancetfish_pre_eco
+     - release 1.0: SIGNOFF PASS (31 checks)
+     - +40.6
+     - 0
+     - +12.8 (FF)
+     - 0
+     - 0
+     - 85,876
+     - 194,545 (die)
+     - :doc:`21-release`
+   * - 22
+     - lancetfish_pre_eco
+     - hand-planted faults in the ECO logic, ECO bench: 6 of 7 caught
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`22-eco-hand-faults`

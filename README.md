@@ -19,120 +19,102 @@ testbench changes as patches in `eco/`.
 
 ![Routed top level: way-0 partitions, hub, way-1 partitions](doc/figures/lancetfish_pre_routed.png)
 
-The ECO revision's routed top (`doc/figures/lancetfish_pre_eco_routed.png`)
-looks the same at this scale: its 114 new cells stand in the hub.
+![Routed top level of the ECO revision](doc/figures/lancetfish_pre_eco_routed.png)
+
+The ECO revision's routed top looks the same at this scale: its 114 new
+cells stand in the hub.
 
 ## Release
 
-Release 1.0 is **not declared**. Its bar is one sign-off run of each of the
-three configurations with `--release` passing. The partition's release run
-passed (run 19: SIGNOFF PASS, 29 checks, `lock`, `size`, `goals` and
-`record` among them). The base top's release run passed its first 18
-checks and was then killed by the kernel for want of memory, because it ran
-beside another top-level run; the ECO revision's release run was not
-started, since its figures were never recorded (run 18). Both stand open
-(see State).
+Release 1.0 is commit 3e8e9b7. In a fresh clone of it, with an empty
+build folder, `make signoff SIGNOFF_FLAGS=--release` built the partition,
+the base top and the ECO revision to GDS, ran the sign-off command on all
+three configurations with the release bars and then the project's own
+checks on both revisions, and ended with exit status 0 (run 21):
+
+    SIGNOFF PASS pre_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lancetfish_pre: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS lancetfish_pre_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The rebuilt databases equal those of the working checkout byte for byte
+(final DEF of each level and of the ECO revision). `signoff/pending` is
+empty. Later commits change the documents and the run records only.
 
 ## Targets and results
 
 `SLOTS` = 5 was set from measured cell counts at 4, 5 and 6 slots (run 09).
 The RTL is frozen at commit 3664cfa; its netlists are those of commit
-bc7b404, since the one later change is in simulation checks only. The base
-figures come from run 14 (`make signoff SIGNOFF_FLAGS=--record` in a fresh
-clone of commit ec20836) unless a row names another run; the base's stages
-were rebuilt unchanged since. Runs 17 to 19 ran at commit 53be465 (run 17:
-`make signoff` in a fresh clone, with the own checks of both revisions;
-run 18: the ECO revision's sign-off; run 19: the release runs). The base's
-main figures are in `runs/signoff.csv`; the ECO revision's are not yet
-recorded there.
+bc7b404, since the one later change is in simulation checks only. Unless a
+row names another run, the figures come from run 21, the release run
+above; the sign-off figures of the base equal those of run 14, where they
+were recorded. The main figures of every configuration are in
+`runs/signoff.csv` (base from run 14, ECO revision from run 20).
 
 | Target | Limit | Base | ECO revision |
 |---|---|---|---|
-| Sustained rate | 297.6 Mpps or more | 297.9 Mpps (14) | 297.9 Mpps (18) |
-| Acceptance to score | 10 cycles or less | 10 cycles (14) | 10 cycles (18) |
-| Partition setup slack, routed, SS | 0 or more | +70.9 ps (14) | same partition |
-| Partition hold slack, routed, FF | 0 or more | +10.0 ps (14) | same partition |
-| Top setup slack, routed, SS | 0 or more | +40.6 ps (14) | +40.6 ps (18) |
-| Top hold slack, routed, FF | 0 or more | +14.1 ps (14) | +12.8 ps (18) |
-| Flat timing across the hierarchy, routed, own check | 0 or more | func: setup +19.2 ps, hold +27.8 ps (SS), +6.5 ps (FF); shift: hold +27.8 ps (SS), +6.5 ps (FF) (17) | the same figures (17) |
-| Slew, capacitance | Liberty limits | no pin over (14) | no pin over (18) |
-| Partition port skew at SS | 55.95 ps (5% of the period) | 18.8 ps (14) | same partition |
-| Top port skew at SS | 55.95 ps (`clk`), 100 ps (`hclk`) | 14.6 ps `clk`, 7.6 ps `hclk` (14) | within both (`clocks` 16 of 16, 18) |
-| Clock skew and insertion, SS, own check | 56 / 600 ps partition, 112 / 1,100 ps top, partitions within 56 ps of the top's mean | partition 43.3 / 483.5 ps; top 59.1 / 823.7 ps; partitions -23.1 to +29.8 ps (14) | top 59.7 / 824.6 ps; partitions -23.4 to +29.4 ps (17) |
-| ECO cells added, moved (sign-off `frozen`) | 150, 400 | - | 114, 0 (18) |
-| ECO clock tree | untouched | - | no clock cell added, moved or resized; 16 new sinks on existing leaves (18) |
-| Die area (locked goal) | 19,262 um² partition, 194,545 um² top | 19,261.2 um² (19, release run); top 194,545 um² (19, `--only lock,size,placement,goals`) | 194,545 um² (18) |
-| Partition start utilization, own check | 53% | 52.9% (17) | same partition |
+| Sustained rate | 297.6 Mpps or more | 297.9 Mpps | 297.9 Mpps |
+| Acceptance to score | 10 cycles or less | 10 cycles | 10 cycles |
+| Partition setup slack, routed, SS | 0 or more | +70.9 ps | same partition |
+| Partition hold slack, routed, FF | 0 or more | +10.0 ps | same partition |
+| Top setup slack, routed, SS | 0 or more | +40.6 ps | +40.6 ps |
+| Top hold slack, routed, FF | 0 or more | +14.1 ps | +12.8 ps |
+| Flat timing across the hierarchy, routed, own check | 0 or more | func: setup +19.2 ps, hold +27.8 ps (SS), +6.5 ps (FF); shift: hold +27.8 ps (SS), +6.5 ps (FF) | the same figures |
+| Slew, capacitance | Liberty limits | no pin over | no pin over |
+| Partition port skew at SS | 55.95 ps (5% of the period) | 18.8 ps | same partition |
+| Top port skew at SS | 55.95 ps (`clk`), 100 ps (`hclk`) | 14.6 ps `clk`, 7.6 ps `hclk` | 14.5 ps `clk`, 7.9 ps `hclk` |
+| Clock skew and insertion, SS, own check | 56 / 600 ps partition, 112 / 1,100 ps top, partitions within 56 ps of the top's mean | partition 43.3 / 483.5 ps; top 59.1 / 823.7 ps; partitions -23.1 to +29.8 ps | top 59.7 / 824.6 ps; partitions -23.4 to +29.4 ps |
+| ECO cells added, moved (sign-off `frozen`, goals) | 150, 400 | - | 114, 0; ports, pins, pin order and outline unchanged |
+| ECO clock tree | untouched | - | no clock cell added, moved or resized; 16 new sinks on existing leaves |
+| Die area (locked goal) | 19,262 um² partition, 194,545 um² top | 19,261.2 um²; top 194,545 um² | 194,545 um² |
+| Partition start utilization, own check | 53% | 52.9% | same partition |
 | Outline at freeze | about 6:1 | 1,088.42 x 178.74 um, 6.1:1; partition 110.43 x 174.42 um | the same |
-| Partition size, synthesized (sign-off `size`) | 24,000 or fewer (1.5 x 16,000) | 16,060 logic cells (14) | same partition |
-| Top size, synthesized (sign-off `size`) | 81,000 or fewer (1.5 x 54,000) | 54,026 logic cells (14) | 54,121 logic cells, the patched RTL synthesized again (18) |
-| Cells over all levels | about 185,000 placed | 182,506 synthesized (8 x 16,060 + 54,026), set and compared at synthesis as the sign-off size check counts them (buffers and ties aside); 272,558 placed (8 x 23,349 + 85,766, taps and fill aside) (14) | 272,668 placed (8 x 23,349 + 85,876) (18) |
+| Partition size, synthesized (sign-off `size`) | 24,000 or fewer (1.5 x 16,000) | 16,060 logic cells | same partition |
+| Top size, synthesized (sign-off `size`) | 81,000 or fewer (1.5 x 54,000) | 54,026 logic cells | 54,121 logic cells, the patched RTL synthesized again |
+| Cells over all levels | about 185,000 placed | 182,506 synthesized (8 x 16,060 + 54,026), set and compared at synthesis as the sign-off size check counts them (buffers and ties aside); 272,558 placed (8 x 23,349 + 85,766, taps and fill aside) | 272,668 placed (8 x 23,349 + 85,876) |
 | SRAMs | 48 in the requirements, for eight slots a bucket | 40: five slots in five SRAMs a partition, since `SLOTS` = 5 (run 09) | the same |
-| Static IR drop | 1% partition, 2% top | 0.15%; top 1.51% VDD, 1.41% VSS (14) | within 2% (`ir` 2 of 2, 18) |
-| DRC, LVS | clean | clean at both levels (14) | clean (18) |
-| Gate-level simulation | every run, three random starts and all ones | partition 14 of 14, top 24 of 24 (14) | 24 of 24 (18) |
-| SLVT share, own check | 28% of cells or less | 12.3% over both levels (17) | 12.3% (17) |
-| Scan shift, every chain, own check | pattern through | 24 chains at the top, 2 in the partition (17) | 24 and 2, new flops included (17) |
-| Control outputs after reset, own check | never unknown | known in all 400 cycles (17) | known (17) |
-| Coverage, lines and branches | 90% | 99.8%, 99.7% top; 100% partition (14) | passes, one branch of the top unreached (18) |
-| Mutants caught | 26 of 30, 14 of 20 | partition 26 of 30, 17 of 20; top 27 of 30, 16 of 20 (14) | 27 of 30, 16 of 20; none drawn in the new logic (18) |
-| Power, workload, TT | none | 369.2 mW at the top, 43.6 mW a partition (14) | 20.2 mW of the top's own cells plus 43.6 mW a partition, 369.2 mW in all (18) |
-| CI, fresh clone, empty HOME | every step passes | 7 of 7 on commit 8a15798, coverage at both levels (18.5 minutes) | not run from a fresh clone since (see State) |
+| Static IR drop | 1% partition, 2% top | 0.15%; top 1.51% `VDD`, 1.41% `VSS` | 1.51% `VDD`, 1.41% `VSS` |
+| DRC, LVS | clean | clean at both levels | clean |
+| Gate-level simulation | every run, three random starts and all ones | partition 14 of 14, top 24 of 24 | 24 of 24 |
+| SLVT share, own check | 28% of cells or less | 12.3% over both levels | 12.3% |
+| Scan shift, every chain, own check | pattern through | 24 chains at the top, 2 in the partition | 24 and 2, new flops included |
+| Control outputs after reset, own check | never unknown | known in all 400 cycles | known |
+| Coverage, lines and branches | 90% | 99.8%, 99.7% top; 100% partition | 99.8%, 99.7%; the same branch of the level controller unreached as in the base |
+| Mutants caught (sign-off draw) | 26 of 30, 14 of 20 | partition 26 of 30, 17 of 20; top 27 of 30, 16 of 20 | 27 of 30, 16 of 20; none drawn in the new logic |
+| Hand-planted faults in the ECO logic | none | - | 6 of 7 caught (run 22) |
+| Power, workload, TT | none | 369.2 mW at the top, 43.6 mW a partition | 369.2 mW in all, 43.6 mW a partition |
+| CI, fresh clone, empty HOME | every step passes | 8 of 8 on commit 66ab705, 15.4 minutes (steps in parallel: top function 923 s, partition function 371 s, ECO bench 422 s, early 276 s, layout 95 s, equivalence 15 s) | the same run |
 
 ## State
 
-The partition is **signed off by the sign-off command** under the locked
-limits as they now stand: its release run gives SIGNOFF PASS (run 19: 29
-checks passed, `lock`, `size`, `goals` and `record` among them). The base
-top was signed off whole in run 14 (SIGNOFF PASS, 28 checks) on the same
-database, rebuilt unchanged since. Under the new locked files its `lock`,
-`size`, `placement` and die-area goal pass (run 19), and its release run
-passed 18 checks (`lock`, `design`, `size`, `equiv`, `bench`, `coverage`,
-`slack`, `electrical`, `lvs`, `gatesim` and others) before it was killed
-for want of memory, so its whole run under the new files is still to be
-made. The ECO revision's configuration is not signed off: its whole run
-on the final ECO database (run 18) passed 27 checks
-(`equiv` against the patched RTL synthesized again, `frozen` with 114
-cells added and none moved, `bench` 16 of 16, `coverage`, `mutants`,
-`gatesim` 24 of 24, `slack`, `clocks`, `electrical`, `lvs`, `ir`,
-`routing` and the rest) and was killed for want of memory while `drc`
-ran, beside a CI run. `drc` (3 of 3) and `levels` then passed alone on
-the same database, and `goals` (cells added 114 of 150, moved 0 of 400,
-die area) had passed on it in an earlier run, so every check of the
-configuration has passed on the final ECO database, in three runs rather
-than one. The project's
-own checks pass 12 of 12 on each revision (run 17). `signoff/pending` is
-empty.
+Both revisions are **signed off by the sign-off command** at every level
+under the locked limits, release bars included (run 21). The project's own
+checks pass 12 of 12 on each revision in the same run.
 
-Closed: the project's copy of the locked limits (die-area goals on both
-levels, partition planned at 16,000 cells); coverage in CI at both levels
-(7 of 7 steps in 18.5 minutes on commit 8a15798); the size row stated as
-the sign-off size check counts it, with the placed count and a breakdown
-of the placed cells by kind (integration notes, Placed cells by kind), and
-the SRAM count with its reason; the functional ECO: its interface
-specification, its review (rows E1 to E4), the RTL patch, the model and
-bench patch with the runs `hold` and `hold_resets`, the gate-level script
-on the base's routed top (114 cells added, none moved, clock tree
-untouched, new flops on existing leaves and in existing chains), its
-sign-off configuration with a frozen table and its own goals; the
-hand-off of both revisions (`make handoff`, with SDCs that stand alone);
-the ECO's layout picture.
+Closed:
+
+- The project's copy of the locked limits, with the die-area goals of both
+  levels and the partition planned at 16,000 cells. `lock`, `size` and
+  `goals` pass at both levels in the release run.
+- Coverage in CI at both levels, and the ECO configuration's bench in CI.
+- The size row as the sign-off size check counts it, with the placed
+  count, a breakdown of the placed cells by kind (integration notes,
+  Placed cells by kind) and the SRAM count with its reason.
+- The functional ECO: its interface specification, its review (rows E1 to
+  E4), the RTL patch, the model and bench patch with the runs `hold` and
+  `hold_resets`, the gate-level script on the base's routed top (114 cells
+  added, none moved, clock tree untouched, new flops on existing leaves and
+  in existing chains), its sign-off configuration with a frozen table and
+  its own goals, and its recorded figures (run 20).
+- The hand-off of both revisions (`make handoff`, with SDCs that stand
+  alone) and the layout pictures of both.
 
 Open:
 
-- Release 1.0: the base top's and the ECO revision's `--release` runs
-  (see Release). `make signoff SIGNOFF_FLAGS=--release` has not been run
-  end to end; run 17 ran `make signoff` with `--release --record`, which the
-  sign-off command refuses.
-- The ECO revision has no single whole run with SIGNOFF PASS and no
-  recorded figures in `runs/signoff.csv`: its recording run was killed
-  before it wrote them, and an earlier recording run's power left out the
-  partitions, so its rows were not kept. No mutant of the ECO's draw fell
-  in the new logic.
-- CI has not been run on the commits after 8a15798 from a fresh clone (an
-  attempt was stopped after 3 of 8 steps, when it starved the ECO sign-off
-  run of memory); its new step (the ECO configuration's lock, design and
-  bench) passed when run on its own, 16 of 16 bench items.
+- One of seven faults planted by hand in the ECO logic survives the ECO
+  bench (run 22): with `dec_skip` stuck at 0, a held decision is still
+  forwarded to the next packet of its bucket. It shows only when the same
+  new prefix comes in two consecutive packets while its level holds, which
+  no run sends.
 - Flat hold at FF reads +6.5 ps in both revisions, the thinnest hold
   margin at any level (the partition alone reads +10.0 ps, the top
   +14.1 ps, the ECO revision's top +12.8 ps). The path lies inside
@@ -140,6 +122,12 @@ Open:
   `wd_in[4]`. No margin was added for it.
 - The review's proposal to pack slot 4's field into key SRAM 2 (four SRAMs
   a partition) was not taken.
+- The locked limits hold no SLVT, start-utilization, clock skew or
+  insertion target. These are the specification's figures, held by the
+  project's own checks only.
+- A whole top-level sign-off run with all 15 cores runs out of the
+  machine's 47 GB (run 20), so `make signoff` gives each run 8 cores; the
+  CI steps run with the command's default.
 
 ## Using it
 
@@ -164,7 +152,8 @@ steps that each runs, are listed in [tools/README.rst](tools/README.rst).
 
 `make signoff SIGNOFF_FLAGS=--release` is the release run; the sign-off
 command refuses `--release` together with `--record`, so figures are
-recorded in a run of their own first.
+recorded in a run of their own first. Each sign-off run gets 8 cores
+(`SIGNOFF_JOBS`), since a top-level run with all 15 ran out of memory.
 
 `build/` holds every result and is never committed; the flow rebuilds it
 from the committed files. The documents are in `doc/`: the specification,

@@ -234,38 +234,53 @@
            begin
 --- a/tb/lancetfish_pre_tb.sv
 +++ b/tb/lancetfish_pre_tb.sv
-@@ -104,6 +104,9 @@
+@@ -104,6 +104,13 @@
    int last_accept;
    bit count_accepts;
    logic [15:0] last_score [LEVELS];
 +  longint held_scores [LEVELS];
 +  int held_count [logic [63:0]];
 +  int unheld_count [logic [63:0]];
++  bit previous_held [LEVELS];
++  logic [63:0] previous_prefix;
++  int previous_score_edge = -1;
++  int held_followed;
  
    // Stash entries of the model at recent edges, to judge a STATUS snapshot
    localparam int HISTORY = 1024;
-@@ -270,7 +273,19 @@
+@@ -270,7 +277,30 @@
      end
      model.clock(edge_count, ready, pkt_valid, pkt_addr, pkt_len, score_valid, scores, !window);
      if (model.errors != 0) bench_fail(model.message);
 -    if (score_valid && !window) last_score = scores;
 +    if (score_valid && !window) begin
 +      last_score = scores;
-+      // a held miss sends the frame weight alone
-+      for (int l = 0; l < LEVELS; l++)
++      // A held miss sends the frame weight alone. It writes nothing, so the same prefix in the next
++      // frame must not be corrected for it and scores its own weight alone too.
++      for (int l = 0; l < LEVELS; l++) begin
 +        if (model.last_held[l]) begin
 +          expect_equal($sformatf("edge %0d: level-%0d score of a held miss", edge_count, l), scores[l],
 +                       model.last_weight);
 +          held_scores[l]++;
 +        end
++        if (previous_held[l] && previous_prefix == model.last_addr[127:64]
++            && edge_count == previous_score_edge + 3) begin
++          expect_equal($sformatf("edge %0d: level-%0d score of a prefix in the frame after its held miss",
++                                 edge_count, l), scores[l], model.last_weight);
++          if (l == 0) held_followed++;
++        end
++      end
 +      if (model.last_held[0]) held_count[model.last_addr[127:64]]++;
 +      else unheld_count[model.last_addr[127:64]]++;
++      previous_held = model.last_held;
++      previous_prefix = model.last_addr[127:64];
++      previous_score_edge = edge_count;
 +      model.last_held = '{default: 0};
 +    end
      if (score_trace && score_valid && !window)
        trace_score(edge_count - rst_rise_edge, {score_p64, score_p56, score_p48, score_p32});
      for (int l = 0; l < LEVELS; l++) stash_seen[l][edge_count % HISTORY] = model.stash_count(l);
-@@ -346,7 +361,10 @@
+@@ -346,7 +376,10 @@
    function automatic void data_done(transfer_t t);
      if (!legal_write(t) || t.error) return;
      if (t.addr >= WEIGHT && t.addr < WEIGHT + 16) model.weight_end(int'(t.addr - WEIGHT) / 4, t.done_edge + 1);
@@ -277,7 +292,7 @@
      shadow[t.addr] = (t.addr == CTRL) ? {31'h0, t.data[0]} : t.data;
      if (t.addr >= WEIGHT && t.addr < WEIGHT + 16) shadow[t.addr] = {16'h0, t.data[15:0]};
    endfunction
-@@ -533,12 +551,32 @@
+@@ -533,12 +566,32 @@
      if (wrong != 0) bench_fail($sformatf("%0d counters differ from the model", wrong));
    endtask
  
@@ -312,7 +327,7 @@
      expect_equal("STATUS bits 31:28", value[31:28], 0);
      for (int l = 0; l < LEVELS; l++)
        expect_equal($sformatf("STATUS stash entries of level %0d", l), value[16 + 3 * l +: 3], model.stash_count(l));
-@@ -1844,16 +1882,294 @@
+@@ -1844,16 +1897,296 @@
      check_counters();
    endtask
  
@@ -372,9 +387,9 @@
 +    wait_idle();
 +  endtask
 +
-+  // Evictors between hot keys until level 0 holds, then fresh prefixes, each sent twice, between hot
-+  // keys and the remaining evictors, until flood_stop or until the flag has cleared and
-+  // resume_frames more frames have passed
++  // Evictors between hot keys until level 0 holds, then fresh prefixes, each sent twice (one packet
++  // between them or back to back), between hot keys and the remaining evictors, until flood_stop or
++  // until the flag has cleared and resume_frames more frames have passed
 +  task automatic hold_flood(int resume_frames);
 +    int next_evictor = SLOTS;
 +    int next_hot = 0;
@@ -394,12 +409,12 @@
 +        if (step % 3 == 2 && next_evictor < hold_evictors.size()) send(address_of(hold_evictors[next_evictor++]), 1500);
 +        else send(address_of(hold_hot[next_hot++ % 12]), 64);
 +      end else begin
-+        case (held_step++ % 6)
-+          0: begin
++        case (held_step++ % 8)
++          0, 6: begin
 +            repeat_key = hold_fresh[next_fresh++ % hold_fresh.size()];
 +            send(address_of(repeat_key), 200);
 +          end
-+          2: send(address_of(repeat_key), 700);
++          2, 7: send(address_of(repeat_key), 700);
 +          4: if (next_evictor < hold_evictors.size()) send(address_of(hold_evictors[next_evictor++]), 1500);
 +             else send(address_of(hold_fresh[next_fresh++ % hold_fresh.size()]), 64);
 +          default: send(address_of(hold_hot[next_hot++ % 12]), 64);
@@ -413,6 +428,7 @@
 +  function automatic void clear_key_counts();
 +    held_count.delete();
 +    unheld_count.delete();
++    held_followed = 0;
 +  endfunction
 +
 +  task automatic read_held(output logic [31:0] value, input bit expect_error = 0);
@@ -466,6 +482,7 @@
 +             model.held_at[0][3], model.held_at[0][2], model.resumed[0]);
 +    expect_true("new prefixes held at level 0", model.held_misses[0] - held_before >= 6);
 +    expect_true("a new prefix held twice, its weight alone each time", held_twice >= 1);
++    expect_true("a new prefix held and sent again in the next frame, its weight alone", held_followed >= 1);
 +    expect_true("evictors held", held_evictors >= 1);
 +    expect_true("hits on established prefixes while held", model.hold_hits[0] >= 4);
 +    expect_true("misses held with two entries in the stash", model.held_at[0][2] >= 1);
@@ -612,7 +629,7 @@
        "workload": test_workload();
        "floods": test_floods();
        "miss": test_miss();
-@@ -1866,8 +2182,28 @@
+@@ -1866,8 +2199,28 @@
        "flush": test_flush();
        "config": test_config();
        "ahb": test_ahb();

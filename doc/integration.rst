@@ -152,12 +152,16 @@ Revision Mode  Setup, SS Hold, SS Setup, FF Hold, FF
 ======== ===== ========= ======== ========= ========
 base     func  +19.203   +27.759  +139.729  +14.753
 base     shift +3874.089 +27.759  +3920.729 +14.753
-ECO      func  +4.481    +12.575  +139.726  +6.435
-ECO      shift +3874.086 +12.575  +3920.726 +6.435
+ECO      func  +19.218   +27.785  +139.721  +13.754
+ECO      shift +3874.076 +27.785  +3920.721 +13.754
 ======== ===== ========= ======== ========= ========
 
-The figures are in ps. They come from the check's own sessions, which read
-the flow's SPEF rather than extracting afresh as sign-off does.
+The figures are in ps, from ``make handoff`` in the release checkout of
+run 21. They come from the check's own sessions, which read the flow's
+SPEF rather than extracting afresh as sign-off does. The ECO rows replace
+figures that an earlier run of the check gave (+4.481 ps of setup at SS,
++6.435 ps of hold at FF); the cause of that difference was not looked
+into.
 
 The ECO folder holds the same files as the base, and also the ECO's RTL
 patches and script in a subfolder ``eco`` (``rtl.patch``,
@@ -229,8 +233,9 @@ Both revisions pass sign-off at every level with the release bars (release
 * The SRAM has a typical view only, so every timing figure of an SRAM path
   is an estimate at SS and FF.
 * One fault planted by hand in the ECO logic is not caught by the ECO
-  bench (verification plan, Known gaps). It concerns a held miss followed
-  by the same new prefix in the next packet.
+  bench of release 1.0 (verification plan, Known gaps). It concerns a held
+  miss followed by the same new prefix in the next packet. The bench after
+  the release catches it.
 
 Supplies
 --------

@@ -156,10 +156,12 @@ Run          What it checks
 ============ ===================================================================
 hold         Levels 1 to 3 get seeds of their own, so only level 0 holds. The
              stash of level 0 is filled as in ``stash``, then fresh prefixes
-             (each sent twice), evictors and established keys keep coming
-             until the flag has cleared and inserts have resumed. Beside the
-             comparison with the model it checks that misses were held, that
-             a prefix held twice gets its weight again, that evictors were
+             (each sent twice, one packet apart or back to back), evictors
+             and established keys keep coming until the flag has cleared and
+             inserts have resumed. Beside the comparison with the model it
+             checks that misses were held, that a prefix held twice gets its
+             weight again, also in the frame right after its held miss, that
+             evictors were
              held, hits while held, misses held with two stash entries and an
              insert with one, level-0 ``INSERTS`` equal to level 1's less the
              prefixes that level 0 never inserted, level-0 ``VICTIMS`` one for
@@ -201,11 +203,13 @@ Known gaps
   first assumed (7 misses are held).
 * The sign-off mutant draw of the ECO configuration has no mutant in the
   new logic, so seven faults were planted there by hand (run 22). Six are
-  caught by ``stash`` or ``hold``. The seventh survives: with ``dec_skip``
-  stuck at 0, a held decision is still forwarded to the next packet of its
-  bucket, which shows only when the same new prefix arrives in the very
-  next packet while its level holds. No run sends a held prefix in two
-  consecutive packets, so a test that does is still needed.
+  caught by ``stash`` or ``hold`` on the bench of release 1.0. The seventh,
+  ``dec_skip`` stuck at 0, forwards a held decision to the next packet of
+  its bucket, which shows only when the same new prefix arrives in the very
+  next packet while its level holds. The ``hold`` run now also sends such a
+  pair and checks the second packet's score, and that catches it; the
+  monitor's check itself was not seen to fail alone, since the model's
+  comparison stops the run first.
 * The ECO bench was seen to fail on the base RTL, as it must (``stash``:
   packet 73 scores 1 at every level against the model's 2; ``hold``:
   packet 51 scores 12 at level 0 against the model's 8).

@@ -27,7 +27,22 @@ Fault Edit                                     Result                     First 
 Fault 6 sets ``dec_skip`` to 0, so the decision ahead is forwarded to the
 next packet of the same bucket even when it was held and wrote nothing.
 It changes a score only when a held miss is followed by the same prefix in
-the very next packet. The ``hold`` run sends each fresh prefix twice with
-one packet between, so it never does that. The survivor is listed in the
-verification plan (ECO revision, Known gaps) with the test that it needs;
-the design is unchanged.
+the very next packet. The ``hold`` run of release 1.0 sends each fresh
+prefix twice with one packet between, so it never does that. The design is
+unchanged.
+
+After the release (commit 1f8d0ed) the ``hold`` run also sends a fresh
+prefix in two consecutive packets while level 0 holds, and the monitor
+checks that a prefix scored in the frame after its held miss gets its
+weight alone. The same sign-off command, each run alone after run 21::
+
+    clean ECO sources   PASS  bench  16 of 16 items passed, 466 s
+    fault 6             FAIL  bench  15 of 16 items passed, 455 s
+        fail run/revision=eco,test=hold,then=hold_resets: BENCH FAIL packet 56
+        ... length 700 accepted at edge 1586 epoch 0: scores (p64 p56 p48 p32)
+        expected {8 12 12 12} actual {12 12 12 12}
+
+The model's own score comparison stops the run first, so the monitor's new
+check was not seen to fail on its own. The other six faults were not run
+again on the new bench, and neither were the base runs without
+``+revision=eco``, nor a whole sign-off of the ECO configuration.

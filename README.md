@@ -38,7 +38,8 @@ checks on both revisions, and ended with exit status 0 (run 21):
 
 The rebuilt databases equal those of the working checkout byte for byte
 (final DEF of each level and of the ECO revision). `signoff/pending` is
-empty. Later commits change the documents and the run records only.
+empty. Later commits change the documents, the run records and the ECO
+bench's `hold` run (commit 1f8d0ed, see State).
 
 ## Targets and results
 
@@ -80,7 +81,7 @@ were recorded. The main figures of every configuration are in
 | Control outputs after reset, own check | never unknown | known in all 400 cycles | known |
 | Coverage, lines and branches | 90% | 99.8%, 99.7% top; 100% partition | 99.8%, 99.7%; the same branch of the level controller unreached as in the base |
 | Mutants caught (sign-off draw) | 26 of 30, 14 of 20 | partition 26 of 30, 17 of 20; top 27 of 30, 16 of 20 | 27 of 30, 16 of 20; none drawn in the new logic |
-| Hand-planted faults in the ECO logic | none | - | 6 of 7 caught (run 22) |
+| Hand-planted faults in the ECO logic | none | - | 6 of 7 caught; the seventh by the bench of commit 1f8d0ed (run 22) |
 | Power, workload, TT | none | 369.2 mW at the top, 43.6 mW a partition | 369.2 mW in all, 43.6 mW a partition |
 | CI, fresh clone, empty HOME | every step passes | 8 of 8 on commit 66ab705, 15.4 minutes (steps in parallel: top function 923 s, partition function 371 s, ECO bench 422 s, early 276 s, layout 95 s, equivalence 15 s) | the same run |
 
@@ -111,10 +112,11 @@ Closed:
 Open:
 
 - One of seven faults planted by hand in the ECO logic survives the ECO
-  bench (run 22): with `dec_skip` stuck at 0, a held decision is still
-  forwarded to the next packet of its bucket. It shows only when the same
-  new prefix comes in two consecutive packets while its level holds, which
-  no run sends.
+  bench of release 1.0 (run 22): with `dec_skip` stuck at 0, a held
+  decision is still forwarded to the next packet of its bucket. Commit
+  1f8d0ed adds a back-to-back pair of held packets to the `hold` run, which
+  catches it (clean sources 16 of 16, the fault fails `hold`); that bench
+  has had no whole sign-off run nor a CI run yet.
 - Flat hold at FF reads +6.5 ps in both revisions, the thinnest hold
   margin at any level (the partition alone reads +10.0 ps, the top
   +14.1 ps, the ECO revision's top +12.8 ps). The path lies inside

@@ -83,7 +83,7 @@ were recorded. The main figures of every configuration are in
 | Mutants caught (sign-off draw) | 26 of 30, 14 of 20 | partition 26 of 30, 17 of 20; top 27 of 30, 16 of 20 | 27 of 30, 16 of 20; none drawn in the new logic |
 | Hand-planted faults in the ECO logic | none | - | 6 of 7 caught; the seventh by the bench of commit 1f8d0ed (run 22) |
 | Power, workload, TT | none | 369.2 mW at the top, 43.6 mW a partition | 369.2 mW in all, 43.6 mW a partition |
-| CI, fresh clone, empty HOME | every step passes | 8 of 8 on commit 66ab705, 15.4 minutes (steps in parallel: top function 923 s, partition function 371 s, ECO bench 422 s, early 276 s, layout 95 s, equivalence 15 s) | the same run |
+| CI, fresh clone, empty HOME | every step passes | 8 of 8 on commit 72862f4, 16.0 minutes with the steps in parallel (top function 962 s, partition function 375 s, ECO bench 451 s, early 260 s, layout 94 s, equivalence 18 s); also 8 of 8 on 66ab705 | the same run, ECO bench of 1f8d0ed 16 of 16 |
 
 ## State
 
@@ -115,8 +115,9 @@ Open:
   bench of release 1.0 (run 22): with `dec_skip` stuck at 0, a held
   decision is still forwarded to the next packet of its bucket. Commit
   1f8d0ed adds a back-to-back pair of held packets to the `hold` run, which
-  catches it (clean sources 16 of 16, the fault fails `hold`); that bench
-  has had no whole sign-off run nor a CI run yet.
+  catches it (clean sources 16 of 16, the fault fails `hold`), and CI on
+  commit 72862f4 passes it 16 of 16; that bench has had no whole sign-off
+  run.
 - Flat hold at FF reads +6.5 ps in both revisions, the thinnest hold
   margin at any level (the partition alone reads +10.0 ps, the top
   +14.1 ps, the ECO revision's top +12.8 ps). The path lies inside

@@ -186,10 +186,11 @@ equivalence-fault:
 # OWN_STAGE names the databases to judge. Parasitics are read only from the
 # final stage, and earlier stages are timed with ideal clocks.
 OWN_STAGE ?= final
+OWN_TOP ?= $(TOP)
 OWN := $(CHECKS)/levels
 SLVT_LIMIT := 28
 BANK_OWN := $(BANK)/$(OWN_STAGE)
-TOP_OWN := $(TOP)/$(OWN_STAGE)
+TOP_OWN := $(OWN_TOP)/$(OWN_STAGE)
 spef_of = $(if $(filter final,$(OWN_STAGE)),$(1)/final.spef,none)
 
 OWN_STEPS := scan-bank scan-top reset-x slvt utilization-bank utilization-top clocks-bank clocks-top \
@@ -208,13 +209,13 @@ $(OWN)/pre_bank/netlist.v: $(BANK_OWN).odb
 	@$(call layout_check,pre_bank,$(BANK),write_netlist,$<,$(OWN)/pre_bank/netlist.log,NETLIST=$@)
 
 $(OWN)/lancetfish_pre/netlist.v: $(TOP_OWN).odb
-	@$(call layout_check,lancetfish_pre,$(TOP),write_netlist,$<,$(OWN)/lancetfish_pre/netlist.log,NETLIST=$@)
+	@$(call layout_check,lancetfish_pre,$(OWN_TOP),write_netlist,$<,$(OWN)/lancetfish_pre/netlist.log,NETLIST=$@)
 
 $(OWN)/pre_bank/chains.txt: $(BANK_OWN).odb
 	@$(call layout_check,pre_bank,$(BANK),scan_table,$<,$(OWN)/pre_bank/chains.log,TABLE=$@)
 
 $(OWN)/lancetfish_pre/chains.txt: $(TOP_OWN).odb $(OWN)/pre_bank/chains.txt
-	@$(call layout_check,lancetfish_pre,$(TOP),scan_table,$<,$(OWN)/lancetfish_pre/chains.log,TABLE=$@ PARTITION_TABLE=$(OWN)/pre_bank/chains.txt)
+	@$(call layout_check,lancetfish_pre,$(OWN_TOP),scan_table,$<,$(OWN)/lancetfish_pre/chains.log,TABLE=$@ PARTITION_TABLE=$(OWN)/pre_bank/chains.txt)
 
 # Cell models of the kit, which has them for RVT only. The LVT and SLVT cells
 # behave alike, so their models are copies under the other names.
@@ -258,7 +259,7 @@ own-utilization-bank:
 	@$(call layout_check,pre_bank,$(BANK),check_utilization,$(BANK)/1_floorplan.odb,$(OWN)/pre_bank/utilization.log,UTILIZATION=$(BANK_UTILIZATION))
 
 own-utilization-top:
-	@$(call layout_check,lancetfish_pre,$(TOP),check_utilization,$(TOP)/1_floorplan.odb,$(OWN)/lancetfish_pre/utilization.log)
+	@$(call layout_check,lancetfish_pre,$(OWN_TOP),check_utilization,$(OWN_TOP)/1_floorplan.odb,$(OWN)/lancetfish_pre/utilization.log)
 
 # Skew and insertion delay targets at SS (ps), from the specification's Clock structure
 BANK_CLOCK_TARGETS := SKEW_TARGET=56 INSERTION_TARGET=600
@@ -269,17 +270,17 @@ own-clocks-bank:
 	    $(BANK_CLOCK_TARGETS) SPEF=$(call spef_of,$(BANK)) CLOCK_TABLE=$(OWN)/pre_bank/clocks.txt)
 
 own-clocks-top:
-	@$(call layout_check,lancetfish_pre,$(TOP),check_clocks,$(TOP_OWN).odb,$(OWN)/lancetfish_pre/clocks.log,\
-	    $(TOP_CLOCK_TARGETS) SPEF=$(call spef_of,$(TOP)) CLOCK_TABLE=$(OWN)/lancetfish_pre/clocks.txt PARTITION_CLOCKS=$(OWN)/pre_bank/clocks.txt)
+	@$(call layout_check,lancetfish_pre,$(OWN_TOP),check_clocks,$(TOP_OWN).odb,$(OWN)/lancetfish_pre/clocks.log,\
+	    $(TOP_CLOCK_TARGETS) SPEF=$(call spef_of,$(OWN_TOP)) CLOCK_TABLE=$(OWN)/lancetfish_pre/clocks.txt PARTITION_CLOCKS=$(OWN)/pre_bank/clocks.txt)
 
 # flat_timing MODE CORNER [SDC]
 # A first pass writes the constraints with the ports budgeted from the top's own flops,
 # and the second times the flat design with them.
 flat_timing_inputs = MODE=$(1) CORNER=$(2) TOP_NETLIST=$(OWN)/lancetfish_pre/netlist.v PARTITION_NETLIST=$(OWN)/pre_bank/netlist.v \
-	TOP_SPEF=$(call spef_of,$(TOP)) PARTITION_SPEF=$(call spef_of,$(BANK))
-flat_timing = ( $(call layout_check,lancetfish_pre,$(TOP),flat_timing,none,$(OWN)/timing/$(1)_$(2)_reference.log,\
+	TOP_SPEF=$(call spef_of,$(OWN_TOP)) PARTITION_SPEF=$(call spef_of,$(BANK))
+flat_timing = ( $(call layout_check,lancetfish_pre,$(OWN_TOP),flat_timing,none,$(OWN)/timing/$(1)_$(2)_reference.log,\
 	$(call flat_timing_inputs,$(1),$(2)) $(if $(3),SDC=$(3)) REFERENCE_SDC=$(OWN)/timing/$(1)_$(2).sdc) ) && \
-	$(call layout_check,lancetfish_pre,$(TOP),flat_timing,none,$(OWN)/timing/$(1)_$(2).log,\
+	$(call layout_check,lancetfish_pre,$(OWN_TOP),flat_timing,none,$(OWN)/timing/$(1)_$(2).log,\
 	$(call flat_timing_inputs,$(1),$(2)) SDC=$(OWN)/timing/$(1)_$(2).sdc)
 
 own-timing-%:
@@ -329,7 +330,7 @@ own-faults-scan-skips-flop:
 	@$(call expect_failure,$(call simulation,$(OWN_FAULTS)/scan-bank.f,scan_shift_tb,$(OWN_FAULTS)/scan_shift.log),$(OWN_FAULTS)/scan_shift.log,chain)
 
 own-faults-control-unreset:
-	@$(call own_fault_netlist,lancetfish_pre,$(TOP),$(TOP_OWN).odb,control_unreset)
+	@$(call own_fault_netlist,lancetfish_pre,$(OWN_TOP),$(TOP_OWN).odb,control_unreset)
 	@sed 's|^$(OWN)/lancetfish_pre/netlist.v$$|$(OWN_FAULTS)/control_unreset.v|' $(OWN)/reset-x.f > $(OWN_FAULTS)/reset-x.f
 	@$(call expect_failure,$(call simulation,$(OWN_FAULTS)/reset-x.f,reset_x_tb,$(OWN_FAULTS)/reset_x.log),$(OWN_FAULTS)/reset_x.log,unknown)
 
@@ -347,9 +348,9 @@ own-faults-clock-bypass:
 
 own-faults-fast-clock:
 	@mkdir -p $(OWN_FAULTS)
-	@$(call expect_failure,( $(call layout_check,lancetfish_pre,$(TOP),flat_timing,none,$(OWN_FAULTS)/timing_reference.log,\
+	@$(call expect_failure,( $(call layout_check,lancetfish_pre,$(OWN_TOP),flat_timing,none,$(OWN_FAULTS)/timing_reference.log,\
 	    $(call flat_timing_inputs,func,SS) SDC=tests/cases/lancetfish_pre_fast_clock.sdc REFERENCE_SDC=$(OWN_FAULTS)/fast_clock.sdc) ) && \
-	    $(call layout_check,lancetfish_pre,$(TOP),flat_timing,none,$(OWN_FAULTS)/timing.log,\
+	    $(call layout_check,lancetfish_pre,$(OWN_TOP),flat_timing,none,$(OWN_FAULTS)/timing.log,\
 	    $(call flat_timing_inputs,func,SS) SDC=$(OWN_FAULTS)/fast_clock.sdc),$(OWN_FAULTS)/timing.log,setup)
 
 # Targets made by pattern rules stay off this list, which would hide the rules

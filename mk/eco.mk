@@ -50,7 +50,7 @@ eco-views: $(ECO)/flow/12_views.done
 # Own checks on the ECO revision, in a folder of their own
 .PHONY: own-checks-eco ci-function-eco
 own-checks-eco:
-	$(MAKE) own-checks TOP=$(ECO)/flow CHECKS=build/checks/eco
+	$(MAKE) own-checks OWN_TOP=$(ECO)/flow CHECKS=build/checks/eco
 
 # CI: the ECO configuration's bench on the patched copy
 ci-function-eco: eco-sources

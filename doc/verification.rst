@@ -122,6 +122,65 @@ The workload run of the first command fails when the scores have changed,
 and the other runs must pass. Look through the differences before the new
 reference is committed.
 
+Scan exceptions
+---------------
+
+The functional constraints give the paths from ``scan_in`` and to
+``scan_out`` two cycles for setup, with hold left at the launch edge. These
+four multicycle exceptions hold only because no flop takes scan data while
+``scan_en`` is low, and ``scan_out`` is read only while the chains shift.
+The testbench stands behind them as follows:
+
+======================== ======================================================
+Exception                Check behind it
+======================== ======================================================
+setup 2 from ``scan_in`` ``scan_controls_low`` and the random ``scan_in``
+hold 1 from ``scan_in``  ``scan_controls_low`` and the random ``scan_in``
+setup 2 to ``scan_out``  ``scan_controls_low`` and the shift simulation of the
+                         netlists
+hold 1 to ``scan_out``   ``scan_controls_low`` and the shift simulation of the
+                         netlists
+======================== ======================================================
+
+The immediate assertion ``scan_controls_low`` is evaluated at every rising
+edge of ``clk`` and ``hclk``. It ends the run with ``BENCH FAIL`` when
+``scan_en`` is high, or when ``test_mode`` is high outside the one window in
+which ``rst`` takes ``rst_n`` past its synchronizer on purpose. A bench flag
+is set just before ``test_mode`` rises there and cleared just after it
+falls, and nothing else opens the window.
+
+Every run also drives ``scan_in`` with a fresh random word at every ``clk``
+edge. The word comes from ``$urandom``, which the simulator seeds for each
+run, so a run repeats from its command line, and the bench's own generator,
+which chooses the packets, is left alone. The RTL does not read
+``scan_in``, so at RTL this only exercises the ports. The chains are
+stitched in the layout, and in the gate-level runs of the final netlists
+every score is still compared with the model, so a ``scan_in`` bit taken
+by a flop while ``scan_en`` is low would show as a wrong score. The
+partition's gate-level runs put its netlist into the same bench, and so
+cover the partition's chains as well as the top's.
+
+On the ``scan_out`` side the shift simulation holds ``scan_en`` high for
+its whole run and compares ``scan_out`` one edge at a time, so it never
+samples ``scan_out`` with ``scan_en`` low.
+
+The assertion was seen to fail with ``+scan_fault``, which raises
+``scan_en`` for four ``clk`` cycles after the 1,500th edge. The workload
+run is repeated from its command file with the plusarg added:
+
+.. code-block:: sh
+
+   signoff run signoff/lancetfish_pre.toml --only bench --out build/signoff/bench
+   sh -c "$(cat 'build/signoff/bench/bench/run.test=workload.log.cmd') +scan_fault"
+
+and ends with::
+
+   BENCH FAIL scan_controls_low: scan_en 1 and test_mode 0 at edge 1501 in functional mode
+
+The ``test_mode`` half was seen to fail on a copy of the bench whose ``rst``
+run raises ``test_mode`` without setting the flag: that run ends with
+``scan_en 0 and test_mode 1 at edge 7320``.
+
 ECO revision
 ------------
 
@@ -213,8 +272,10 @@ Known gaps
 * The ECO bench was seen to fail on the base RTL, as it must (``stash``:
   packet 73 scores 1 at every level against the model's 2; ``hold``:
   packet 51 scores 12 at level 0 against the model's 8).
-* The scan ports are not exercised by this bench; the scan chains are
-  checked by a shift simulation of the netlists.
+* The bench never shifts, and the shift simulation never captures, so no
+  run takes functional data into the chains and shifts it out. At RTL the
+  random ``scan_in`` reaches no flop, so only the gate-level runs of the
+  final netlists test it, and these have not yet been run with it.
 * At ``SLOTS`` = 8 two scenarios still fail on their timing, while every
   run passes at 4 and 5. In ``ways`` the scrubbed moves into way 0 take
   about 20 epochs of 16 cycles to set up, so the scrub pointer passes the

@@ -280,7 +280,7 @@
      if (score_trace && score_valid && !window)
        trace_score(edge_count - rst_rise_edge, {score_p64, score_p56, score_p48, score_p32});
      for (int l = 0; l < LEVELS; l++) stash_seen[l][edge_count % HISTORY] = model.stash_count(l);
-@@ -346,7 +376,10 @@
+@@ -368,7 +398,10 @@
    function automatic void data_done(transfer_t t);
      if (!legal_write(t) || t.error) return;
      if (t.addr >= WEIGHT && t.addr < WEIGHT + 16) model.weight_end(int'(t.addr - WEIGHT) / 4, t.done_edge + 1);
@@ -292,7 +292,7 @@
      shadow[t.addr] = (t.addr == CTRL) ? {31'h0, t.data[0]} : t.data;
      if (t.addr >= WEIGHT && t.addr < WEIGHT + 16) shadow[t.addr] = {16'h0, t.data[15:0]};
    endfunction
-@@ -533,12 +566,32 @@
+@@ -555,12 +588,32 @@
      if (wrong != 0) bench_fail($sformatf("%0d counters differ from the model", wrong));
    endtask
  
@@ -327,7 +327,7 @@
      expect_equal("STATUS bits 31:28", value[31:28], 0);
      for (int l = 0; l < LEVELS; l++)
        expect_equal($sformatf("STATUS stash entries of level %0d", l), value[16 + 3 * l +: 3], model.stash_count(l));
-@@ -1844,16 +1897,296 @@
+@@ -1868,16 +1921,296 @@
      check_counters();
    endtask
  
@@ -629,7 +629,7 @@
        "workload": test_workload();
        "floods": test_floods();
        "miss": test_miss();
-@@ -1866,8 +2199,28 @@
+@@ -1890,8 +2223,28 @@
        "flush": test_flush();
        "config": test_config();
        "ahb": test_ahb();

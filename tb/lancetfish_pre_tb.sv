@@ -303,6 +303,28 @@ module lancetfish_pre_tb;
     bench_fail("watchdog: the run did not finish");
   end
 
+  // Scan controls and scan inputs
+  bit reset_bypass = 1'b0;
+
+  // The scan multicycle paths of the functional constraints hold only while scan_en is low and
+  // test_mode is low, except where test_rst takes rst_n past its synchronizer on purpose
+  always @(posedge clk or posedge hclk)
+    scan_controls_low: assert (!scan_en && (!test_mode || reset_bypass))
+      else bench_fail($sformatf("scan_controls_low: scan_en %b and test_mode %b at edge %0d in functional mode",
+                                scan_en, test_mode, edge_count));
+
+  // scan_in takes a fresh word every cycle from $urandom, which the simulator seeds for each run, so
+  // a run repeats from its command line and the bench's own generator, and so the packets, stay as they were
+  always @(posedge clk) scan_in <= SCAN_CHAINS'($urandom);
+
+  // +scan_fault raises scan_en for four cycles in mid-run, which scan_controls_low must catch
+  initial if ($test$plusargs("scan_fault")) begin
+    repeat (1500) @(posedge clk);
+    #0.3 scan_en = 1'b1;
+    repeat (4) @(posedge clk);
+    #0.3 scan_en = 1'b0;
+  end
+
   // AHB-Lite master
   typedef struct {
     bit write;
@@ -1591,12 +1613,14 @@ module lancetfish_pre_tb;
       begin
         @(posedge hclk);
         #0.1;
+        reset_bypass = 1'b1;
         test_mode = 1'b1;
         rst_n = 1'b0;
       end
     join
     wait_clocks(10);
     test_mode = 1'b0;
+    reset_bypass = 1'b0;
     wait_clocks(10);
     #0.29 rst_n = 1'b1;
     wait_engine();

@@ -427,3 +427,112 @@ neither the A+4 capture nor the kept rows need a write after a lookup;
 gate lands on the controller's worst path (``result[0][156]`` to
 ``dec_victim_key[7]``), and the gated endpoints had 226 to 530 ps of setup
 slack at SS; the plan's count was about 110 cells against 150.
+
+Spare pool and metal-only ECO (release 1.1)
+-------------------------------------------
+
+The spare pool (specification, Spare cells) and the insert hold rebuilt on it
+as a metal-only change (specification, Functional ECO: insert hold) were
+reviewed by a reader who had written neither. The reader compared the new
+gate network with the RTL patch and the 1.0 gates in every input
+combination, and ran the ECO script on the routed 1.1 base in a folder of
+its own, routed, extracted and timed at SS and FF. The script was changed
+while the review went on. Each row gives the case as it failed and the fix
+that removed it or is still needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - P1
+     - The ECO stopped before routing with "Attempt to disconnect term L of
+       dont_touch instance spare_config_tie_13". A tie whose loads are all
+       claimed gives up its net, but every tie is marked do-not-touch, and
+       the database refuses to disconnect a pin of such a cell.
+     - high
+     - The tie's mark is cleared before its output is disconnected. It
+       should be set again afterwards, so that no later step removes the
+       tie.
+     - the ECO stage itself, which must end with 0 cells added, removed
+       and moved (so it did in the routed trial with this fix)
+   * - P2
+     - A level cluster stands at the mean of thirteen registers up to
+       170 um apart. Level 2's ``command_valid[0]`` is at (381.0, 12.4) um
+       and its cluster at (509.9, 56.2) um; level 1's
+       ``command_valid[1]`` is at (734.7, 140.4) um and its cluster at
+       (592.2, 129.1) um. The AND in front of each took a spare 169 and
+       152 um from the flop, and level 2's ``skip_write`` a flop 175 um
+       away, so the phase-decoded valid ran to the cluster and back.
+       Routed at SS: -18.0 ps at level 1's and -16.3 ps at level 2's
+       command valid (AND2x2 output slew 215 ps). It is the failure of the
+       1.0 trial with the command-valid gate far from its flop.
+     - high
+     - A gate in front of a flop goes in at the start of the buffer chain
+       that carries the flop's input, beside the logic that drives it, and
+       the chain carries the gated signal on. ``skip_write`` takes the
+       spare flop nearest the decision registers. The pool still stands at
+       the mean, so a later change beside a command register meets the same
+       distance unless it can do the same.
+     - routed trial of the fixed script: the command-valid inputs at
+       +205.5 to +329.5 ps at SS; sign-off slack of the ECO revision (not
+       yet run)
+   * - P3
+     - The ``STATUS`` decode took the address bits into the configuration
+       cluster at (503.2, 119.3) um, 122 um from the snapshot address
+       register, on the x1 flops' own outputs. Routed: 8 pins over the
+       320 ps slew limit (worst 428.4 ps, and 414.6 ps at
+       ``snapshot_address[6]``, whose base loads went over too), and the
+       base's own path from that bit to ``snapshot_word[8]`` at -17.3 ps
+       against its 1.119 ns. Decoding beside the register left bit 2,
+       whose flop stands at (495.4, 58.6) um, on a 178 um branch (566.6 ps,
+       5 pins over, -2.4 ps). Bit 0 then taken from a buffered copy that
+       runs into the hub and back gave -14.2 ps at ``snapshot_word[6]``.
+     - high
+     - The ``ahb`` cluster stands beside the slave's state and address
+       registers. The bits there are decoded in it, bit 0's inverse is made
+       from the register's own output, one match signal runs to the
+       configuration cluster, and bit 2 joins the decode there.
+     - routed trial of the fixed script: setup +36.0 ps, hold +14.8 ps,
+       no pin over a slew or capacitance limit; sign-off ``electrical`` and
+       ``slack`` of the ECO revision (not yet run)
+   * - P4
+     - The insert hold as built takes both AOI21x1 of every level cluster
+       (``at_most_one_n`` and ``release``), since the script builds the
+       OA21 term from AOI21 where the pool table allows OAI21, and all four
+       OR2x2 of the level-2 cluster (three ``STATUS`` ORs stand where the
+       snapshot word's buffers were, beside that cluster). The rule that a
+       cluster holds twice what the insert hold used there fails for AOI21.
+       A second change of this shape finds its next AOI21 in another
+       cluster, 36 to 67 um away.
+     - low
+     - Four AOI21x1 and six OR2x2 in each level cluster, or the OA21 term
+       built from OAI21 and an inverter, of which each level cluster keeps
+       three and four after the change.
+     - the ECO's table of spares used, read against the pool table; no
+       test covers it
+
+These cases held. Every changed flop input of each level (hold flag,
+``INSERTS``, ``VICTIMS``, ``dec_victim``, ``dec_write_key``, ``dec_skip``,
+``skip_write``, both command valids and both previous-decision flops) and
+``HELD`` with ``STATUS`` bits 7:4 at address 0x001, with ``rst_n`` and
+``hresetn`` each active, equal the RTL patch and the 1.0 gates in every
+input combination, with the cell functions and pin names of the kit's
+Liberty. The check failed, as it should, on swapped AOI21 inputs, a keep
+term without the enable, address bit 9 of the wrong polarity and an OAI21
+pin named C. The ``dec_skip`` loop is a flop behind the decision registers'
+gate, whose enable it reads and whose test enable is ``scan_en`` through
+buffers alone, so in functional mode both load exactly when the enable is
+high. Every claimed flop stays on a ``clk`` leaf and keeps its scan links
+between two ``clk`` flops of its chain, so no chain gains an end or a
+synchronizer stage. No claimed spare keeps an input on a tie net, every
+unclaimed spare keeps all of them, and no cell or fill differs from the
+base. No hold miss was left after routing, so the spare-buffer repair did
+not run there. On placement estimates of the first script it mended the one
+miss (``snapshot_word[7]`` at -1.9 ps, where the ``STATUS`` OR had taken
+the place of a hold buffer) with the configuration cluster's BUFx2 1.4 um
+away, giving +9.8 ps.

@@ -99,8 +99,10 @@ $(eval $(call stage,$(TOP),5_scan_stitch,$(TOP)/4_global_place.done,$(TOP)/4_glo
 $(eval $(call stage,$(TOP),6_detail_place,$(TOP)/5_scan_stitch.done,$(TOP)/5_scan_stitch.odb flow/place.tcl $(TOP_LAYOUT),\
 	STEP=detail $$(call LAYOUT,lancetfish_pre,$(TOP),flow/place.tcl,6_detail_place)))
 
-$(eval $(call stage,$(TOP),7_cts,$(TOP)/6_detail_place.done,$(TOP)/6_detail_place.odb flow/cts.tcl tools/clock_tree.tcl $(BANK)/pre_bank_clock.txt $(TOP_LAYOUT),\
-	CORNERS="SS FF" $$(call LAYOUT,lancetfish_pre,$(TOP),flow/cts.tcl,7_cts)))
+$(eval $(call stage,$(TOP),6_spares,$(TOP)/6_detail_place.done,$(TOP)/6_detail_place.odb flow/spares.tcl $(TOP_LAYOUT),\
+	$$(call LAYOUT,lancetfish_pre,$(TOP),flow/spares.tcl,6_spares)))
+$(eval $(call stage,$(TOP),7_cts,$(TOP)/6_spares.done,$(TOP)/6_spares.odb flow/cts.tcl tools/clock_tree.tcl $(BANK)/pre_bank_clock.txt $(TOP_LAYOUT),\
+	CTS_FROM=6_spares CORNERS="SS FF" $$(call LAYOUT,lancetfish_pre,$(TOP),flow/cts.tcl,7_cts)))
 $(eval $(call stage,$(TOP),8_global_route,$(TOP)/7_cts.done,$(TOP)/7_cts.odb flow/route.tcl $(TOP_LAYOUT),\
 	STEP=global CORNERS="SS FF" $$(call LAYOUT,lancetfish_pre,$(TOP),flow/route.tcl,8_global_route)))
 $(eval $(call stage,$(TOP),9_detail_route,$(TOP)/8_global_route.done,$(TOP)/8_global_route.odb flow/route.tcl tools/routed_repair.tcl $(TOP_LAYOUT),\

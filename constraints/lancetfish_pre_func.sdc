@@ -81,11 +81,15 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
 # Scan paths
-# scan_en holds every flop on D in functional mode, so scan_in data is never captured and may take two cycles
+# scan_en holds every flop on D in functional mode, so scan_in data is never captured and may take two cycles.
+# The testbench asserts scan_en low through every functional run (scan_controls_low) and drives scan_in at
+# random there, so the gate-level runs show that no scan_in value reaches a register.
 set_multicycle_path -setup 2 -from [get_ports scan_in*]
 # Hold stays at the launch edge for the same paths
 set_multicycle_path -hold 1 -from [get_ports scan_in*]
-# scan_out carries data only while shifting, which the shift mode times, so it may take two cycles here
+# scan_out carries data only while shifting, which the shift mode times, so it may take two cycles here.
+# The same assertion holds scan_en low whenever the testbench is in functional mode, and the scan
+# shift simulation of the netlists samples scan_out only with scan_en high.
 set_multicycle_path -setup 2 -to [get_ports scan_out*]
 # Hold stays at the launch edge for the same paths
 set_multicycle_path -hold 1 -to [get_ports scan_out*]

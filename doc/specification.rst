@@ -761,6 +761,114 @@ chains for ``clk`` flops and separate ones for ``hclk`` flops, and no chain
 crosses a clock domain or ends on a synchronizer's first stage. The top's
 ``scan_in`` and ``scan_out`` have ``SCAN_CHAINS`` bits.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.1 the top carries a pool of spare cells, so that a later
+change of its control logic costs metal and via masks only. The pool is
+sized from the one top-level ECO made so far, the insert hold of release
+1.0, which took 16 scan flops and 98 gates in five places: beside each level
+controller's decision and command registers, and beside the clk-side
+configuration's snapshot word. Its gates by function and drive, counted
+from the 1.0 ECO script and the cells it added:
+
+=============== ========= ============================== ======================
+Function        1.0 cells  Drives                         Built from the pool as
+=============== ========= ============================== ======================
+AND2            37        36 x2, 1 x4                    AND2
+NOR2            20        x1                             NOR2
+AND3            8         x1                             AND4, one input twice
+INV             5         x1                             INV
+AO21            4         x1                             AOI21 and INV
+MAJ             4         x2                             two NAND2 and OAI21
+NAND2           4         x1                             NAND2
+OA21            4         x2                             AOI21 or OAI21 and INV
+OR2             4         x4                             OR2
+OR4             4         x1                             OR4
+AND4            2         x2                             AND4
+NOR3            1         x2                             OR4 and INV
+NAND3           1         x2                             AND2 and NAND2
+scan flop       16        8 x1, 4 x2, 4 x3               SDFHx1, SDFHx3
+=============== ========= ============================== ======================
+
+The kit has no two-input multiplexer, so the pool's multiplexer class is
+AO22 (with a spare inverter for the select). A spare flop sits on the
+free-running clock, so a register that the RTL clocks through a clock gate
+is built with its enable as an AND-OR loop on that gate's enable net.
+
+The pool stands in eight clusters, one where each part of the top's control
+logic can change. A cluster is placed at the mean place of the registers it
+serves. Every cluster beside a 1.0 ECO place holds at least twice what the
+insert hold used there, counted in the pool's functions (the table's last
+column), and the other three hold a general set. The AHB slave's cluster
+stands beside its state machine and snapshot address register, in the
+channel west of the hub, and not at the mean of all its registers (the
+configuration and seed data registers are in the hub), since the 1.0 trials
+found the snapshot address bits slow where they had to reach the hub. The
+metal-only ECO decodes the ``STATUS`` address there (Gate-level change),
+so that cluster holds six AND4 cells.
+
+================ ====== ================================================ =====
+Cluster          Clock  Placed at the mean of                            Cells
+================ ====== ================================================ =====
+``level0`` to    clk    the level controller's decision, command,        66
+``level3``              stash-valid and insert-count registers (13)
+``config``       clk    ``snapshot_word[7:0]`` and ``clear_counters``    84
+``ahb``          hclk   the slave's state, request and address           46
+                        registers (19)
+``ingress``      clk    every ``u_ingress`` register                     40
+``merge``        clk    every ``u_merge`` register                       40
+================ ====== ================================================ =====
+
+============ ======================================= =================================
+Master (RVT) Level cluster                           Config / general cluster
+============ ======================================= =================================
+SDFHx1       4                                       8 / 4
+SDFHx3       2                                       \-
+INVx1, INVx2 6, 2                                    6, 2 / 2, 2 (AHB 4, 2)
+BUFx2, BUFx4 2, 2                                    2, 2 / 2, 2
+NAND2x1      6                                       4 / 4
+NOR2x1       4                                       32 / 4
+AND2x2       18                                      4 / 4
+OR2x2        4                                       8 / 4
+AOI21x1      2                                       2 / 2
+OAI21x1      4                                       2 / 2
+AOI22x1      2                                       2 / 2
+AND4x1       4                                       6 / 2 (AHB 6)
+OR4x1        2                                       2 / 2
+AO22x1       2                                       2 / 2
+============ ======================================= =================================
+
+The whole pool is 474 spare cells and 121 tie cells, 60.55 um2, which is
+0.67% of the top's 89,293 cells (fill, taps and macros aside) and 0.27% of
+the hub's 22,161 um2 (the hub with its two channels, 123.98 um wide). Its
+leakage at TT is 64.0 nW, from the Liberty's state-averaged figures, against
+the block's 369.2 mW of power in the workload, so the pool costs nothing
+that the power budget can see. These figures come from
+``scripts/spare_pool.py`` on the base top's database of release 1.1.
+
+A spare gate's inputs are tied low, four spare cells to a ``TIELOx1`` beside
+them, and its output is left open. Spare flops take a tied D, are connected
+to ``clk`` (``hclk`` in the AHB cluster) before the clock tree is built, so
+the tree balances them as it does every other sink, and are stitched into
+the nearest chain of their clock, after the nearest flop that already feeds
+another flop's scan input. Spare gates and ties are marked do-not-touch, so
+that no repair step resizes or removes them. Names are
+``spare_<cluster>_<master>_<index>`` (``spare_level0_and2x2_3``), ties
+``spare_<cluster>_tie_<index>`` on nets ``spare_<cluster>_low_<index>``.
+
+An ECO claims a spare by name and master: a spare is free while every
+input (D for a flop) is still on a ``spare_*_low_*`` net. The ECO takes
+the free spare of the wanted master nearest the place the new gate needs,
+moves its inputs from the tie net to the logic, and connects its output.
+A claimed flop keeps its clock and its scan links, so the chains and the
+clock tree are those of the base. A tie whose loads are all claimed gives
+up its net and stays in place with its output open.
+
+The pool is placed by ``flow/spares.tcl``, a stage between detailed
+placement and the clock tree, on the free sites nearest each cluster's
+place. No other stage of the base flow changed.
+
 Functional ECO: insert hold
 ---------------------------
 
@@ -770,7 +878,10 @@ scripts are unchanged, so ``make`` still rebuilds the base. The RTL change
 stands as a patch in ``eco/``, which ``make eco-sources`` applies to a copy
 in ``build/eco/src``. The layout change is a script, ``eco/insert_hold.tcl``,
 that starts from the base top's routed database and writes the ECO
-revision's database, DEF, netlist and parasitics. The partitions are not
+revision's database, DEF, netlist and parasitics. From release 1.1 it is a
+metal-only change on the spare pool (Spare cells): no cell is added,
+removed, moved or resized, fill included, so the two revisions share every
+base layer and differ in metal and via masks only. The partitions are not
 touched.
 
 RTL change
@@ -807,29 +918,37 @@ stash, so ``hold`` ends at the next edge without a clear term of its own.
 Gate-level change
 ~~~~~~~~~~~~~~~~~
 
-The script finds every object by its register name in the routed netlist.
-The flop that counts ``INSERTS`` already takes the decided packet with no
-bucket hit and no stash hit as its input, which is the held miss before the
-hold term, so the change needs no access to the decision logic itself:
+The script finds every object by its register name in the routed netlist,
+and every spare by its name prefix. The flop that counts ``INSERTS`` already
+takes the decided packet with no bucket hit and no stash hit as its input,
+which is the held miss before the hold term, so the change needs no access
+to the decision logic itself:
 
-* ``hold`` takes the four stash valid flops through six gates;
+* ``hold`` takes the four stash valid flops through nine pool gates (the
+  majority and three-input terms of 1.0 are built from two-input ones);
 * the inputs of the ``INSERTS``, ``VICTIMS``, ``dec_victim`` and
   ``dec_write_key`` flops gain an AND with the inverse of the held miss;
-* ``dec_skip`` and ``skip_write`` take the held miss, and ``dec_skip``
-  also the decision register's own input, which is zero at reset and clear;
+* ``skip_write`` takes the held miss; ``dec_skip`` loads the held miss and
+  the decision register's own input (zero at reset and clear) while the
+  decision registers' clock gate is enabled, and keeps its value otherwise,
+  through an AND4, a NOR2 and an OR2 on that gate's enable net;
 * the command valid and previous-decision flops of both ways gain an AND;
 * the configuration block's ``HELD`` flops take ``hold`` and the counter
   clear, and the snapshot word's bits 7:4 gain an OR with ``HELD`` at the
   ``STATUS`` address, outside either reset.
 
 A signal with a buffer tree (resets, snapshot address, counter clear) is
-taken from the copy whose pins pass nearest the new gate, so that no new
-load hangs on a long wire. A gate in front of a flop's input stands beside
-that flop, and every other new cell at the mean place of the cells it
-connects to. Each new cell goes on the free sites nearest its place, after
-the fillers there are removed, and no existing cell moves. New flops take
-the clock leaf net of the flops around them (the decision registers' gated
-leaf for ``dec_skip``) and join the scan chain after the nearest flop on
-that same leaf, so that the new scan links need no hold buffers. The script
-then routes only the changed nets, extracts, repairs hold misses with
-buffers only (every existing cell keeps its size), routes again and fills.
+taken from the copy whose pins pass nearest the new gate, and an inverter
+is taken from the pool only where no copy of the wanted polarity passes
+near. A gate in front of a flop's input wants the flop's place, and every
+other gate the mean place of the cells it connects to; each takes the free
+spare of its master nearest that place. Where a buffer alone drove a
+snapshot word bit, the OR takes the buffer's input and drives the bit's net
+itself, and the buffer stays with its output open, so the path gains no
+stage. The spare flops keep the clock and scan links of the base.
+
+The script then routes only the changed nets (the tie nets that lost loads
+among them), extracts, and mends any hold miss with a spare buffer in front
+of the missing endpoint, since no cell may be added. It counts the spares
+it used and stops above 150, and it stops if any cell differs from the
+base in master, place or orientation.

@@ -1,7 +1,8 @@
 # Clock tree, then timing and hold repair against it
 
 source [file join [file dirname [info script]] setup.tcl]
-open_stage 6_detail_place
+# The top's spare pool joins between placement and the tree
+open_stage [expr {[info exists ::env(CTS_FROM)] ? $::env(CTS_FROM) : "6_detail_place"}]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -1,8 +1,7 @@
-# Functional ECO on the base top's routed database: the insert hold of the
-# ECO revision (interface specification, ECO revision: insert hold), as gates
-# added beside the level controllers and the clk-side configuration. Every
-# object is found by its register name, and the new flops take the clock leaf
-# of their neighbours and a place in the nearest scan chain.
+# Metal-only ECO on the base top's routed database: the insert hold of the ECO
+# revision (interface specification, ECO revision: insert hold), built from the
+# spare pool. No cell is added, removed, moved or resized; spare cells are
+# reconnected and only the changed nets are routed again.
 
 source [file join [file dirname [file normalize [info script]]] .. flow setup.tcl]
 set ::clock_tree_built 1
@@ -10,25 +9,71 @@ set base_dir $project_dir/build/flow/lancetfish_pre
 set eco_dir $out_dir
 set report_dir $eco_dir/reports
 file mkdir $report_dir
+set spare_budget 150
 
 # Base database, opened as a flow stage
 set out_dir $base_dir
 open_stage final
 set out_dir $eco_dir
 set block [ord::get_db_block]
-set db [ord::get_db]
-set start_places [dict create]
+set start_cells [dict create]
 foreach inst [$block getInsts] {
-    dict set start_places [$inst getName] [list [$inst getLocation] [$inst getPlacementStatus]]
+    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# Netlist edits
-set new_cells {}
-set touched_nets {}
-set anchors [dict create]
+# The pool: every spare whose inputs are all still on a spare tie net
+proc on_tie {iterm} {
+    set net [$iterm getNet]
+    return [expr {$net ne "NULL" && [string match spare_*_low_* [$net getName]]}]
+}
 
+set free_spares [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name] || [string match spare_*_tie_* $name]} continue
+    set master [[$inst getMaster] getName]
+    set free 1
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+        if {[string match SDFH* $master] && [$mterm getName] ne "D"} continue
+        if {![on_tie $iterm]} { set free 0 }
+    }
+    if {$free} { dict lappend free_spares $master $inst }
+}
+dict for {master cells} $free_spares { puts "eco: [llength $cells] free spares of $master" }
+
+set touched_nets {}
 proc touch {net} {
-    if {[lsearch -exact $::touched_nets $net] < 0} { lappend ::touched_nets $net }
+    if {$net ne "NULL" && [lsearch -exact $::touched_nets $net] < 0} { lappend ::touched_nets $net }
+}
+
+# claim NAME MASTER X Y: the free spare of MASTER nearest the place, with its inputs
+# taken off their tie
+set used {}
+proc claim {name master x y} {
+    set master ${master}_ASAP7_75t_R
+    if {![dict exists $::free_spares $master] || ![llength [dict get $::free_spares $master]]} {
+        error "eco: no free spare of $master for $name"
+    }
+    set best {}
+    foreach inst [dict get $::free_spares $master] {
+        lassign [$inst getLocation] inst_x inst_y
+        set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $inst] }
+    }
+    lassign $best distance inst
+    dict set ::free_spares $master [lsearch -all -inline -not -exact [dict get $::free_spares $master] $inst]
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+        if {[on_tie $iterm]} {
+            touch [$iterm getNet]
+            $iterm disconnect
+        }
+    }
+    lappend ::used [list $name [$inst getName] $master [expr {$distance / 1000.0}]]
+    if {[llength $::used] > $::spare_budget} { error "eco: more than $::spare_budget spare cells used" }
+    return $inst
 }
 
 proc find_cell {name} {
@@ -54,36 +99,78 @@ proc new_net {name} {
     return $net
 }
 
-# add_cell NAME MASTER {PIN NET ...}: a new instance, placed later
-proc add_cell {name master connections} {
-    set cell_master [$::db findMaster $master]
-    if {$cell_master eq "NULL"} { error "eco: no master $master" }
-    set inst [odb::dbInst_create $::block $cell_master $name]
-    if {$inst eq "NULL"} { error "eco: instance $name exists" }
+# Gates are listed first and take their spares once every place is known
+set gates {}
+set gate_master [dict create]
+set gate_pins [dict create]
+set anchors [dict create]
+set net_gates [dict create]
+
+proc add_gate {name master connections} {
+    lappend ::gates $name
+    dict set ::gate_master $name $master
+    dict set ::gate_pins $name $connections
     foreach {pin net} $connections {
-        [$inst findITerm $pin] connect $net
+        dict lappend ::net_gates [$net getName] $name
         touch $net
     }
-    lappend ::new_cells $inst
-    return $inst
 }
 
-# gate_input FLOP PIN CELL MASTER INPUT_PIN {PIN NET ...}: the cell takes the net
-# that drove the flop's pin on INPUT_PIN, and drives the pin through a new net
-proc gate_input {flop pin name master input_pin connections} {
-    set iterm [$flop findITerm $pin]
-    set old_net [$iterm getNet]
+proc gate {name master connections} {
     set out [new_net ${name}_y]
-    $iterm disconnect
-    $iterm connect $out
-    touch $old_net
-    add_cell $name $master [concat [list $input_pin $old_net Y $out] $connections]
-    dict set ::anchors $name [$flop getLocation]
+    add_gate $name $master [concat $connections [list Y $out]]
     return $out
 }
 
-# Like gate_input, for a flop input driven by a buffer that drives nothing else: the
-# gate takes the buffer's place and its input, so the path gains no stage
+# A net that feeds one pin and no listed gate
+proc exclusive {net} {
+    if {[llength [$net getBTerms]] || [dict exists $::net_gates [$net getName]]} { return 0 }
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+    }
+    return [expr {$loads == 1}]
+}
+
+# gate_input FLOP PIN NAME MASTER INPUT_PIN {PIN NET ...}: the gate takes the flop's
+# input signal on INPUT_PIN and drives the flop through a new net. Where that signal
+# reaches the flop through buffers that feed nothing else, the gate goes in at the
+# start of that chain, beside the logic that drives it, and the chain carries the
+# gated signal on, so that no spare far from the flop lengthens the wire.
+set gated_nets [dict create]
+proc gate_input {flop pin name master input_pin connections} {
+    set sink [$flop findITerm $pin]
+    set chain {}
+    while {[exclusive [$sink getNet]]} {
+        set driver {}
+        foreach iterm [[$sink getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+        lappend chain [$sink getNet]
+        set sink [$driver findITerm A]
+    }
+    set old_net [$sink getNet]
+    set out [new_net ${name}_y]
+    $sink disconnect
+    $sink connect $out
+    touch $old_net
+    foreach net $chain { dict set ::gated_nets [$net getName] $name }
+    add_gate $name $master [concat [list $input_pin $old_net Y $out] $connections]
+    set source [$sink getInst]
+    foreach iterm [$old_net getITerms] {
+        if {[$iterm isOutputSignal]} { set source [$iterm getInst] }
+    }
+    dict set ::anchors $name [$source getLocation]
+    if {[llength $chain]} {
+        puts "eco: $name goes in front of [[$sink getInst] getName], [llength $chain] buffers before [$flop getName]"
+    }
+    return $out
+}
+
+# For a flop input driven by a buffer that drives nothing else, the gate takes the
+# buffer's input and drives the flop's net in its place, so the path gains no stage.
+# The buffer stays where it is with its output open.
 proc gate_for_buffer {flop pin name master input_pin connections} {
     set net [[$flop findITerm $pin] getNet]
     set buffer {}
@@ -94,37 +181,25 @@ proc gate_for_buffer {flop pin name master input_pin connections} {
         return [gate_input $flop $pin $name $master $input_pin $connections]
     }
     set buffer_input [[$buffer findITerm A] getNet]
-    set place [$buffer getLocation]
-    puts "eco: $name replaces [$buffer getName] in front of [$flop getName]"
-    odb::dbInst_destroy $buffer
+    puts "eco: $name takes the place of [$buffer getName] in front of [$flop getName]"
+    [$buffer findITerm Y] disconnect
     touch $net
     touch $buffer_input
-    add_cell $name $master [concat [list $input_pin $buffer_input Y $net] $connections]
-    dict set ::anchors $name $place
+    add_gate $name $master [concat [list $input_pin $buffer_input Y $net] $connections]
+    dict set ::anchors $name [$buffer getLocation]
     return $net
 }
 
-# Gate output on a new net
-proc gate {name master connections} {
-    set out [new_net ${name}_y]
-    add_cell $name $master [concat $connections [list Y $out]]
-    return $out
-}
-
-# New scan flop on a clock net; D and scan are connected later
-# New scan flop. With no clock net given, it takes the free-running leaf of the
-# nearest flop once it is placed.
-proc add_flop {name clock_net {master SDFHx1_ASAP7_75t_R}} {
-    set inst [add_cell $name $master [expr {$clock_net eq "" ? {} : [list CLK $clock_net]}]]
-    set qn [new_net "[string map {\\ {} $ {} . _ [ _ ] _} $name]_qn"]
-    [$inst findITerm QN] connect $qn
-    return $inst
+# A spare flop near PLACE takes D from NET; its clock and scan links stay as they are
+proc claim_flop {name master place} {
+    lassign $place x y
+    set flop [claim $name $master $x $y]
+    return $flop
 }
 
 # A signal that fans out through buffers and inverters is taken from the copy that
-# passes nearest the cell that needs it, so that the new load is a short branch and
-# not a long wire on some far driver. POLARITY 1 asks for the inverse of NET. An
-# inverter is added only where no copy of that polarity passes near.
+# passes nearest the cell that needs it. POLARITY 1 asks for the inverse of NET. An
+# inverter is taken from the pool only where no copy of that polarity passes near.
 proc pin_distance {net x y} {
     set nearest {}
     foreach iterm [$net getITerms] {
@@ -152,6 +227,7 @@ proc near_copy {net polarity place name} {
             set master [[$iterm getInst] getMaster]
             set kind [string range [$master getName] 0 2]
             if {$kind ni {BUF INV HB1 HB2 HB3 HB4}} continue
+            if {[string match spare_* [[$iterm getInst] getName]]} continue
             set output [[[$iterm getInst] findITerm Y] getNet]
             if {$output eq "NULL" || [dict exists $seen [$output getName]]} continue
             dict set seen [$output getName] 1
@@ -168,9 +244,29 @@ proc near_copy {net polarity place name} {
     }
     lassign [dict get $best $other] copy distance
     puts "eco: $name inverts [$copy getName], [expr {$distance / 1000.0}] um away"
-    return [gate $name INVx1_ASAP7_75t_R [list A $copy]]
+    set out [gate $name INVx1 [list A $copy]]
+    dict set ::anchors $name $place
+    return $out
 }
 
+# Enable of the clock gate in front of a flop, through the gated clock's buffers
+proc clock_gate_enable {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} { return [pin_net $driver ENA] }
+        if {![regexp {^(BUF|INV|HB|CKINV)} $master]} break
+        set net [pin_net $driver A]
+    }
+    error "eco: no clock gate found in front of [$flop getName]"
+}
+
+set flop_d [dict create]
 set hold_of {}
 
 foreach level {0 1 2 3} {
@@ -185,51 +281,56 @@ foreach level {0 1 2 3} {
     set reset_active [near_copy [pin_net [find_cell [format {rst_level_n\[%d\]$_DFF_P_} $level]] QN] 0 $here \
         ${prefix}_reset]
 
-    # Hold flag: set at four stash entries, kept from two, cleared at one or none
+    # Hold flag: set at four stash entries, kept from two, cleared at one or none.
+    # The pool has no three-input or majority gates, so they are built from two-input ones.
     set stash_n {}
     foreach entry {6 7 8 9} {
         lappend stash_n [pin_net [member $controller "entry_valid\\\[$entry\\\]\$_DFFE_PP_"] QN]
     }
     lassign $stash_n free6 free7 free8 free9
-    set hold_flop [add_flop "$controller.hold\$_DFFE_PP_" {}]
+    set hold_flop [claim_flop "$controller.hold" SDFHx1 $here]
     set hold_n [pin_net $hold_flop QN]
-    set not_full [gate ${prefix}_not_full OR4x1_ASAP7_75t_R [list A $free6 B $free7 C $free8 D $free9]]
-    set three [gate ${prefix}_three MAJx2_ASAP7_75t_R [list A $free6 B $free7 C $free8]]
-    set all_three [gate ${prefix}_all_three AND3x1_ASAP7_75t_R [list A $free6 B $free7 C $free8]]
-    set at_most_one [gate ${prefix}_at_most_one AO21x1_ASAP7_75t_R [list A1 $three A2 $free9 B $all_three]]
-    set release [gate ${prefix}_release OA21x2_ASAP7_75t_R [list A1 $hold_n A2 $at_most_one B $not_full]]
-    set hold_next [gate ${prefix}_hold_next NOR2x1_ASAP7_75t_R [list A $reset_active B $release]]
-    [$hold_flop findITerm D] connect $hold_next
-    set hold [gate ${prefix}_hold INVx1_ASAP7_75t_R [list A $hold_n]]
+    set not_full [gate ${prefix}_not_full OR4x1 [list A $free6 B $free7 C $free8 D $free9]]
+    set full [gate ${prefix}_full INVx1 [list A $not_full]]
+    set pair_n [gate ${prefix}_pair_n NAND2x1 [list A $free6 B $free7]]
+    set third_n [gate ${prefix}_third_n OAI21x1 [list A1 $free6 A2 $free7 B $free8]]
+    set three [gate ${prefix}_three NAND2x1 [list A $pair_n B $third_n]]
+    set all_three [gate ${prefix}_all_three AND4x1 [list A $free6 B $free7 C $free8 D $free8]]
+    set at_most_one_n [gate ${prefix}_at_most_one_n AOI21x1 [list A1 $three A2 $free9 B $all_three]]
+    set hold [gate ${prefix}_hold INVx1 [list A $hold_n]]
+    set release [gate ${prefix}_release AOI21x1 [list A1 $hold A2 $at_most_one_n B $full]]
+    dict set flop_d [$hold_flop getName] [gate ${prefix}_hold_next NOR2x1 [list A $reset_active B $release]]
     dict set hold_of $level $hold
 
     # Held miss: no insert counted, no victim, no key write
-    set held_n [gate ${prefix}_held_n NAND2x1_ASAP7_75t_R [list A $miss B $hold]]
-    gate_input $inserts D ${prefix}_inserts AND2x2_ASAP7_75t_R A [list B $hold_n]
-    gate_input [member $controller {increment\[6\]$_DFF_P_}] D ${prefix}_victims AND2x2_ASAP7_75t_R A [list B $held_n]
-    gate_input [member $controller {dec_victim$_DFFE_PP_}] D ${prefix}_dec_victim AND2x2_ASAP7_75t_R A [list B $held_n]
-    gate_input [member $controller {dec_write_key$_DFFE_PP_}] D ${prefix}_dec_write_key AND2x2_ASAP7_75t_R A [list B $held_n]
+    set held_n [gate ${prefix}_held_n NAND2x1 [list A $miss B $hold]]
+    gate_input $inserts D ${prefix}_inserts AND2x2 A [list B $hold_n]
+    gate_input [member $controller {increment\[6\]$_DFF_P_}] D ${prefix}_victims AND2x2 A [list B $held_n]
+    gate_input [member $controller {dec_victim$_DFFE_PP_}] D ${prefix}_dec_victim AND2x2 A [list B $held_n]
+    gate_input [member $controller {dec_write_key$_DFFE_PP_}] D ${prefix}_dec_write_key AND2x2 A [list B $held_n]
 
-    # The decision registers share one gated clock leaf, enabled at phase 1 and at
-    # reset and clear; dec_valid's input is already zero at reset and clear
+    # dec_skip follows the decision registers, whose clock gate is enabled at phase 1 and
+    # at reset and clear. A spare flop is on the free-running clock, so it keeps its value
+    # through an AND-OR on that gate's enable; dec_valid's input is zero at reset and clear.
     set decision [member $controller {dec_valid$_DFFE_PP_}]
-    # Its output reaches the write and correction registers of both ways
-    set skip_flop [add_flop "$controller.dec_skip\$_DFFE_PP_" [pin_net $decision CLK] SDFHx3_ASAP7_75t_R]
+    set enable [clock_gate_enable $decision]
+    set skip_flop [claim_flop "$controller.dec_skip" SDFHx3 [$decision getLocation]]
     set skip_n [pin_net $skip_flop QN]
-    set skip_next [gate ${prefix}_skip_next AND3x1_ASAP7_75t_R [list A $miss B $hold C [pin_net $decision D]]]
-    [$skip_flop findITerm D] connect $skip_next
+    set skip_load [gate ${prefix}_skip_load AND4x1 [list A $enable B $miss C $hold D [pin_net $decision D]]]
+    set skip_keep [gate ${prefix}_skip_keep NOR2x1 [list A $enable B $skip_n]]
+    dict set flop_d [$skip_flop getName] [gate ${prefix}_skip_next OR2x2 [list A $skip_load B $skip_keep]]
 
     # A held decision sends no write command: skip_write is set in the cycle before the
     # write edge only, so it masks the command valid bits outright
-    set write_flop [add_flop "$controller.skip_write\$_DFF_P_" {} SDFHx2_ASAP7_75t_R]
+    set write_flop [claim_flop "$controller.skip_write" SDFHx1 [$decision getLocation]]
     set write_n [pin_net $write_flop QN]
-    [$write_flop findITerm D] connect [gate ${prefix}_write_next AND2x2_ASAP7_75t_R [list A $miss B $hold]]
+    dict set flop_d [$write_flop getName] [gate ${prefix}_write_next AND2x2 [list A $miss B $hold]]
 
     # and the next decision is not corrected by it (phase 0)
     foreach way {0 1} {
-        gate_input [member $controller "command_valid\\\[$way\\\]\$_DFF_P_"] D ${prefix}_write_valid$way AND2x2_ASAP7_75t_R A \
+        gate_input [member $controller "command_valid\\\[$way\\\]\$_DFF_P_"] D ${prefix}_write_valid$way AND2x2 A \
             [list B $write_n]
-        gate_input [member $controller "pre_prev_bucket\\\[$way\\\]\$_DFFE_PP_"] D ${prefix}_previous$way AND2x2_ASAP7_75t_R A \
+        gate_input [member $controller "pre_prev_bucket\\\[$way\\\]\$_DFFE_PP_"] D ${prefix}_previous$way AND2x2 A \
             [list B $skip_n]
     }
 }
@@ -241,55 +342,81 @@ set counters_clear [near_copy [pin_net $clear_counters QN] 1 $here eco_counters_
 set config_reset_active [near_copy [pin_net [find_cell {rst_config_n$_DFF_P_}] QN] 0 $here eco_config_reset]
 set held_n_of {}
 foreach level {0 1 2 3} {
-    set held_flop [add_flop [format {u_cfg_clk.held\[%d\]$_DFF_P_} $level] {}]
+    set held_flop [claim_flop [format {u_cfg_clk.held[%d]} $level] SDFHx1 $here]
     set held_n [pin_net $held_flop QN]
     dict set held_n_of $level $held_n
-    set kept [gate eco_held${level}_kept NOR2x1_ASAP7_75t_R [list A $held_n B $counters_clear]]
-    set idle [gate eco_held${level}_idle NOR2x1_ASAP7_75t_R [list A [dict get $hold_of $level] B $kept]]
-    set held_next [gate eco_held${level}_next NOR2x1_ASAP7_75t_R [list A $config_reset_active B $idle]]
-    [$held_flop findITerm D] connect $held_next
+    set kept [gate eco_held${level}_kept NOR2x1 [list A $held_n B $counters_clear]]
+    set idle [gate eco_held${level}_idle NOR2x1 [list A [dict get $hold_of $level] B $kept]]
+    dict set flop_d [$held_flop getName] [gate eco_held${level}_next NOR2x1 [list A $config_reset_active B $idle]]
 }
 
-# STATUS bits 7:4 of the snapshot word: address 0x001, outside either reset
+# STATUS bits 7:4 of the snapshot word: address 0x001, outside either reset. The address
+# is decoded beside the snapshot address register, so that its bits take no long branch,
+# and one match signal runs to the configuration block.
+set address_place {0 0}
 set address_n {}
 for {set bit 0} {$bit < 10} {incr bit} {
-    set address [pin_net [find_cell [format {u_ahb_slave.snapshot_address\[%d\]$_SDFFE_PP0P_} $bit]] QN]
-    lappend address_n [near_copy $address 0 $here eco_address$bit]
+    set register [find_cell [format {u_ahb_slave.snapshot_address\[%d\]$_SDFFE_PP0P_} $bit]]
+    lappend address_n [pin_net $register QN]
+    if {$bit == 2} continue
+    lassign [$register getLocation] x y
+    set address_place [list [expr {[lindex $address_place 0] + $x / 9}] [expr {[lindex $address_place 1] + $y / 9}]]
 }
+# Bit 0's inverse is made here: its buffered copies run to the hub and back
+set address0 [gate eco_address0 INVx1 [list A [lindex $address_n 0]]]
+dict set anchors eco_address0 $address_place
+set status_a [gate eco_status_a AND4x1 [list A [lindex $address_n 1] B [lindex $address_n 3] \
+    C [lindex $address_n 4] D [lindex $address_n 5]]]
+set status_b [gate eco_status_b AND4x1 [list A [lindex $address_n 6] B [lindex $address_n 7] \
+    C [lindex $address_n 8] D [lindex $address_n 9]]]
+set status_match [gate eco_status_match AND4x1 [list A $status_a B $status_b C $address0 D $address0]]
+foreach name {eco_status_a eco_status_b eco_status_match} { dict set anchors $name $address_place }
+
+# Bit 2's register stands apart from the others, towards the configuration block, so
+# it joins the decode there
+set address2 [near_copy [lindex $address_n 2] 0 $here eco_address2]
 set hreset_active [near_copy [pin_net [find_cell {u_hreset_sync.q$_DFF_P_}] QN] 0 $here eco_hreset]
-set status_low [gate eco_status_low NOR3x2_ASAP7_75t_R [list A [lindex $address_n 0] B $config_reset_active C $hreset_active]]
-set status_a [gate eco_status_a AND4x2_ASAP7_75t_R [list A [lindex $address_n 1] B [lindex $address_n 2] \
-    C [lindex $address_n 3] D [lindex $address_n 4]]]
-set status_b [gate eco_status_b AND4x2_ASAP7_75t_R [list A [lindex $address_n 5] B [lindex $address_n 6] \
-    C [lindex $address_n 7] D [lindex $address_n 8]]]
-set status_c [gate eco_status_c AND2x4_ASAP7_75t_R [list A [lindex $address_n 9] B $status_low]]
-set status_n [gate eco_status_n NAND3x2_ASAP7_75t_R [list A $status_a B $status_b C $status_c]]
+set resets_off [gate eco_status_resets_off NOR2x1 [list A $config_reset_active B $hreset_active]]
+set status_full [gate eco_status_full AND2x2 [list A $status_match B $address2]]
+set status_n [gate eco_status_n NAND2x1 [list A $status_full B $resets_off]]
+foreach name {eco_status_resets_off eco_status_full eco_status_n} { dict set anchors $name $here }
 foreach level {0 1 2 3} {
     set bit [expr {4 + $level}]
     set word [find_cell [format {u_cfg_clk.snapshot_word\[%d\]$_DFFE_PP_} $bit]]
-    set held_read [gate eco_status_held$level NOR2x1_ASAP7_75t_R [list A $status_n B [dict get $held_n_of $level]]]
-    gate_for_buffer $word D eco_status_bit$bit OR2x4_ASAP7_75t_R A [list B $held_read]
+    set held_read [gate eco_status_held$level NOR2x1 [list A $status_n B [dict get $held_n_of $level]]]
+    gate_for_buffer $word D eco_status_bit$bit OR2x2 A [list B $held_read]
 }
-puts "eco: [llength $new_cells] cells added before repair"
+puts "eco: [llength $gates] gates listed"
 
-# Placement
-# Each new cell goes to the mean place of the cells it connects to, in a few rounds so
-# that cells joined only to new cells follow them. Fillers around those places make
-# room, every start cell stays where it is, and the legalizer moves only new cells.
-proc neighbour_mean {inst placed} {
+# No listed gate may read a net that now carries a gated signal
+dict for {net_name gate_name} $gated_nets {
+    if {[dict exists $net_gates $net_name]} {
+        error "eco: $net_name carries the output of $gate_name but [dict get $net_gates $net_name] read it"
+    }
+}
+
+# Places: a gate in front of a flop's input stands beside the flop; every other gate
+# goes to the mean place of the cells it connects to, in a few rounds so that gates
+# joined only to new gates follow them
+set places [dict create]
+dict for {name place} $anchors { dict set places $name $place }
+proc neighbour_mean {name} {
     foreach fanout_limit {20 100000} {
         set x 0
         set y 0
         set count 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match clknet* [$net getName]]} continue
+        foreach {pin net} [dict get $::gate_pins $name] {
             set others [$net getITerms]
             if {[llength $others] > $fanout_limit} continue
             foreach other $others {
-                set cell [$other getInst]
-                if {$cell eq $inst || ![dict exists $placed [$cell getName]]} continue
-                lassign [dict get $placed [$cell getName]] cell_x cell_y
+                lassign [[$other getInst] getLocation] cell_x cell_y
+                incr x $cell_x
+                incr y $cell_y
+                incr count
+            }
+            foreach other [dict get $::net_gates [$net getName]] {
+                if {$other eq $name || ![dict exists $::places $other]} continue
+                lassign [dict get $::places $other] cell_x cell_y
                 incr x $cell_x
                 incr y $cell_y
                 incr count
@@ -299,208 +426,61 @@ proc neighbour_mean {inst placed} {
     }
     return {}
 }
-
-set placed [dict create]
-foreach inst [$block getInsts] {
-    if {![dict exists $start_places [$inst getName]]} continue
-    dict set placed [$inst getName] [$inst getLocation]
-}
-# A gate in front of a flop's input stands beside the flop, since the wire that fed
-# the flop was already buffered to reach it
-dict for {name place} $anchors { dict set placed $name $place }
 for {set round 0} {$round < 3} {incr round} {
-    set targets [dict create]
-    foreach inst $new_cells {
-        if {[dict exists $anchors [$inst getName]]} continue
-        set target [neighbour_mean $inst $placed]
-        if {[llength $target]} { dict set targets [$inst getName] $target }
-    }
-    dict for {name target} $targets { dict set placed $name $target }
-}
-# Room in the rows: spans of fillers and empty sites, kept per row as sorted
-# {x_low x_high instance} entries of the cells that are not fillers
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set rows [dict create]
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
-}
-set occupied [dict create]
-set fills [dict create]
-proc occupy {box} {
-    set y_low [expr {[$box yMin] - ([$box yMin] - $::row_origin) % $::row_height}]
-    for {set y $y_low} {$y < [$box yMax]} {incr y $::row_height} {
-        dict lappend ::occupied $y [list [$box xMin] [$box xMax]]
+    foreach name $gates {
+        if {[dict exists $anchors $name]} continue
+        set target [neighbour_mean $name]
+        if {[llength $target]} { dict set places $name $target }
     }
 }
-set row_origin [lindex [lsort -integer [dict keys $rows]] 0]
-foreach inst [$block getInsts] {
-    if {![dict exists $start_places [$inst getName]]} continue
-    set box [$inst getBBox]
-    if {[string match FILLER* [[$inst getMaster] getName]]} {
-        dict lappend fills [$box yMin] [list [$box xMin] [$box xMax] $inst]
-    } else {
-        occupy $box
-    }
-}
-foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft] && [$blockage getMaxDensity] >= 100} { occupy [$blockage getBBox] }
-}
-foreach blockage [$block getObstructions] { occupy [$blockage getBBox] }
-dict for {y spans} $occupied { dict set occupied $y [lsort -integer -index 0 $spans] }
 
-# Free spans of a row: its segments less the cells in it
-proc free_spans {y} {
-    set spans {}
-    set cells [expr {[dict exists $::occupied $y] ? [dict get $::occupied $y] : {}}]
-    foreach segment [dict get $::rows $y] {
-        lassign $segment low high
-        set x $low
-        foreach cell $cells {
-            lassign $cell cell_low cell_high
-            if {$cell_high <= $x || $cell_low >= $high} continue
-            if {$cell_low > $x} { lappend spans [list $x $cell_low] }
-            set x [expr {max($x, $cell_high)}]
+# Spares: gates beside flops first, then the rest in order
+set order {}
+foreach name $gates { if {[dict exists $anchors $name]} { lappend order $name } }
+foreach name $gates { if {![dict exists $anchors $name]} { lappend order $name } }
+foreach name $order {
+    lassign [dict get $places $name] x y
+    set inst [claim $name [dict get $gate_master $name] $x $y]
+    foreach {pin net} [dict get $gate_pins $name] {
+        [$inst findITerm $pin] connect $net
+    }
+}
+dict for {flop_name net} $flop_d {
+    [[find_cell $flop_name] findITerm D] connect $net
+}
+
+# A tie left without loads gives up its net
+proc drop_empty_ties {} {
+    foreach net $::touched_nets {
+        if {![string match spare_*_low_* [$net getName]]} continue
+        if {[llength [$net getITerms]] > 1} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        foreach iterm [$net getITerms] {
+            [$iterm getInst] setDoNotTouch 0
+            $iterm disconnect
         }
-        if {$x < $high} { lappend spans [list $x $high] }
+        set ::touched_nets [lsearch -all -inline -not -exact $::touched_nets $net]
+        odb::dbNet_destroy $net
     }
-    return $spans
 }
-
-# Places a cell on the free sites nearest its target, removing the fillers there
-proc place_near {inst target_x target_y} {
-    set width [[$inst getMaster] getWidth]
-    set best {}
-    foreach y [dict keys $::rows] {
-        set distance_y [expr {abs($y - $target_y)}]
-        if {$distance_y > 20 * $::row_height} continue
-        foreach span [free_spans $y] {
-            lassign $span low high
-            if {$high - $low < $width} continue
-            set x [expr {min(max($target_x, $low), $high - $width)}]
-            set x [expr {$x - ($x - $low) % $::site_width}]
-            set distance [expr {abs($x - $target_x) + $distance_y}]
-            if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $x $y] }
-        }
-    }
-    if {$best eq ""} { error "eco: no room for [$inst getName]" }
-    lassign $best distance x y
-    foreach segment [dict get $::rows $y] {
-        lassign $segment low high orient
-        if {$x >= $low && $x < $high} { $inst setOrient $orient }
-    }
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    dict lappend ::occupied $y [list $x [expr {$x + $width}]]
-    dict set ::occupied $y [lsort -integer -index 0 [dict get $::occupied $y]]
-    set removed 0
-    set kept {}
-    if {[dict exists $::fills $y]} {
-        foreach fill [dict get $::fills $y] {
-            lassign $fill low high filler
-            if {$high <= $x || $low >= $x + $width} {
-                lappend kept $fill
-            } else {
-                odb::dbInst_destroy $filler
-                incr removed
-            }
-        }
-        dict set ::fills $y $kept
-    }
-    incr ::removed_fill $removed
-    return $distance
-}
-
-set removed_fill 0
-set farthest 0
-foreach inst $new_cells {
-    lassign [dict get $placed [$inst getName]] x y
-    set farthest [expr {max($farthest, [place_near $inst $x $y])}]
-}
-puts "eco: [llength $new_cells] cells placed, at most [expr {$farthest / 1000.0}] um from their targets,\
-    $removed_fill fillers removed"
-# Clock leaves: a flop without one takes the free-running clk leaf of the nearest flop
-foreach flop $new_cells {
-    if {![string match SDFH* [[$flop getMaster] getName]]} continue
-    set clock_pin [$flop findITerm CLK]
-    if {[$clock_pin getNet] ne "NULL"} continue
-    lassign [$flop getLocation] x y
-    set best {}
-    foreach inst [$block getInsts] {
-        if {![dict exists $start_places [$inst getName]]} continue
-        if {![string match SDFH* [[$inst getMaster] getName]]} continue
-        set clock [[$inst findITerm CLK] getNet]
-        if {$clock eq "NULL" || ![string match clknet_leaf_*_clk [$clock getName]]} continue
-        lassign [$inst getLocation] inst_x inst_y
-        set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $clock] }
-    }
-    $clock_pin connect [lindex $best 1]
-    puts "eco: [$flop getName] clocked by [[lindex $best 1] getName]"
-}
-
-# Scan: each new flop follows the nearest clk-domain flop of a chain
-proc scan_neighbour {flop} {
-    lassign [$flop getLocation] x y
-    set own_clock [[$flop findITerm CLK] getNet]
-    set best {}
-    set best_distance {}
-    foreach inst [$::block getInsts] {
-        if {[lsearch -exact $::new_cells $inst] >= 0} continue
-        if {![string match SDFH* [[$inst getMaster] getName]]} continue
-        set name [$inst getName]
-        if {[string match *sync* $name] || [string match *meta* $name]} continue
-        set clock [[$inst findITerm CLK] getNet]
-        if {$clock eq "NULL" || [string match *hclk* [$clock getName]]} continue
-        set qn [[$inst findITerm QN] getNet]
-        if {$qn eq "NULL"} continue
-        set next {}
-        foreach iterm [$qn getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SI"} { set next $iterm }
-        }
-        if {$next eq ""} continue
-        lassign [$inst getLocation] inst_x inst_y
-        set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
-        # A neighbour on another leaf would need hold buffers on the scan path
-        if {$clock ne $own_clock} { set distance [expr {$distance + 1000000}] }
-        if {$best eq "" || $distance < $best_distance} {
-            set best [list $inst $next]
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} { error "eco: no scan neighbour for [$flop getName]" }
-    return $best
-}
-
-foreach flop $new_cells {
-    if {![string match SDFH* [[$flop getMaster] getName]]} continue
-    lassign [scan_neighbour $flop] previous next
-    set chain_net [pin_net $previous QN]
-    $next disconnect
-    $next connect [pin_net $flop QN]
-    [$flop findITerm SI] connect $chain_net
-    [$flop findITerm SE] connect [pin_net $previous SE]
-    touch $chain_net
-    touch [pin_net $previous SE]
-    puts "eco: scan [$flop getName] after [$previous getName], before [[$next getInst] getName]"
-}
-
-global_connect
+drop_empty_ties
 
 # Routing of the changed nets only
-global_route -start_incremental
-foreach net $touched_nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+proc route_touched {nets drc_report} {
+    global_route -start_incremental
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    lassign [split $::signal_layers -] bottom_layer top_layer
+    detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 }
-global_route -end_incremental
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $report_dir/eco_route_drc.rpt -bottom_routing_layer $bottom_layer \
-    -top_routing_layer $top_layer -verbose 1
+route_touched $touched_nets $report_dir/eco_route_drc.rpt
 save_stage 1_edit
 
-# Timing on extracted wires; repair of what the change broke, then routing again
+# Timing on extracted wires
 proc read_extracted {name} {
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
     write_spef $::out_dir/$name.spef
@@ -509,54 +489,40 @@ proc read_extracted {name} {
 read_extracted 1_edit
 report_stage_timing $report_dir eco_edit
 
-proc cell_places {block} {
-    set places [dict create]
-    foreach inst [$block getInsts] {
-        dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-    return $places
-}
-set before [cell_places $block]
-global_route -start_incremental
-# Hold repair may only add buffers: every start cell keeps its size
-set start_cells {}
-foreach inst [$block getInsts] {
-    if {[dict exists $start_places [$inst getName]] && ![$inst isDoNotTouch]} {
-        lappend start_cells $inst
-        $inst setDoNotTouch 1
+# Hold misses are mended with spare buffers only, one in front of each missing endpoint
+set touched_nets {}
+set missing {}
+foreach corner $corners {
+    set paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1 \
+        -corner $corner]
+    foreach path $paths {
+        set pin [get_full_name [get_property $path endpoint]]
+        if {[lsearch -exact $missing $pin] < 0} { lappend missing $pin }
     }
 }
-# A margin just under zero repairs only real misses, without the router's padding of
-# narrow endpoints
-repair_timing -hold -hold_margin -0.1 -skip_pin_swap -max_buffer_percent 0.02
-foreach inst $start_cells { $inst setDoNotTouch 0 }
-foreach inst [$block getInsts] {
-    if {[dict exists $start_places [$inst getName]] || [lsearch -exact $new_cells $inst] >= 0} continue
+foreach pin $missing {
+    if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name]} { error "eco: hold miss at port $pin" }
+    set inst [find_cell $inst_name]
+    set iterm [$inst findITerm $pin_name]
+    set net [$iterm getNet]
     lassign [$inst getLocation] x y
-    lappend new_cells $inst
-    place_near $inst $x $y
+    set index [llength $touched_nets]
+    set buffer [claim "eco_hold_$index" BUFx2 $x $y]
+    set delayed [new_net "eco_hold_${index}_y"]
+    $iterm disconnect
+    $iterm connect $delayed
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    touch $net
+    puts "eco: hold at $pin takes [$buffer getName]"
 }
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set place [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $place} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [lsearch -exact $changed $net] < 0} { lappend changed $net }
-    }
+if {[llength $missing]} {
+    drop_empty_ties
+    route_touched $touched_nets $report_dir/eco_route_drc_repair.rpt
 }
-foreach net $changed {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: repair changed [llength $changed] nets"
-global_route -end_incremental
-detailed_route -output_drc $report_dir/eco_route_drc_repair.rpt -bottom_routing_layer $bottom_layer \
-    -top_routing_layer $top_layer -verbose 1
+puts "eco: [llength $missing] hold misses mended with spare buffers"
 
-# Fill the room that repair left, and write the stage as the flow's final one
-filler_placement -prefix ECO_FILL_ $fill_cells
+# Final views, written as the flow's final stage
 global_connect
 check_placement -verbose
 write_db $out_dir/final.odb
@@ -566,15 +532,27 @@ read_extracted final
 report_stage_timing $report_dir final
 report_clock_skew -digits 1 > $report_dir/final_skew.txt
 
-# Cells added and moved against the base
+# Spares used, and every cell as in the base: same master, place and orientation
+set table [open $report_dir/spares_used.txt w]
+puts $table [format "%-40s %-36s %-22s %8s" function spare master "um away"]
+foreach entry $used {
+    lassign $entry name spare master distance
+    puts $table [format "%-40s %-36s %-22s %8.2f" $name $spare $master $distance]
+}
+puts $table "[llength $used] spare cells used, budget $spare_budget"
+close $table
 set added 0
-set moved 0
+set changed 0
+set cells 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $start_places $name]} {
+    incr cells
+    if {![dict exists $start_cells $name]} {
         incr added
-    } elseif {[lindex [dict get $start_places $name] 0] ne [$inst getLocation]} {
-        incr moved
+    } elseif {[dict get $start_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        incr changed
     }
 }
-puts "eco: $added cells added, $moved cells moved, fill included"
+set removed [expr {[dict size $start_cells] - ($cells - $added)}]
+puts "eco: [llength $used] spare cells used, $added cells added, $removed removed, $changed moved or resized"
+if {$added || $removed || $changed} { error "eco: the change is not metal-only" }

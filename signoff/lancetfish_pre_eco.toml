@@ -1,5 +1,5 @@
-# Top level, ECO revision (insert hold): the base top's routed database changed by
-# the ECO script, against the patched RTL synthesized again
+# Top level, ECO revision (insert hold): the base top's routed database rewired by
+# the metal-only ECO script, against the patched RTL synthesized again
 include = "signoff/lancetfish_pre.limits.toml"
 design = "eco/design.json"
 patience = 4
@@ -9,7 +9,8 @@ synth = "build/eco/synth/lancetfish_pre.v"
 def = "build/eco/flow/final.def"
 gds = "build/eco/flow/final.gds"
 
-# Budget of the ECO at the top
+# Budget of the ECO at the top. The change is made of spare cells, so both figures
+# must read 0; the spares it takes are held to the same 150 by the ECO script.
 [[goal]]
 figure = "cells_added"
 max = 150
@@ -20,10 +21,8 @@ max = 400
 
 [frozen]
 start = "build/flow/lancetfish_pre/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["g_level*.u_level_ctrl.hold$_DFFE_PP_", "g_level*.u_level_ctrl.dec_skip$_DFFE_PP_",
-    "g_level*.u_level_ctrl.skip_write$_DFF_P_", "u_cfg_clk.held*$_DFF_P_"]
-reason = "the ECO's sixteen new flops join existing clock leaf nets as sinks (hold, decision-skip and write-skip flags of each level controller, HELD bits); no clock cell is added, moved or resized"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+reason = "a metal-only ECO on the spare pool: every cell, fill included, keeps its master and place, and the spare flops were clock sinks from the base's tree"
 
 [[mode]]
 name = "func"

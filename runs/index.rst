@@ -395,3 +395,36 @@ clocks. Cell counts leave out taps and fill.
      - -
      - -
      - :doc:`22-eco-hand-faults`
+   * - 23
+     - lancetfish_pre
+     - base 1.1 with the spare pool: SIGNOFF PASS (29 checks), recorded
+     - +33.2
+     - 0
+     - +13.9 (FF)
+     - 0
+     - 0
+     - 89,293
+     - 194,545 (die)
+     - :doc:`23-spare-pool`
+   * - 24
+     - pre_bank
+     - rebuilt on a new machine: SIGNOFF PASS (29 checks)
+     - +70.9
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 23,349
+     - 19,261 (die)
+     - :doc:`23-spare-pool`
+   * - 24
+     - lancetfish_pre_eco
+     - metal-only insert hold, 136 spares: SIGNOFF PASS (30 checks), recorded
+     - +33.3
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 89,293
+     - 194,545 (die)
+     - :doc:`23-spare-pool`

@@ -72,7 +72,9 @@ Revisions
 Two revisions of the top are delivered, with the same partitions, ports,
 pins and outline. The base is the frozen design. The ECO revision adds the
 insert hold (interface specification, ECO revision: insert hold), made by a
-script on the base's routed database. Software tells them apart by
+script on the base's routed database. From release 1.1 the base carries a
+spare pool and the ECO is made of it by metal changes alone (Spare pool and
+metal masks, below). Software tells them apart by
 ``STATUS`` bits 7:4, which read zero in the base and carry the ``HELD`` bit
 of each level in the ECO revision. Both have the same port budgets and
 clock figures below. The ECO revision's own timing views differ from the
@@ -145,23 +147,27 @@ count from the clock edge, as the procedure answers before the tree is
 built. That copy is kept in ``tests/cases``.
 
 In both revisions, the copies and the original constraints give the same
-worst slack to the last digit printed:
+worst slack to the last digit printed. Release 1.1, ``make handoff`` in
+run 24, each revision's final database (``build/flow/lancetfish_pre`` for
+the base, ``build/eco/flow`` for the ECO revision) with the flow's own
+extraction of that database:
 
 ======== ===== ========= ======== ========= ========
 Revision Mode  Setup, SS Hold, SS Setup, FF Hold, FF
 ======== ===== ========= ======== ========= ========
-base     func  +19.203   +27.759  +139.729  +14.753
-base     shift +3874.089 +27.759  +3920.729 +14.753
-ECO      func  +19.218   +27.785  +139.721  +13.754
-ECO      shift +3874.076 +27.785  +3920.721 +13.754
+base     func  +35.851   +39.292  +139.879  +14.774
+base     shift +3879.149 +39.292  +3920.879 +14.774
+ECO      func  +36.002   +39.292  +139.204  +14.774
+ECO      shift +3878.490 +39.292  +3920.204 +14.774
 ======== ===== ========= ======== ========= ========
 
-The figures are in ps, from ``make handoff`` in the release checkout of
-run 21. They come from the check's own sessions, which read the flow's
-SPEF rather than extracting afresh as sign-off does. The ECO rows replace
-figures that an earlier run of the check gave (+4.481 ps of setup at SS,
-+6.435 ps of hold at FF); the cause of that difference was not looked
-into.
+The figures are in ps. They come from the check's own sessions, which read
+the flow's SPEF rather than extracting afresh as sign-off does, so they are
+the flow's figures of each database, not the sign-off's (run records 23
+and 24). Release 1.0's rows (run 21, databases of release 1.0) read
++19.203 / +14.753 ps (base, func) and +19.218 / +13.754 ps (ECO); the
++4.481 and +6.435 ps that an earlier check gave for the 1.0 ECO came from a
+database that was not kept, and its cause was not looked into.
 
 The ECO folder holds the same files as the base, and also the ECO's RTL
 patches and script in a subfolder ``eco`` (``rtl.patch``,
@@ -232,10 +238,43 @@ Both revisions pass sign-off at every level with the release bars (release
   for it.
 * The SRAM has a typical view only, so every timing figure of an SRAM path
   is an estimate at SS and FF.
-* One fault planted by hand in the ECO logic is not caught by the ECO
-  bench of release 1.0 (verification plan, Known gaps). It concerns a held
-  miss followed by the same new prefix in the next packet. The bench after
-  the release catches it.
+* All seven faults planted by hand in the ECO logic fail the ECO bench of
+  1.1 (run 24); in release 1.0 one survived.
+* Release 1.1 misses the specification's clock target that each
+  partition's flops stand within 56 ps of the mean of the top's own:
+  three partitions stand 60.9 to 65.4 ps before it in both revisions
+  (run 24). The chip sees it only as hold and setup inside the block,
+  which pass; the cause is in run record 24.
+* Release 1.1 has not had its release run (``make signoff
+  SIGNOFF_FLAGS=--release`` from a clean checkout); release 1.0 has.
+
+Spare pool and metal masks
+--------------------------
+
+From release 1.1 the base top carries 474 spare cells and 121 tie cells
+(60.55 um2, 0.67% of the top's placed cells) in eight clusters of the hub,
+beside each level controller, the clk-side configuration and ``STATUS``
+path, the AHB slave (on ``hclk``), the ingress unit and the merge unit
+(specification, Spare cells). Their names start with
+``spare_<cluster>_``; each input is on a tie net ``spare_<cluster>_low_<n>``
+and each output is open. The 44 spare flops are sinks of the base's clock
+trees and stand in its scan chains, so a chip-level scan pattern set must
+be generated on the base netlist that holds them. The partitions carry no
+spare cells: they are frozen for top-level ECOs and stay those of release
+1.0 byte for byte; a partition spare pool would be a later job.
+
+The ECO revision takes 136 of the spares and adds, removes, moves or
+resizes no cell, fill included. The sign-off ``frozen`` check of the ECO
+configuration reads no change in ports, pins, pin order, outline, clock
+tree or ``base_layers`` (in the command's words, the same cells in the same
+places, fill too), with 303 nets routed again (run 24). Seven spare tie
+cells whose every load was taken are left in place unconnected; ``frozen``
+counts them as removed cells (7), and their layers are unchanged. The two
+revisions therefore differ in the routing metals and vias only, and chip
+integration can take the ECO as new metal and via masks on the base's
+other masks. The hand-off folders hold each revision's full GDS; a mask
+shop comparison of the two GDS files by layer is the integration team's
+step and was not run here.
 
 Supplies
 --------

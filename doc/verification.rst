@@ -261,21 +261,24 @@ Known gaps
   followed the design's stash timing, one edge later than the model had
   first assumed (7 misses are held).
 * The sign-off mutant draw of the ECO configuration has no mutant in the
-  new logic, so seven faults were planted there by hand (run 22). Six are
-  caught by ``stash`` or ``hold`` on the bench of release 1.0. The seventh,
-  ``dec_skip`` stuck at 0, forwards a held decision to the next packet of
-  its bucket, which shows only when the same new prefix arrives in the very
-  next packet while its level holds. The ``hold`` run now also sends such a
-  pair and checks the second packet's score, and that catches it; the
-  monitor's check itself was not seen to fail alone, since the model's
-  comparison stops the run first.
+  new logic, so seven faults were planted there by hand (run 22). On the
+  bench of release 1.0 six were caught; the seventh, ``dec_skip`` stuck at
+  0, forwards a held decision to the next packet of its bucket, which
+  shows only when the same new prefix arrives in the very next packet
+  while its level holds. The ``hold`` run now also sends such a pair and
+  checks the second packet's score. On that bench all seven fail (run 24,
+  the same edits, ``--only design,bench``), the seventh in
+  ``hold_resets``. The monitor's pair check itself was not seen to fail
+  alone, since the model's score comparison stops the run first.
 * The ECO bench was seen to fail on the base RTL, as it must (``stash``:
   packet 73 scores 1 at every level against the model's 2; ``hold``:
   packet 51 scores 12 at level 0 against the model's 8).
 * The bench never shifts, and the shift simulation never captures, so no
   run takes functional data into the chains and shifts it out. At RTL the
   random ``scan_in`` reaches no flop, so only the gate-level runs of the
-  final netlists test it, and these have not yet been run with it.
+  final netlists test it: the ECO revision's ``gatesim`` of run 24 (24 of
+  24) is the first whole run with it; the base's and the partition's
+  gate-level runs with it are those of runs 23 and 24.
 * At ``SLOTS`` = 8 two scenarios still fail on their timing, while every
   run passes at 4 and 5. In ``ways`` the scrubbed moves into way 0 take
   about 20 epochs of 16 cycles to set up, so the scrub pointer passes the

@@ -26,6 +26,16 @@ cells stand in the hub.
 
 ## Release
 
+Release 1.1 is in progress and not released: its release run (`make
+signoff SIGNOFF_FLAGS=--release` from a clean checkout) has not been made.
+It adds a spare pool to the base top (474 spare cells and 121 ties in
+eight clusters of the hub, specification section Spare cells) and makes the
+insert hold of the ECO revision from that pool by metal changes alone: no
+cell added, removed, moved or resized, 136 spares used. Its figures are in
+the table below each row marked 1.1, from runs 23 and 24 (commit 50e1262
+and the documents after it). It misses one own target (the partitions'
+clock arrival against the top's mean, see State).
+
 Release 1.0 is commit 3e8e9b7. In a fresh clone of it, with an empty
 build folder, `make signoff SIGNOFF_FLAGS=--release` built the partition,
 the base top and the ECO revision to GDS, ran the sign-off command on all
@@ -82,10 +92,40 @@ were recorded. The main figures of every configuration are in
 | Coverage, lines and branches | 90% | 99.8%, 99.7% top; 100% partition | 99.8%, 99.7%; the same branch of the level controller unreached as in the base |
 | Mutants caught (sign-off draw) | 26 of 30, 14 of 20 | partition 26 of 30, 17 of 20; top 27 of 30, 16 of 20 | 27 of 30, 16 of 20; none drawn in the new logic |
 | Hand-planted faults in the ECO logic | none | - | 6 of 7 caught; the seventh by the bench of commit 1f8d0ed (run 22) |
-| Power, workload, TT | none | 369.2 mW at the top, 43.6 mW a partition | 369.2 mW in all, 43.6 mW a partition |
+| Power, workload, TT | none | 369.2 mW for the whole block, the top with its eight partitions (the top's own cells read 21.2 mW in the ECO revision when the partition had no run of its own, run 24), 43.6 mW a partition | 369.2 mW for the whole block, 43.6 mW a partition |
+| 1.1: top setup, hold, sign-off | 0 or more | +33.2 ps, +13.9 ps (run 23) | +33.3 ps, +8.8 ps (run 24) |
+| 1.1: ECO change (sign-off `frozen`, goals) | 150 added, 400 moved; `base_layers` unchanged | - | 0 added, 0 moved, 0 resized, 136 spares; `base_layers` 0 changes (run 24) |
+| 1.1: power, whole block, TT | none | 370.3 mW (run 23) | 370.3 mW (run 24) |
+| 1.1: clock, own check | as above | top clk 848.3 to 920.5 ps, skew 72.2 ps; partitions -65.4 to -45.2 ps from the top's mean, **three beyond 56 ps** (run 24) | the same within 0.4 ps (run 24) |
+| 1.1: flat timing, SLVT, scan, own checks | as above | setup +35.9 ps, hold +6.5 ps (FF); SLVT 13.7%; 24 chains through, spare flops included (run 24) | +36.0 ps, +6.5 ps; 13.7%; 24 chains (run 24) |
+| 1.1: hand-planted ECO faults | none | - | 7 of 7 caught (run 24) |
 | CI, fresh clone, empty HOME | every step passes | 8 of 8 on commit 72862f4, 16.0 minutes with the steps in parallel (top function 962 s, partition function 375 s, ECO bench 451 s, early 260 s, layout 94 s, equivalence 18 s); also 8 of 8 on 66ab705 | the same run, ECO bench of 1f8d0ed 16 of 16 |
 
 ## State
+
+Release 1.1 (runs 23 and 24). Closed: the spare pool in the base top and
+its specification; the base top's whole sign-off on the pool (run 23,
+SIGNOFF PASS, recorded); the insert hold as a metal-only ECO, its whole
+sign-off (run 24, SIGNOFF PASS, 30 passed, recorded), the `frozen` check with `base_layers`, 0 cells
+added or moved; all seven hand-planted ECO faults caught; the scan
+multicycle paths' bench assertion (verification plan, Scan exceptions);
+make without overriding-recipe warnings. Open:
+
+- The own clock check `clocks-top` fails in both 1.1 revisions: three
+  partitions' flops arrive 60.9 to 65.4 ps before the mean of the top's
+  own clk flops, where the specification allows 56 (run record 24). The
+  fix is in the base's clock-tree stage and needs both revisions built and
+  signed off again.
+- The release run of 1.1 from a clean checkout has not been made, and the
+  base top's sign-off report of run 23 was not kept (its verdict and
+  recorded figures are).
+- The sign-off `frozen` check counts 7 cells removed in the ECO revision:
+  spare ties left unconnected in place (integration notes, Spare pool and
+  metal masks).
+- Design-review item P4 (level clusters' AOI21 and OR2 under the twice
+  rule after the ECO) is not fixed in the pool.
+
+Release 1.0:
 
 Both revisions are **signed off by the sign-off command** at every level
 under the locked limits, release bars included (run 21). The project's own

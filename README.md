@@ -21,8 +21,9 @@ testbench changes as patches in `eco/`.
 
 ![Routed top level of the ECO revision](doc/figures/lancetfish_pre_eco_routed.png)
 
-The ECO revision's routed top looks the same at this scale: its 114 new
-cells stand in the hub.
+The pictures are those of release 1.1 (run 24, `make pictures pictures-eco`).
+The ECO revision's routed top looks the same at this scale: it reconnects
+136 spare cells of the hub and adds none.
 
 ## Release
 

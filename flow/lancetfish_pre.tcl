@@ -49,6 +49,15 @@ set cts_leaf_size 12
 # partitions 18 to 42 ps less late than the routed wires (run 13), so any partition after
 # the mean moves; Clock structure in the specification holds them within 56 ps.
 set partition_late 0
+# A partition whose flops come more than partition_early ps before that mean gets delay
+# cells (partition_delay_cell, at most partition_delay_cells of them) in front of its clock
+# pin until it stands within partition_aim ps of the mean. The routed wires add 18 to 42
+# ps to a partition's place against the mean (run 13; 23 to 29 ps in run 24), so -65 to 0
+# at the tree stage lands -47 to +42 ps from the mean when routed, within the 56 allowed.
+set partition_early 65
+set partition_aim 45
+set partition_delay_cell BUFx2_ASAP7_75t_R
+set partition_delay_cells 6
 
 # Share of tracks held back in global routing, by layer
 set routing_adjustment {M2 0.25 M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.15}

@@ -5,11 +5,19 @@ open_stage 6_detail_place
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Contents of a cluster, by master (RVT) and count. The level controllers and the
-# clk-side configuration hold at least twice what the insert hold took there.
+# Contents of a cluster, by master (RVT) and count. Each level controller has a cluster
+# beside its decision registers and one beside each command register and the
+# previous-decision pair. The clusters beside a place that the insert hold changed hold
+# at least twice what it took there, function by function (the ECO stage checks it).
 set control_pool {
-    SDFHx1 4 SDFHx3 2 INVx1 6 INVx2 2 BUFx2 2 BUFx4 2 NAND2x1 6 NOR2x1 4 AND2x2 18 OR2x2 4
-    AOI21x1 2 OAI21x1 4 AOI22x1 2 AND4x1 4 OR4x1 2 AO22x1 2
+    SDFHx1 6 SDFHx3 4 INVx1 6 INVx2 2 BUFx2 2 BUFx4 2 NAND2x1 6 NOR2x1 10 AND2x2 16 OR2x2 8
+    AOI21x1 4 OAI21x1 4 AOI22x1 2 AND4x1 4 OR4x1 2 AO22x1 2
+}
+set command_pool {
+    INVx1 2 BUFx2 1 NAND2x1 2 NOR2x1 2 AND2x2 8 OR2x2 2 AOI21x1 1 OAI21x1 1
+}
+set previous_pool {
+    INVx1 2 BUFx2 1 NAND2x1 2 NOR2x1 4 AND2x2 4 OR2x2 2 AOI21x1 1 OAI21x1 1
 }
 set config_pool {
     SDFHx1 8 INVx1 6 INVx2 2 BUFx2 2 BUFx4 2 NAND2x1 4 NOR2x1 32 AND2x2 4 OR2x2 8
@@ -26,20 +34,29 @@ set unit_pool {
     AOI21x1 2 OAI21x1 2 AOI22x1 2 AND4x1 2 OR4x1 2 AO22x1 2
 }
 
-# Clusters: name, clock, contents and the registers whose mean place it takes
+# Clusters: name, clock, contents and the registers whose mean place it takes. A level
+# controller's registers that a change touches stand up to 170 um apart (level 2's
+# command_valid[0] at (381.0, 12.4) um, its decision registers near (525, 50) um), so
+# each group of them has a cluster of its own: the decision group (decision, stash-valid
+# and insert-count registers), each command-valid register, and the previous-decision pair.
 set clusters {}
 foreach level {0 1 2 3} {
     set controller "g_level\\\[$level\\\].u_level_ctrl"
-    set anchors {}
     # Names as the database holds them, with escaped brackets
-    foreach register {dec_valid$_DFFE_PP_ dec_victim$_DFFE_PP_ dec_write_key$_DFFE_PP_
-        command_valid[0]$_DFF_P_ command_valid[1]$_DFF_P_ pre_prev_bucket[0]$_DFFE_PP_
-        pre_prev_bucket[1]$_DFFE_PP_ increment[4]$_DFF_P_ increment[6]$_DFF_P_
-        entry_valid[6]$_DFFE_PP_ entry_valid[7]$_DFFE_PP_ entry_valid[8]$_DFFE_PP_
-        entry_valid[9]$_DFFE_PP_} {
-        lappend anchors "$controller.[string map {[ \\[ ] \\]} $register]"
+    foreach {suffix pool registers} {
+        "" control {dec_valid$_DFFE_PP_ dec_victim$_DFFE_PP_ dec_write_key$_DFFE_PP_
+            increment[4]$_DFF_P_ increment[6]$_DFF_P_ entry_valid[6]$_DFFE_PP_
+            entry_valid[7]$_DFFE_PP_ entry_valid[8]$_DFFE_PP_ entry_valid[9]$_DFFE_PP_}
+        cmd0 command {command_valid[0]$_DFF_P_}
+        cmd1 command {command_valid[1]$_DFF_P_}
+        prev previous {pre_prev_bucket[0]$_DFFE_PP_ pre_prev_bucket[1]$_DFFE_PP_}
+    } {
+        set anchors {}
+        foreach register $registers {
+            lappend anchors "$controller.[string map {[ \\[ ] \\]} $register]"
+        }
+        lappend clusters [list level$level$suffix clk [set ${pool}_pool] $anchors]
     }
-    lappend clusters [list level$level clk $control_pool $anchors]
 }
 set anchors {u_cfg_clk.clear_counters$_DFF_P_}
 for {set bit 0} {$bit < 8} {incr bit} { lappend anchors "u_cfg_clk.snapshot_word\\\[$bit\\\]\$_DFFE_PP_" }
@@ -222,7 +239,7 @@ proc scan_neighbour {flop clock_port} {
 set report_dir $out_dir/reports
 file mkdir $report_dir
 set report [open $report_dir/spares.txt w]
-puts $report [format "%-9s %-6s %10s %10s %6s %6s %6s" cluster clock x_um y_um anchors cells ties]
+puts $report [format "%-11s %-6s %10s %10s %6s %6s %6s" cluster clock x_um y_um anchors cells ties]
 set dbu [$block getDbUnitsPerMicron]
 set total_cells 0
 set total_ties 0
@@ -291,7 +308,7 @@ foreach cluster $clusters {
     set cells [llength $spares]
     incr total_cells $cells
     incr total_ties $ties
-    puts $report [format "%-9s %-6s %10.2f %10.2f %6d %6d %6d" $name $clock \
+    puts $report [format "%-11s %-6s %10.2f %10.2f %6d %6d %6d" $name $clock \
         [expr {double($target_x) / $dbu}] [expr {double($target_y) / $dbu}] $anchor_count $cells $ties]
 }
 puts $report [format "total: %d spare cells, %d ties, %.2f um2" $total_cells $total_ties \

@@ -5,7 +5,8 @@
 
 source [file join [file dirname [file normalize [info script]]] .. flow setup.tcl]
 set ::clock_tree_built 1
-set base_dir $project_dir/build/flow/lancetfish_pre
+# ECO_BASE may name another base folder (the pool-cut case of the checks)
+set base_dir [expr {[info exists ::env(ECO_BASE)] ? $::env(ECO_BASE) : "$project_dir/build/flow/lancetfish_pre"}]
 set eco_dir $out_dir
 set report_dir $eco_dir/reports
 file mkdir $report_dir
@@ -71,7 +72,7 @@ proc claim {name master x y} {
             $iterm disconnect
         }
     }
-    lappend ::used [list $name [$inst getName] $master [expr {$distance / 1000.0}]]
+    lappend ::used [list $name [$inst getName] $master [expr {$distance / 1000.0}] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
     if {[llength $::used] > $::spare_budget} { error "eco: more than $::spare_budget spare cells used" }
     return $inst
 }
@@ -449,22 +450,89 @@ dict for {flop_name net} $flop_d {
     [[find_cell $flop_name] findITerm D] connect $net
 }
 
-# A tie left without loads gives up its net
-proc drop_empty_ties {} {
+# A tie left without loads keeps its net, with its output the only pin on it, and
+# loses the net's wires. A tie with no connection at all would read as a removed cell
+# in the netlist, which a metal-only change may not have.
+proc strip_empty_ties {} {
     foreach net $::touched_nets {
         if {![string match spare_*_low_* [$net getName]]} continue
         if {[llength [$net getITerms]] > 1} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        foreach iterm [$net getITerms] {
-            [$iterm getInst] setDoNotTouch 0
-            $iterm disconnect
-        }
         set ::touched_nets [lsearch -all -inline -not -exact $::touched_nets $net]
-        odb::dbNet_destroy $net
+        puts "eco: [$net getName] keeps only its tie"
     }
 }
-drop_empty_ties
+
+# The pool left after the change, by cluster and master, against the rule of the
+# specification (Spare cells): a cluster that the change took spares from keeps at
+# least as many of each function as it took, so that a second change of the same
+# shape finds its cells there too. A function is the master without its drive
+# (AND2x2 and AND2x4 are AND2; SDFHx1 and SDFHx3 are SDFH).
+proc spare_function {master} {
+    regsub {_ASAP7_75t_[A-Z]+$} $master {} base
+    regsub {x[0-9p]+$} $base {} function
+    return $function
+}
+proc spare_cluster {name} {
+    if {![regexp {^spare_(.+)_([a-z0-9]+)_[0-9]+$} $name -> cluster kind] || $kind eq "tie"} { return "" }
+    return $cluster
+}
+proc check_pool {stage table_file} {
+    set pool [dict create]
+    foreach inst [$::block getInsts] {
+        set cluster [spare_cluster [$inst getName]]
+        if {$cluster eq ""} continue
+        dict incr pool [list $cluster [[$inst getMaster] getName]]
+    }
+    set taken [dict create]
+    foreach entry $::used {
+        lassign $entry name spare master
+        dict incr taken [list [spare_cluster $spare] $master]
+    }
+    set table [open $table_file w]
+    puts $table "Spare pool after the insert hold ($stage): pool, used and left by cluster and master"
+    puts $table [format "%-16s %-22s %5s %5s %5s" cluster master pool used left]
+    set by_function [dict create]
+    foreach key [lsort [dict keys $pool]] {
+        lassign $key cluster master
+        set count [dict get $pool $key]
+        set used [expr {[dict exists $taken $key] ? [dict get $taken $key] : 0}]
+        puts $table [format "%-16s %-22s %5d %5d %5d" $cluster $master $count $used [expr {$count - $used}]]
+        set function_key [list $cluster [spare_function $master]]
+        if {![dict exists $by_function $function_key]} { dict set by_function $function_key {0 0} }
+        lassign [dict get $by_function $function_key] function_pool function_used
+        dict set by_function $function_key [list [expr {$function_pool + $count}] [expr {$function_used + $used}]]
+    }
+    set failed 0
+    set judged 0
+    puts $table ""
+    puts $table "Rule: where the change took a function, the cluster keeps at least as many of it"
+    foreach key [lsort [dict keys $by_function]] {
+        lassign $key cluster function
+        lassign [dict get $by_function $key] function_pool function_used
+        if {$function_used == 0} continue
+        incr judged
+        set left [expr {$function_pool - $function_used}]
+        set verdict [expr {$left >= $function_used ? "PASS" : "FAIL"}]
+        set line [format "%s pool %s: %s %s, %d in the pool, %d used, %d left (at least %d)" \
+            $verdict $stage $cluster $function $function_pool $function_used $left $function_used]
+        puts $table $line
+        if {$verdict eq "FAIL"} {
+            puts $line
+            incr failed
+        }
+    }
+    close $table
+    if {$judged == 0} {
+        puts "FAIL pool $stage: no spare was taken, so nothing was judged"
+        error "eco: the pool table judged nothing"
+    }
+    if {$failed} { error "eco: $failed function(s) of a cluster left below the pool rule ($stage)" }
+    puts "PASS pool $stage: $judged functions of the clusters used keep at least what was taken"
+}
+check_pool gates $report_dir/spare_pool_gates.txt
+strip_empty_ties
 
 # Routing of the changed nets only
 proc route_touched {nets drc_report} {
@@ -517,7 +585,7 @@ foreach pin $missing {
     puts "eco: hold at $pin takes [$buffer getName]"
 }
 if {[llength $missing]} {
-    drop_empty_ties
+    strip_empty_ties
     route_touched $touched_nets $report_dir/eco_route_drc_repair.rpt
 }
 puts "eco: [llength $missing] hold misses mended with spare buffers"
@@ -534,10 +602,10 @@ report_clock_skew -digits 1 > $report_dir/final_skew.txt
 
 # Spares used, and every cell as in the base: same master, place and orientation
 set table [open $report_dir/spares_used.txt w]
-puts $table [format "%-40s %-36s %-22s %8s" function spare master "um away"]
+puts $table [format "%-40s %-36s %-22s %8s %8s %8s" function spare master "x um" "y um" "um away"]
 foreach entry $used {
-    lassign $entry name spare master distance
-    puts $table [format "%-40s %-36s %-22s %8.2f" $name $spare $master $distance]
+    lassign $entry name spare master distance x y
+    puts $table [format "%-40s %-36s %-22s %8.2f %8.2f %8.2f" $name $spare $master $x $y $distance]
 }
 puts $table "[llength $used] spare cells used, budget $spare_budget"
 close $table
@@ -554,5 +622,6 @@ foreach inst [$block getInsts] {
     }
 }
 set removed [expr {[dict size $start_cells] - ($cells - $added)}]
+check_pool final $report_dir/spare_pool.txt
 puts "eco: [llength $used] spare cells used, $added cells added, $removed removed, $changed moved or resized"
 if {$added || $removed || $changed} { error "eco: the change is not metal-only" }

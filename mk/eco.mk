@@ -60,3 +60,21 @@ ci-function-eco: eco-sources
 .PHONY: pictures-eco
 pictures-eco: $(ECO)/flow/1_eco.done | $(FIGURES)
 	LEVEL=lancetfish_pre FLOW_OUT=$(ECO)/flow FIGURE=$(CURDIR)/$(FIGURES)/lancetfish_pre_eco_routed.png $(call PICTURE,flow/picture.tcl,$(ECO)/flow/picture.log)
+
+# The pool rule of the ECO stage seen to fail: the base with half of level 0's AOI21x1
+# spares removed (tests/cases/spare_pool_cut.tcl), then the ECO script on it, which must
+# stop with a FAIL line of its pool table before routing
+POOL_CUT := $(ECO)/pool_cut
+.PHONY: eco-pool-fault
+eco-pool-fault: $(TOP)/10_final.done
+	@mkdir -p $(POOL_CUT)/base $(POOL_CUT)/flow
+	@STAGE_DB=$(TOP)/final.odb FAULT=tests/cases/spare_pool_cut.tcl FAULT_DB=$(POOL_CUT)/base/final.odb \
+	    $(call CHECK_LAYOUT,lancetfish_pre,$(TOP),scripts/apply_fault.tcl,$(POOL_CUT)/apply.log)
+	@$(call expect_failure,ECO_BASE=$(POOL_CUT)/base CORNERS="SS FF" $(call LAYOUT,lancetfish_pre,$(POOL_CUT)/flow,eco/insert_hold.tcl,1_eco),$(POOL_CUT)/flow/1_eco.log,pool gates)
+
+# Distance and setup slack at SS of each spare the ECO took (specification, Spare cells)
+.PHONY: eco-spare-distance
+eco-spare-distance: $(ECO)/flow/1_eco.done
+	@STAGE_DB=$(ECO)/flow/final.odb SPEF=$(ECO)/flow/final.spef SPARES_USED=$(ECO)/flow/reports/spares_used.txt \
+	    TABLE=$(ECO)/flow/reports/spare_distance.txt $(call CHECK_LAYOUT,lancetfish_pre,$(ECO)/flow,scripts/spare_distance.tcl,$(ECO)/flow/spare_distance.log)
+	@grep -E '^(spare_distance|FAIL)' $(ECO)/flow/spare_distance.log

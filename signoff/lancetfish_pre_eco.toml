@@ -19,6 +19,16 @@ max = 150
 figure = "cells_moved"
 max = 400
 
+# A metal-only change removes and resizes no cell: a spare tie whose loads the ECO
+# claimed keeps its output net, with that one pin on it
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
 [frozen]
 start = "build/flow/lancetfish_pre/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]

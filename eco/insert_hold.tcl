@@ -475,6 +475,8 @@ proc spare_function {master} {
     return $function
 }
 proc spare_cluster {name} {
+    # The buffers that hang the spare flops on the clock tree belong to the tree
+    if {[string match spare_clock_buffer_* $name]} { return "" }
     if {![regexp {^spare_(.+)_([a-z0-9]+)_[0-9]+$} $name -> cluster kind] || $kind eq "tie"} { return "" }
     return $cluster
 }

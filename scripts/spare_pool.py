@@ -71,7 +71,9 @@ def main():
         sys.exit(__doc__)
     units, die, cells = read_def(sys.argv[1])
     sizes = lef_sizes(sys.argv[2], [sys.argv[3]])
-    spares = {n: c for n, c in cells.items() if n.startswith("spare_")}
+    # The buffers that hang the spare flops on the clock tree are part of the tree
+    spares = {n: c for n, c in cells.items()
+              if n.startswith("spare_") and not n.startswith("spare_clock_buffer_")}
     if not spares:
         sys.exit("spare_pool: no spare_ cells in the DEF")
     by_master = Counter(master for master, _ in spares.values())

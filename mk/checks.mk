@@ -378,3 +378,13 @@ signoff:
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) own-checks-eco || status=1; \
 	exit $$status
+
+# Shape of the top's clock trees at the tree stage (buffers by level, sinks by kind, the
+# chains to the earliest and latest flop), from its database with placement estimates.
+# TREE_FLOW may name the flow folder of another build, which is only read.
+TREE_FLOW ?= $(TOP)
+.PHONY: tree-shape
+tree-shape:
+	@mkdir -p $(CHECKS)/tree
+	@STAGE_DB=$(TREE_FLOW)/7_cts.odb $(call CHECK_LAYOUT,lancetfish_pre,$(TREE_FLOW),scripts/clock_tree_shape.tcl,$(CHECKS)/tree/shape.log)
+	@grep '^tree:' $(CHECKS)/tree/shape.log

@@ -78,3 +78,9 @@ eco-spare-distance: $(ECO)/flow/1_eco.done
 	@STAGE_DB=$(ECO)/flow/final.odb SPEF=$(ECO)/flow/final.spef SPARES_USED=$(ECO)/flow/reports/spares_used.txt \
 	    TABLE=$(ECO)/flow/reports/spare_distance.txt $(call CHECK_LAYOUT,lancetfish_pre,$(ECO)/flow,scripts/spare_distance.tcl,$(ECO)/flow/spare_distance.log)
 	@grep -E '^(spare_distance|FAIL)' $(ECO)/flow/spare_distance.log
+
+# Layers and via cells that differ between the two revisions' GDS (integration notes,
+# Spare pool and metal masks)
+.PHONY: layer-diff
+layer-diff: $(TOP)/11_gds.done $(ECO)/flow/11_gds.done
+	klayout -b -r scripts/gds_layer_diff.py -rd a=$(TOP)/final.gds -rd b=$(ECO)/flow/final.gds -rd out=$(ECO)/layer_diff.txt

@@ -1,7 +1,7 @@
 """Layers that differ between two GDS files of one top: the placed instances of the top
 cell (cell name and transformation) are compared as lists, the via cells apart, and the
-top cell's own shapes layer by layer (XOR of the merged shapes, in um2). Cells below the
-top are compared by name only: both files must hold the same set of cell names.
+top cell's own shapes with its via cells flattened in, layer by layer (XOR of the merged
+shapes, in um2). Cells below the top are compared by name only.
 
 usage: klayout -b -r scripts/gds_layer_diff.py -rd a=BASE.gds -rd b=ECO.gds -rd out=TABLE
 """
@@ -21,7 +21,8 @@ def load(path):
 
 
 # The kit's GDS layer numbers of the routing and cut layers
-NAMES = {19: "M1", 20: "M2", 30: "M3", 40: "M4", 50: "M5", 60: "M6", 70: "M7", 80: "M8", 90: "M9"}
+NAMES = {19: "M1", 20: "M2", 30: "M3", 40: "M4", 50: "M5", 60: "M6", 70: "M7", 80: "M8", 90: "M9",
+         21: "V1", 25: "V2", 35: "V3", 45: "V4", 55: "V5", 65: "V6", 75: "V7", 85: "V8"}
 
 
 def instances(layout, top):
@@ -62,6 +63,9 @@ def main(a, b, out):
         for index in layout.layer_indexes():
             info = layout.get_info(index)
             layers[(info.layer, info.datatype)] = True
+    vias = {id(layout): [c.cell_index() for c in layout.each_cell() if c.name.startswith("VIA")]
+            for layout in (layout_a, layout_b)}
+    lines.append("layers: the top cell's own shapes with its via cells flattened in")
     lines.append(f"{'layer':>10} {'base shapes':>12} {'eco shapes':>12} {'xor um2':>12}")
     for key in sorted(layers):
         regions = []
@@ -72,9 +76,12 @@ def main(a, b, out):
                 regions.append(db.Region())
                 counts.append(0)
                 continue
-            shapes = top.shapes(index)
+            # The top cell's own shapes and those of its via cells, flat
+            shapes = top.begin_shapes_rec(index)
+            shapes.unselect_all_cells()
+            shapes.select_cells([top.cell_index()] + vias[id(layout)])
             regions.append(db.Region(shapes))
-            counts.append(shapes.size())
+            counts.append(top.shapes(index).size())
         xor = (regions[0] ^ regions[1]).area() * layout_a.dbu * layout_a.dbu
         name = NAMES.get(key[0], "") if key[1] == 0 else ""
         lines.append(f"{key[0]:>6}/{key[1]:<3} {counts[0]:>12} {counts[1]:>12} {xor:>12.3f} {name}")

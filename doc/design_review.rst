@@ -457,7 +457,8 @@ that removed it or is still needed.
      - high
      - The tie's mark is cleared before its output is disconnected. It
        should be set again afterwards, so that no later step removes the
-       tie.
+       tie. From run 25 the tie is never disconnected: it keeps its net,
+       with its output the only pin, and only the net's wires go.
      - the ECO stage itself, which must end with 0 cells added, removed
        and moved (so it did in the routed trial with this fix)
    * - P2
@@ -475,12 +476,15 @@ that removed it or is still needed.
      - A gate in front of a flop goes in at the start of the buffer chain
        that carries the flop's input, beside the logic that drives it, and
        the chain carries the gated signal on. ``skip_write`` takes the
-       spare flop nearest the decision registers. The pool still stands at
-       the mean, so a later change beside a command register meets the same
-       distance unless it can do the same.
+       spare flop nearest the decision registers. From run 25 each level
+       has four clusters, beside its decision group, each command-valid
+       register and the previous-decision pair (specification, Spare
+       cells), and every spare the insert hold takes lies within 26.4 um
+       of its gate's place.
      - routed trial of the fixed script: the command-valid inputs at
-       +205.5 to +329.5 ps at SS; sign-off slack of the ECO revision (not
-       yet run)
+       +205.5 to +329.5 ps at SS; run 25: worst setup slack through a
+       spare +88.7 ps at SS (``make eco-spare-distance``) and the ECO
+       revision's sign-off ``slack``
    * - P3
      - The ``STATUS`` decode took the address bits into the configuration
        cluster at (503.2, 119.3) um, 122 um from the snapshot address
@@ -510,11 +514,13 @@ that removed it or is still needed.
        A second change of this shape finds its next AOI21 in another
        cluster, 36 to 67 um away.
      - low
-     - Four AOI21x1 and six OR2x2 in each level cluster, or the OA21 term
-       built from OAI21 and an inverter, of which each level cluster keeps
-       three and four after the change.
-     - the ECO's table of spares used, read against the pool table; no
-       test covers it
+     - Run 25: the counts of each level cluster were set so that every
+       cluster keeps at least what the insert hold took there, function by
+       function (four AOI21x1 and eight OR2x2 in each decision cluster,
+       among others).
+     - the ECO stage's pool table, which stops the stage where a cluster
+       keeps less than it gave; seen failing with half of level 0's AOI21x1
+       removed (``make eco-pool-fault``)
 
 These cases held. Every changed flop input of each level (hold flag,
 ``INSERTS``, ``VICTIMS``, ``dec_victim``, ``dec_write_key``, ``dec_skip``,

@@ -251,30 +251,66 @@ Both revisions pass sign-off at every level with the release bars (release
 Spare pool and metal masks
 --------------------------
 
-From release 1.1 the base top carries 474 spare cells and 121 tie cells
-(60.55 um2, 0.67% of the top's placed cells) in eight clusters of the hub,
-beside each level controller, the clk-side configuration and ``STATUS``
-path, the AHB slave (on ``hclk``), the ingress unit and the merge unit
-(specification, Spare cells). Their names start with
-``spare_<cluster>_``; each input is on a tie net ``spare_<cluster>_low_<n>``
-and each output is open. The 44 spare flops are sinks of the base's clock
-trees and stand in its scan chains, so a chip-level scan pattern set must
-be generated on the base netlist that holds them. The partitions carry no
-spare cells: they are frozen for top-level ECOs and stay those of release
+From release 1.1 the base top carries 750 spare cells and 193 tie cells
+(92.22 um2, 1.09% of the top's 86,883 placed cells, fill, taps and macros
+aside) in twenty clusters of the hub (specification, Spare cells; figures
+of run 25 from ``scripts/spare_pool.py``):
+
+=============== ===== ============== ===== ==== ================================================
+Cluster         Clock Place (um)     Cells Ties Beside
+=============== ===== ============== ===== ==== ================================================
+``level0``      clk   594.2, 71.9    80    20   level 0's decision, stash-valid and insert-count
+                                                registers
+``level0cmd0``  clk   568.0, 90.5    19    5    ``command_valid[0]`` of level 0
+``level0cmd1``  clk   605.1, 92.3    19    5    ``command_valid[1]`` of level 0
+``level0prev``  clk   599.8, 135.3   17    5    ``pre_prev_bucket[1:0]`` of level 0
+``level1``      clk   581.8, 119.2   80    20   level 1's decision group
+``level1cmd0``  clk   559.4, 133.1   19    5    ``command_valid[0]`` of level 1
+``level1cmd1``  clk   734.7, 140.4   19    5    ``command_valid[1]`` of level 1
+``level1prev``  clk   583.8, 166.2   17    5    ``pre_prev_bucket[1:0]`` of level 1
+``level2``      clk   517.3, 44.3    80    20   level 2's decision group
+``level2cmd0``  clk   381.0, 12.4    19    5    ``command_valid[0]`` of level 2
+``level2cmd1``  clk   549.2, 49.7    19    5    ``command_valid[1]`` of level 2
+``level2prev``  clk   521.4, 134.6   17    5    ``pre_prev_bucket[1:0]`` of level 2
+``level3``      clk   534.9, 73.6    80    20   level 3's decision group
+``level3cmd0``  clk   545.9, 47.8    19    5    ``command_valid[0]`` of level 3
+``level3cmd1``  clk   566.4, 59.4    19    5    ``command_valid[1]`` of level 3
+``level3prev``  clk   533.0, 137.8   17    5    ``pre_prev_bucket[1:0]`` of level 3
+``config``      clk   503.2, 119.3   84    21   ``snapshot_word[7:0]``, ``clear_counters``
+``ahb``         hclk  385.5, 125.6   46    12   the AHB slave's state, request and address
+                                                registers
+``ingress``     clk   556.2, 97.9    40    10   the ingress unit
+``merge``       clk   571.8, 25.5    40    10   the merge unit
+=============== ===== ============== ===== ==== ================================================
+
+A cluster's place is the mean of its registers; its cells stand on the free
+sites nearest it. Names are ``spare_<cluster>_<master>_<n>``
+(``spare_level2cmd1_and2x2_3``); each input is on a tie net
+``spare_<cluster>_low_<n>`` and each output is open. The 60 spare flops
+(56 on ``clk``, 4 on ``hclk``) are in the base's scan chains and hang on
+the clock trees through one buffer a cluster, ``spare_clock_buffer_<n>``,
+which belongs to the tree, not to the pool; a chip-level scan pattern set
+must be generated on the base netlist that holds them. The partitions carry
+no spare cells: they are frozen for top-level ECOs and stay those of release
 1.0 byte for byte; a partition spare pool would be a later job.
 
-The ECO revision takes 136 of the spares and adds, removes, moves or
-resizes no cell, fill included. The sign-off ``frozen`` check of the ECO
-configuration reads no change in ports, pins, pin order, outline, clock
-tree or ``base_layers`` (in the command's words, the same cells in the same
-places, fill too), with 303 nets routed again (run 24). Seven spare tie
-cells whose every load was taken are left in place unconnected; ``frozen``
-counts them as removed cells (7), and their layers are unchanged. The two
-revisions therefore differ in the routing metals and vias only, and chip
-integration can take the ECO as new metal and via masks on the base's
-other masks. The hand-off folders hold each revision's full GDS; a mask
-shop comparison of the two GDS files by layer is the integration team's
-step and was not run here.
+The ECO revision takes 136 of the spares (level clusters 110, ``config``
+22, ``ahb`` 4) and adds, removes, moves or resizes no cell, fill included.
+The one spare tie whose every load was taken (``spare_level2_low_18``)
+keeps its net with its output alone on it. The sign-off ``frozen`` check of
+the ECO configuration reads no change in ports, pins, pin order, outline,
+clock tree or ``base_layers``, and counts 0 cells added, removed, moved
+or resized, with 313 nets routed again (run 25). ``make layer-diff``
+compares the two GDS files (run 25): the top cell places the same 831,821
+cells in both; 1,458 via placements are only in the base and 3,162 only in
+the ECO revision (``VIA12`` to ``VIA67``); and the top cell's own shapes,
+with its via cells flattened in, differ on M1 to M7 and V1 to V6 only (XOR
+0.3 um2 on M1, the landing pads of changed ``VIA12``; 8.0, 20.5, 31.4,
+34.3, 22.8 and 27.7 um2 on M2 to M7; 0.2 to 0.6 um2 on each via layer),
+with V7, M8, M9 and every cell unchanged. The two revisions therefore
+differ in the masks of M1 to M7 and V1 to V6, and chip integration can take
+the ECO as those masks on the base's others. The
+hand-off folders hold each revision's full GDS.
 
 Supplies
 --------

@@ -736,7 +736,25 @@ the clock pin at SS, and after the top's tree is built, a partition whose
 flops (its clock pin's arrival plus that delay) come after the mean of the
 top's own flops takes its clock from the net above the buffer that drives
 its clock pin alone (record "Run 13: clock trees to the specification's
-targets").
+targets"). A partition whose flops come more than 65 ps before that mean
+gets delay cells (``BUFx2``, at most six) in front of its clock pin, placed
+at the pin and added one at a time, each judged by the timer, until the
+partition stands within 45 ps of the mean; a cell that would take it past
+the mean is taken out again. The stage's figures are placement estimates,
+and the routed wires move a partition 18 to 42 ps later against the mean
+(runs 13 and 24), so a partition between -65 and 0 ps at the tree stage
+lands within the 56 ps when routed. The stage log names each cell it adds.
+
+The top's spare flops (Spare cells) leave the clock net while the tree is
+built, and then hang on it, one buffer for each cluster
+(``spare_clock_buffer_<n>`` on net ``spare_clock_<n>``, the master of the
+leaf it copies), driven by the net that feeds the nearest ungated leaf of
+their clock. Left in the tree, the first pool's 40 spare flops on ``clk``
+made the builder deepen the top's whole register tree from 13 levels to
+16, and the top's flops came 88 ps later against the partitions (run
+record 25). The stage log gives the tree's shape after the tree stage:
+buffers by level, sinks by kind with their depth and arrival, and the
+buffer chains to the earliest and latest flop (``make tree-shape``).
 
 A partition's port registers (the flops that an input port reaches through
 logic, or that reach an output port, the scan chains' first and last flops
@@ -796,11 +814,20 @@ AO22 (with a spare inverter for the select). A spare flop sits on the
 free-running clock, so a register that the RTL clocks through a clock gate
 is built with its enable as an AND-OR loop on that gate's enable net.
 
-The pool stands in eight clusters, one where each part of the top's control
-logic can change. A cluster is placed at the mean place of the registers it
-serves. Every cluster beside a 1.0 ECO place holds at least twice what the
-insert hold used there, counted in the pool's functions (the table's last
-column), and the other three hold a general set. The AHB slave's cluster
+The pool stands in twenty clusters, one where each part of the top's
+control logic can change. A cluster is placed at the mean place of the
+registers it serves. A level controller's registers that a change touches
+stand up to 170 um apart, so each level has four clusters: one beside its
+decision group (the decision, stash-valid and insert-count registers), one
+beside each command-valid register, and one beside the previous-decision
+pair. Every cluster from which the insert hold takes a spare keeps, after
+it, at least as many of each function as it took (AND2x2 and AND2x4 are one
+function, SDFHx1 and SDFHx3 another), so that a second change of the same
+shape finds its cells in the same place. The ECO stage writes the pool by
+cluster and master (pool, used, left) and stops where that rule fails
+(``reports/spare_pool.txt``; seen failing once with half of level 0's
+AOI21x1 removed, ``make eco-pool-fault``). The other clusters hold a
+general set. The AHB slave's cluster
 stands beside its state machine and snapshot address register, in the
 channel west of the hub, and not at the mean of all its registers (the
 configuration and seed data registers are in the hub), since the 1.0 trials
@@ -808,49 +835,82 @@ found the snapshot address bits slow where they had to reach the hub. The
 metal-only ECO decodes the ``STATUS`` address there (Gate-level change),
 so that cluster holds six AND4 cells.
 
-================ ====== ================================================ =====
-Cluster          Clock  Placed at the mean of                            Cells
-================ ====== ================================================ =====
-``level0`` to    clk    the level controller's decision, command,        66
-``level3``              stash-valid and insert-count registers (13)
-``config``       clk    ``snapshot_word[7:0]`` and ``clear_counters``    84
-``ahb``          hclk   the slave's state, request and address           46
-                        registers (19)
-``ingress``      clk    every ``u_ingress`` register                     40
-``merge``        clk    every ``u_merge`` register                       40
-================ ====== ================================================ =====
+==================== ====== ============================================ =====
+Cluster              Clock  Placed at the mean of                        Cells
+==================== ====== ============================================ =====
+``level0`` to        clk    the level controller's ``dec_valid``,        80
+``level3``                  ``dec_victim``, ``dec_write_key``,
+                            ``increment[4]``, ``increment[6]`` and
+                            ``entry_valid[9:6]`` (9)
+``level<n>cmd0``,    clk    ``command_valid[0]``, ``command_valid[1]``   19
+``level<n>cmd1``            (1 each)
+``level<n>prev``     clk    ``pre_prev_bucket[1:0]`` (2)                 17
+``config``           clk    ``snapshot_word[7:0]`` and                   84
+                            ``clear_counters``
+``ahb``              hclk   the slave's state, request and address       46
+                            registers (19)
+``ingress``          clk    every ``u_ingress`` register                 40
+``merge``            clk    every ``u_merge`` register                   40
+==================== ====== ============================================ =====
 
-============ ======================================= =================================
-Master (RVT) Level cluster                           Config / general cluster
-============ ======================================= =================================
-SDFHx1       4                                       8 / 4
-SDFHx3       2                                       \-
-INVx1, INVx2 6, 2                                    6, 2 / 2, 2 (AHB 4, 2)
-BUFx2, BUFx4 2, 2                                    2, 2 / 2, 2
-NAND2x1      6                                       4 / 4
-NOR2x1       4                                       32 / 4
-AND2x2       18                                      4 / 4
-OR2x2        4                                       8 / 4
-AOI21x1      2                                       2 / 2
-OAI21x1      4                                       2 / 2
-AOI22x1      2                                       2 / 2
-AND4x1       4                                       6 / 2 (AHB 6)
-OR4x1        2                                       2 / 2
-AO22x1       2                                       2 / 2
-============ ======================================= =================================
+============ ============== ============ ============= =================================
+Master (RVT) Level decision Command      Previous      Config / general cluster
+============ ============== ============ ============= =================================
+SDFHx1       6              \-           \-            8 / 4
+SDFHx3       4              \-           \-            \-
+INVx1, INVx2 6, 2           2, -         2, -          6, 2 / 2, 2 (AHB 4, 2)
+BUFx2, BUFx4 2, 2           1, -         1, -          2, 2 / 2, 2
+NAND2x1      6              2            2             4 / 4
+NOR2x1       10             2            4             32 / 4
+AND2x2       16             8            4             4 / 4
+OR2x2        8              2            2             8 / 4
+AOI21x1      4              1            1             2 / 2
+OAI21x1      4              1            1             2 / 2
+AOI22x1      2              \-           \-            2 / 2
+AND4x1       4              \-           \-            6 / 2 (AHB 6)
+OR4x1        2              \-           \-            2 / 2
+AO22x1       2              \-           \-            2 / 2
+============ ============== ============ ============= =================================
 
-The whole pool is 474 spare cells and 121 tie cells, 60.55 um2, which is
-0.67% of the top's 89,293 cells (fill, taps and macros aside) and 0.27% of
+The counts of the level clusters were set from the ECO stage's table, not
+from the 1.0 gate count alone: the insert hold takes each spare nearest its
+gate's place, so a cluster serves the gates of its neighbours too. With the
+first counts of these clusters (decision: 4 SDFHx1, 2 SDFHx3, 6 NOR2, 14
+AND2, 6 OR2; command: 2 AND2; previous: 2 NOR2) the rule failed at nine
+places: level 3's decision cluster gave five of its six SDFH, five of its
+six NOR2 and eight of its AND2 to the gates of levels 2 and 3, level 0's
+previous-decision cluster both its NOR2, and five command clusters both
+their AND2. Three more rounds raised the counts to those above (command AND2
+to 4 and then 8, decision OR2 to 8 for level 2, whose OR2 went to the
+``STATUS`` bits beside it), and with them every cluster keeps what it gave
+(run 25).
+
+The whole pool is 750 spare cells and 193 tie cells, 92.22 um2, which is
+1.09% of the top's 86,883 cells (fill, taps and macros aside) and 0.42% of
 the hub's 22,161 um2 (the hub with its two channels, 123.98 um wide). Its
-leakage at TT is 64.0 nW, from the Liberty's state-averaged figures, against
-the block's 369.2 mW of power in the workload, so the pool costs nothing
+leakage at TT is 99.9 nW, from the Liberty's state-averaged figures, against
+the block's 369 mW of power in the workload, so the pool costs nothing
 that the power budget can see. These figures come from
-``scripts/spare_pool.py`` on the base top's database of release 1.1.
+``scripts/spare_pool.py`` on the base top's database of run 25; they leave
+out the eight buffers that hang the spare flops on the clock tree.
+
+Distance. A spare far from the place its gate wants puts a long wire in the
+path: in the review of the first 1.1 pool, command-valid gates on spares 152
+and 169 um from their flops missed setup by 18.0 and 16.3 ps at SS (Design
+review, P2). With the clusters above, every spare that the insert hold took
+stands within 26.4 um of its gate's place, and the worst setup slack through
+a spare is +88.7 ps at SS (``make eco-spare-distance``, routed ECO revision
+with the flow's extraction, run 25; the worst is the ``STATUS`` OR of bit 4,
+whose output runs 86.9 um along the snapshot word's old net). We take 30 um
+as the distance shown safe: a cluster stands at the mean of the registers
+it serves, and a later change whose gates land more than 30 um from every
+cluster with a free spare of their function needs its paths read at SS
+before it is taken.
 
 A spare gate's inputs are tied low, four spare cells to a ``TIELOx1`` beside
-them, and its output is left open. Spare flops take a tied D, are connected
-to ``clk`` (``hclk`` in the AHB cluster) before the clock tree is built, so
-the tree balances them as it does every other sink, and are stitched into
+them, and its output is left open. Spare flops take a tied D, hang on
+``clk`` (``hclk`` in the AHB cluster) through a buffer of their cluster at
+the depth of the flops beside them (Clock structure), and are stitched into
 the nearest chain of their clock, after the nearest flop that already feeds
 another flop's scan input. Spare gates and ties are marked do-not-touch, so
 that no repair step resizes or removes them. Names are
@@ -862,12 +922,15 @@ input (D for a flop) is still on a ``spare_*_low_*`` net. The ECO takes
 the free spare of the wanted master nearest the place the new gate needs,
 moves its inputs from the tie net to the logic, and connects its output.
 A claimed flop keeps its clock and its scan links, so the chains and the
-clock tree are those of the base. A tie whose loads are all claimed gives
-up its net and stays in place with its output open.
+clock tree are those of the base. A tie whose loads are all claimed keeps
+its net, with its output the only pin on it, and loses the net's wires; a
+tie with no connection at all would leave the netlist, which a metal-only
+change may not do.
 
 The pool is placed by ``flow/spares.tcl``, a stage between detailed
 placement and the clock tree, on the free sites nearest each cluster's
-place. No other stage of the base flow changed.
+place. The clock-tree stage hangs the spare flops on the tree (Clock
+structure); no other stage of the base flow changed.
 
 Functional ECO: insert hold
 ---------------------------

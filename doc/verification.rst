@@ -246,6 +246,35 @@ sustained workload never holds (``HELD`` = 0 on all levels at its end), and
 its score trace with ``+revision=eco`` equals the base's, so
 ``tests/cases/workload_scores.txt`` serves both revisions.
 
+ECO layout checks
+-----------------
+
+Beside the sign-off command's ``frozen`` check, the ECO stage and two make
+targets check the metal-only change itself (from run 25):
+
+* The ECO stage stops if any cell differs from the base in master, place or
+  orientation, if more than 150 spares are taken, and, after the gates and
+  again at the end, if a cluster from which it took a spare keeps less of
+  that function than it took (``reports/spare_pool.txt``, specification,
+  Spare cells). ``make eco-pool-fault`` runs the stage on the base with half
+  of level 0's AOI21x1 spares removed (``tests/cases/spare_pool_cut.tcl``)
+  and passes only if the stage stops with the pool table's FAIL line; in
+  run 25 it did: ``FAIL pool gates: level0 AOI21, 2 in the pool, 2 used, 0
+  left (at least 2)``. Run on the routed base of the first 1.1 pool
+  (commit 83ea9bb, rebuilt), the stage stops at nine places, among them
+  both AOI21x1 of every level cluster and all four OR2x2 of level 2's.
+* ``make eco-spare-distance`` lists each spare taken with its distance from
+  its gate's place, the farthest pin it drives and the worst setup slack
+  through it at SS on the routed ECO revision; it fails if it reads no spare
+  or cannot find one. It is a report: the 30 um of the specification is not
+  enforced by it.
+* ``make layer-diff`` compares the two revisions' GDS: the top cell's
+  placements of cells and of via cells, and its own shapes layer by layer.
+  It fails on a file without the top cell (seen on the partition's GDS).
+
+The seven hand-planted ECO faults of run 22 were not simulated again in run
+25, since neither ``eco/rtl.patch`` nor ``eco/verification.patch`` changed.
+
 Known gaps
 ----------
 

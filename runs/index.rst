@@ -428,3 +428,36 @@ clocks. Cell counts leave out taps and fill.
      - 89,293
      - 194,545 (die)
      - :doc:`23-spare-pool`
+   * - 25
+     - pre_bank
+     - rebuilt, byte for byte the partition of 1.0: SIGNOFF PASS (29 checks)
+     - +70.9
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 23,349
+     - 19,261 (die)
+     - :doc:`25-clock-tree`
+   * - 25
+     - lancetfish_pre
+     - base 1.1, spare flops off the tree build, 20 pool clusters: SIGNOFF PASS (29 checks), recorded
+     - +38.2
+     - 0
+     - +14.0 (FF)
+     - 0
+     - 0
+     - 86,883
+     - 194,545 (die)
+     - :doc:`25-clock-tree`
+   * - 25
+     - lancetfish_pre_eco
+     - metal-only insert hold, 136 spares, 0 cells removed: SIGNOFF PASS (30 checks), recorded
+     - +38.3
+     - 0
+     - +14.0 (FF)
+     - 0
+     - 0
+     - 86,883
+     - 194,545 (die)
+     - :doc:`25-clock-tree`

@@ -1,36 +1,36 @@
 name,figure,value
 lancetfish_pre,bench_mpps,297.9
 lancetfish_pre,bench_score_latency_cycles,10
-lancetfish_pre,cell_area_um2,12446.5
+lancetfish_pre,cell_area_um2,12260.8
 lancetfish_pre,core_area_um2,169734
 lancetfish_pre,die_area_um2,194545
 lancetfish_pre,excepted_endpoints,2879
 lancetfish_pre,exceptions,21
-lancetfish_pre,hold_slack_ns,0.013932
+lancetfish_pre,hold_slack_ns,0.013966
 lancetfish_pre,max_delays_ns,13.338
 lancetfish_pre,multicycles,3
 lancetfish_pre,period_ns,1.119
-lancetfish_pre,power_mw,370.293
-lancetfish_pre,setup_slack_ns,0.033225
+lancetfish_pre,power_mw,369.816
+lancetfish_pre,setup_slack_ns,0.038181
 lancetfish_pre,synth_cells,54080
-lancetfish_pre,timed_endpoints,46823
-lancetfish_pre,wire_length_um,1.39309e+06
+lancetfish_pre,timed_endpoints,46855
+lancetfish_pre,wire_length_um,1.40212e+06
 lancetfish_pre_eco,bench_mpps,297.9
 lancetfish_pre_eco,bench_score_latency_cycles,10
-lancetfish_pre_eco,cell_area_um2,12446.5
+lancetfish_pre_eco,cell_area_um2,12260.8
 lancetfish_pre_eco,core_area_um2,169734
 lancetfish_pre_eco,die_area_um2,194545
 lancetfish_pre_eco,excepted_endpoints,2879
 lancetfish_pre_eco,exceptions,21
-lancetfish_pre_eco,hold_slack_ns,0.008836
+lancetfish_pre_eco,hold_slack_ns,0.013976
 lancetfish_pre_eco,max_delays_ns,13.338
 lancetfish_pre_eco,multicycles,3
 lancetfish_pre_eco,period_ns,1.119
-lancetfish_pre_eco,power_mw,370.314
-lancetfish_pre_eco,setup_slack_ns,0.033336
+lancetfish_pre_eco,power_mw,369.831
+lancetfish_pre_eco,setup_slack_ns,0.038324
 lancetfish_pre_eco,synth_cells,54172
-lancetfish_pre_eco,timed_endpoints,46855
-lancetfish_pre_eco,wire_length_um,1.3959e+06
+lancetfish_pre_eco,timed_endpoints,46887
+lancetfish_pre_eco,wire_length_um,1.4052e+06
 pre_bank,bench_mpps,297.9
 pre_bank,bench_score_latency_cycles,10
 pre_bank,cell_area_um2,3447.34

@@ -148,23 +148,24 @@ built. That copy is kept in ``tests/cases``.
 
 In both revisions, the copies and the original constraints give the same
 worst slack to the last digit printed. Release 1.1, ``make handoff`` in
-run 24, each revision's final database (``build/flow/lancetfish_pre`` for
-the base, ``build/eco/flow`` for the ECO revision) with the flow's own
-extraction of that database:
+the release checkout of run 26, each revision's final database
+(``build/flow/lancetfish_pre`` for the base, ``build/eco/flow`` for the ECO
+revision) with the flow's own extraction of that database:
 
 ======== ===== ========= ======== ========= ========
 Revision Mode  Setup, SS Hold, SS Setup, FF Hold, FF
 ======== ===== ========= ======== ========= ========
-base     func  +35.851   +39.292  +139.879  +14.774
-base     shift +3879.149 +39.292  +3920.879 +14.774
-ECO      func  +36.002   +39.292  +139.204  +14.774
-ECO      shift +3878.490 +39.292  +3920.204 +14.774
+base     func  +29.338   +28.307  +135.199  +15.104
+base     shift +3862.374 +28.307  +3916.198 +15.104
+ECO      func  +29.087   +28.158  +135.179  +15.040
+ECO      shift +3862.348 +28.158  +3916.179 +15.040
 ======== ===== ========= ======== ========= ========
 
 The figures are in ps. They come from the check's own sessions, which read
 the flow's SPEF rather than extracting afresh as sign-off does, so they are
-the flow's figures of each database, not the sign-off's (run records 23
-and 24). Release 1.0's rows (run 21, databases of release 1.0) read
+the flow's figures of each database, not the sign-off's (run records 25
+and 26; the first 1.1 pool's rows, run 24, read +35.851 / +14.774 ps for
+the base and +36.002 / +14.774 ps for the ECO revision, func). Release 1.0's rows (run 21, databases of release 1.0) read
 +19.203 / +14.753 ps (base, func) and +19.218 / +13.754 ps (ECO); the
 +4.481 and +6.435 ps that an earlier check gave for the 1.0 ECO came from a
 database that was not kept, and its cause was not looked into.
@@ -232,7 +233,7 @@ Open items
 ----------
 
 Both revisions pass sign-off at every level with the release bars (release
-1.0, run 21). What the chip team should still know:
+1.1, run 26; release 1.0, run 21). What the chip team should still know:
 
 * The flat hold margin above is the thinnest one, and no margin was added
   for it.
@@ -240,13 +241,13 @@ Both revisions pass sign-off at every level with the release bars (release
   is an estimate at SS and FF.
 * All seven faults planted by hand in the ECO logic fail the ECO bench of
   1.1 (run 24); in release 1.0 one survived.
-* Release 1.1 misses the specification's clock target that each
-  partition's flops stand within 56 ps of the mean of the top's own:
-  three partitions stand 60.9 to 65.4 ps before it in both revisions
-  (run 24). The chip sees it only as hold and setup inside the block,
-  which pass; the cause is in run record 24.
-* Release 1.1 has not had its release run (``make signoff
-  SIGNOFF_FLAGS=--release`` from a clean checkout); release 1.0 has.
+* From release 1.1 (run 25) every partition's flops stand within -36.3 to
+  +22.7 ps of the mean of the top's own, against the 56 ps allowed; the
+  first 1.1 pool, with its spare flops inside the tree, missed that target
+  (run record 25 gives the cause and the fix).
+* The spare pool's rule (each cluster keeps what the insert hold took) holds
+  for the insert hold as it is; a later change of another shape should read
+  the ECO stage's pool table first.
 
 Spare pool and metal masks
 --------------------------

@@ -461,3 +461,36 @@ clocks. Cell counts leave out taps and fill.
      - 86,883
      - 194,545 (die)
      - :doc:`25-clock-tree`
+   * - 26
+     - pre_bank
+     - release run from a clean checkout: SIGNOFF PASS (29 checks)
+     - +70.9
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 23,349
+     - 19,261 (die)
+     - :doc:`26-release`
+   * - 26
+     - lancetfish_pre
+     - release run: SIGNOFF PASS (30 checks)
+     - +38.2
+     - 0
+     - +14.0 (FF)
+     - 0
+     - 0
+     - 86,883
+     - 194,545 (die)
+     - :doc:`26-release`
+   * - 26
+     - lancetfish_pre_eco
+     - release run: SIGNOFF PASS (31 checks)
+     - +38.3
+     - 0
+     - +14.0 (FF)
+     - 0
+     - 0
+     - 86,883
+     - 194,545 (die)
+     - :doc:`26-release`

@@ -96,7 +96,7 @@ and run 26 compared them).
 | Mutants caught (sign-off draw) | 26 of 30, 14 of 20 | partition 26 of 30, 17 of 20; top 27 of 30, 16 of 20 | 27 of 30, 16 of 20; none drawn in the new logic |
 | Hand-planted faults in the ECO logic | none | - | 7 of 7 caught (run 24; the RTL and bench patches are unchanged since) |
 | Power, workload, TT | none | 369.8 mW for the whole block, the top with its eight partitions; 43.6 mW a partition | 369.8 mW for the whole block |
-| CI, fresh clone, empty HOME | every step passes | 8 of 8 on commit 72862f4 (16.0 minutes); not run again on the 1.1 commits here | the same run |
+| CI, fresh clone, empty HOME | every step passes | 8 of 8 on commit 410d455 (`.ci/run`, 11.7 minutes with the steps in parallel) | the same run, ECO bench included |
 
 ## State
 
@@ -134,8 +134,6 @@ Open:
 - The 30 um that the specification takes as a safe distance of a spare
   from its gate's place comes from one routed ECO (run 25); `make
   eco-spare-distance` reports it and does not enforce it.
-- CI was not run again on the 1.1 commits here; its last local pass is that
-  of commit 72862f4 (8 of 8).
 - The review's proposal to pack slot 4's field into key SRAM 2 (four SRAMs
   a partition) was not taken.
 - The locked limits hold no SLVT, start-utilization, clock skew or

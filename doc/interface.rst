@@ -143,8 +143,9 @@ AHB-Lite slave
 
 The slave follows AHB-Lite. A transfer is taken in its address phase when
 ``hsel``, ``htrans[1]`` and ``hready`` are high. Reads return a whole word
-whatever ``hsize`` says. A write must be a word (``hsize`` = 2) to a
-writable register.
+whatever ``hsize`` says. ``haddr[1:0]`` are not decoded, so a byte or
+halfword read returns the whole word that holds it. A write must be a word
+(``hsize`` = 2) to a writable register.
 
 An ERROR response takes two cycles (``hresp`` high with ``hreadyout`` low,
 then with ``hreadyout`` high) and is given for:
@@ -199,24 +200,36 @@ not the reinsert of an entry found in a relocation register or the stash.
 ``DROPS`` counts a victim that did not outscore, an entry replaced by a
 victim, an entry that found the stash full, and an entry that failed its
 fourth attempt. ``ABANDONED`` counts every abandoned report of an entry that
-is not being cancelled. A report for an entry that is being cancelled counts
-nothing.
+is not being cancelled. A move is counted by its report's outcome, also for
+an entry that is being cancelled or whose key was evicted again while its
+move was reported: *written* counts in ``RELOCATIONS``, *replaced* in
+``RELOCATIONS`` and ``DROPS``. Any other report for an entry that is being
+cancelled counts nothing.
+
+Bits that a register does not list read 0, and writes to them are ignored.
+``EPOCH_LENGTH`` holds 32 bits and reads back as written, also below 16.
 
 Resets
 ------
 
-``rst_n`` is asynchronous. While it is low and for the clear that follows,
-``pkt_ready`` and ``score_valid`` are low; both are gated by ``rst_n``
-itself, so they fall in the same cycle. The scores themselves may show stale
-values for up to four edges after ``rst_n`` falls, while ``score_valid`` is
-low. The configuration is kept. After
-the clear the engine accepts packets again if ``ENABLE`` is set.
+``rst_n`` is asynchronous. ``rst_n`` must stay low for at least eight
+``clk`` cycles (9 ns), and a shorter pulse is not allowed. While it is low
+and for the clear that follows, ``pkt_ready`` and ``score_valid`` are low;
+both are gated by ``rst_n`` itself, so they fall in the same cycle. The
+scores themselves may show stale values, while ``score_valid`` is low, for
+up to four edges after ``rst_n`` falls, and at power-up until four edges
+after ``rst_n`` is first low. The configuration is kept. After the clear the
+engine accepts packets again if ``ENABLE`` is set.
 
 ``hresetn`` is synchronous to ``hclk``. While it is low the slave answers
 nothing and holds ``hreadyout`` high. It returns every register to its
-reset value, which clears ``ENABLE`` (``pkt_ready`` falls within a few
-``clk`` cycles) and clears the table. Packets already accepted finish and
-send their scores. The first transfer after ``hresetn`` rises is served.
+reset value, which clears ``ENABLE``, stops acceptance (``pkt_ready`` falls
+within a few ``clk`` cycles) and clears the table. Packets already accepted
+finish and send their scores: packets accepted before ``pkt_ready`` falls
+are hashed and weighted with the configuration under which they were
+accepted. A configuration write that ``hresetn`` cuts short may apply to
+packets accepted before ``pkt_ready`` falls, or to none. The first transfer
+after ``hresetn`` rises is served.
 
 ECO revision: insert hold
 -------------------------

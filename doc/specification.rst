@@ -110,10 +110,10 @@ edge's number modulo three says what kind:
 Edge   Access slot    Used by
 ====== ============== ======================================================
 3k     L (lookup)     the read of the packet accepted at edge 3k-3
-3k+1   W (write)      the write of the packet accepted at edge 3k-9, else a
-                      waiting relocation or scrub write
-3k+2   R (relocation) a victim read, else a waiting relocation or scrub
-                      write, else a stash retry read, else a scrub read
+3k+1   W (write)      the write of the packet accepted at edge 3k-9, else the
+                      scrub's read or write, else a waiting relocation write
+3k+2   R (relocation) a victim read, else the scrub's read or write, else a
+                      waiting relocation write, else a stash retry read
 ====== ============== ======================================================
 
 ``pkt_ready`` is high only in the cycle before an edge ``3k``, so the engine
@@ -182,8 +182,16 @@ close the gap.
     lowest of the other slots, which is the reported lowest entry, or the
     second lowest when the lowest is the previous slot.
 
-A relocation or scrub write never lands on a bucket that a lookup has read
-and not yet written (see below), so lookups need no correction for them.
+A relocation write never lands on a bucket that a lookup has read and not
+yet written (see below), so lookups need no correction for it. A scrub write
+may land there: it only restamps slots, which leaves every decayed score as
+it was, or empties slots whose decayed score is already zero. The kept rows
+take it like any other write, and a lookup row captured at the scrub write's
+edge takes the scrub's metadata in place of the read data, so the lookup's
+own write carries the scrub's fields. The lookup is decided from its read
+data, as if it came before the scrub: a slot that the scrub empties after
+the read still counts for it as a valid entry of score zero, which it may
+hit (adding its weight to zero) or take as its victim.
 
 Decision
 ~~~~~~~~
@@ -206,6 +214,8 @@ way 1, else the victim slot of the way whose lowest entry (after correction)
 has the lower decayed score, way 0 on a tie. A victim goes to a free
 relocation register with its decayed score, stamped with the packet's epoch,
 to be moved to its bucket in the other way.
+Equal decayed scores are ordered by slot, lowest first, both for a bucket's
+victim and for a relocation's choice.
 
 The score sent to the policer is the new score in all three cases.
 
@@ -243,7 +253,7 @@ At each write chance, in order, the partition:
 * ends it as *abandoned* if any write since the read changed the chosen slot
   (the kept side row tracks changed slots);
 * otherwise waits for the next chance if the slot is taken by a lookup
-  write, a victim read or an older waiting write, or if a lookup has read the
+  write, a victim read, the scrub or an older waiting write, or if a lookup has read the
   target bucket at an edge ``l`` with ``l < t <= l+7`` (it is in flight);
 * otherwise writes at that edge.
 
@@ -253,8 +263,9 @@ step that is blocked at an edge (bucket in flight) does not hold that edge,
 so a younger step or a retry read may use it. A cancel counts from the edge
 at which it is captured, and a step that has already ended (written, dropped
 or abandoned) ignores it.
-Each read holds a side row from r+1 to at most r+8, and reads come at most
-once a frame, so three side rows always suffice.
+Each relocation read holds a side row from r+1 until its report at r+10,
+and these reads come at most once a frame, so three side rows always
+suffice; the scrub has a row of its own.
 
 Every relocation command gets exactly one report, at r+10: *written* (into
 an empty slot), *replaced* (an entry was dropped), *dropped* (the victim did
@@ -274,21 +285,26 @@ arrives, up to nine cycles later. If a packet evicts the moved key again in
 that window, the key would sit in two registers at once. So when a victim
 takes its register (edge A+8), any other entry that holds the victim's key is
 marked stale, like a cancelled one: it is no longer matched, and its report
-frees it without counting anything. Such an entry can only be a written
-move, since the key was just found in a bucket.
+frees it. Such an entry can only be a written move, since the key was just
+found in a bucket, and its report counts that move like any other:
+*written* adds one to ``RELOCATIONS``, *replaced* one to ``RELOCATIONS``
+and one to ``DROPS``.
 
 Each level has six relocation registers (ids 0 to 5) and a four-entry stash
 (ids 8 to 11). A register holds a victim from its decision until its report,
 which is 16 cycles. Victims come at most once a frame, so six registers are
-always enough. A report frees the register; an *abandoned* report moves the
-entry to the lowest free stash entry with one attempt, or drops it (counted)
-when the stash is full.
+always enough. A report frees its entry at r+12; an *abandoned* report
+moves a register's entry to the lowest free stash entry with one attempt,
+or drops it (counted) when the stash is full. The entry enters the stash at
+r+13, the next phase-0 edge.
 
 In every frame the controller sends at most one relocation command per
 level: this frame's victim if there is one, else a retry of the lowest idle
 stash entry. A retry reads the target bucket again as a new step, in an R
-slot that no victim read or waiting write needs; otherwise it is *refused*
-and the entry stays in the stash unchanged. A retry that is abandoned counts
+slot that no victim read, scrub access or waiting write needs; otherwise it
+is *refused* and the entry stays in the stash unchanged. A waiting write
+also refuses the retry at the R edge after a scrub read at a W edge,
+although that edge grants it no write. A retry that is abandoned counts
 one more attempt, and an entry that fails its fourth attempt is dropped and
 counted. A bucket that a flood keeps busy therefore cannot hold the stash
 full.
@@ -305,24 +321,51 @@ its id beside the write command (captured at A+9). The step cannot have been
 written after the packet's read at A+3, because the packet has the target
 bucket in flight from A+3 to A+10, so the cancel always arrives in time. The
 cancelling entry is no longer matched, and it is freed by its report, whatever
-that report says, without counting a drop.
+that report says. The report counts no drop of the victim and no abandoned
+move. It is never *written* or *replaced*, since the cancel arrives in time.
 
 Scrub
 -----
 
-The 12-bit stamp would alias after 4,096 epochs. At each epoch tick (seen as
-a change of the epoch carried by the lookup commands) a partition marks a
-scrub pending. The scrub reads the next bucket in turn in a free R slot,
-invalidates every valid slot whose decayed score is zero, restamps the others
-with their decayed score, and writes both metadata SRAMs back at one of the
-relocation write chances. A slot with a parity error is written as zero
-rather than restamped, so that fresh parity never covers a corrupt field. For
-the changed-slot masks of other side rows, a scrub write changes only the
-slots whose field it actually alters. A scrub whose bucket is in flight at
-every chance, or whose bucket was written at all since its read, stays
-pending and tries again. With 256 buckets every bucket is visited about every
-256 epochs. A tick that comes while a scrub is still pending is not queued,
-and a clear drops a pending scrub and starts the scrub again at bucket 0.
+The 12-bit stamp would alias after 4,096 epochs, so each partition rewrites
+the metadata of one bucket at every epoch tick, in turn from bucket 0 after
+a clear. A partition takes the tick at the L edge ``t`` whose lookup command
+first carries the new epoch. The scrub then:
+
+1. reads the bucket in the first W or R slot after ``t`` that no lookup
+   write and no victim read takes, ahead of any waiting relocation write or
+   stash retry (edge ``r``). A read at a W edge is captured at the R edge
+   after it, at which no relocation write is granted;
+2. keeps the bucket's metadata fields in a scrub row of its own, which takes
+   them as read at r+1;
+3. at r+2, writes every valid slot whose decayed score is zero as zero, and
+   restamps every other valid slot with its decayed score and the scrub's
+   epoch (that of the last lookup command before its read). A slot with a
+   parity error is written as zero rather than restamped, so that fresh
+   parity never covers a corrupt field;
+4. from r+2 on, replaces in the row the field of every slot that an SRAM
+   write to the bucket changes, so that the row always holds the bucket's
+   metadata with the scrub's fields for the slots that nothing else wrote;
+5. writes both metadata SRAMs from the row in the first W or R slot from
+   r+3 and t+5 on that no lookup write and no victim read takes, again
+   ahead of waiting relocation writes and retries, and moves on to the next
+   bucket. A relocation step reads with the epoch of its packet, and the
+   last step of the old epoch reads at t+5 at the latest. Written earlier,
+   the new stamps would be 4,095 epochs old to that step, and their scores
+   zero.
+
+The scrub waits for no lookup in flight and is never abandoned (see
+Consistency of lookups). For the changed-slot masks of relocation steps, a
+scrub write changes only the slots whose field it actually alters.
+
+A partition's W and R slots of one frame, at edges 3k+1 and 3k+2, serve the
+same packet: its lookup write lands in one way and its victim moves to the
+other, so in each partition at least one of the two is free of both. The
+scrub's read therefore comes at t+1 or t+2 and its write at t+8 at the
+latest, before the next tick (16 cycles at least). Whatever the traffic, every bucket of every partition is rewritten
+once every 256 epochs, so a valid slot is restamped or emptied at most 256
+epochs after it was last written, well before its stamp could alias. A
+clear starts the scrub again at bucket 0.
 
 Clear and flush
 ---------------
@@ -333,11 +376,17 @@ write, the engine clears the table:
 1. acceptance stops (``pkt_ready`` falls) and the controllers send no more
    relocation commands;
 2. the packets in flight finish and send their scores (12 cycles);
-3. every partition drops its side rows and waiting steps, every controller
-   empties its registers, stash and previous decision, and each partition
-   writes every metadata row to zero, one row a cycle (256 cycles);
+3. every partition drops its side rows, waiting steps and scrub, every
+   controller empties its registers, stash and previous decision, and each
+   partition writes every metadata row to zero, one row a cycle (256
+   cycles);
 4. the epoch number and its cycle counter restart at zero, and
    ``pkt_ready`` rises at the next acceptance edge if ``ENABLE`` is set.
+
+After ``hresetn``, acceptance and relocation commands stay stopped while
+``hresetn`` is low, and the 12 cycles of step 2 count from its synchronized
+release. Relocation counts of steps that are still running when a clear
+begins are free.
 
 A seed write is captured in the ``clk`` domain only after step 2, so every
 packet accepted before it is hashed with the old seed, and every packet
@@ -382,11 +431,17 @@ ASAP7 has no scan flop with an asynchronous reset.
 
 ``hresetn`` is released on an ``hclk`` edge by the fabric, so the slave
 takes it as a synchronous input on the AHB budget, without a synchronizer,
-and accepts a transfer in the first cycle after it. The ``clk``-side copy of
-the configuration belongs to the AHB reset domain: it is reset by
-``hresetn`` through a two-flop synchronizer into ``clk``, and kept through
-``rst_n``. The synchronized ``hresetn`` also starts a clear, because the
-reset seeds would otherwise hash a table built with the old ones.
+and accepts a transfer in the first cycle after it. ``hresetn`` passes a
+two-flop synchronizer into ``clk``. The synchronized ``hresetn`` stops
+acceptance at once and starts a clear, because the reset seeds would
+otherwise hash a table built with the old ones. The ``clk``-side copy of the
+configuration belongs to the AHB reset domain and is kept through ``rst_n``.
+It is reset by the synchronized ``hresetn`` delayed by eight more ``clk``
+edges, so that a packet accepted at the edge at which acceptance stops is
+still hashed and weighted at A+1, and hashes its victim's sibling bucket at
+A+8, with the configuration under which it was accepted. A configuration
+write is not taken while that delayed reset is under way; it waits in its
+handshake and is taken after it.
 
 What each reset does alone:
 
@@ -397,16 +452,17 @@ What each reset does alone:
   and a clear runs. The configuration is kept, so the engine restarts with
   the settings that software sees. AHB reads of counters and status end with
   ERROR while the engine is in reset; configuration accesses complete.
-* ``hresetn`` alone: every AHB register returns to its reset value, the
-  ``clk``-side copy follows two ``clk`` cycles later (``ENABLE`` clears, so
-  ``pkt_ready`` falls), and a clear runs. Packets in flight finish normally.
-  Counters are kept.
+* ``hresetn`` alone: every AHB register returns to its reset value,
+  acceptance stops two ``clk`` cycles later (``pkt_ready`` falls), the
+  ``clk``-side copy follows eight ``clk`` edges after that, and a clear runs.
+  Packets in flight finish normally, with the configuration under which they
+  were accepted. Counters are kept.
 
 Both ends of the snapshot handshake are reset by either reset, so neither
 end can wait for a toggle that the other end has forgotten. The
 configuration handshake belongs to the AHB reset domain, so both its ends
-are reset by ``hresetn`` alone (the ``clk`` end through its synchronizer);
-``rst_n`` leaves it running, which is what lets configuration writes
+are reset by ``hresetn`` alone (the ``clk`` end through its synchronizer,
+without the copy's delay); ``rst_n`` leaves it running, which is what lets configuration writes
 complete while the engine is in reset.
 
 Crossings
@@ -441,7 +497,8 @@ Partition
 ~~~~~~~~~
 
 ``pre_bank`` registers its command word, drives its five SRAMs through
-``pre_sram`` wrappers, keeps two lookup rows and three side rows, computes
+``pre_sram`` wrappers, keeps two lookup rows, three side rows for relocation
+steps and the scrub row of metadata fields, computes
 the lookup results and relocation choices, arbitrates the R and W slots,
 runs the scrub and the metadata clear, and registers its result word. Every
 partition input and output is registered inside the partition.
@@ -473,7 +530,8 @@ Sizes
 Item                     Figure    Derivation
 ======================== ========= =============================================
 kept rows per partition  5         2 lookup rows (life A+4 to A+10, one new per
-                                   frame) and 3 side rows (life r+1 to r+8)
+                                   frame) and 3 side rows (life r+1 to r+10)
+scrub row                150 bits  5 metadata fields of 30 (bits 31:30 are zero)
 kept row                 480 bits  5 keys of 64 and 5 metadata fields of 32
 row flops per partition  2,400     5 rows of 480 (unused SRAM bits keep none)
 relocation registers     6         life 16 cycles, one victim a frame
@@ -636,11 +694,14 @@ um.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen again at commit 3664cfa. Commit bc7b404 set ``SLOTS`` to
-5, and the later change only arms the partition's simulation checks after a
-reset of four cycles, outside synthesis, so the netlists are those of
-bc7b404. From then on the outline below is kept, and a functional change is
-made as an ECO on the routed databases.
+The RTL was frozen at commit 3664cfa. The repairs of the scrub, of the
+``hresetn`` reset of the configuration copy and of the counting of stale
+moves (Scrub, Clocks, modes and resets, Relocation registers and stash)
+change it in both revisions, and both were laid out again (run 27). The
+outline below is that of the freeze and is kept: the floorplan settings
+hold the partition's core and the top's AHB and hub widths, so that the
+partition's smaller netlist leaves every pin and partition where it was.
+Other functional changes are made as ECOs on the routed databases.
 
 ============== ============================ ================ ===============
 Level          Die (um)                     Die area (um2)   Start use
@@ -649,10 +710,12 @@ Level          Die (um)                     Die area (um2)   Start use
 top            1,088.42 x 178.74 (6.1:1)    194,545          40.0% of hub
 ============== ============================ ================ ===============
 
-The partition's core is sized as above from its 2,523 um2 of synthesized
-cells. The top's own cells synthesize to 7,637 um2, so the hub is 106.7 um
-wide at 40%, and the strip is 8 x 110.43 + 9 x 8.64 + 106.7 + 16.2 (AHB
-region) + 2 x 2.16 (margins) = 1,088.42 um wide.
+The partition's core was sized as above from its 2,523 um2 of synthesized
+cells at the freeze, and the top's own cells of 7,637 um2 made the hub
+106.7 um wide at 40%, so the strip is 8 x 110.43 + 9 x 8.64 + 106.7 + 16.2
+(AHB region) + 2 x 2.16 (margins) = 1,088.42 um wide. With the repaired
+RTL the partition's cells come to 2,435 um2 (52.4% at the start)
+and the top's to 7,849 um2 (41.1% of the hub; run 27).
 
 Power
 ~~~~~
@@ -765,11 +828,17 @@ first. After detailed routing, a clock ECO measures them on the extracted
 wires and gives every leaf net that drives port registers more than 40 ps
 before the mean one buffer in front of those registers, placed at their
 centre; the changed clock nets alone are routed again. A second round takes
-those still more than 36 ps early, and the routed repair then mends hold
-(record "Run 11: partition clock ECO, both levels again from a fresh clone").
-With the copied clock gates the port registers lie within 19 ps of the mean
-on the flow's extraction, and the ECO finds none to delay (run 13); it stays
-in the flow as the guard of that limit.
+those still more than 36 ps early (record "Run 11: partition clock ECO,
+both levels again from a fresh clone"). With the copied clock gates the port
+registers lie within 24 ps of the mean on the flow's extraction, and these
+two rounds find none to delay (run 27); they stay in the flow as the guard
+of that limit. A last round takes every flop more than 24 ps before the
+mean, which guards the partition's own skew target against a slow branch
+of the tree. It runs once, since the router also moves neighbouring clock
+wires and a second round can widen the spread (run record 27). The routed
+repair then mends hold, with the command inputs taken as arriving 15 ps
+earlier than their constraint: sign-off's extraction put the clock of the
+command registers up to 14 ps later at FF than the flow's.
 
 Scan
 ~~~~

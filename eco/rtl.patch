@@ -38,7 +38,7 @@ diff -ru a/rtl/pre_cfg_clk.sv b/rtl/pre_cfg_clk.sv
  
    output logic                                    enable,
    output logic [31:0]                             epoch_length,
-@@ -131,6 +132,17 @@
+@@ -155,6 +156,17 @@
      end
    end
  
@@ -56,7 +56,7 @@ diff -ru a/rtl/pre_cfg_clk.sv b/rtl/pre_cfg_clk.sv
    // Snapshot for counter, STATUS and EPOCH reads
    logic snapshot_reset_n;
    logic snapshot_request_sync;
-@@ -150,6 +162,7 @@
+@@ -174,6 +186,7 @@
      status = '0;
      status[0] = running;
      status[1] = clearing;

@@ -1,7 +1,9 @@
 // Reference model of Lancetfish-PRE. The bench steps it once per clk edge with what
 // it sampled there. A packet is decided at A+7 from the table as the SRAMs hold it,
 // which equals processing packets whole and in order, while relocation steps, scrubs
-// and reports run at their own edges in each partition and level controller.
+// and reports run at their own edges in each partition and level controller. The one
+// write that a decision does not see is a scrub write from A+4 to A+7, so a decision
+// puts back the slot fields that such a write altered.
 package pre_model_pkg;
   import pre_pkg::*;
 
@@ -74,9 +76,17 @@ package pre_model_pkg;
     bit decided;
   } model_packet_t;
 
+  // Slot field as it was before a scrub write altered it
+  typedef struct {
+    int level;
+    int way;
+    int bucket;
+    int slot;
+    int write_edge;
+    model_slot_t previous;
+  } model_scrubbed_t;
+
   localparam int OUTCOME_NONE = 0;
-  localparam int STEP_RELOCATION = 0;
-  localparam int STEP_SCRUB = 1;
   localparam int ACTION_EMPTY = 0;
   localparam int ACTION_REPLACE = 1;
   localparam int ACTION_DROP = 2;
@@ -86,8 +96,9 @@ package pre_model_pkg;
                                        4'h3, 4'hE, 4'hF, 4'h8, 4'h4, 4'h7, 4'h1, 4'h2};
 
   function automatic logic [7:0] rotate_byte(logic [7:0] b, int k);
-    if (k % 8 == 0) return b;
-    return (b << (k % 8)) | (b >> (8 - k % 8));
+    int r = k & 7;
+    if (r == 0) return b;
+    return (b << r) | (b >> (8 - r));
   endfunction
 
   // Way 1's fold of byte k: rotated left by k, and byte 7 also shifted right by one
@@ -110,8 +121,8 @@ package pre_model_pkg;
   // Contribution of one nibble value at one position to {way 1, way 0} indices
   function automatic logic [15:0] nibble_term(int position, logic [3:0] value);
     logic [7:0] b;
-    b = (position % 2 == 0) ? {4'h0, SBOX[value]} : {SBOX[value], 4'h0};
-    return {way1_byte(b, position / 2), b};
+    b = position[0] ? {SBOX[value], 4'h0} : {4'h0, SBOX[value]};
+    return {way1_byte(b, position >> 1), b};
   endfunction
 
   function automatic logic [SCORE_W-1:0] decay(logic [SCORE_W-1:0] score, logic [EPOCH_W-1:0] stamp,
@@ -153,7 +164,7 @@ package pre_model_pkg;
   function automatic void colliding_keys(logic [63:0] base, int group, logic [63:0] seed0,
                                          logic [63:0] seed1, int mask, int bucket0, int bucket1,
                                          int count, ref logic [63:0] found [$]);
-    int table_a [int];
+    int table_a [65536];
     logic [15:0] target;
     logic [15:0] fixed_sum;
     logic [63:0] probe;
@@ -169,14 +180,15 @@ package pre_model_pkg;
     end
     target = {8'(bucket1), 8'(bucket0)} ^ fixed_sum;
     if (mask == 3) begin
-      for (int a = 0; a < 65536; a++) table_a[int'(half_sum(a, low_position, seed0, seed1))] = a;
+      foreach (table_a[i]) table_a[i] = -1;
+      for (int a = 0; a < 65536; a++) table_a[half_sum(a, low_position, seed0, seed1)] = a;
       for (int b = 0; b < 65536 && found.size() < count; b++) begin
         logic [15:0] need;
         need = target ^ half_sum(b, low_position + 4, seed0, seed1);
-        if (table_a.exists(int'(need))) begin
+        if (table_a[need] >= 0) begin
           logic [63:0] key;
           key = probe;
-          key[4*low_position +: 16] = 16'(table_a[int'(need)]);
+          key[4*low_position +: 16] = 16'(table_a[need]);
           key[4*(low_position+4) +: 16] = 16'(b);
           found.push_back(key);
         end
@@ -213,7 +225,6 @@ package pre_model_pkg;
   endfunction
 
   class pre_step;
-    int kind;
     int level;
     int way;
     int bucket;
@@ -227,7 +238,6 @@ package pre_model_pkg;
     int action;
     int cancel_edge = NEVER;
     logic [SLOTS-1:0] changed = '0;
-    bit row_written;
     bit done;
     int outcome;
   endclass
@@ -255,9 +265,16 @@ package pre_model_pkg;
 
     // partition scrub state
     bit scrub_pending [LEVELS][WAYS];
+    bit scrub_active [LEVELS][WAYS];
+    int scrub_tick [LEVELS][WAYS];
+    int scrub_read_edge [LEVELS][WAYS];
+    logic [EPOCH_W-1:0] scrub_epoch [LEVELS][WAYS];
+    logic [SLOTS-1:0] scrub_overwritten [LEVELS][WAYS];
     int scrub_pointer [LEVELS][WAYS];
-    int scrub_ended [LEVELS][WAYS];
     int written_at [LEVELS][WAYS];
+    int slot_used_at [LEVELS][WAYS];
+    int slot_written [LEVELS][WAYS][BUCKETS][SLOTS];
+    model_scrubbed_t scrubbed [$];
     logic [EPOCH_W-1:0] command_epoch;
 
     // frame and clear state
@@ -309,11 +326,16 @@ package pre_model_pkg;
       for (int l = 0; l < LEVELS; l++) begin
         for (int w = 0; w < WAYS; w++) begin
           for (int b = 0; b < BUCKETS; b++)
-            for (int s = 0; s < SLOTS; s++) sram[l][w][b][s] = '0;
+            for (int s = 0; s < SLOTS; s++) begin
+              sram[l][w][b][s] = '0;
+              slot_written[l][w][b][s] = -1;
+            end
           scrub_pending[l][w] = 0;
+          scrub_active[l][w] = 0;
+          scrub_overwritten[l][w] = '0;
           scrub_pointer[l][w] = 0;
-          scrub_ended[l][w] = -1;
           written_at[l][w] = -1;
+          slot_used_at[l][w] = -1;
         end
         for (int i = 0; i < RELOC_REGS; i++) relocation[l][i] = '{default: 0};
         for (int i = 0; i < STASH_ENTRIES; i++) stash[l][i] = '{default: 0};
@@ -321,6 +343,10 @@ package pre_model_pkg;
       writes.delete();
       commands.delete();
       steps.delete();
+      scrubbed.delete();
+      // Lookup commands carry epoch 0 from the stop of acceptance on, so the first tick after a
+      // clear is that of epoch 1, and it scrubs bucket 0
+      command_epoch = '0;
     endfunction
 
     // rst_n: packets in flight are lost, counters and partitions return to reset
@@ -371,7 +397,7 @@ package pre_model_pkg;
     endfunction
 
     function bit relocation_busy();
-      foreach (steps[i]) if (steps[i].kind == STEP_RELOCATION) return 1;
+      if (steps.size() != 0) return 1;
       if (commands.size() != 0) return 1;
       for (int l = 0; l < LEVELS; l++) begin
         for (int i = 0; i < RELOC_REGS; i++) if (relocation[l][i].used) return 1;
@@ -418,12 +444,13 @@ package pre_model_pkg;
       end
     endfunction
 
-    // hresetn: every register to its reset value; weights may change for packets in flight
-    function void ahb_reset(int edge_number);
+    // hresetn: every register to its reset value. Packets accepted before acceptance stops keep the
+    // weights under which they were accepted, so the reset weights apply from the clear on.
+    function void ahb_reset();
       int reset_weights [WEIGHTS] = '{1, 4, 8, 16};
       foreach (seed_word_next[i]) seed_word_next[i] = '0;
       epoch_length_next = EPOCH_LENGTH_RESET;
-      for (int c = 0; c < WEIGHTS; c++) weight_begin(c, reset_weights[c], edge_number);
+      for (int c = 0; c < WEIGHTS; c++) weight_begin(c, reset_weights[c], NEVER);
     endfunction
 
     function void allowed_weights(int accept, int class_number, ref int values [$]);
@@ -471,10 +498,10 @@ package pre_model_pkg;
           apply_reports(edge_number);
           chances(edge_number);
           reads(edge_number);
-          epoch_tick(edge_number);
         end
-        default: ;
+        default: epoch_tick(edge_number);
       endcase
+      scrub_deadline(edge_number);
       if (ready && valid) accept(edge_number, addr, length);
     endfunction
 
@@ -554,6 +581,7 @@ package pre_model_pkg;
           model_write_t w = writes[i];
           sram[w.level][w.way][w.bucket][w.slot] = '{valid: 1'b1, key: w.key,
                                                      score: SCORE_W'(w.base), stamp: w.stamp};
+          slot_written[w.level][w.way][w.bucket][w.slot] = edge_number;
           mark_written(w.level, w.way, w.bucket, edge_number, SLOTS'(1) << w.slot);
         end
         writes.delete(i);
@@ -561,13 +589,16 @@ package pre_model_pkg;
       end
     endfunction
 
+    // Side rows record the changed slots, and the scrub row takes their fields
     function void mark_written(int level, int way, int bucket, int edge_number, logic [SLOTS-1:0] slots);
       foreach (steps[i]) begin
         if (steps[i].done || steps[i].level != level || steps[i].way != way) continue;
         if (steps[i].bucket != bucket || steps[i].read_edge >= edge_number) continue;
         steps[i].changed |= slots;
-        steps[i].row_written = 1;
       end
+      if (scrub_active[level][way] && scrub_pointer[level][way] == bucket &&
+          scrub_read_edge[level][way] < edge_number)
+        scrub_overwritten[level][way] |= slots;
     endfunction
 
     function bit lookup_writes_at(int level, int way, int edge_number);
@@ -592,29 +623,36 @@ package pre_model_pkg;
       return 0;
     endfunction
 
-    // Write chances r+3, r+5, r+6 and r+8, oldest step first
+    // Write chances r+3, r+5, r+6 and r+8, oldest step first, after the scrub. The R edge that
+    // captures a scrub read of the W edge before it grants no relocation write, and a step that
+    // could have written there still keeps a retry read out of it.
     function void chances(int edge_number);
       for (int l = 0; l < LEVELS; l++) begin
         for (int w = 0; w < WAYS; w++) begin
           bit taken;
+          bit capture;
           taken = lookup_writes_at(l, w, edge_number) || victim_read_at(l, w, edge_number);
+          capture = scrub_active[l][w] && scrub_read_edge[l][w] == edge_number - 1;
+          if (!taken) taken = scrub_access(l, w, edge_number);
           foreach (steps[i]) begin
             pre_step s = steps[i];
             int offset;
             if (s.done || s.level != l || s.way != w) continue;
             offset = edge_number - s.read_edge;
             if (!(offset inside {3, 5, 6, 8})) continue;
-            if (s.kind == STEP_RELOCATION && s.cancel_edge < edge_number) begin
+            if (s.cancel_edge < edge_number) begin
               finish(s, edge_number, OUTCOME_CANCELLED);
-            end else if (s.kind == STEP_RELOCATION && s.changed[s.slot]) begin
+            end else if (s.changed[s.slot]) begin
               finish(s, edge_number, OUTCOME_ABANDONED);
-            end else if (s.kind == STEP_SCRUB && s.row_written) begin
-              finish(s, edge_number, OUTCOME_ABANDONED);
-            end else if (taken || in_flight(l, w, s.bucket, edge_number)) begin
+            end else if (in_flight(l, w, s.bucket, edge_number)) begin
+              if (offset == 8) finish(s, edge_number, OUTCOME_ABANDONED);
+            end else if (taken || capture) begin
+              slot_used_at[l][w] = edge_number;
               if (offset == 8) finish(s, edge_number, OUTCOME_ABANDONED);
             end else begin
               taken = 1;
               written_at[l][w] = edge_number;
+              slot_used_at[l][w] = edge_number;
               step_write(s, edge_number);
             end
           end
@@ -625,41 +663,93 @@ package pre_model_pkg;
     function void finish(pre_step s, int edge_number, int outcome);
       s.done = 1;
       s.outcome = outcome;
-      if (s.kind == STEP_SCRUB) scrub_ended[s.level][s.way] = edge_number;
     endfunction
 
     function void step_write(pre_step s, int edge_number);
-      if (s.kind == STEP_RELOCATION) begin
-        sram[s.level][s.way][s.bucket][s.slot] = '{valid: 1'b1, key: s.key, score: s.score, stamp: s.epoch};
-        mark_written(s.level, s.way, s.bucket, edge_number, SLOTS'(1) << s.slot);
-        finish(s, edge_number, (s.action == ACTION_EMPTY) ? OUTCOME_WRITTEN : OUTCOME_REPLACED);
-      end else begin
-        logic [SLOTS-1:0] altered = '0;
-        for (int i = 0; i < SLOTS; i++) begin
-          model_slot_t slot = sram[s.level][s.way][s.bucket][i];
-          model_slot_t scrubbed;
-          if (!slot.valid) continue;
-          scrubbed = slot;
-          scrubbed.score = decay(slot.score, slot.stamp, s.epoch);
-          scrubbed.stamp = s.epoch;
-          if (scrubbed.score == 0) scrubbed.valid = 1'b0;
-          altered[i] = scrubbed != slot;
-          sram[s.level][s.way][s.bucket][i] = scrubbed;
-        end
-        // a waiting relocation sees only the slots whose field the scrub alters
-        mark_written(s.level, s.way, s.bucket, edge_number, altered);
-        scrub_pending[s.level][s.way] = 0;
-        scrub_pointer[s.level][s.way] = (scrub_pointer[s.level][s.way] + 1) % BUCKETS;
-        finish(s, edge_number, OUTCOME_WRITTEN);
-      end
+      sram[s.level][s.way][s.bucket][s.slot] = '{valid: 1'b1, key: s.key, score: s.score, stamp: s.epoch};
+      slot_written[s.level][s.way][s.bucket][s.slot] = edge_number;
+      mark_written(s.level, s.way, s.bucket, edge_number, SLOTS'(1) << s.slot);
+      finish(s, edge_number, (s.action == ACTION_EMPTY) ? OUTCOME_WRITTEN : OUTCOME_REPLACED);
     endfunction
 
-    // R slot: victim read, else waiting write (done in chances), else retry read, else scrub read
+    // Scrub read or write in a slot that no lookup write and no victim read takes. The write waits
+    // for t+5, the last edge at which a relocation step of the old epoch reads.
+    function bit scrub_access(int level, int way, int edge_number);
+      if (scrub_active[level][way] && edge_number >= scrub_read_edge[level][way] + 3 &&
+          edge_number >= scrub_tick[level][way] + 5) begin
+        scrub_write(level, way, edge_number);
+        return 1;
+      end
+      if (scrub_pending[level][way] && !scrub_active[level][way]) begin
+        scrub_pending[level][way] = 0;
+        scrub_active[level][way] = 1;
+        scrub_read_edge[level][way] = edge_number;
+        scrub_epoch[level][way] = command_epoch;
+        scrub_overwritten[level][way] = '0;
+        slot_used_at[level][way] = edge_number;
+        return 1;
+      end
+      return 0;
+    endfunction
+
+    // Slots that a write changed since the read keep their fields; the others are restamped, or
+    // emptied when their decayed score is zero
+    function void scrub_write(int level, int way, int edge_number);
+      int b = scrub_pointer[level][way];
+      logic [SLOTS-1:0] altered = '0;
+      for (int i = 0; i < scrubbed.size(); i++)
+        if (scrubbed[i].write_edge + 16 < edge_number) begin
+          scrubbed.delete(i);
+          i--;
+        end
+      for (int i = 0; i < SLOTS; i++) begin
+        model_slot_t slot = sram[level][way][b][i];
+        model_slot_t field;
+        if (!slot.valid || scrub_overwritten[level][way][i]) continue;
+        field = slot;
+        field.score = decay(slot.score, slot.stamp, scrub_epoch[level][way]);
+        field.stamp = scrub_epoch[level][way];
+        if (field.score == 0) field.valid = 1'b0;
+        if (field == slot) continue;
+        altered[i] = 1'b1;
+        scrubbed.push_back('{level: level, way: way, bucket: b, slot: i, write_edge: edge_number, previous: slot});
+        sram[level][way][b][i] = field;
+        slot_written[level][way][b][i] = edge_number;
+      end
+      scrub_active[level][way] = 0;
+      // a waiting relocation sees only the slots whose field the scrub alters
+      mark_written(level, way, b, edge_number, altered);
+      written_at[level][way] = edge_number;
+      slot_used_at[level][way] = edge_number;
+      scrub_pointer[level][way] = (b + 1) % BUCKETS;
+    endfunction
+
+    // The compare of a lookup reads the SRAM data of A+3, so a scrub write from A+4 to A+7 is not
+    // seen by its decision; only the kept row and so the lookup's own write carry it
+    function model_slot_t seen_slot(int level, int way, int bucket, int slot, int accept);
+      model_slot_t value = sram[level][way][bucket][slot];
+      foreach (scrubbed[i])
+        if (scrubbed[i].level == level && scrubbed[i].way == way && scrubbed[i].bucket == bucket &&
+            scrubbed[i].slot == slot && scrubbed[i].write_edge inside {[accept + 4 : accept + 7]} &&
+            slot_written[level][way][bucket][slot] == scrubbed[i].write_edge)
+          value = scrubbed[i].previous;
+      return value;
+    endfunction
+
+    function void scrub_deadline(int edge_number);
+      for (int l = 0; l < LEVELS; l++)
+        for (int w = 0; w < WAYS; w++)
+          if ((scrub_pending[l][w] || scrub_active[l][w]) && edge_number > scrub_tick[l][w] + 8)
+            fail($sformatf("model: scrub of level %0d way %0d not written within eight edges of its tick at %0d",
+                           l, w, scrub_tick[l][w]));
+    endfunction
+
+    // R slot: victim read, else retry read if neither the scrub nor a waiting write needs it
     function void reads(int edge_number);
       for (int l = 0; l < LEVELS; l++) begin
         for (int w = 0; w < WAYS; w++) begin
           bit used;
-          used = (written_at[l][w] == edge_number);
+          used = (slot_used_at[l][w] == edge_number);
           for (int i = 0; i < commands.size(); i++) begin
             model_command_t c = commands[i];
             if (c.read_edge != edge_number || c.level != l || c.way != w) continue;
@@ -669,21 +759,12 @@ package pre_model_pkg;
             commands.delete(i);
             i--;
           end
-          if (!used && scrub_pending[l][w] && !scrub_running(l, w) && scrub_ended[l][w] < edge_number)
-            scrub_read(l, w, edge_number);
         end
       end
     endfunction
 
-    function bit scrub_running(int level, int way);
-      foreach (steps[i]) if (steps[i].kind == STEP_SCRUB && !steps[i].done && steps[i].level == level &&
-                             steps[i].way == way) return 1;
-      return 0;
-    endfunction
-
     function void add_report(model_command_t c, int edge_number, int outcome);
       pre_step s = new();
-      s.kind = STEP_RELOCATION;
       s.level = c.level;
       s.way = c.way;
       s.bucket = c.bucket;
@@ -699,7 +780,6 @@ package pre_model_pkg;
       pre_step s = new();
       int lowest = -1;
       logic [SCORE_W-1:0] lowest_score;
-      s.kind = STEP_RELOCATION;
       s.level = c.level;
       s.way = c.way;
       s.bucket = c.bucket;
@@ -735,24 +815,16 @@ package pre_model_pkg;
       steps.push_back(s);
     endfunction
 
-    function void scrub_read(int level, int way, int edge_number);
-      pre_step s = new();
-      s.kind = STEP_SCRUB;
-      s.level = level;
-      s.way = way;
-      s.bucket = scrub_pointer[level][way];
-      s.read_edge = edge_number;
-      s.epoch = command_epoch;
-      s.slot = 0;
-      steps.push_back(s);
-    endfunction
-
-    // The lookup command of frame a reaches the partitions at a+2 with the frame's epoch
+    // A partition takes the tick at the L edge whose lookup command, that of the frame three edges
+    // earlier, first carries the new epoch
     function void epoch_tick(int edge_number);
-      logic [EPOCH_W-1:0] e = epoch_of(edge_number - 2);
+      logic [EPOCH_W-1:0] e = epoch_of(edge_number - 3);
       if (e != command_epoch)
         for (int l = 0; l < LEVELS; l++)
-          for (int w = 0; w < WAYS; w++) scrub_pending[l][w] = 1;
+          for (int w = 0; w < WAYS; w++) begin
+            scrub_pending[l][w] = 1;
+            scrub_tick[l][w] = edge_number;
+          end
       command_epoch = e;
     endfunction
 
@@ -762,10 +834,15 @@ package pre_model_pkg;
         pre_step s = steps[i];
         if (s.read_edge + 12 > edge_number) continue;
         if (!s.done) fail($sformatf("model: step of level %0d way %0d still open at its report", s.level, s.way));
-        if (s.kind == STEP_RELOCATION) report(s);
+        report(s);
         steps.delete(i);
         i--;
       end
+    endfunction
+
+    function void count_move(int level, int outcome);
+      if (outcome == OUTCOME_WRITTEN || outcome == OUTCOME_REPLACED) relocations[level]++;
+      if (outcome == OUTCOME_REPLACED) drops[level]++;
     endfunction
 
     function void report(pre_step s);
@@ -773,8 +850,11 @@ package pre_model_pkg;
       if (s.id < STASH_ID_BASE) begin
         model_entry_t e = relocation[l][s.id];
         relocation[l][s.id].used = 0;
-        // a cancelling entry is freed whatever the report says, and counts nothing
-        if (e.cancelling) return;
+        // a stale or cancelling entry is freed whatever the report says, and counts only a move
+        if (e.cancelling) begin
+          count_move(l, s.outcome);
+          return;
+        end
         case (s.outcome)
           OUTCOME_WRITTEN: relocations[l]++;
           OUTCOME_REPLACED: begin relocations[l]++; drops[l]++; end
@@ -802,6 +882,7 @@ package pre_model_pkg;
         int i = s.id - STASH_ID_BASE;
         stash[l][i].retry_out = 0;
         if (stash[l][i].cancelling) begin
+          count_move(l, s.outcome);
           stash[l][i].used = 0;
           return;
         end
@@ -848,7 +929,7 @@ package pre_model_pkg;
       int base;
       for (int w = WAYS - 1; w >= 0; w--)
         for (int s = 0; s < SLOTS; s++) begin
-          model_slot_t slot = sram[l][w][p.bucket[l][w]][s];
+          model_slot_t slot = seen_slot(l, w, p.bucket[l][w], s, p.accept);
           if (slot.valid && slot.key == key) begin
             if (hit_way >= 0) fail($sformatf("model: key %h of level %0d in both ways", key, l));
             hit_way = w;
@@ -856,7 +937,7 @@ package pre_model_pkg;
           end
         end
       if (hit_way >= 0) begin
-        model_slot_t slot = sram[l][hit_way][p.bucket[l][hit_way]][hit_slot];
+        model_slot_t slot = seen_slot(l, hit_way, p.bucket[l][hit_way], hit_slot, p.accept);
         base = decay(slot.score, slot.stamp, e);
         hits[l]++;
         queue_write(p, l, hit_way, hit_slot, base, edge_number);
@@ -898,7 +979,7 @@ package pre_model_pkg;
           commands[i].cancel_edge = arrival;
       foreach (steps[i])
         if (!steps[i].done && steps[i].level == level && steps[i].way == way && steps[i].id == id &&
-            steps[i].kind == STEP_RELOCATION && steps[i].cancel_edge == NEVER)
+            steps[i].cancel_edge == NEVER)
           steps[i].cancel_edge = arrival;
     endfunction
 
@@ -923,7 +1004,7 @@ package pre_model_pkg;
       for (int w = 0; w < WAYS; w++) begin
         int b = p.bucket[l][w];
         for (int s = 0; s < SLOTS; s++)
-          if (!sram[l][w][b][s].valid) begin
+          if (!seen_slot(l, w, b, s, p.accept).valid) begin
             queue_write(p, l, w, s, base, edge_number);
             return;
           end
@@ -932,7 +1013,8 @@ package pre_model_pkg;
         int b = p.bucket[l][w];
         lowest_slot[w] = -1;
         for (int s = 0; s < SLOTS; s++) begin
-          int d = decay(sram[l][w][b][s].score, sram[l][w][b][s].stamp, p.epoch);
+          model_slot_t slot = seen_slot(l, w, b, s, p.accept);
+          int d = decay(slot.score, slot.stamp, p.epoch);
           if (lowest_slot[w] < 0 || d < lowest_score[w]) begin
             lowest_slot[w] = s;
             lowest_score[w] = d;
@@ -941,7 +1023,7 @@ package pre_model_pkg;
       end
       way = (lowest_score[1] < lowest_score[0]) ? 1 : 0;
       begin
-        model_slot_t old = sram[l][way][p.bucket[l][way]][lowest_slot[way]];
+        model_slot_t old = seen_slot(l, way, p.bucket[l][way], lowest_slot[way], p.accept);
         int free = -1;
         for (int i = 0; i < RELOC_REGS && free < 0; i++) if (!relocation[l][i].used) free = i;
         victims[l]++;

@@ -1,9 +1,9 @@
 // Bank partition: one way of one level, 256 buckets of SLOTS slots held in the key and metadata SRAMs.
 // The registered command word names the access of the next edge, and every read passes the same two
 // stages: parity, key match and decay on the read row, then the choice of the two lowest entries.
-// Lookups, relocation steps and the scrub share those stages. Two lookup rows and three side rows
-// take every SRAM write of their bucket, so a write built from a kept row always carries the newer
-// slots, and side rows record which slots changed since their read.
+// Lookups, relocation steps and the scrub share those stages. Two lookup rows, three side rows and
+// the scrub row take every SRAM write of their bucket, so a write built from a kept row always
+// carries the newer slots, and side rows record which slots changed since their read.
 module pre_bank
   import pre_pkg::*;
 (
@@ -22,6 +22,7 @@ module pre_bank
   localparam int CHANCE_FIRST = 3;
   localparam int CHANCE_LAST = 8;
   localparam int REPORT_AGE = 10;
+  localparam int FIELD_W = META_PARITY_BIT + 1;
 
   typedef logic [BANK_SRAMS-1:0][SRAM_W-1:0] row_t;
 
@@ -130,48 +131,95 @@ module pre_bank
     history_bucket <= {history_bucket[HISTORY-2:0], cmd_q.bucket};
   end
 
-  // Epoch tick and scrub pointer
+  // Epoch tick and scrub state
   logic [EPOCH_W-1:0] last_epoch;
-  logic scrub_pending;
-  logic [BUCKET_W-1:0] scrub_pointer;
-  logic scrub_write_go;
   logic epoch_tick;
+  logic scrub_pending;
+  logic scrub_active;
+  logic scrub_loaded;
+  logic [BUCKET_W-1:0] scrub_pointer;
+  logic [EPOCH_W-1:0] scrub_epoch;
+  logic [2:0] scrub_hold;
+  logic scrub_slot_free;
+  logic scrub_read_go;
+  logic scrub_write_go;
+  logic victim_read_slot;
+  logic [SLOTS-1:0][FIELD_W-1:0] scrub_field;
+  logic [SLOTS-1:0] scrub_changed;
+  logic read_valid;
+  read_kind_t read_kind;
+  logic stage_scrub;
 
   assign epoch_tick = slot_lookup && (cmd_q.epoch != last_epoch);
+  assign victim_read_slot = slot_reloc && victim_read_go;
+
+  // The scrub yields only to lookup writes and victim reads. Those of one frame serve one packet,
+  // whose write and victim are in different ways, so every frame leaves the scrub a slot.
+  assign scrub_slot_free = ((slot_write && !lookup_write_go) || (slot_reloc && !victim_read_go))
+      && !clear_write_go;
+  assign scrub_read_go = scrub_pending && !scrub_active && scrub_slot_free;
+
+  // No scrub write before t+5, the last R edge at which a relocation step of the old epoch
+  // reads. That step would take the new stamps as 4095 epochs old and their scores as zero.
+  assign scrub_write_go = scrub_loaded && scrub_slot_free && (scrub_hold == '0);
 
   always_ff @(posedge clk) begin
     if (!reset_n_q) begin
       last_epoch <= '0;
+    end else if (slot_lookup) begin
+      last_epoch <= cmd_q.epoch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n_q || clear_start) begin
       scrub_pending <= 1'b0;
+      scrub_active <= 1'b0;
+      scrub_loaded <= 1'b0;
       scrub_pointer <= '0;
+      scrub_hold <= '0;
     end else begin
-      if (slot_lookup) begin
-        last_epoch <= cmd_q.epoch;
-      end
-      if (clear_start) begin
-        scrub_pending <= 1'b0;
-        scrub_pointer <= '0;
-      end else if (scrub_write_go) begin
-        scrub_pending <= 1'b0;
-        scrub_pointer <= scrub_pointer + 1'b1;
-      end else if (epoch_tick) begin
+      if (epoch_tick) begin
         scrub_pending <= 1'b1;
+      end else if (scrub_read_go) begin
+        scrub_pending <= 1'b0;
       end
+      if (epoch_tick) begin
+        scrub_hold <= 3'd4;
+      end else if (scrub_hold != '0) begin
+        scrub_hold <= scrub_hold - 1'b1;
+      end
+      if (scrub_read_go) begin
+        scrub_active <= 1'b1;
+      end else if (scrub_write_go) begin
+        scrub_active <= 1'b0;
+      end
+      if (stage_scrub) begin
+        scrub_loaded <= 1'b1;
+      end else if (scrub_write_go) begin
+        scrub_loaded <= 1'b0;
+      end
+      if (scrub_write_go) begin
+        scrub_pointer <= scrub_pointer + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scrub_read_go) begin
+      scrub_epoch <= last_epoch;
     end
   end
 
   // Side row state
   logic [SIDE_ROWS-1:0] side_busy;
-  logic [SIDE_ROWS-1:0] side_scrub;
   logic [SIDE_ROWS-1:0] side_done;
   logic [SIDE_ROWS-1:0] side_pending;
   logic [SIDE_ROWS-1:0] side_replace;
   logic [SIDE_ROWS-1:0] side_cancelled;
-  logic [SIDE_ROWS-1:0] side_touched;
   logic [SIDE_ROWS-1:0][AGE_W-1:0] side_age;
   logic [SIDE_ROWS-1:0][2:0] side_outcome;
   logic [SIDE_ROWS-1:0][SLOTS-1:0] side_changed;
-  logic [SIDE_ROWS-1:0][SLOTS-1:0] side_scrub_changed;
   logic [SIDE_ROWS-1:0][SLOT_IDX_W-1:0] side_slot;
   logic [SIDE_ROWS-1:0][BUCKET_W-1:0] side_bucket;
   logic [SIDE_ROWS-1:0][EPOCH_W-1:0] side_epoch;
@@ -211,16 +259,17 @@ module pre_bank
   logic [SIDE_ROWS-1:0] side_release;
   logic slot_taken;
 
-  assign slot_taken = (slot_reloc && victim_read_go) || (slot_write && lookup_write_go) || clear_write_go;
+  // A scrub read at a W edge is captured at the R edge after it, which takes no relocation write
+  assign slot_taken = victim_read_slot || (slot_write && lookup_write_go) || clear_write_go
+      || scrub_read_go || scrub_write_go || (read_valid && read_kind == READ_SCRUB);
 
   always_comb begin
     for (int i = 0; i < SIDE_ROWS; i++) begin
       side_age_next[i] = side_age[i] + 1'b1;
       side_chance[i] = side_busy[i] && side_pending[i] && !side_done[i] && !slot_lookup
           && (side_age_next[i] >= AGE_W'(CHANCE_FIRST)) && (side_age_next[i] <= AGE_W'(CHANCE_LAST));
-      side_cancel[i] = !side_scrub[i]
-          && (side_cancelled[i] || (cancel_go && (cmd_q.cancel_id == side_id[i])));
-      side_abandon[i] = side_scrub[i] ? side_touched[i] : side_changed[i][side_slot[i]];
+      side_cancel[i] = side_cancelled[i] || (cancel_go && (cmd_q.cancel_id == side_id[i]));
+      side_abandon[i] = side_changed[i][side_slot[i]];
       side_eligible[i] = side_chance[i] && !side_cancel[i] && !side_abandon[i]
           && !side_in_flight[i];
     end
@@ -249,32 +298,24 @@ module pre_bank
       end else begin
         side_end_outcome[i] = OUTCOME_ABANDONED;
       end
-      side_report[i] = side_busy[i] && !side_scrub[i] && (side_age_next[i] == AGE_W'(REPORT_AGE));
-      side_release[i] = side_report[i] || (side_scrub[i] && side_end[i]);
+      side_report[i] = side_busy[i] && (side_age_next[i] == AGE_W'(REPORT_AGE));
+      side_release[i] = side_report[i];
     end
   end
 
-  assign scrub_write_go = |(side_grant & side_scrub);
-
-  // Reads of the relocation slot: victim, then waiting write, then retry, then scrub
+  // Reads of the relocation slot: victim, then the scrub, then waiting write, then retry
   logic retry_read_go;
-  logic scrub_read_go;
-  logic scrub_running;
   logic read_go;
   logic [BUCKET_W-1:0] read_address;
 
-  assign scrub_running = |(side_busy & side_scrub);
-  assign retry_read_go = retry_command && !(|side_eligible) && !clear_write_go;
-  assign scrub_read_go = slot_reloc && !cmd_q.valid && !(|side_eligible) && scrub_pending
-      && !scrub_running && !clear_write_go;
+  assign retry_read_go = retry_command && !(|side_eligible) && !scrub_read_go && !scrub_write_go
+      && !clear_write_go;
   assign read_go = lookup_read_go || victim_read_go || retry_read_go || scrub_read_go;
   assign read_address = scrub_read_go ? scrub_pointer : cmd_q.bucket;
 
   // Read tag, registered at the read edge
-  logic read_valid;
   logic read_step;
   logic read_refused;
-  read_kind_t read_kind;
   logic read_lookup_row;
   logic [BUCKET_W-1:0] read_bucket;
   logic [EPOCH_W-1:0] read_epoch;
@@ -321,11 +362,13 @@ module pre_bank
   row_t write_data;
 
   logic [BANK_SRAMS-1:0] clear_enable;
+  logic [BANK_SRAMS-1:0] scrub_write_enable;
   logic [BANK_SRAMS-1:0] lookup_write_enable;
   logic [SIDE_ROWS-1:0][BANK_SRAMS-1:0] side_write_enable;
   logic [SIDE_W-1:0] grant_index;
 
   assign clear_enable = clear_write_go ? meta_chunks() : '0;
+  assign scrub_write_enable = scrub_write_go ? meta_chunks() : '0;
 
   always_comb begin
     lookup_write_enable = '0;
@@ -339,16 +382,12 @@ module pre_bank
       side_write_enable[i] = '0;
       if (side_grant[i]) begin
         grant_index = SIDE_W'(i);
-        if (side_scrub[i]) begin
-          side_write_enable[i] = meta_chunks();
-        end else begin
-          side_write_enable[i][KEY_SRAMS + int'(side_slot[i]) / METAS_PER_SRAM] = 1'b1;
-          side_write_enable[i][int'(side_slot[i]) / KEYS_PER_SRAM] = 1'b1;
-        end
+        side_write_enable[i][KEY_SRAMS + int'(side_slot[i]) / METAS_PER_SRAM] = 1'b1;
+        side_write_enable[i][int'(side_slot[i]) / KEYS_PER_SRAM] = 1'b1;
       end
     end
 
-    write_enable = clear_enable | lookup_write_enable;
+    write_enable = clear_enable | scrub_write_enable | lookup_write_enable;
     for (int i = 0; i < SIDE_ROWS; i++) begin
       write_enable |= side_write_enable[i];
     end
@@ -383,19 +422,14 @@ module pre_bank
   // Lookup write data stands apart because it also feeds the capture merge
   row_t lookup_write_data;
   row_t step_write_data;
+  row_t scrub_write_data;
 
   assign lookup_write_data = replace_slot(lookup_row[!lookup_row_sel], cmd_q.slot, cmd_q.write_key,
                                           cmd_q.key, cmd_q.score, cmd_q.stamp);
 
-  always_comb begin
-    if (side_scrub[grant_index]) begin
-      step_write_data = side_row[grant_index];
-    end else begin
-      step_write_data = replace_slot(side_row[grant_index], side_slot[grant_index], 1'b1,
-                                     side_victim_key[grant_index], side_victim_score[grant_index],
-                                     side_epoch[grant_index]);
-    end
-  end
+  assign step_write_data = replace_slot(side_row[grant_index], side_slot[grant_index], 1'b1,
+                                        side_victim_key[grant_index], side_victim_score[grant_index],
+                                        side_epoch[grant_index]);
 
   always_comb begin
     write_changed = '0;
@@ -407,14 +441,14 @@ module pre_bank
       write_bucket = cmd_q.bucket;
       write_data = lookup_write_data;
       write_changed[cmd_q.slot] = 1'b1;
+    end else if (scrub_write_go) begin
+      write_bucket = scrub_pointer;
+      write_data = scrub_write_data;
+      write_changed = scrub_changed;
     end else begin
       write_bucket = side_bucket[grant_index];
       write_data = step_write_data;
-      if (side_scrub[grant_index]) begin
-        write_changed = side_scrub_changed[grant_index];
-      end else begin
-        write_changed[side_slot[grant_index]] = 1'b1;
-      end
+      write_changed[side_slot[grant_index]] = 1'b1;
     end
   end
 
@@ -437,18 +471,26 @@ module pre_bank
     assign sram_read_data[m] = read_word & column_mask(m);
   end
 
-  // Row captured after a read, with the write of the same edge applied. Only a lookup write can
-  // land on a captured row: relocation and scrub writes to a bucket just read by a lookup are held
-  // back by the in-flight rule, and side rows are captured at lookup edges, where nothing is written.
+  // Row captured after a read, with the write of the same edge applied. Only lookup and scrub
+  // writes can land on a captured row: relocation writes to a bucket just read by a lookup are
+  // held back by the in-flight rule, side rows are captured at L edges, where nothing is written,
+  // and the scrub row at L edges or at R edges that take no write.
   row_t capture_data;
   logic capture_merge;
+  logic capture_scrub_merge;
 
   assign capture_merge = lookup_write_go && (cmd_q.bucket == read_bucket);
+  assign capture_scrub_merge = scrub_write_go && (scrub_pointer == read_bucket);
 
   always_comb begin
     for (int c = 0; c < BANK_SRAMS; c++) begin
-      capture_data[c] = (capture_merge && lookup_write_enable[c]) ? lookup_write_data[c]
-          : sram_read_data[c];
+      if (capture_merge && lookup_write_enable[c]) begin
+        capture_data[c] = lookup_write_data[c];
+      end else if (capture_scrub_merge && scrub_write_enable[c]) begin
+        capture_data[c] = scrub_write_data[c];
+      end else begin
+        capture_data[c] = sram_read_data[c];
+      end
     end
   end
 
@@ -461,7 +503,8 @@ module pre_bank
   logic [SCORE_W-1:0] victim_decayed;
 
   // The compare takes the written slot from the command, not from the merged row, to keep the
-  // write data's parity off the path. The other slots of a merged chunk equal the read data.
+  // write data's parity off the path. The other slots of a merged chunk equal the read data, and
+  // a scrub write leaves every decayed score as it was.
   for (genvar s = 0; s < SLOTS; s++) begin : g_compare
     logic written;
     logic [KEY_W-1:0] key;
@@ -511,7 +554,7 @@ module pre_bank
   logic [SIDE_W-1:0] alloc_index;
 
   assign capture_lookup = read_valid && (read_kind == READ_LOOKUP);
-  assign capture_side = read_valid && (read_kind != READ_LOOKUP);
+  assign capture_side = read_valid && (read_kind == READ_RELOC);
   assign side_free = ~side_busy | side_release;
   assign side_alloc = read_step || capture_side;
 
@@ -526,7 +569,6 @@ module pre_bank
 
   logic stage_lookup;
   logic stage_reloc;
-  logic stage_scrub;
   logic stage_lookup_row;
   logic [SIDE_W-1:0] stage_side;
   logic [SLOTS-1:0] stage_match;
@@ -542,8 +584,8 @@ module pre_bank
       stage_scrub <= 1'b0;
     end else begin
       stage_lookup <= capture_lookup;
-      stage_reloc <= capture_side && (read_kind == READ_RELOC);
-      stage_scrub <= capture_side && (read_kind == READ_SCRUB);
+      stage_reloc <= capture_side;
+      stage_scrub <= read_valid && (read_kind == READ_SCRUB);
     end
   end
 
@@ -594,26 +636,47 @@ module pre_bank
     end
   end
 
-  // Scrubbed metadata of the side row just captured
-  row_t scrub_data;
-  logic [SLOTS-1:0] scrub_changed;
+  // Scrub row: the fields as read, then restamped, then updated by every write to the bucket
+  logic [SLOTS-1:0][FIELD_W-1:0] scrub_restamped;
+  logic [SLOTS-1:0] scrub_merge;
+  logic scrub_capture;
+
+  assign scrub_capture = read_valid && (read_kind == READ_SCRUB);
 
   always_comb begin
-    logic [EPOCH_W-1:0] epoch;
-    epoch = side_epoch[stage_side];
-    scrub_data = side_row[stage_side];
     for (int s = 0; s < SLOTS; s++) begin
-      logic [META_FIELD_W-1:0] field;
-      field = '0;
+      scrub_restamped[s] = '0;
       if (!stage_empty[s] && (stage_decayed[s] != '0)) begin
-        field[META_SCORE_LSB +: SCORE_W] = stage_decayed[s];
-        field[META_STAMP_LSB +: EPOCH_W] = epoch;
-        field[META_VALID_BIT] = 1'b1;
-        field[META_PARITY_BIT] = stage_key_parity[s] ^ (^{stage_decayed[s], epoch, 1'b1});
+        scrub_restamped[s][META_SCORE_LSB +: SCORE_W] = stage_decayed[s];
+        scrub_restamped[s][META_STAMP_LSB +: EPOCH_W] = scrub_epoch;
+        scrub_restamped[s][META_VALID_BIT] = 1'b1;
+        scrub_restamped[s][META_PARITY_BIT] = stage_key_parity[s]
+            ^ (^{stage_decayed[s], scrub_epoch, 1'b1});
       end
-      scrub_changed[s] = field != slot_meta(side_row[stage_side], s);
-      scrub_data[KEY_SRAMS + s / METAS_PER_SRAM][META_FIELD_W * (s % METAS_PER_SRAM) +: META_FIELD_W]
-          = field;
+      scrub_merge[s] = scrub_active && !scrub_write_go && write_go && (write_bucket == scrub_pointer)
+          && write_changed[s];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (scrub_capture) begin
+        scrub_field[s] <= slot_meta(capture_data, s)[FIELD_W-1:0];
+      end else if (scrub_merge[s]) begin
+        scrub_field[s] <= slot_meta(write_data, s)[FIELD_W-1:0];
+        scrub_changed[s] <= 1'b0;
+      end else if (stage_scrub) begin
+        scrub_field[s] <= scrub_restamped[s];
+        scrub_changed[s] <= scrub_restamped[s] != scrub_field[s];
+      end
+    end
+  end
+
+  always_comb begin
+    scrub_write_data = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      scrub_write_data[KEY_SRAMS + s / METAS_PER_SRAM][META_FIELD_W * (s % METAS_PER_SRAM) +: FIELD_W]
+          = scrub_field[s];
     end
   end
 
@@ -621,16 +684,13 @@ module pre_bank
   always_ff @(posedge clk) begin
     if (!reset_n_q || clear_start) begin
       side_busy <= '0;
-      side_scrub <= '0;
       side_done <= '0;
       side_pending <= '0;
       side_replace <= '0;
       side_cancelled <= '0;
-      side_touched <= '0;
       side_age <= '0;
       side_outcome <= '0;
       side_changed <= '0;
-      side_scrub_changed <= '0;
       side_slot <= '0;
       side_id <= '0;
     end else begin
@@ -641,7 +701,6 @@ module pre_bank
           end
           if (write_go && !side_done[i] && (write_bucket == side_bucket[i])) begin
             side_changed[i] <= side_changed[i] | write_changed;
-            side_touched[i] <= 1'b1;
           end
           if (!side_done[i] && cancel_go && (cmd_q.cancel_id == side_id[i])) begin
             side_cancelled[i] <= 1'b1;
@@ -657,7 +716,7 @@ module pre_bank
         end
       end
 
-      // Choice of a relocation step, scrubbed row of a scrub step
+      // Choice of a relocation step
       if (stage_reloc) begin
         if (empty_found) begin
           side_pending[stage_side] <= 1'b1;
@@ -672,19 +731,12 @@ module pre_bank
           side_outcome[stage_side] <= OUTCOME_DROPPED;
         end
       end
-      if (stage_scrub) begin
-        side_pending[stage_side] <= 1'b1;
-        side_scrub_changed[stage_side] <= scrub_changed;
-      end
-
       if (side_alloc) begin
         side_busy[alloc_index] <= 1'b1;
-        side_scrub[alloc_index] <= read_kind == READ_SCRUB;
         side_done[alloc_index] <= read_refused;
         side_pending[alloc_index] <= 1'b0;
         side_replace[alloc_index] <= 1'b0;
         side_cancelled[alloc_index] <= 1'b0;
-        side_touched[alloc_index] <= 1'b0;
         side_age[alloc_index] <= AGE_W'(1);
         side_outcome[alloc_index] <= OUTCOME_REFUSED;
         side_changed[alloc_index] <= '0;
@@ -743,11 +795,9 @@ module pre_bank
   for (genvar i = 0; i < SIDE_ROWS; i++) begin : g_side_row
     logic capture;
     logic [BANK_SRAMS-1:0] merge;
-    logic [BANK_SRAMS-1:0] load;
 
     assign capture = capture_side && (alloc_index == SIDE_W'(i));
     assign merge = (side_busy[i] && !side_done[i] && (side_bucket[i] == write_bucket)) ? write_enable : '0;
-    assign load = (stage_scrub && (stage_side == SIDE_W'(i))) ? meta_chunks() : '0;
 
     pre_bank_row u_row (
       .clk(clk),
@@ -756,8 +806,8 @@ module pre_bank
       .capture_data(capture_data),
       .merge_enable(merge),
       .merge_data(write_data),
-      .load_enable(load),
-      .load_data(scrub_data),
+      .load_enable('0),
+      .load_data('0),
       .row_data(side_row[i])
     );
   end
@@ -831,6 +881,21 @@ module pre_bank
     end
   end
 
+  // Edges since the last epoch tick. The scrub of a tick must be written by t+8 when the
+  // scrub was idle at the tick and the tick before came an epoch earlier; ticks closer than
+  // that come only from the epoch's restart at a clear.
+  int tick_age = 1000;
+  logic scrub_bounded = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (epoch_tick) begin
+      tick_age <= 0;
+      scrub_bounded <= (tick_age >= MIN_EPOCH_LENGTH - 1) && !scrub_pending && !scrub_active;
+    end else begin
+      tick_age <= tick_age + 1;
+    end
+  end
+
   // Checks
   always_ff @(posedge clk) begin
     if (checks_armed && reset_n_q) begin
@@ -846,8 +911,12 @@ module pre_bank
         else $error("two accesses to SRAM %0d in one cycle", m);
       end
       if (read_valid && !lookup_write_go && write_go) begin
-        assert (write_bucket != read_bucket)
+        assert ((scrub_write_go && read_kind == READ_LOOKUP) || (write_bucket != read_bucket))
         else $error("relocation or scrub write meets the capture of its bucket");
+      end
+      if (scrub_bounded && (scrub_pending || scrub_active)) begin
+        assert (tick_age < 8)
+        else $error("scrub not written back within eight edges of its tick");
       end
       if (side_alloc) begin
         assert (|side_free)

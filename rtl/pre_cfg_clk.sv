@@ -55,11 +55,37 @@ module pre_cfg_clk
   assign config_pending = config_request_sync != config_acknowledge;
   assign config_seed = config_index >= 5'(SEED_BASE);
 
+  // The copy resets eight edges after hresetn stops acceptance. A packet accepted at that edge is
+  // still hashed and weighted at A+1, and hashes its victim's sibling bucket at A+8, with the
+  // configuration under which it was accepted. Writes wait in the handshake until the copy is reset.
+  localparam int COPY_RESET_DELAY = 8;
+
+  logic [COPY_RESET_DELAY-1:0] copy_reset_line;
+  logic copy_reset_n;
+  logic config_take;
+  logic config_done;
+
+  always_ff @(posedge clk) begin
+    copy_reset_line <= {copy_reset_line[COPY_RESET_DELAY-2:0], hreset_n};
+  end
+
+  assign copy_reset_n = copy_reset_line[COPY_RESET_DELAY-1];
+  assign config_take = hreset_n && (&copy_reset_line) && config_pending;
+
   // A seed is taken only once the engine has drained, so no packet in flight
   // sees it; the engine then clears the table.
+  assign config_done = config_take && (!config_seed || (seed_wait && (drained || !rst_n)));
+
   always_ff @(posedge clk) begin
     if (!hreset_n) begin
       config_acknowledge <= 1'b0;
+    end else if (config_done) begin
+      config_acknowledge <= config_request_sync;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!copy_reset_n) begin
       enable <= 1'b0;
       epoch_length <= EPOCH_LENGTH_RESET;
       weight <= {16'd16, 16'd8, 16'd4, 16'd1};
@@ -70,9 +96,8 @@ module pre_cfg_clk
     end else begin
       flush_pulse <= 1'b0;
       clear_counters <= 1'b0;
-      if (config_pending) begin
+      if (config_take) begin
         if (!config_seed) begin
-          config_acknowledge <= config_request_sync;
           if (config_index == 5'd0) begin
             enable <= config_word[0];
             flush_pulse <= config_word[1];
@@ -88,7 +113,6 @@ module pre_cfg_clk
         end else if (drained || !rst_n) begin
           seed_wait <= 1'b0;
           seed_word[4'(config_index - 5'(SEED_BASE))] <= config_word;
-          config_acknowledge <= config_request_sync;
         end
       end
     end

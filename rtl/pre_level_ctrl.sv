@@ -701,7 +701,8 @@ module pre_level_ctrl
     end
   end
 
-  // Counter increments, one cycle after the event
+  // Counter increments, one cycle after the event. A written move counts whatever its entry's
+  // state, since a stale entry is a move that was written before its key was evicted again.
   logic [7:0][1:0] increment_next;
   logic report_move;
 
@@ -719,13 +720,18 @@ module pre_level_ctrl
       increment_next[COUNT_PARITY] = 2'(result[0].parity_error && result[0].kind == RES_LOOKUP)
           + 2'(result[1].parity_error && result[1].kind == RES_LOOKUP);
     end
-    if (report_move) begin
+    if (apply_report) begin
       case (report_outcome)
         OUTCOME_WRITTEN: increment_next[COUNT_RELOCATIONS] = 2'd1;
         OUTCOME_REPLACED: begin
           increment_next[COUNT_RELOCATIONS] = 2'd1;
           increment_next[COUNT_DROPS] = 2'd1;
         end
+        default: ;
+      endcase
+    end
+    if (report_move) begin
+      case (report_outcome)
         OUTCOME_DROPPED: increment_next[COUNT_DROPS] = 2'd1;
         OUTCOME_ABANDONED: begin
           increment_next[COUNT_ABANDONED] = 2'd1;

@@ -678,6 +678,45 @@ module lancetfish_pre_tb;
     expect_true("victims in the full bucket pair", model.victims[0] > 0);
     expect_true("hits in relocation registers", model.stash_hits[0] >= 15);
     check_counters();
+    scrub_under_flood();
+  endtask
+
+  // A flood of one prefix reads and writes its bucket every frame, and every partition's scrub must
+  // still visit every bucket once in 256 epochs. With epochs of 16 cycles, four keys of score 65535
+  // in buckets from 64 up in all eight partitions wait 4,098 epochs behind a flood whose level-0
+  // way-0 bucket is 0, where the scrub pointer starts. Emptied by the scrub, they miss again;
+  // left in place, their stamps would alias to two epochs old.
+  task automatic scrub_under_flood();
+    logic [63:0] flood [$];
+    logic [63:0] quiet [$];
+    int flood_frames = 4098 * 16 / 3;
+    for (int i = 0; i < SEED_WORDS; i++) ahb_write(SEED + 12'(4 * i), random_word());
+    ahb_write(EPOCH_LENGTH, 16);
+    ahb_write(WEIGHT + 12, 65535);
+    ahb_write(CTRL, 32'h3);
+    wait_engine();
+    while (quiet.size() < 4) begin
+      logic [63:0] candidate = {16'h2001, 16'(random_word()), random_word()};
+      bit high = 1;
+      for (int l = 0; l < LEVELS; l++)
+        for (int w = 0; w < WAYS; w++)
+          if (hash_index(level_key({candidate, 64'h0}, l), model.seed[l][w], w) < 64) high = 0;
+      if (high) quiet.push_back(candidate);
+    end
+    colliding_keys({16'h2001, 16'h0f10, 32'h0}, 1, model.seed[0][0], model.seed[0][1], 1, 0, 0, 1, flood);
+    expect_equal("keys found for the flood", flood.size(), 1);
+    expect_equal("level-0 way-0 bucket of the flood", hash_index(flood[0], model.seed[0][0], 0), 0);
+    foreach (quiet[i]) send(address_of(quiet[i]), 1500);
+    for (int i = 0; i < flood_frames; i++) send(address_of(flood[0]), 64);
+    wait_idle(2 * 3 * flood_frames);
+    foreach (quiet[i]) begin
+      send(address_of(quiet[i]), 64);
+      wait_idle();
+      for (int l = 0; l < LEVELS; l++)
+        expect_equal($sformatf("level-%0d score of quiet key %0d after the flood", l, i), last_score[l], 1);
+    end
+    check_counters();
+    ahb_write(WEIGHT + 12, 16);
   endtask
 
   // Scenario keys are found in nibbles 8 to 15 and keep their low 32 bits zero. Every level then
@@ -970,14 +1009,15 @@ module lancetfish_pre_tb;
 
   // A key evicted again while the report of its written move is still on its way. The key K sits at
   // weight 4 in way-0 bucket home, beside weight-16 entries, and its sibling is way-1 bucket away,
-  // which has one empty slot among weight-16 entries. The first packet (weight 1) evicts K, and K is
-  // written into away at A+14. Fillers into empty buckets keep the frame count, and the packet
-  // accepted later_frames frames after the first evicts K from away again, so K takes a second
-  // register while the first still holds it and the first one must be marked stale. At four frames
-  // the marking comes at A+20 and K returns in the next frame, so it must match the new register
-  // alone. At five frames the marking meets the report of the first register.
+  // which has one empty slot among weight-16 entries, or with replacing a weight-1 entry there. The
+  // first packet (weight 1) evicts K, and K is written into away at A+14. Fillers into empty buckets
+  // keep the frame count, and the packet accepted later_frames frames after the first evicts K from
+  // away again, so K takes a second register while the first still holds it and the first one must
+  // be marked stale. At four frames the marking comes at A+20 and K returns in the next frame, so it
+  // must match the new register alone. At five frames the marking meets the report of the first
+  // register. The stale register's report still counts its move, and a replaced entry's drop.
   task automatic evicted_again(int home, int away, int full_way0, int full_way1, int filler_base,
-                               int later_frames);
+                               int later_frames, bit replacing = 0);
     logic [63:0] key [$];
     logic [63:0] neighbours [$];
     logic [63:0] evictor [$];
@@ -990,15 +1030,15 @@ module lancetfish_pre_tb;
     colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, home, away ^ 1, SLOTS - 1, neighbours);
     colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, home, full_way1, 1, evictor);
     colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, full_way0 + 1, full_way1, 2 * SLOTS, full);
-    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, full_way0, away, 2 * SLOTS, second);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, full_way0, away, 2 * SLOTS + replacing, second);
     for (int i = 0; i < later_frames - 1; i++)
       colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, filler_base + i, filler_base + i + 100,
                      i + 1, fillers);
     expect_equal("keys found for the key evicted again",
                  key.size() + neighbours.size() + evictor.size() + full.size() + second.size() + fillers.size(),
-                 5 * SLOTS + later_frames);
+                 5 * SLOTS + later_frames + replacing);
     foreach (full[i]) send(address_of(full[i]), 1500);
-    for (int i = 0; i < 2 * SLOTS - 1; i++) send(address_of(second[i]), 1500);
+    for (int i = 0; i < 2 * SLOTS - 1 + replacing; i++) send(address_of(second[i]), (i == 2 * SLOTS - 1) ? 64 : 1500);
     send(address_of(key[0]), 200);
     foreach (neighbours[i]) send(address_of(neighbours[i]), 1500);
     wait_idle();
@@ -1006,7 +1046,7 @@ module lancetfish_pre_tb;
     expect_equal("victims while the buckets filled", earlier[3], model.victims[0]);
     send(address_of(evictor[0]), 64);
     foreach (fillers[i]) send(address_of(fillers[i]), 64);
-    send(address_of(second[2 * SLOTS - 1]), 1500);
+    send(address_of(second[2 * SLOTS - 1 + replacing]), 1500);
     if (later_frames == 4) send(address_of(key[0]), 64);
     wait_idle();
     read_level_counters(0, later);
@@ -1014,15 +1054,15 @@ module lancetfish_pre_tb;
       // K is found in its second register, whose move is cancelled; its return evicts the first packet
       expect_equal("victims of the evictor, the second packet and K's return", later[3] - earlier[3], 3);
       expect_equal("stash hits on K", later[1] - earlier[1], 1);
-      expect_equal("moves counted", later[4] - earlier[4], 0);
+      expect_equal("moves counted, the stale one included", later[4] - earlier[4], 1);
       expect_equal("entries dropped", later[6] - earlier[6], 1);
       expect_equal("level-0 score of K in its second register", last_score[0], 5);
     end else begin
       // K's second move replaces the weight-1 evictor at home
       expect_equal("victims of the evictor and the second packet", later[3] - earlier[3], 2);
       expect_equal("stash hits", later[1] - earlier[1], 0);
-      expect_equal("moves counted", later[4] - earlier[4], 1);
-      expect_equal("entries dropped", later[6] - earlier[6], 1);
+      expect_equal("moves counted, the stale one included", later[4] - earlier[4], 2);
+      expect_equal("entries dropped, by the stale move too", later[6] - earlier[6], 1 + replacing);
     end
     expect_equal("moves abandoned", later[5] - earlier[5], 0);
     send(address_of(key[0]), 64);
@@ -1035,6 +1075,8 @@ module lancetfish_pre_tb;
   // Way-0 bucket 100 and way-1 bucket 103 are full, so each further key of the pair makes a victim
   task automatic test_moves();
     int scenario_buckets [13] = '{20, 30, 60, 63, 65, 66, 68, 71, 72, 75, 80, 82, 100};
+    level_counters_t moves_before;
+    level_counters_t moves_after;
     reset_shadow();
     enable();
     moves_buckets = '0;
@@ -1054,8 +1096,12 @@ module lancetfish_pre_tb;
     evicted_flood(68, 190, 6);
     // victims every frame leave the stash entry idle when the prefix returns
     evicted_flood(71, 204, 5, 6);
+    read_level_counters(0, moves_before);
     evicted_again(110, 230, 112, 232, 120, 4);
     evicted_again(114, 234, 116, 236, 126, 5);
+    read_level_counters(0, moves_after);
+    expect_equal("level-0 moves of the two stale rounds", moves_after[4] - moves_before[4], 3);
+    evicted_again(118, 238, 124, 240, 130, 5, 1);
     high_score_move();
     wait_idle();
     check_counters();
@@ -1067,7 +1113,12 @@ module lancetfish_pre_tb;
     ahb_write(CTRL, 32'h3);
     wait_engine();
     scrubbed_hole();
+    ahb_write(EPOCH_LENGTH, 16);
+    ahb_write(WEIGHT + 12, 65535);
+    ahb_write(CTRL, 32'h3);
+    wait_engine();
     scrub_race();
+    ahb_write(WEIGHT + 12, 16);
   endtask
 
   // Keys of one way-0 bucket whose way-1 buckets are outside the list
@@ -1316,76 +1367,195 @@ module lancetfish_pre_tb;
     way0_overlap();
     moves_across_tick();
 
-    // Into empty slots: with epochs of 16 cycles the weight-1 blockers read zero after one epoch, and
+    // Into empty slots: with epochs of 256 cycles the weight-1 blockers read zero after one epoch, and
     // the scrub empties way-0 buckets 20 to 30 about 20 epochs after the flush. The residents wait in
     // way-1 buckets that the scrub pointer does not reach, and are hit again before the newcomers.
-    ahb_write(EPOCH_LENGTH, 16);
+    // The scrub takes two W or R slots of every partition at each tick, ahead of the moves, so the
+    // epochs are long enough that at most one tick falls among the newcomers at full rate, and that
+    // the residents hit again keep a nonzero score until their moves.
+    ahb_write(EPOCH_LENGTH, 256);
     ahb_write(CTRL, 32'h3);
     wait_engine();
     way0_moves('{20, 22, 24, 26, 28, 30}, '{201, 206, 211, 216, 221, 226}, 250, 1);
+
+    ahb_write(EPOCH_LENGTH, 16);
+    ahb_write(WEIGHT + 12, 65535);
+    ahb_write(CTRL, 32'h3);
+    wait_engine();
+    old_victim_after_tick();
+    ahb_write(WEIGHT + 12, 16);
   endtask
 
-  // The scrub of a way-0 bucket three ahead of the scrub pointer and a move into its slot 0 wait at
-  // once, and the scrub, being older, writes first. Slot 0 was hit in the scrub's own epoch, so the
-  // scrub leaves its field as it was and the move must not be abandoned. The frames are placed from
-  // the epoch tick t that starts the scrub (the first relocation edge that sees the new epoch):
-  //   t-8 to t+1   four newcomers of the fence (way-0 bucket 101) evict weight-1 residents of way-1
-  //                bucket 141, which are dropped at their full home 100; their reads at t+3 to t+12
-  //                take the relocation slots, and the last one leaves its row in side row 0
-  //   t+4          a hit on slot 0 of the scrubbed bucket, written at t+14
-  //   t+7          a newcomer evicts a weight-8 resident of way-1 bucket 140, whose move reads the
-  //                scrubbed bucket at t+18 and picks slot 0
-  //   t+15         the scrub reads its bucket into side row 1 and writes it at t+20, and the move
-  //                writes at t+21
+  // First L edge after the given one whose lookup command carries a new epoch
+  function automatic int next_tick(int after);
+    int tick = after + 1;
+    while (model.access_of(tick) != ACCESS_LOOKUP || model.epoch_of(tick - 3) == model.epoch_of(tick - 6)) tick++;
+    return tick;
+  endfunction
+
+  // The scrub of way-0 bucket home takes the first chance of a move into its empty slot 4, the move
+  // then writes while the scrub row holds home, and the scrub must write the moved key back with the
+  // other slots rather than the empty field that it read. Epochs are 16 cycles and
+  // 1500-byte packets weigh 65535. Home is filled with four heavy keys and a weight-1 key, so the
+  // mover R of the pair (home, away) goes to way 1; the first scrub of home then empties slot 4,
+  // and R and the heavy keys are kept alive until the scrub of home comes round again, at tick t:
+  //   t-12  a newcomer of the fence and away evicts R, the lowest of away, towards home
+  //   t-1   R's move reads home and picks slot 4
+  //   t+1   the scrub reads home at the W edge, so its capture at t+2 takes R's first chance
+  //   t+4   R is written at its second chance, while the scrub waits for t+5
+  //   t+5   the scrub writes home from its row
   task automatic scrub_race();
-    int bucket = (model.scrub_pointer[0][0] + 3) % BUCKETS;
+    int home = 40;
+    int away = 200;
+    int fence_bucket = 101;
+    int avoid [$] = '{away};
     logic [63:0] home_keys [$];
-    logic [63:0] race_keys [$];
+    logic [63:0] mover [$];
     logic [63:0] fence [$];
-    logic [63:0] newcomers [$];
-    int avoid [$] = '{140, 141};
+    logic [63:0] residents [$];
+    int first_tick;
     int tick;
+    int next_refresh;
     level_counters_t earlier;
     level_counters_t later;
-    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 100, 141, 2 * SLOTS, home_keys);
-    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, bucket, 140, 2 * SLOTS, race_keys);
-    keys_avoiding(101, avoid, SLOTS, fence);
-    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 101, 141, 4, newcomers);
-    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 101, 140, 5, newcomers);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, home, away + 2, SLOTS, home_keys);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, home, away, 1, mover);
+    keys_avoiding(fence_bucket, avoid, SLOTS, fence);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, fence_bucket, away, SLOTS, residents);
     expect_equal("keys found for the scrub race",
-                 home_keys.size() + race_keys.size() + fence.size() + newcomers.size(), 5 * SLOTS + 5);
-    while (model.scrub_pointer[0][0] != (bucket + BUCKETS - 1) % BUCKETS) wait_clocks(1);
-    foreach (home_keys[i]) send(address_of(home_keys[i]), (i < SLOTS) ? 1500 : 64);
-    foreach (race_keys[i]) send(address_of(race_keys[i]), (i == 0) ? 64 : (i < SLOTS) ? 1500 : 700);
-    foreach (fence[i]) send(address_of(fence[i]), 1500);
+                 home_keys.size() + mover.size() + fence.size() + residents.size(), 3 * SLOTS + 1);
+    foreach (home_keys[i]) send(address_of(home_keys[i]), (i == SLOTS - 1) ? 64 : 1500);
+    send(address_of(mover[0]), 1500);
     wait_idle();
-    while (model.scrub_pointer[0][0] != bucket) wait_clocks(1);
-    tick = edge_count + 1;
-    while (model.access_of(tick) != ACCESS_RELOC || model.epoch_of(tick - 2) == model.epoch_of(edge_count)) tick++;
-    expect_true("time to place the race", tick - 12 > edge_count);
+    expect_true("home filled before its first scrub", model.scrub_pointer[0][0] < home);
+    expect_true("the mover waits in away", model.sram[0][1][away][0].valid && model.sram[0][1][away][0].key == mover[0]);
+
+    // R and the heavy keys of home are hit every eight epochs until shortly before the race
+    next_refresh = edge_count;
+    first_tick = 0;
+    while (first_tick == 0 || model.scrub_pointer[0][0] != home - 14) begin
+      if (model.scrub_pointer[0][0] == home + 1 && first_tick == 0) begin
+        expect_true("slot 4 of home emptied by its scrub", !model.sram[0][0][home][SLOTS - 1].valid);
+        first_tick = edge_count;
+      end
+      if (edge_count >= next_refresh) begin
+        send(address_of(mover[0]), 1500);
+        for (int i = 0; i < SLOTS - 1; i++) send(address_of(home_keys[i]), 1500);
+        next_refresh += 128;
+      end
+      wait_clocks(1);
+    end
     read_level_counters(0, earlier);
-    while (edge_count < tick - 12) @(negedge clk);
+    send(address_of(mover[0]), 1500);
+    for (int i = 0; i < SLOTS - 1; i++) send(address_of(home_keys[i]), 1500);
+    while (tx.size() != 0 || !model.idle()) @(posedge clk);
+    foreach (fence[i]) send(address_of(fence[i]), 1500);
+    for (int i = 0; i < SLOTS - 1; i++) send(address_of(residents[i]), 1500);
+    while (tx.size() != 0 || !model.idle()) @(posedge clk);
+    expect_true("the mover is the lowest of a full away", model.sram[0][1][away][SLOTS - 1].valid &&
+                model.sram[0][1][away][0].key == mover[0]);
+    expect_true("time to place the race", model.scrub_pointer[0][0] < home - 1);
+    while (model.scrub_pointer[0][0] != home - 1) wait_clocks(1);
+    tick = next_tick(next_tick(edge_count));
+    while (edge_count < tick - 15) @(negedge clk);
     count_accepts = 1;
     first_accept = -1;
-    for (int i = 0; i < 4; i++) send(address_of(newcomers[i]), 1500);
-    send(address_of(race_keys[0]), 64);
-    send(address_of(newcomers[4]), 1500);
-    while (edge_count < tick + 20) @(negedge clk);
-    expect_equal("first newcomer of the race accepted", first_accept, tick - 8);
-    expect_equal("scrub of the race written", model.written_at[0][0], tick + 20);
-    expect_equal("scrub pointer after the race", model.scrub_pointer[0][0], (bucket + 1) % BUCKETS);
+    send(address_of(residents[SLOTS - 1]), 1500);
+    while (edge_count < tick + 4) @(negedge clk);
+    expect_equal("newcomer of the race accepted", first_accept, tick - 12);
+    expect_equal("move into slot 4 written", model.written_at[0][0], tick + 4);
+    expect_equal("scrub pointer while the move writes", model.scrub_pointer[0][0], home);
     @(negedge clk);
-    expect_equal("move into slot 0 written", model.written_at[0][0], tick + 21);
+    expect_equal("scrub of the race written", model.written_at[0][0], tick + 5);
+    expect_equal("scrub pointer after the race", model.scrub_pointer[0][0], (home + 1) % BUCKETS);
     count_accepts = 0;
     wait_idle();
     read_level_counters(0, later);
-    expect_equal("hits in the race", later[0] - earlier[0], 1);
-    expect_equal("victims in the race", later[3] - earlier[3], 5);
+    expect_equal("victims in the race", later[3] - earlier[3], 1);
     expect_equal("moves written in the race", later[4] - earlier[4], 1);
     expect_equal("moves abandoned in the race", later[5] - earlier[5], 0);
-    expect_equal("entries dropped in the race", later[6] - earlier[6], 5);
-    send(address_of(race_keys[SLOTS]), 64);
+    expect_true("the mover in slot 4 of home", model.sram[0][0][home][SLOTS - 1].valid &&
+                model.sram[0][0][home][SLOTS - 1].key == mover[0]);
+    send(address_of(mover[0]), 64);
     wait_idle();
+    read_level_counters(0, earlier);
+    expect_equal("the mover found at home", earlier[0] - later[0], 1);
+    check_counters();
+  endtask
+
+  // The victim of the last packet of an epoch reads the way-0 bucket home at t+5, and home is the
+  // bucket that the scrub of tick t rewrites. The scrub reads home at the W edge t+1, and way 0 has
+  // no lookup write at t+4. Epochs are 16 cycles and 1500-byte packets weigh 65535. Home holds five
+  // keys last hit six epochs before the newcomer's, the mover R in the full away bucket one last hit
+  // thirteen epochs before, so R is outscored and dropped. Had the scrub restamped home to the new
+  // epoch before R's read, the step of the old epoch would read every slot 4095 epochs old, at
+  // zero, and R would replace the key of slot 0.
+  //   t-6   a newcomer of the fence and away, the last packet of the old epoch, evicts R
+  //   t+1   the scrub reads home
+  //   t+5   R's move reads home, and it is dropped
+  task automatic old_victim_after_tick();
+    int home = model.scrub_pointer[0][0] + 30;
+    int away = (home + 100) % BUCKETS;
+    int fence_bucket = (home + 60) % BUCKETS;
+    int avoid [$] = '{away};
+    logic [63:0] home_keys [$];
+    logic [63:0] mover [$];
+    logic [63:0] fence [$];
+    logic [63:0] residents [$];
+    int tick;
+    level_counters_t earlier;
+    level_counters_t later;
+    expect_true("room ahead of the scrub pointer for the old victim", home < BUCKETS);
+    keys_avoiding(home, avoid, SLOTS, home_keys);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, home, away, 1, mover);
+    keys_avoiding(fence_bucket, avoid, SLOTS, fence);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, fence_bucket, away, SLOTS, residents);
+    expect_equal("keys found for the old victim",
+                 home_keys.size() + mover.size() + fence.size() + residents.size(), 3 * SLOTS + 1);
+    foreach (home_keys[i]) send(address_of(home_keys[i]), 1500);
+    send(address_of(mover[0]), 1500);
+    foreach (fence[i]) send(address_of(fence[i]), 1500);
+    for (int i = 0; i < SLOTS - 1; i++) send(address_of(residents[i]), 1500);
+    while (tx.size() != 0 || !model.idle()) @(posedge clk);
+    expect_true("the mover in slot 0 of a full away", model.sram[0][1][away][SLOTS - 1].valid &&
+                model.sram[0][1][away][0].key == mover[0]);
+    read_level_counters(0, earlier);
+
+    // R hit thirteen epochs before the race, the other keys six
+    expect_true("time to age the mover", model.scrub_pointer[0][0] < home - 12);
+    while (model.scrub_pointer[0][0] != home - 12) wait_clocks(1);
+    send(address_of(mover[0]), 1500);
+    while (model.scrub_pointer[0][0] != home - 5) wait_clocks(1);
+    foreach (home_keys[i]) send(address_of(home_keys[i]), 1500);
+    foreach (fence[i]) send(address_of(fence[i]), 1500);
+    for (int i = 0; i < SLOTS - 1; i++) send(address_of(residents[i]), 1500);
+    while (tx.size() != 0 || !model.idle()) @(posedge clk);
+
+    // The newcomer alone, accepted at t-6
+    expect_true("time to place the old victim", model.scrub_pointer[0][0] < home - 1);
+    while (model.scrub_pointer[0][0] != home - 1) wait_clocks(1);
+    tick = next_tick(next_tick(edge_count));
+    while (edge_count < tick - 9) @(negedge clk);
+    count_accepts = 1;
+    first_accept = -1;
+    send(address_of(residents[SLOTS - 1]), 1500);
+    while (edge_count < tick + 9) @(negedge clk);
+    count_accepts = 0;
+    expect_equal("newcomer accepted in the old epoch", first_accept, tick - 6);
+    expect_equal("epoch of the newcomer", model.epoch_of(first_accept) + 1, model.epoch_of(tick - 3));
+    expect_equal("scrub pointer after the old victim", model.scrub_pointer[0][0], home + 1);
+    wait_idle();
+    read_level_counters(0, later);
+    expect_equal("victims of the newcomer", later[3] - earlier[3], 1);
+    expect_equal("moves written into home", later[4] - earlier[4], 0);
+    expect_equal("old victim dropped", later[6] - earlier[6], 1);
+
+    // Every key of home is still there
+    foreach (home_keys[i]) send(address_of(home_keys[i]), 64);
+    wait_idle();
+    read_level_counters(0, earlier);
+    expect_equal("keys of home found again", earlier[0] - later[0], SLOTS);
+    expect_equal("inserts of keys of home", earlier[2] - later[2], 0);
     check_counters();
   endtask
 
@@ -1458,7 +1628,7 @@ module lancetfish_pre_tb;
     expect_equal("residents inserted without victims", later[3] - earlier[3], 0);
     // The residents return at weight 16 and the fence at 32, so the moves carry nonzero scores
     if (scrubbed) begin
-      while (model.scrub_pointer[0][0] <= home[ROUNDS - 1]) wait_clocks(16);
+      while (model.scrub_pointer[0][0] <= home[ROUNDS - 1]) wait_clocks(64);
       foreach (residents[i]) send(address_of(residents[i]), 1500);
       for (int round = 0; round < 2; round++) foreach (fence[i]) send(address_of(fence[i]), 1500);
       wait_idle();
@@ -1633,7 +1803,7 @@ module lancetfish_pre_tb;
   task automatic hresetn_pulse(ref transfer_t first [$]);
     @(posedge hclk);
     hresetn <= 1'b0;
-    model.ahb_reset(edge_count);
+    model.ahb_reset();
     clear_requested = 1;
     reset_shadow();
     repeat (3) begin
@@ -1676,6 +1846,79 @@ module lancetfish_pre_tb;
     check_counters();
     check_status(1);
     hresetn_clears_table(pool);
+    hresetn_at_acceptance();
+    write_after_short_hresetn();
+  endtask
+
+  // hresetn falls 0.94 ns after the acceptance edge n of the tenth packet of K (score 30). The
+  // synchronizer still lets a packet in at n+3, another of K, which must be hashed and weighted under
+  // the configuration it was accepted with: 33 at every level. The eight prefixes take a frame each.
+  task automatic hresetn_at_acceptance();
+    logic [63:0] prefixes [8];
+    transfer_t xs [$];
+    int first_number;
+    int n;
+    for (int i = 0; i < SEED_WORDS; i++) ahb_write(SEED + 12'(4 * i), random_word());
+    ahb_write(WEIGHT + 0, 3);
+    enable();
+    foreach (prefixes[i]) prefixes[i] = {16'h2001, 16'(random_word()), random_word()};
+    first_number = model.packet_count;
+    for (int round = 0; round < 10; round++) foreach (prefixes[i]) send(address_of(prefixes[i]), 64);
+    send(address_of(prefixes[7]), 64);
+    for (int i = 0; i < 4; i++) send(address_of(prefixes[i]), 64);
+    while (model.packet_count < first_number + 80) @(negedge clk);
+    n = edge_count;
+    expect_equal("tenth packet of K accepted at the last edge", model.packets[model.packets.size() - 1].accept, n);
+    #(0.94 - period_ns / 2.0);
+    hresetn = 1'b0;
+    model.ahb_reset();
+    clear_requested = 1;
+    reset_shadow();
+    fork
+      begin
+        while (edge_count < n + 10) @(negedge clk);
+        for (int l = 0; l < LEVELS; l++)
+          expect_equal($sformatf("level-%0d score of K at the acceptance edge of hresetn", l), last_score[l], 30);
+        while (edge_count < n + 13) @(negedge clk);
+        for (int l = 0; l < LEVELS; l++)
+          expect_equal($sformatf("level-%0d score of K accepted three edges later", l), last_score[l], 33);
+      end
+      begin
+        repeat (3) @(posedge hclk);
+        xs.push_back('{write: 0, addr: CTRL, size: 3'd2, default: 0});
+        ahb_run(xs, 1);
+      end
+    join
+    expect_equal("packets accepted up to hresetn", model.packet_count - first_number, 81);
+    expect_equal("ENABLE after hresetn", xs[0].rdata, 0);
+    enable();
+    wait_idle();
+    check_counters();
+  endtask
+
+  // hresetn low for one hclk cycle, then WEIGHT0 = 7 written in the first cycle after it. The write
+  // reaches the clk side before the delayed reset of the configuration copy has ended, and must wait
+  // for it rather than be taken and then overwritten: the prefix scores 7 and then 14.
+  task automatic write_after_short_hresetn();
+    logic [127:0] probe = {64'h2001_0db8_0d00_0001, 64'h8};
+    transfer_t xs [$];
+    @(posedge hclk);
+    hresetn <= 1'b0;
+    model.ahb_reset();
+    clear_requested = 1;
+    reset_shadow();
+    xs.push_back('{write: 1, addr: WEIGHT + 0, data: 32'd7, size: 3'd2, default: 0});
+    ahb_run(xs, 1);
+    expect_equal("write in the first cycle after a one-cycle hresetn", xs[0].error, 0);
+    ahb_expect(WEIGHT + 0, 7);
+    ahb_expect(CTRL, 0);
+    enable();
+    send(probe, 64);
+    send(probe, 64);
+    wait_idle();
+    for (int l = 0; l < LEVELS; l++)
+      expect_equal($sformatf("level-%0d score of the second packet at WEIGHT0 = 7", l), last_score[l], 14);
+    check_counters();
   endtask
 
   // hresetn while victims move and the stash is busy; afterwards every prefix must miss.

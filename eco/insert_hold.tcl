@@ -28,7 +28,29 @@ proc on_tie {iterm} {
     return [expr {$net ne "NULL" && [string match spare_*_low_* [$net getName]]}]
 }
 
+# The pool left after the change, by cluster and master, against the rule of the
+# specification (Spare cells): a cluster that the change took spares from keeps at
+# least as many of each function as it took, so that a second change of the same
+# shape finds its cells there too. A function is the master without its drive
+# (AND2x2 and AND2x4 are AND2; SDFHx1 and SDFHx3 are SDFH).
+proc spare_function {master} {
+    regsub {_ASAP7_75t_[A-Z]+$} $master {} base
+    regsub {x[0-9p]+$} $base {} function
+    return $function
+}
+proc spare_cluster {name} {
+    # The buffers that hang the spare flops on the clock tree belong to the tree
+    if {[string match spare_clock_buffer_* $name]} { return "" }
+    if {![regexp {^spare_(.+)_([a-z0-9]+)_[0-9]+$} $name -> cluster kind] || $kind eq "tie"} { return "" }
+    return $cluster
+}
 set free_spares [dict create]
+set cluster_pool [dict create]
+set cluster_taken [dict create]
+foreach inst [$block getInsts] {
+    set cluster [spare_cluster [$inst getName]]
+    if {$cluster ne ""} { dict incr cluster_pool [list $cluster [spare_function [[$inst getMaster] getName]]] }
+}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![string match spare_* $name] || [string match spare_*_tie_* $name]} continue
@@ -50,7 +72,9 @@ proc touch {net} {
 }
 
 # claim NAME MASTER X Y: the free spare of MASTER nearest the place, with its inputs
-# taken off their tie
+# taken off their tie. Spares come first from clusters that still keep the pool rule
+# once they give this one, so that a cluster near many changed gates does not give
+# them all; the nearest spare is taken only where no cluster does.
 set used {}
 proc claim {name master x y} {
     set master ${master}_ASAP7_75t_R
@@ -58,12 +82,19 @@ proc claim {name master x y} {
         error "eco: no free spare of $master for $name"
     }
     set best {}
+    set best_kept {}
     foreach inst [dict get $::free_spares $master] {
         lassign [$inst getLocation] inst_x inst_y
         set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+        set key [list [spare_cluster [$inst getName]] [spare_function $master]]
+        set taken [expr {[dict exists $::cluster_taken $key] ? [dict get $::cluster_taken $key] : 0}]
+        set keeps [expr {2 * ($taken + 1) <= [dict get $::cluster_pool $key]}]
         if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $inst] }
+        if {$keeps && ($best_kept eq "" || $distance < [lindex $best_kept 0])} { set best_kept [list $distance $inst] }
     }
+    if {$best_kept ne ""} { set best $best_kept }
     lassign $best distance inst
+    dict incr ::cluster_taken [list [spare_cluster [$inst getName]] [spare_function $master]]
     dict set ::free_spares $master [lsearch -all -inline -not -exact [dict get $::free_spares $master] $inst]
     $inst setDoNotTouch 0
     foreach iterm [$inst getITerms] {
@@ -464,22 +495,7 @@ proc strip_empty_ties {} {
     }
 }
 
-# The pool left after the change, by cluster and master, against the rule of the
-# specification (Spare cells): a cluster that the change took spares from keeps at
-# least as many of each function as it took, so that a second change of the same
-# shape finds its cells there too. A function is the master without its drive
-# (AND2x2 and AND2x4 are AND2; SDFHx1 and SDFHx3 are SDFH).
-proc spare_function {master} {
-    regsub {_ASAP7_75t_[A-Z]+$} $master {} base
-    regsub {x[0-9p]+$} $base {} function
-    return $function
-}
-proc spare_cluster {name} {
-    # The buffers that hang the spare flops on the clock tree belong to the tree
-    if {[string match spare_clock_buffer_* $name]} { return "" }
-    if {![regexp {^spare_(.+)_([a-z0-9]+)_[0-9]+$} $name -> cluster kind] || $kind eq "tie"} { return "" }
-    return $cluster
-}
+# Pool table after the change, by cluster and master, judged by that rule
 proc check_pool {stage table_file} {
     set pool [dict create]
     foreach inst [$::block getInsts] {

@@ -16,6 +16,7 @@ set ::clock_tree_built 1
 # In each round, registers more than this before the mean get a delay buffer, which
 # adds some 15 to 25 ps at SS
 set clock_eco_offsets {40 36}
+set clock_eco_skew_offset 24
 set clock_eco_buffer BUFx2_ASAP7_75t_R
 set report_dir $out_dir/reports
 file mkdir $report_dir
@@ -99,8 +100,10 @@ proc clock_spread {block registers label} {
         set high [expr {max($high, $arrival)}]
     }
     set worst [expr {max($mean - $low, $high - $mean)}]
-    puts [format "clock_eco %s: %d flops, mean %.1f ps; %d port registers %.1f to %.1f ps, at most %.1f ps from the mean" \
-        $label [dict size $arrivals] $mean [llength $registers] $low $high $worst]
+    set values [dict values $arrivals]
+    puts [format "clock_eco %s: %d flops %.1f to %.1f ps, mean %.1f ps; %d port registers %.1f to %.1f ps, at most %.1f ps from the mean" \
+        $label [dict size $arrivals] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean \
+        [llength $registers] $low $high $worst]
     return [list $arrivals $mean]
 }
 
@@ -108,13 +111,13 @@ set registers [port_registers $block]
 read_extracted 9_clock_eco_before
 lassign [clock_spread $block $registers before] arrivals mean
 
-# One round: port registers more than OFFSET ps before the mean get a buffer in front of
+# One round: REGISTERS more than OFFSET ps before the mean get a buffer in front of
 # them, one for each leaf net that drives them; only the changed clock nets are routed again
-proc eco_round {block round offset arrivals mean} {
+proc eco_round {block round offset arrivals mean registers} {
     global clock_eco_buffer signal_layers routing_adjustment report_dir
     set dbu [$block getDbUnitsPerMicron]
     set groups [dict create]
-    foreach name $::registers {
+    foreach name $registers {
         if {[dict get $arrivals $name] >= $mean - $offset} continue
         set pin [[$block findInst $name] findITerm CLK]
         dict lappend groups [[$pin getNet] getName] $name
@@ -136,7 +139,7 @@ proc eco_round {block round offset arrivals mean} {
         # The buffer and its net get a number after the name given
         set delayed_net [[[[$block findInst [lindex $names 0]] findITerm CLK] getNet] getName]
         lappend touched $net_name $delayed_net
-        puts [format "clock_eco round %d: %d port registers on %s behind %s" $round [llength $names] $net_name $delayed_net]
+        puts [format "clock_eco round %d: %d registers on %s behind %s" $round [llength $names] $net_name $delayed_net]
         incr count
     }
     puts "clock_eco round $round: $count delay buffers"
@@ -170,14 +173,29 @@ proc eco_round {block round offset arrivals mean} {
 set round 0
 foreach offset $clock_eco_offsets {
     incr round
-    eco_round $block $round $offset $arrivals $mean
+    eco_round $block $round $offset $arrivals $mean $registers
     read_extracted 9_clock_eco_round_$round
     lassign [clock_spread $block $registers "round $round"] arrivals mean
 }
 
-# Repair on the extracted wires, as after detailed routing
+# A last round over every flop brings the earliest within the skew target of the latest.
+# On the routed wires of run 27 a slow level-4 branch of the tree put the side rows' chunk
+# flops 31 ps after the mean and the victim-key flops 32 ps before it, 63 ps in all. A
+# second such round made it worse, since the router moves neighbouring clock wires too.
+incr round
+eco_round $block $round $clock_eco_skew_offset $arrivals $mean [dict keys $arrivals]
+read_extracted 9_clock_eco_round_$round
+lassign [clock_spread $block $registers "round $round"] arrivals mean
+
+# Repair on the extracted wires, as after detailed routing. The partition's inputs are
+# repaired for hold against a minimum input delay 15 ps below the constraint's: sign-off's
+# extraction put the clock of the command registers up to 14 ps later at FF than the flow's
+# (run 27), and the input paths are only a buffer and a gate long.
+set input_hold_margin 15
 if {$routed_repair} {
+    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$input_hold_margin}] [get_ports {rst_n cmd_data*}]
     source $::env(ROUTED_REPAIR)
+    set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {rst_n cmd_data*}]
 }
 
 read_extracted 9_clock_eco_after

@@ -25,6 +25,8 @@ set bank_channel 8.64
 set bank_margin_y 0
 set ahb_patterns {u_ahb_slave.* u_hreset_sync.*}
 set ahb_least_width 16.2
+# AHB and hub widths of the RTL freeze, which later RTL changes keep
+set frozen_widths {16.2 106.704}
 
 # Repeaters for the buses of levels 2 and 3, one in each channel that they cross
 set repeater_cell BUFx4_ASAP7_75t_R

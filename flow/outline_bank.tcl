@@ -6,6 +6,9 @@ set sram_height [expr {double([$sram getHeight]) / $dbu}]
 set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
 set core_height [expr {sqrt($core_area * $bank_aspect)}]
 set core_width [expr {$core_area / $core_height}]
+if {[info exists frozen_core]} {
+    lassign $frozen_core core_width core_height
+}
 
 # Two key SRAMs stand one above the other at the east edge, and the row of three west of
 # them needs its two channels

@@ -23,6 +23,9 @@ set ahb_width [expr {max($ahb_least_width, $ahb_area / $start_utilization / $cor
 set hub_width [expr {($cell_area - $ahb_area) / $start_utilization / $core_height}]
 set ahb_width [snap $ahb_width 0.216]
 set hub_width [snap $hub_width 0.216]
+if {[info exists frozen_widths]} {
+    lassign $frozen_widths ahb_width hub_width
+}
 set core_width [expr {$ahb_width + $hub_width + 8 * $bank_width + 9 * $bank_channel}]
 
 set core_left $core_margin

@@ -7,9 +7,11 @@ set extra_layer_rc {}
 set signal_layers M2-M5
 set signal_wire_layers {}
 
-# Core at 53% of cells and macros (Partition floorplan in the specification)
+# Core at 53% of cells and macros (Partition floorplan in the specification). The core of
+# the RTL freeze stays, so that later RTL changes keep the partition's outline and the top's.
 set start_utilization 0.53
 set core_margin 2.16
+set frozen_core {106.110 170.100}
 
 # Height over width follows from a strip of eight partitions, hub and AHB region at about
 # 6:1 (Partition floorplan in the specification). Key SRAMs 0 and 1 stand one above the

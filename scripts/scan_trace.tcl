@@ -1,7 +1,8 @@
 # Scan chain tracing on a database
 
-proc passes_through {inst} { regexp {^(BUF|INV|HB)} [[$inst getMaster] getName] }
-proc inverts {inst} { string match INV* [[$inst getMaster] getName] }
+# Repair may also use the clock inverters (CKINVDC) on data nets
+proc passes_through {inst} { regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName] }
+proc inverts {inst} { regexp {^(INV|CKINV)} [[$inst getMaster] getName] }
 proc output_of {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }

@@ -95,15 +95,24 @@ reason = "held snapshot word, stable until the next request; the slave takes it 
 # Inputs that the function leaves unread
 [[allow]]
 what = "unread_input"
-names = ["pkt_addr"]
+names = [
+    "pkt_addr[0]", "pkt_addr[1]", "pkt_addr[2]", "pkt_addr[3]", "pkt_addr[4]", "pkt_addr[5]", "pkt_addr[6]", "pkt_addr[7]",
+    "pkt_addr[8]", "pkt_addr[9]", "pkt_addr[10]", "pkt_addr[11]", "pkt_addr[12]", "pkt_addr[13]", "pkt_addr[14]", "pkt_addr[15]",
+    "pkt_addr[16]", "pkt_addr[17]", "pkt_addr[18]", "pkt_addr[19]", "pkt_addr[20]", "pkt_addr[21]", "pkt_addr[22]", "pkt_addr[23]",
+    "pkt_addr[24]", "pkt_addr[25]", "pkt_addr[26]", "pkt_addr[27]", "pkt_addr[28]", "pkt_addr[29]", "pkt_addr[30]", "pkt_addr[31]",
+    "pkt_addr[32]", "pkt_addr[33]", "pkt_addr[34]", "pkt_addr[35]", "pkt_addr[36]", "pkt_addr[37]", "pkt_addr[38]", "pkt_addr[39]",
+    "pkt_addr[40]", "pkt_addr[41]", "pkt_addr[42]", "pkt_addr[43]", "pkt_addr[44]", "pkt_addr[45]", "pkt_addr[46]", "pkt_addr[47]",
+    "pkt_addr[48]", "pkt_addr[49]", "pkt_addr[50]", "pkt_addr[51]", "pkt_addr[52]", "pkt_addr[53]", "pkt_addr[54]", "pkt_addr[55]",
+    "pkt_addr[56]", "pkt_addr[57]", "pkt_addr[58]", "pkt_addr[59]", "pkt_addr[60]", "pkt_addr[61]", "pkt_addr[62]", "pkt_addr[63]",
+]
 reason = "the longest prefix is /64, so the low 64 address bits are never used"
 
 [[allow]]
 what = "unread_input"
-names = ["pkt_len"]
+names = ["pkt_len[0]", "pkt_len[1]", "pkt_len[2]", "pkt_len[3]", "pkt_len[4]", "pkt_len[5]", "pkt_len[6]"]
 reason = "the weight classes break at 128, 512 and 1024 bytes, so the low seven length bits are never used"
 
 [[allow]]
 what = "unread_input"
-names = ["haddr", "htrans"]
+names = ["haddr[0]", "haddr[1]", "htrans[0]"]
 reason = "every register is a word, so the byte-address bits and the BUSY bit of htrans are not decoded"

@@ -23,7 +23,9 @@ Signal   What the chip must provide
 ======== ======================================================================
 clk      893.7 MHz (1.119 ns), the port clock; no phase relation to hclk
 hclk     500 MHz fabric clock
-rst_n    asynchronous, active low; synchronized inside
+rst_n    asynchronous, active low; synchronized inside. ``rst_n`` must stay low
+         for at least eight ``clk`` cycles (9 ns), and a shorter pulse is not
+         allowed.
 hresetn  active low, released on an hclk edge, as AHB-Lite requires; timed as
          a synchronous input with the AHB budget
 ======== ======================================================================
@@ -187,17 +189,18 @@ Clock tree of the chip
 
 The chip's ``clk`` tree ends at the block's ``clk`` pin, and the block's own
 tree takes it from there to every register. Measured by the project's clock
-check on the routed databases (run 17, SS, flow extraction):
+check on the routed databases (run 27, SS, flow extraction):
 
 =============================== ===================== =====================
 Figure                          Base                  ECO revision
 =============================== ===================== =====================
-``clk`` insertion, top's flops  764.6 to 823.7 ps     764.9 to 824.6 ps
-                                (mean 783.8 ps)       (mean 784.3 ps)
-``clk`` skew, top's flops       59.1 ps               59.7 ps
-partitions against that mean    -23.1 to +29.8 ps     -23.4 to +29.4 ps
-``hclk`` insertion, skew        480.9 to 498.7 ps,    480.9 to 499.0 ps,
-                                17.8 ps               18.1 ps
+``clk`` insertion, top's flops  983.8 to 1,034.4 ps   984.0 to 1,034.7 ps
+                                (mean 1,010.0 ps)     (mean 1,010.2 ps)
+``clk`` skew, top's flops       50.6 ps               50.7 ps
+partitions against that mean    -34.2 to +11.0 ps     -34.4 to +10.8 ps
+``hclk`` insertion, skew        465.4 to 473.0 ps     465.9 to 473.3 ps
+                                (mean 470.7 ps),      (mean 470.8 ps),
+                                7.6 ps                7.4 ps
 =============================== ===================== =====================
 
 The port budgets above count from the mean arrival, so the chip's tree
@@ -326,7 +329,7 @@ bump array should feed the block at least that densely.
 Placed cells by kind
 --------------------
 
-The tables count every instance of the routed databases of run 14 by kind
+The tables count every instance of the routed databases of run 27 by kind
 (``make cell-kinds``). A cell whose name and master are those of the
 synthesized netlist is synthesized logic (a scan flop counts as the flop it
 replaced), one that kept its name but not its master was resized or given
@@ -341,47 +344,49 @@ Partition (``pre_bank``), one copy:
 Kind                         Instances
 ============================ =========
 SRAMs                        5
-synthesized logic            11,630
-resized cells                3,459
-hold buffers                 3,224
-clock tree buffers           461
-clock-gate copies            127
-clock-gate enable buffers    45
-port buffers                 309
-timing repair cells          3,911
-slew and load buffers        23
+synthesized logic            11,336
+resized cells                3,161
+hold buffers                 2,643
+clock tree buffers           370
+clock-gate copies            173
+clock-gate enable buffers    56
+port buffers                 320
+timing repair cells          4,355
+slew and load buffers        33
 tie cells                    160
-placed cells                 23,349
+placed cells                 22,607
 taps                         2,373
-fill                         148,393
+fill                         152,694
 ============================ =========
 
-Top (``lancetfish_pre``):
+Top (``lancetfish_pre``), base revision:
 
 ============================ =========
 Kind                         Instances
 ============================ =========
 partitions                   8
-synthesized logic            44,434
-resized cells                8,458
+synthesized logic            44,110
+resized cells                7,897
 bus repeaters                2,004
-hold buffers                 4,111
-clock tree buffers           669
-port buffers                 208
-timing repair cells          21,194
-slew and load buffers        4,600
-tie cells                    88
-placed cells                 85,766
+hold buffers                 4,441
+clock tree buffers           866
+port buffers                 213
+timing repair cells          23,305
+slew and load buffers        7,755
+spare cells                  750
+tie cells                    281
+placed cells                 91,622
 taps                         11,632
-fill                         734,522
+fill                         718,398
 ============================ =========
 
 Placed cells are all standard cells but taps and fill. Over all levels
-that is 8 x 23,349 + 85,766 = 272,558 placed cells, against 8 x 16,060 +
-54,026 = 182,506 synthesized ones (the netlists hold 16,063 and 54,080
-standard cells, of which 3 and 54 are buffers and ties). The flow keeps
-52,892 synthesized cells of the top and adds 32,874, of which 19,785 are
-buffers of timing repair. The clock-gate enable buffers of the partition
+that is 8 x 22,607 + 91,622 = 272,478 placed cells, against 8 x 15,365 +
+54,091 = 177,011 synthesized ones, buffers and ties aside. The flow keeps
+52,007 synthesized cells of the top and adds 39,615, of which 23,305 are
+cells of timing repair. The clock tree buffers of the top include the
+eight that hang the spare flops on the clock, and its tie cells the 193
+ties of the spare pool. The clock-gate enable buffers of the partition
 drive the enable pins of its clock gates and their copies. The bus
 repeaters are the 2,004 that the floorplan plans (specification, Buses
 over the partitions): 334 for each level-2 partition and 668 for each

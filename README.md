@@ -52,6 +52,32 @@ Release 1.0 is commit 3e8e9b7 (run 21: SIGNOFF PASS on all three
 configurations with the release bars, own checks 12 of 12 on each
 revision); its figures are in run records 14, 20 and 21.
 
+## Repairs after release 1.1
+
+Commits 32a559a to 2bd6669 repair three faults that both revisions of
+release 1.1 had, and lay both revisions out again (run 27, record
+`runs/27-rtl-repairs.rst`):
+
+- the scrub can no longer be stopped by traffic: each partition rewrites
+  one bucket at every epoch tick, so every bucket once every 256 epochs,
+  whatever the traffic (specification, Scrub);
+- `hresetn` resets the `clk`-side copy of the configuration eight edges
+  after acceptance stops, so packets accepted before `pkt_ready` falls are
+  hashed and weighted with their own configuration (interface
+  specification, Resets);
+- a written move counts in `RELOCATIONS` (and a replacing one in `DROPS`)
+  also when its key was evicted again before its report.
+
+The unread-input entries of both top configurations now list single bits.
+On the layouts of run 27 (final DEFs equal to those of a second build from
+the committed files) the project's own checks pass 12 of 12 on each
+revision: partition clock skew 40.6 ps (target 56), top `clk` 742.7 to
+839.5 ps with 96.7 ps of skew (target 112), flat timing setup +7.5 ps
+(ECO revision +5.3 ps) and hold +6.6 ps at FF. The whole sign-off runs of
+run 27 with `--record` were started on all three configurations; until
+their SIGNOFF PASS is recorded in run record 27, the repaired design is
+not signed off, and the table below is that of release 1.1.
+
 ## Targets and results
 
 `SLOTS` = 5 was set from measured cell counts at 4, 5 and 6 slots (run 09).

@@ -194,13 +194,13 @@ check on the routed databases (run 27, SS, flow extraction):
 =============================== ===================== =====================
 Figure                          Base                  ECO revision
 =============================== ===================== =====================
-``clk`` insertion, top's flops  983.8 to 1,034.4 ps   984.0 to 1,034.7 ps
-                                (mean 1,010.0 ps)     (mean 1,010.2 ps)
-``clk`` skew, top's flops       50.6 ps               50.7 ps
-partitions against that mean    -34.2 to +11.0 ps     -34.4 to +10.8 ps
-``hclk`` insertion, skew        465.4 to 473.0 ps     465.9 to 473.3 ps
-                                (mean 470.7 ps),      (mean 470.8 ps),
-                                7.6 ps                7.4 ps
+``clk`` insertion, top's flops  742.7 to 839.5 ps     742.9 to 839.5 ps
+                                (mean 782.5 ps)       (mean 782.7 ps)
+``clk`` skew, top's flops       96.7 ps               96.6 ps
+partitions against that mean    -37.3 to +23.6 ps     -37.5 to +24.3 ps
+``hclk`` insertion, skew        447.7 to 477.0 ps     448.2 to 477.0 ps
+                                (mean 462.0 ps),      (mean 462.0 ps),
+                                29.3 ps               28.9 ps
 =============================== ===================== =====================
 
 The port budgets above count from the mean arrival, so the chip's tree

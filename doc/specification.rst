@@ -362,7 +362,10 @@ A partition's W and R slots of one frame, at edges 3k+1 and 3k+2, serve the
 same packet: its lookup write lands in one way and its victim moves to the
 other, so in each partition at least one of the two is free of both. The
 scrub's read therefore comes at t+1 or t+2 and its write at t+8 at the
-latest, before the next tick (16 cycles at least). Whatever the traffic, every bucket of every partition is rewritten
+latest, before the next tick (16 cycles at least). The one exception is a
+clear: the epoch returns to zero when acceptance stops, and that tick may
+follow the last one within a few edges, so its scrub waits for the first
+one's, and the clear then drops both. Whatever the traffic, every bucket of every partition is rewritten
 once every 256 epochs, so a valid slot is restamped or emptied at most 256
 epochs after it was last written, well before its stamp could alias. A
 clear starts the scrub again at bucket 0.
@@ -373,15 +376,15 @@ Clear and flush
 After ``rst_n``, after ``hresetn``, on a ``FLUSH`` request and on any seed
 write, the engine clears the table:
 
-1. acceptance stops (``pkt_ready`` falls) and the controllers send no more
-   relocation commands;
+1. acceptance stops (``pkt_ready`` falls), the epoch number returns to zero
+   and the controllers send no more relocation commands;
 2. the packets in flight finish and send their scores (12 cycles);
 3. every partition drops its side rows, waiting steps and scrub, every
    controller empties its registers, stash and previous decision, and each
    partition writes every metadata row to zero, one row a cycle (256
    cycles);
-4. the epoch number and its cycle counter restart at zero, and
-   ``pkt_ready`` rises at the next acceptance edge if ``ENABLE`` is set.
+4. the epoch's cycle counter starts at the next acceptance edge, with the
+   epoch at zero, and ``pkt_ready`` rises there if ``ENABLE`` is set.
 
 After ``hresetn``, acceptance and relocation commands stay stopped while
 ``hresetn`` is low, and the 12 cycles of step 2 count from its synchronized

@@ -108,9 +108,40 @@ flat hold, func FF                  +6.5 ps            +6.6 ps
 top placed cells                    86,883             91,622
 =================================== ================== ==================
 
-The whole sign-off runs with ``--record`` (partition at 3 cores beside the
-base top at 8, then the ECO revision) had passed, at the time of this
-record, every check that had ended (partition: slack, electrical, corners,
-equivalence, LVS, crossings and the bench; base top: bench, coverage,
-equivalence, LVS, slack, electrical, corners, grid, placement). Their
-verdicts are added below when they end.
+Sign-off
+--------
+
+Partition, whole, ``--record``, 3 cores beside the base top::
+
+    FAIL  mutants      1 of 2 items passed
+            fail all: 80 % (at least 85), 24 of 30 caught
+    SIGNOFF FAIL pre_bank (not signed off): 27 passed; failed: mutants
+
+Every other check passed: setup +38.3 ps, hold +6.5 ps, power 43.7 mW.
+Survivors in the new logic: the scrub's zero test in ``scrub_restamped``
+(a constant bit), ``write_bucket == scrub_pointer`` in ``scrub_merge``
+stuck at 0, and the capture merge of the scrub write stuck at 0; the others
+are in ``pre_bank_lowest``, a clock gate and the side-row reset. They need
+better bench cases; none was written in this run.
+
+Base top, whole, ``--record``, 8 cores::
+
+    FAIL  levels       0 of 1 items passed
+            fail pre_bank: no run of its own has judged this GDS
+    SIGNOFF FAIL lancetfish_pre (not signed off): 28 passed; failed: levels
+
+``levels`` fails only because the partition's run did not pass. Setup
++0.9 ps, hold +14.0 ps, the logic check with the bit-level unread-input
+entries passed, mutants passed. Its power check read 22.09 mW with 0 mW
+for the partitions (the run's note: a partition's power is what its
+Liberty states), against 369.8 mW in run 25, and the drop 0.81% ``VDD``;
+the cause was not found, so neither figure is taken for the documents.
+
+ECO revision, ``--only`` lock, design, size, structure, equiv, frozen,
+parasitics, electrical, slack, corners, goals (no time for a whole run)::
+
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.001489 ns, u_bank_l3_w0/res_data[134] to g_level[3].u_level_ctrl.result[0][134]$_DFF_P_/D; 1 of 23336 endpoints miss
+
+``frozen``, ``equiv`` and ``structure`` passed; ``goals`` could not judge
+figures that only the left-out checks measure. Not signed off.

@@ -1,20 +1,20 @@
 name,figure,value
 lancetfish_pre,bench_mpps,297.9
 lancetfish_pre,bench_score_latency_cycles,10
-lancetfish_pre,cell_area_um2,12260.8
+lancetfish_pre,cell_area_um2,12738.1
 lancetfish_pre,core_area_um2,169734
 lancetfish_pre,die_area_um2,194545
 lancetfish_pre,excepted_endpoints,2879
 lancetfish_pre,exceptions,21
-lancetfish_pre,hold_slack_ns,0.013966
+lancetfish_pre,hold_slack_ns,0.014019
 lancetfish_pre,max_delays_ns,13.338
 lancetfish_pre,multicycles,3
 lancetfish_pre,period_ns,1.119
-lancetfish_pre,power_mw,369.816
-lancetfish_pre,setup_slack_ns,0.038181
-lancetfish_pre,synth_cells,54080
-lancetfish_pre,timed_endpoints,46855
-lancetfish_pre,wire_length_um,1.40212e+06
+lancetfish_pre,power_mw,22.0903
+lancetfish_pre,setup_slack_ns,0.000928
+lancetfish_pre,synth_cells,54141
+lancetfish_pre,timed_endpoints,46887
+lancetfish_pre,wire_length_um,1.45752e+06
 lancetfish_pre_eco,bench_mpps,297.9
 lancetfish_pre_eco,bench_score_latency_cycles,10
 lancetfish_pre_eco,cell_area_um2,12260.8
@@ -33,16 +33,16 @@ lancetfish_pre_eco,timed_endpoints,46887
 lancetfish_pre_eco,wire_length_um,1.4052e+06
 pre_bank,bench_mpps,297.9
 pre_bank,bench_score_latency_cycles,10
-pre_bank,cell_area_um2,3447.34
+pre_bank,cell_area_um2,3330.79
 pre_bank,core_area_um2,18049.3
 pre_bank,die_area_um2,19261.2
 pre_bank,excepted_endpoints,8
 pre_bank,exceptions,6
-pre_bank,hold_slack_ns,0.009995
+pre_bank,hold_slack_ns,0.006513
 pre_bank,multicycles,3
 pre_bank,period_ns,1.119
-pre_bank,power_mw,43.6308
-pre_bank,setup_slack_ns,0.070925
-pre_bank,synth_cells,16063
-pre_bank,timed_endpoints,15692
-pre_bank,wire_length_um,326655
+pre_bank,power_mw,43.7494
+pre_bank,setup_slack_ns,0.038336
+pre_bank,synth_cells,15368
+pre_bank,timed_endpoints,16432
+pre_bank,wire_length_um,324880

@@ -73,10 +73,16 @@ On the layouts of run 27 (final DEFs equal to those of a second build from
 the committed files) the project's own checks pass 12 of 12 on each
 revision: partition clock skew 40.6 ps (target 56), top `clk` 742.7 to
 839.5 ps with 96.7 ps of skew (target 112), flat timing setup +7.5 ps
-(ECO revision +5.3 ps) and hold +6.6 ps at FF. The whole sign-off runs of
-run 27 with `--record` were started on all three configurations; until
-their SIGNOFF PASS is recorded in run record 27, the repaired design is
-not signed off, and the table below is that of release 1.1.
+(ECO revision +5.3 ps) and hold +6.6 ps at FF. The sign-off
+runs of run 27 do not pass yet, so the repaired design is not signed off
+and the table below is that of release 1.1: the partition misses the
+mutant bar (24 of 30 caught, 26 needed; three survivors lie in the new
+scrub logic), the base top passes every check but `levels`, which waits
+for the partition, with setup +0.9 ps, and the ECO revision misses setup
+by 1.5 ps at one endpoint (`u_bank_l3_w0/res_data[134]` into level 3's
+result register) in a partial run. The top's power check of run 27 counted
+no partition power (22.09 mW against 369.8 mW), cause not found. Details
+in run record 27.
 
 ## Targets and results
 

@@ -145,3 +145,11 @@ parasitics, electrical, slack, corners, goals (no time for a whole run)::
 
 ``frozen``, ``equiv`` and ``structure`` passed; ``goals`` could not judge
 figures that only the left-out checks measure. Not signed off.
+
+After the runs, the bench gained three cases in ``+test=moves`` for the
+scrub survivors (a slot decaying to exactly 32 at its scrub, a hit written
+between the scrub's read and write, a lookup captured at the scrub write's
+edge); each fails on its mutant and the unmutated bench passes 16 of 16
+(``--only design,bench``). The mutant check was not run again. The
+side-row reset mutant stops the simulation on the RTL's own assertion
+before any bench line, and no port-level case was found for it.

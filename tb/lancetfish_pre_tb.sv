@@ -1113,11 +1113,16 @@ module lancetfish_pre_tb;
     ahb_write(CTRL, 32'h3);
     wait_engine();
     scrubbed_hole();
+    scrubbed_at_thirty_two();
     ahb_write(EPOCH_LENGTH, 16);
     ahb_write(WEIGHT + 12, 65535);
     ahb_write(CTRL, 32'h3);
     wait_engine();
     scrub_race();
+    ahb_write(CTRL, 32'h3);
+    wait_engine();
+    hit_before_scrub_write();
+    lookup_at_scrub_write();
     ahb_write(WEIGHT + 12, 16);
   endtask
 
@@ -1591,6 +1596,145 @@ module lancetfish_pre_tb;
     wait_idle();
     read_level_counters(0, earlier);
     expect_equal("inserts of the evicted slot-1 key", earlier[2] - later[2], 1);
+    check_counters();
+  endtask
+
+  // A way-0 bucket a few buckets ahead of the scrub pointer is filled at weight 64 in one epoch of
+  // 128 cycles, slot 1 at weight 1, and scrubbed in the next. The slots at a decayed score of 32 keep
+  // their keys, and slot 1, at zero, is emptied: a newcomer takes it, and its old key misses.
+  task automatic scrubbed_at_thirty_two();
+    int bucket = (model.scrub_pointer[0][0] + 3) % BUCKETS;
+    int avoid [$];
+    logic [63:0] keys [$];
+    level_counters_t earlier;
+    level_counters_t later;
+    keys_avoiding(bucket, avoid, SLOTS + 1, keys);
+    expect_equal("keys found for the scrub at 32", keys.size(), SLOTS + 1);
+    ahb_write(WEIGHT + 12, 64);
+    while (model.scrub_pointer[0][0] != bucket) wait_clocks(1);
+    for (int s = 0; s < SLOTS; s++) send(address_of(keys[s]), (s == 1) ? 64 : 1500);
+    while (model.scrub_pointer[0][0] != (bucket + 1) % BUCKETS) wait_clocks(1);
+    for (int s = 0; s < SLOTS; s++) begin
+      expect_equal($sformatf("slot %0d of way-0 bucket %0d valid after the scrub", s, bucket),
+                   model.sram[0][0][bucket][s].valid, s != 1);
+      if (s != 1)
+        expect_equal($sformatf("slot %0d of way-0 bucket %0d restamped at 32", s, bucket),
+                     model.sram[0][0][bucket][s].score, 32);
+    end
+    read_level_counters(0, earlier);
+    send(address_of(keys[SLOTS]), 64);
+    for (int s = 0; s < SLOTS; s++) send(address_of(keys[s]), 64);
+    wait_idle();
+    read_level_counters(0, later);
+    expect_equal("hits on the slots restamped at 32", later[0] - earlier[0], SLOTS - 1);
+    expect_equal("inserts of the newcomer and the emptied key", later[2] - earlier[2], 2);
+    expect_equal("victims after the scrub at 32", later[3] - earlier[3], 0);
+    ahb_write(WEIGHT + 12, 16);
+    check_counters();
+  endtask
+
+  // Epochs of 16 cycles and 1500-byte packets of weight 65535. A weight-1 key of way-0 bucket home,
+  // at zero when the scrub of tick t reads home at t+1, is hit by the last packet of the old epoch,
+  // whose write lands at t+4. The scrub writes home at t+5 with the hit's field in place of the empty
+  // one, so the key is found again.
+  task automatic hit_before_scrub_write();
+    int home = model.scrub_pointer[0][0] + 8;
+    int avoid [$];
+    logic [63:0] keys [$];
+    int tick;
+    level_counters_t earlier;
+    level_counters_t later;
+    keys_avoiding(home, avoid, 1, keys);
+    expect_equal("keys found for the hit before the scrub write", keys.size(), 1);
+    send(address_of(keys[0]), 64);
+    while (tx.size() != 0 || !model.idle()) @(posedge clk);
+    expect_true("time to place the hit", model.scrub_pointer[0][0] < home - 1);
+    while (model.scrub_pointer[0][0] != home - 1) wait_clocks(1);
+    tick = next_tick(next_tick(edge_count));
+    while (edge_count < tick - 9) @(negedge clk);
+    count_accepts = 1;
+    first_accept = -1;
+    send(address_of(keys[0]), 1500);
+    while (edge_count < tick + 5) @(negedge clk);
+    count_accepts = 0;
+    expect_equal("hit accepted in the old epoch", first_accept, tick - 6);
+    expect_equal("scrub of home written after the hit", model.written_at[0][0], tick + 5);
+    expect_equal("scrub pointer after the hit", model.scrub_pointer[0][0], home + 1);
+    wait_idle();
+    read_level_counters(0, earlier);
+    send(address_of(keys[0]), 64);
+    wait_idle();
+    read_level_counters(0, later);
+    expect_equal("hits on the key written between the scrub's read and write", later[0] - earlier[0], 1);
+    expect_equal("inserts of the key written between the scrub's read and write", later[2] - earlier[2], 0);
+    check_counters();
+  endtask
+
+  // Epochs of 16 cycles and 1500-byte packets of weight 65535. Way-0 bucket home holds P in slot 0
+  // and a weight-1 key Z in slot 1, which the scrub of tick t empties. The move of a victim from
+  // way 1 reads way 0 at t+5, so the scrub writes home at the W edge t+7, where the lookup of P
+  // accepted at t+3 is captured. P's write at t+13 carries the scrub's fields, and Z then misses.
+  //   t-6   a newcomer of the fence and away evicts the weight-1 resident R of away
+  //   t+1   the scrub reads home
+  //   t+5   R's move reads the fence bucket, and R is dropped
+  //   t+7   the scrub writes home, and P's lookup row is captured
+  task automatic lookup_at_scrub_write();
+    int home = model.scrub_pointer[0][0] + 12;
+    int fence_bucket = home + 60;
+    int away = home + 100;
+    int avoid [$] = '{away};
+    logic [63:0] home_keys [$];
+    logic [63:0] fence [$];
+    logic [63:0] residents [$];
+    int tick;
+    level_counters_t earlier;
+    level_counters_t later;
+    expect_true("room ahead of the scrub pointer for the lookup at the scrub write", away < BUCKETS);
+    keys_avoiding(home, avoid, 2, home_keys);
+    keys_avoiding(fence_bucket, avoid, SLOTS, fence);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, fence_bucket, away, SLOTS + 1, residents);
+    expect_equal("keys found for the lookup at the scrub write",
+                 home_keys.size() + fence.size() + residents.size(), 2 * SLOTS + 3);
+    foreach (fence[i]) send(address_of(fence[i]), 1500);
+    send(address_of(residents[0]), 64);
+    for (int i = 1; i < SLOTS; i++) send(address_of(residents[i]), 1500);
+    send(address_of(home_keys[0]), 1500);
+    send(address_of(home_keys[1]), 64);
+    while (tx.size() != 0 || !model.idle()) @(posedge clk);
+    expect_true("R the lowest of a full away", model.sram[0][1][away][SLOTS - 1].valid &&
+                model.sram[0][1][away][0].key == residents[0]);
+    expect_true("P and Z in slots 0 and 1 of home", model.sram[0][0][home][0].key == home_keys[0] &&
+                model.sram[0][0][home][1].key == home_keys[1]);
+    read_level_counters(0, earlier);
+
+    // The newcomer at t-6 and P at t+3
+    expect_true("time to place the lookup at the scrub write", model.scrub_pointer[0][0] < home - 1);
+    while (model.scrub_pointer[0][0] != home - 1) wait_clocks(1);
+    tick = next_tick(next_tick(edge_count));
+    while (edge_count < tick - 9) @(negedge clk);
+    count_accepts = 1;
+    first_accept = -1;
+    send(address_of(residents[SLOTS]), 1500);
+    while (edge_count < tick) @(negedge clk);
+    send(address_of(home_keys[0]), 1500);
+    while (edge_count < tick + 7) @(negedge clk);
+    count_accepts = 0;
+    expect_equal("newcomer accepted before the scrub", first_accept, tick - 6);
+    expect_equal("P accepted after the tick", last_accept, tick + 3);
+    expect_equal("scrub of home written at the capture of P", model.written_at[0][0], tick + 7);
+    expect_equal("scrub pointer after the capture of P", model.scrub_pointer[0][0], home + 1);
+    wait_idle();
+    read_level_counters(0, later);
+    expect_equal("victims of the newcomer", later[3] - earlier[3], 1);
+    expect_equal("R dropped at the fence", later[6] - earlier[6], 1);
+
+    // Z was emptied by the scrub and stays empty after P's write
+    send(address_of(home_keys[1]), 64);
+    send(address_of(home_keys[0]), 64);
+    wait_idle();
+    read_level_counters(0, earlier);
+    expect_equal("inserts of Z after P's write", earlier[2] - later[2], 1);
+    expect_equal("hits of Z and P after P's write", earlier[0] - later[0], 1);
     check_counters();
   endtask
 

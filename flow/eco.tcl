@@ -53,8 +53,11 @@ detailed_route -output_drc $report_dir/eco_route_drc.rpt -bottom_routing_layer $
 
 read_extracted 9_eco_wide
 
-# Setup repair on the extracted wires. Cells that it resizes or adds, and cells that
-# legalization then moves, lose the wires of their nets, which are routed again.
+# Setup repair on the extracted wires, to 15 ps. On long paths out of a partition,
+# sign-off has read up to 7 ps less slack than this extraction (run 27: +0.9 ps where
+# the flow read +7.0 ps), and the ECO revision's rerouted nets take a little more.
+# Cells that it resizes or adds, and cells that legalization then moves, lose the
+# wires of their nets, which are routed again.
 proc cell_places {block} {
     set places [dict create]
     foreach inst [$block getInsts] {
@@ -64,7 +67,7 @@ proc cell_places {block} {
 }
 set before [cell_places $block]
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -skip_pin_swap
+repair_timing -setup -setup_margin 15 -skip_pin_swap
 detailed_placement
 set changed {}
 foreach inst [$block getInsts] {

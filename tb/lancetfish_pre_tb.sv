@@ -1103,6 +1103,7 @@ module lancetfish_pre_tb;
     expect_equal("level-0 moves of the two stale rounds", moves_after[4] - moves_before[4], 3);
     evicted_again(118, 238, 124, 240, 130, 5, 1);
     high_score_move();
+    victim_by_score_order();
     wait_idle();
     check_counters();
     check_status(1);
@@ -1124,6 +1125,58 @@ module lancetfish_pre_tb;
     hit_before_scrub_write();
     lookup_at_scrub_write();
     ahb_write(WEIGHT + 12, 16);
+  endtask
+
+  // The victim is the lowest decayed entry also where the entries' scores differ only above bit 3.
+  // Way-0 bucket 40 holds weights 16, 16, 1, 4 and 16 in slots 0 to 4; way-1 bucket 250 is full
+  // at 16 behind way-0 bucket 44. A newcomer of the pair (40, 250) takes the weight-1 entry of
+  // slot 2, which moves to its empty way-1 bucket 252. The weight-4 entry of slot 3, whose way-1
+  // bucket is the full 250, would be dropped if it were taken instead.
+  task automatic victim_by_score_order();
+    logic [63:0] full [$];
+    logic [63:0] high [$];
+    logic [63:0] low [$];
+    logic [63:0] pair [$];
+    level_counters_t earlier;
+    level_counters_t later;
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 44, 250, 2 * SLOTS, full);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 40, 254, 3, high);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 40, 252, 1, low);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 40, 250, 2, pair);
+    expect_equal("keys found for the victim by score order",
+                 full.size() + high.size() + low.size() + pair.size(), 2 * SLOTS + 6);
+    foreach (full[i]) send(address_of(full[i]), 1500);
+    send(address_of(high[0]), 1500);
+    send(address_of(high[1]), 1500);
+    send(address_of(low[0]), 64);
+    send(address_of(pair[0]), 200);
+    send(address_of(high[2]), 1500);
+    wait_idle();
+    expect_true("weights 16, 16, 1, 4 and 16 in way-0 bucket 40",
+                model.sram[0][0][40][0].key == high[0] && model.sram[0][0][40][1].key == high[1] &&
+                model.sram[0][0][40][2].key == low[0] && model.sram[0][0][40][3].key == pair[0] &&
+                model.sram[0][0][40][4].key == high[2]);
+    expect_true("way-1 bucket 250 full", model.sram[0][1][250][SLOTS - 1].valid);
+    read_level_counters(0, earlier);
+    send(address_of(pair[1]), 64);
+    wait_idle();
+    read_level_counters(0, later);
+    expect_equal("victims of the newcomer", later[3] - earlier[3], 1);
+    expect_equal("moves written for the weight-1 victim", later[4] - earlier[4], 1);
+    expect_equal("entries dropped", later[6] - earlier[6], 0);
+    send(address_of(pair[0]), 64);
+    wait_idle();
+    expect_equal("level-0 score of the weight-4 entry, still in bucket 40", last_score[0], 5);
+    send(address_of(low[0]), 64);
+    wait_idle();
+    expect_equal("level-0 score of the weight-1 entry, moved to bucket 252", last_score[0], 2);
+    // slot 4 of the full bucket, read through both kept rows in turn
+    send(address_of(high[2]), 64);
+    send(address_of(high[2]), 64);
+    send(address_of(high[2]), 64);
+    wait_idle();
+    expect_equal("level-0 score of the slot-4 entry after three hits", last_score[0], 19);
+    check_counters();
   endtask
 
   // Keys of one way-0 bucket whose way-1 buckets are outside the list

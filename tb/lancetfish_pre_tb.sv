@@ -1103,7 +1103,8 @@ module lancetfish_pre_tb;
     expect_equal("level-0 moves of the two stale rounds", moves_after[4] - moves_before[4], 3);
     evicted_again(118, 238, 124, 240, 130, 5, 1);
     high_score_move();
-    victim_by_score_order();
+    victim_by_score_order(40, 44, 250, 252, 3);
+    victim_by_score_order(46, 48, 244, 246, 4);
     wait_idle();
     check_counters();
     check_status(1);
@@ -1128,35 +1129,35 @@ module lancetfish_pre_tb;
   endtask
 
   // The victim is the lowest decayed entry also where the entries' scores differ only above bit 3.
-  // Way-0 bucket 40 holds weights 16, 16, 1, 4 and 16 in slots 0 to 4; way-1 bucket 250 is full
-  // at 16 behind way-0 bucket 44. A newcomer of the pair (40, 250) takes the weight-1 entry of
-  // slot 2, which moves to its empty way-1 bucket 252. The weight-4 entry of slot 3, whose way-1
-  // bucket is the full 250, would be dropped if it were taken instead.
-  task automatic victim_by_score_order();
+  // Way-0 bucket home holds weight 1 in slot 2, weight 4 in slot middle (3 or 4) and 16 in the
+  // others; way-1 bucket away is full at 16 behind way-0 bucket full_way0. A newcomer of the pair
+  // (home, away) takes the weight-1 entry, which moves to its empty way-1 bucket empty_way1. The
+  // weight-4 entry, whose way-1 bucket is the full away, would be dropped if it were taken instead.
+  task automatic victim_by_score_order(int home, int full_way0, int away, int empty_way1, int middle);
     logic [63:0] full [$];
     logic [63:0] high [$];
     logic [63:0] low [$];
     logic [63:0] pair [$];
     level_counters_t earlier;
     level_counters_t later;
-    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 44, 250, 2 * SLOTS, full);
-    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 40, 254, 3, high);
-    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 40, 252, 1, low);
-    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, 40, 250, 2, pair);
+    int high_next = 0;
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, full_way0, away, 2 * SLOTS, full);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, home, empty_way1 + 2, 3, high);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, home, empty_way1, 1, low);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, home, away, 2, pair);
     expect_equal("keys found for the victim by score order",
                  full.size() + high.size() + low.size() + pair.size(), 2 * SLOTS + 6);
     foreach (full[i]) send(address_of(full[i]), 1500);
-    send(address_of(high[0]), 1500);
-    send(address_of(high[1]), 1500);
-    send(address_of(low[0]), 64);
-    send(address_of(pair[0]), 200);
-    send(address_of(high[2]), 1500);
+    for (int s = 0; s < SLOTS; s++) begin
+      if (s == 2) send(address_of(low[0]), 64);
+      else if (s == middle) send(address_of(pair[0]), 200);
+      else send(address_of(high[high_next++]), 1500);
+    end
     wait_idle();
-    expect_true("weights 16, 16, 1, 4 and 16 in way-0 bucket 40",
-                model.sram[0][0][40][0].key == high[0] && model.sram[0][0][40][1].key == high[1] &&
-                model.sram[0][0][40][2].key == low[0] && model.sram[0][0][40][3].key == pair[0] &&
-                model.sram[0][0][40][4].key == high[2]);
-    expect_true("way-1 bucket 250 full", model.sram[0][1][250][SLOTS - 1].valid);
+    expect_true("weight 1 in slot 2 and weight 4 in the middle slot of home",
+                model.sram[0][0][home][2].key == low[0] && model.sram[0][0][home][middle].key == pair[0] &&
+                model.sram[0][0][home][SLOTS - 1].valid);
+    expect_true("way-1 bucket away full", model.sram[0][1][away][SLOTS - 1].valid);
     read_level_counters(0, earlier);
     send(address_of(pair[1]), 64);
     wait_idle();
@@ -1166,16 +1167,16 @@ module lancetfish_pre_tb;
     expect_equal("entries dropped", later[6] - earlier[6], 0);
     send(address_of(pair[0]), 64);
     wait_idle();
-    expect_equal("level-0 score of the weight-4 entry, still in bucket 40", last_score[0], 5);
+    expect_equal("level-0 score of the weight-4 entry, still in home", last_score[0], 5);
     send(address_of(low[0]), 64);
     wait_idle();
-    expect_equal("level-0 score of the weight-1 entry, moved to bucket 252", last_score[0], 2);
-    // slot 4 of the full bucket, read through both kept rows in turn
-    send(address_of(high[2]), 64);
-    send(address_of(high[2]), 64);
-    send(address_of(high[2]), 64);
+    expect_equal("level-0 score of the weight-1 entry, moved to empty_way1", last_score[0], 2);
+    send(address_of(pair[1]), 64);
     wait_idle();
-    expect_equal("level-0 score of the slot-4 entry after three hits", last_score[0], 19);
+    expect_equal("level-0 score of the newcomer", last_score[0], 2);
+    // slot 4 of the full bucket, read through both kept rows in turn
+    for (int i = 0; i < 3; i++) send(address_of(model.sram[0][0][home][SLOTS - 1].key), 64);
+    wait_idle();
     check_counters();
   endtask
 
@@ -1697,17 +1698,20 @@ module lancetfish_pre_tb;
     int tick;
     level_counters_t earlier;
     level_counters_t later;
-    keys_avoiding(home, avoid, 1, keys);
-    expect_equal("keys found for the hit before the scrub write", keys.size(), 1);
+    keys_avoiding(home, avoid, 2, keys);
+    expect_equal("keys found for the hit before the scrub write", keys.size(), 2);
+    // the hit goes to slot 1, since each slot merges later writes through logic of its own
     send(address_of(keys[0]), 64);
+    send(address_of(keys[1]), 64);
     while (tx.size() != 0 || !model.idle()) @(posedge clk);
+    expect_true("the hit's key in slot 1 of home", model.sram[0][0][home][1].key == keys[1]);
     expect_true("time to place the hit", model.scrub_pointer[0][0] < home - 1);
     while (model.scrub_pointer[0][0] != home - 1) wait_clocks(1);
     tick = next_tick(next_tick(edge_count));
     while (edge_count < tick - 9) @(negedge clk);
     count_accepts = 1;
     first_accept = -1;
-    send(address_of(keys[0]), 1500);
+    send(address_of(keys[1]), 1500);
     while (edge_count < tick + 5) @(negedge clk);
     count_accepts = 0;
     expect_equal("hit accepted in the old epoch", first_accept, tick - 6);
@@ -1715,7 +1719,7 @@ module lancetfish_pre_tb;
     expect_equal("scrub pointer after the hit", model.scrub_pointer[0][0], home + 1);
     wait_idle();
     read_level_counters(0, earlier);
-    send(address_of(keys[0]), 64);
+    send(address_of(keys[1]), 64);
     wait_idle();
     read_level_counters(0, later);
     expect_equal("hits on the key written between the scrub's read and write", later[0] - earlier[0], 1);

@@ -189,18 +189,18 @@ Clock tree of the chip
 
 The chip's ``clk`` tree ends at the block's ``clk`` pin, and the block's own
 tree takes it from there to every register. Measured by the project's clock
-check on the routed databases (run 27, SS, flow extraction):
+check on the routed databases (run 28, SS, flow extraction):
 
 =============================== ===================== =====================
 Figure                          Base                  ECO revision
 =============================== ===================== =====================
 ``clk`` insertion, top's flops  742.7 to 839.5 ps     742.9 to 839.5 ps
                                 (mean 782.5 ps)       (mean 782.7 ps)
-``clk`` skew, top's flops       96.7 ps               96.6 ps
+``clk`` skew, top's flops       96.7 ps               96.7 ps
 partitions against that mean    -37.3 to +23.6 ps     -37.5 to +24.3 ps
 ``hclk`` insertion, skew        447.7 to 477.0 ps     448.2 to 477.0 ps
                                 (mean 462.0 ps),      (mean 462.0 ps),
-                                29.3 ps               28.9 ps
+                                29.3 ps               28.8 ps
 =============================== ===================== =====================
 
 The port budgets above count from the mean arrival, so the chip's tree
@@ -222,15 +222,16 @@ in the chip's own supply network comes on top of these.
 Margins to watch
 ----------------
 
-Flat timing of the whole hierarchy at FF reads +6.5 ps of hold, the
-thinnest margin at any level (runs 14 and 17, both revisions). The path
-lies inside ``u_bank_l0_w0``, from a kept-row flop
-(``g_side_row[1].u_row.g_chunk[3].chunk_q[4]``) into SRAM 3's write data
-``wd_in[4]``. The partition signed off alone reads +10.0 ps there, and the
-top with the partition's timing views +14.1 ps, because a view hides the
-inside of the partition from the top. Only the flat check sees it. The ECO
-revision reads +12.8 ps of hold at its own level against the base's
-+14.1 ps (its new flops hang on existing clock leaves).
+Flat timing of the whole hierarchy at FF reads +6.6 ps of hold, the
+thinnest margin at any level (run 28, both revisions). The path lies
+inside ``u_bank_l3_w0``, from the partition's reset copy
+(``reset_n_q``) into the scan input of a side-row flop
+(``side_victim_score[37]``). The partition signed off alone reads +6.5 ps
+of hold, and the top with the partition's timing views +14.0 ps in both
+revisions, because a view hides the inside of the partition from the top.
+Flat setup at SS reads +18.8 ps for the base and +5.2 ps for the ECO
+revision, whose worst path runs through two spare gates of the insert
+hold (``g_level[2].u_level_ctrl.result[1][199]`` to ``increment[6]``).
 
 Open items
 ----------
@@ -255,62 +256,64 @@ Both revisions pass sign-off at every level with the release bars (release
 Spare pool and metal masks
 --------------------------
 
-From release 1.1 the base top carries 750 spare cells and 193 tie cells
-(92.22 um2, 1.09% of the top's 86,883 placed cells, fill, taps and macros
-aside) in twenty clusters of the hub (specification, Spare cells; figures
-of run 25 from ``scripts/spare_pool.py``):
+The base top carries 750 spare cells and 193 tie cells (92.22 um2, 1.03%
+of the top's 91,622 placed cells, fill, taps and macros aside) in twenty
+clusters of the hub (specification, Spare cells; counts from
+``scripts/spare_pool.py`` on the base of run 28, places the mean of each
+cluster's cells and ties in that layout):
 
 =============== ===== ============== ===== ==== ================================================
 Cluster         Clock Place (um)     Cells Ties Beside
 =============== ===== ============== ===== ==== ================================================
-``level0``      clk   594.2, 71.9    80    20   level 0's decision, stash-valid and insert-count
+``level0``      clk   539.7, 75.1    80    20   level 0's decision, stash-valid and insert-count
                                                 registers
-``level0cmd0``  clk   568.0, 90.5    19    5    ``command_valid[0]`` of level 0
-``level0cmd1``  clk   605.1, 92.3    19    5    ``command_valid[1]`` of level 0
-``level0prev``  clk   599.8, 135.3   17    5    ``pre_prev_bucket[1:0]`` of level 0
-``level1``      clk   581.8, 119.2   80    20   level 1's decision group
-``level1cmd0``  clk   559.4, 133.1   19    5    ``command_valid[0]`` of level 1
-``level1cmd1``  clk   734.7, 140.4   19    5    ``command_valid[1]`` of level 1
-``level1prev``  clk   583.8, 166.2   17    5    ``pre_prev_bucket[1:0]`` of level 1
-``level2``      clk   517.3, 44.3    80    20   level 2's decision group
-``level2cmd0``  clk   381.0, 12.4    19    5    ``command_valid[0]`` of level 2
-``level2cmd1``  clk   549.2, 49.7    19    5    ``command_valid[1]`` of level 2
-``level2prev``  clk   521.4, 134.6   17    5    ``pre_prev_bucket[1:0]`` of level 2
-``level3``      clk   534.9, 73.6    80    20   level 3's decision group
-``level3cmd0``  clk   545.9, 47.8    19    5    ``command_valid[0]`` of level 3
-``level3cmd1``  clk   566.4, 59.4    19    5    ``command_valid[1]`` of level 3
-``level3prev``  clk   533.0, 137.8   17    5    ``pre_prev_bucket[1:0]`` of level 3
-``config``      clk   503.2, 119.3   84    21   ``snapshot_word[7:0]``, ``clear_counters``
-``ahb``         hclk  385.5, 125.6   46    12   the AHB slave's state, request and address
+``level0cmd0``  clk   502.7, 98.9    19    5    ``command_valid[0]`` of level 0
+``level0cmd1``  clk   561.6, 114.4   19    5    ``command_valid[1]`` of level 0
+``level0prev``  clk   560.9, 142.9   17    5    ``pre_prev_bucket[1:0]`` of level 0
+``level1``      clk   507.4, 125.2   80    20   level 1's decision group
+``level1cmd0``  clk   502.9, 131.5   19    5    ``command_valid[0]`` of level 1
+``level1cmd1``  clk   531.2, 137.8   19    5    ``command_valid[1]`` of level 1
+``level1prev``  clk   559.7, 164.4   17    5    ``pre_prev_bucket[1:0]`` of level 1
+``level2``      clk   566.1, 46.7    80    20   level 2's decision group
+``level2cmd0``  clk   569.1, 48.6    19    5    ``command_valid[0]`` of level 2
+``level2cmd1``  clk   616.7, 55.0    19    5    ``command_valid[1]`` of level 2
+``level2prev``  clk   601.4, 146.1   17    5    ``pre_prev_bucket[1:0]`` of level 2
+``level3``      clk   569.8, 95.0    80    20   level 3's decision group
+``level3cmd0``  clk   567.4, 84.9    19    5    ``command_valid[0]`` of level 3
+``level3cmd1``  clk   732.1, 3.3     19    5    ``command_valid[1]`` of level 3
+``level3prev``  clk   594.4, 156.8   17    5    ``pre_prev_bucket[1:0]`` of level 3
+``config``      clk   497.4, 84.0    84    21   ``snapshot_word[7:0]``, ``clear_counters``
+``ahb``         hclk  497.4, 104.6   46    12   the AHB slave's state, request and address
                                                 registers
-``ingress``     clk   556.2, 97.9    40    10   the ingress unit
-``merge``       clk   571.8, 25.5    40    10   the merge unit
+``ingress``     clk   543.5, 109.2   40    10   the ingress unit
+``merge``       clk   568.9, 40.0    40    10   the merge unit
 =============== ===== ============== ===== ==== ================================================
 
-A cluster's place is the mean of its registers; its cells stand on the free
-sites nearest it. Names are ``spare_<cluster>_<master>_<n>``
+The spares stage puts a cluster at the mean of its registers and its cells
+on the free sites nearest that place. Names are ``spare_<cluster>_<master>_<n>``
 (``spare_level2cmd1_and2x2_3``); each input is on a tie net
 ``spare_<cluster>_low_<n>`` and each output is open. The 60 spare flops
 (56 on ``clk``, 4 on ``hclk``) are in the base's scan chains and hang on
 the clock trees through one buffer a cluster, ``spare_clock_buffer_<n>``,
 which belongs to the tree, not to the pool; a chip-level scan pattern set
 must be generated on the base netlist that holds them. The partitions carry
-no spare cells: they are frozen for top-level ECOs and stay those of release
-1.0 byte for byte; a partition spare pool would be a later job.
+no spare cells, so a change inside a partition needs a new partition
+layout, as the repairs after release 1.1 had (run record 27); a partition
+spare pool would be a later job.
 
-The ECO revision takes 136 of the spares (level clusters 110, ``config``
-22, ``ahb`` 4) and adds, removes, moves or resizes no cell, fill included.
-The one spare tie whose every load was taken (``spare_level2_low_18``)
+The ECO revision takes 135 of the spares (level clusters 97, ``config``
+22, ``merge`` 9, ``ahb`` 4, ``ingress`` 3) and adds, removes, moves or resizes no cell, fill included.
+The one spare tie whose every load was taken (``spare_level0_low_20``)
 keeps its net with its output alone on it. The sign-off ``frozen`` check of
 the ECO configuration reads no change in ports, pins, pin order, outline,
 clock tree or ``base_layers``, and counts 0 cells added, removed, moved
-or resized, with 313 nets routed again (run 25). ``make layer-diff``
-compares the two GDS files (run 25): the top cell places the same 831,821
-cells in both; 1,458 via placements are only in the base and 3,162 only in
+or resized, with 307 nets routed again (run 28). ``make layer-diff``
+compares the two GDS files (run 28): the top cell places the same 821,663
+cells in both; 1,548 via placements are only in the base and 3,166 only in
 the ECO revision (``VIA12`` to ``VIA67``); and the top cell's own shapes,
 with its via cells flattened in, differ on M1 to M7 and V1 to V6 only (XOR
-0.3 um2 on M1, the landing pads of changed ``VIA12``; 8.0, 20.5, 31.4,
-34.3, 22.8 and 27.7 um2 on M2 to M7; 0.2 to 0.6 um2 on each via layer),
+0.3 um2 on M1, the landing pads of changed ``VIA12``; 8.6, 21.0, 36.6,
+37.6, 31.7 and 15.7 um2 on M2 to M7; 0.1 to 0.6 um2 on each via layer),
 with V7, M8, M9 and every cell unchanged. The two revisions therefore
 differ in the masks of M1 to M7 and V1 to V6, and chip integration can take
 the ECO as those masks on the base's others. The
@@ -329,7 +332,7 @@ bump array should feed the block at least that densely.
 Placed cells by kind
 --------------------
 
-The tables count every instance of the routed databases of run 27 by kind
+The tables count every instance of the routed databases of run 28 by kind
 (``make cell-kinds``). A cell whose name and master are those of the
 synthesized netlist is synthesized logic (a scan flop counts as the flop it
 replaced), one that kept its name but not its master was resized or given
@@ -377,7 +380,7 @@ spare cells                  750
 tie cells                    281
 placed cells                 91,622
 taps                         11,632
-fill                         718,398
+fill                         718,401
 ============================ =========
 
 Placed cells are all standard cells but taps and fill. Over all levels

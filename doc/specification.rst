@@ -958,26 +958,27 @@ to 4 and then 8, decision OR2 to 8 for level 2, whose OR2 went to the
 (run 25).
 
 The whole pool is 750 spare cells and 193 tie cells, 92.22 um2, which is
-1.09% of the top's 86,883 cells (fill, taps and macros aside) and 0.42% of
+1.03% of the top's 91,622 cells (fill, taps and macros aside) and 0.42% of
 the hub's 22,161 um2 (the hub with its two channels, 123.98 um wide). Its
 leakage at TT is 99.9 nW, from the Liberty's state-averaged figures, against
 the block's 369 mW of power in the workload, so the pool costs nothing
 that the power budget can see. These figures come from
-``scripts/spare_pool.py`` on the base top's database of run 25; they leave
+``scripts/spare_pool.py`` on the base top's database of run 28; they leave
 out the eight buffers that hang the spare flops on the clock tree.
 
 Distance. A spare far from the place its gate wants puts a long wire in the
 path: in the review of the first 1.1 pool, command-valid gates on spares 152
 and 169 um from their flops missed setup by 18.0 and 16.3 ps at SS (Design
-review, P2). With the clusters above, every spare that the insert hold took
-stands within 26.4 um of its gate's place, and the worst setup slack through
-a spare is +88.7 ps at SS (``make eco-spare-distance``, routed ECO revision
-with the flow's extraction, run 25; the worst is the ``STATUS`` OR of bit 4,
-whose output runs 86.9 um along the snapshot word's old net). We take 30 um
-as the distance shown safe: a cluster stands at the mean of the registers
-it serves, and a later change whose gates land more than 30 um from every
-cluster with a free spare of their function needs its paths read at SS
-before it is taken.
+review, P2). With the clusters above, the insert hold takes each spare
+from a cluster that still keeps the pool rule once it gives it, and the
+nearest one only where no cluster does; every spare it took then stands
+within 41.7 um of its gate's place, and the worst setup slack through a
+spare is +5.2 ps at SS (``make eco-spare-distance``, routed ECO revision
+with the flow's extraction, run 28; the path runs from level 2's
+``result[1][199]`` to its ``increment[6]`` through
+``spare_level2cmd0_nand2x1_2`` and ``spare_level3_and2x2_16``). A later
+change whose gates land more than 30 um from every cluster with a free
+spare of their function needs its paths read at SS before it is taken.
 
 A spare gate's inputs are tied low, four spare cells to a ``TIELOx1`` beside
 them, and its output is left open. Spare flops take a tied D, hang on

@@ -494,3 +494,47 @@ clocks. Cell counts leave out taps and fill.
      - 86,883
      - 194,545 (die)
      - :doc:`26-release`
+   * - 27
+     - pre_bank
+     - repaired RTL, whole sign-off: FAIL (mutants 24 of 30)
+     - +38.3
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 22,607
+     - 19,261 (die)
+     - :doc:`27-rtl-repairs`
+   * - 27
+     - lancetfish_pre
+     - repaired RTL, whole sign-off: FAIL (levels only)
+     - +0.9
+     - 0
+     - +14.0 (FF)
+     - 0
+     - 0
+     - 91,622
+     - 194,545 (die)
+     - :doc:`27-rtl-repairs`
+   * - 27
+     - lancetfish_pre_eco
+     - repaired RTL, partial sign-off: FAIL (setup)
+     - -1.5
+     - -1.5
+     - -
+     - 0
+     - -
+     - 91,622
+     - 194,545 (die)
+     - :doc:`27-rtl-repairs`
+   * - 28
+     - pre_bank
+     - whole sign-off, ``--record``: SIGNOFF PASS (28 checks)
+     - +38.3
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 22,607
+     - 19,261 (die)
+     - :doc:`28-repairs-signoff`

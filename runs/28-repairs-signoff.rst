@@ -91,4 +91,22 @@ Setup +38.3 ps, hold +6.5 ps (FF), port skew 20.5 ps at SS, power 43.75
 mW on the workload at TT, drop 0.15% ``VDD`` and 0.15% ``VSS``, lines
 99.5% and branches 99.3% covered, 15,368 cells synthesized.
 
-Base top and ECO revision: their whole runs follow the partition, one at a time.
+Base top, whole, ``--record``, 8 cores, commit 0d446af, after the
+partition's run::
+
+    PASS  levels       1 of 1 items passed
+            pre_bank: build/signoff/pre_bank/report.json says PASS
+    SIGNOFF PASS lancetfish_pre: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +11.4 ps at SS, at the same endpoint as in run 27
+(``u_bank_l3_w0/res_data[134]`` into level 3's result register; the flow
+reads +18.5 ps there), hold +14.0 ps at FF, port skew 27.4 ps (``clk``)
+and 12.0 ps (``hclk``) at SS, 54,091 logic cells synthesized, power 372.1
+mW on the workload at TT with each partition counted at the 43.75 mW of
+its own run, drop 1.51% ``VDD`` and 1.42% ``VSS``, lines 99.6% and
+branches 99.5% covered, mutants 27 of 30 and 15 of 20, gate-level runs 24
+of 24, DRC and LVS clean. This run's power check notes that each
+``pre_bank`` counts with the 43.75 mW of its own run; in run 27, whose
+partition run had failed, it noted that a partition's power is what its
+Liberty states, and the views hold none. That is where run 27's 22.09 mW
+came from.

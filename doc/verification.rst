@@ -319,36 +319,40 @@ Known gaps
   its step is not running (99.8% of lines and 99.7% of branches at the top).
   An entry that holds a victim's key is a written move whose report has not
   come back, so its step is always still running.
-* The top's draw at ``SLOTS`` = 5 is caught 27 of 30 and, in control logic,
-  16 of 20 in sign-off runs 11, 12 and 14, and runs 12 and 14 leave the
-  same survivors (the decision epoch taken on the wrong phase, which
-  survived run 10, is caught there by ``ways``). Its
-  survivors, each with the reason it changes no output or is not yet
-  targeted: the second lowest entry of a lookup result built without
-  its two-ahead term (the controller reads it only when the lowest entry is
-  the slot that the packet ahead wrote); an empty slot's field in a scrubbed
-  row (always zero except after a parity error, which the ports cannot
-  produce); the way of an entry moved to the stash (needs stash entries of
-  one level bound for different ways); a scrub's changed-slot mask; a step's age
-  compared with the first write chance (a step is pending only from its
-  choice edge); a side row's done flag taken with its busy flag inverted;
-  and the reset of the snapshot acknowledge synchronizer.
+* On the repaired RTL (run 28, whole sign-off runs) the top's draw at
+  ``SLOTS`` = 5 is caught 27 of 30 and, in control logic, 15 of 20. Its
+  survivors are the second lowest entry built without its two-ahead term
+  (the controller reads it only when the lowest entry is the slot that the
+  packet ahead wrote); one bit of a partition's epoch compare for the tick;
+  one bit of an entry's way kept when it moves within the stash; and, in
+  control logic, a step's age compared with the first write chance (a step
+  is pending only from its choice edge), a side row's done flag taken with
+  its busy flag inverted, the victim read left out of the scrub's free
+  slot, the reset of the snapshot acknowledge synchronizer, and the seed
+  condition of the ``EPOCH_LENGTH`` copy. Those new in run 28 (the epoch
+  compare bit, the scrub's free slot, the copy's condition) were not yet
+  read further, and no case was written for them.
 * The partition's own draw at ``SLOTS`` = 5 is caught 26 of 30, as asked,
-  and in control logic 17 of 20 (sign-off runs 11, 12 and 14; runs 12 and
-  14 leave the same survivors). None of its four survivors changes an
+  and in control logic 16 of 20 (run 28). On the repaired RTL the first
+  run caught 24: two survivors lay in a compare of slots 2 and 4 of the
+  lowest-entry choice and in the scrub merge of slot 1 alone, and the
+  cases ``victim_by_score_order`` (run with the weight-4 entry in slot 3
+  and in slot 4) and ``hit_before_scrub_write`` (hitting slot 1) catch them
+  now (run record 28). None of its four survivors was seen to change an
   output of the top:
 
   - the clock of lookup row 0's second metadata chunk held high. At
     ``SLOTS`` = 5 that chunk holds slot 4 alone, and a lookup write replaces
-    the whole field;
+    the whole field; three hits on slot 4 through both rows do not catch it;
   - the second lowest entry of a result in which slot 4 is empty. The
     controller reads the second entry only when the lowest is the slot that
     the packet ahead wrote, and an empty slot left after that correction
     means an insert without a victim;
   - side row 0 left busy by a reset or a clear. Its report word comes during
     the clear, when every relocation register is already free;
-  - a step's age compared with the first write chance. A step is pending
-    only from its choice edge, the edge before its first chance.
+  - bit 5 of the zero field that the scrub writes for an empty or fully
+    decayed slot: the slot stays invalid, and no output reads an invalid
+    slot's score, as far as the RTL was read.
 * The equivalence proof of the placed partition (a CI step) needs the
   hints that synthesis writes. Of its two bad inputs, an OR2 before SRAM 0's
   enable turned AND is found as a difference at that pin, but the first

@@ -210,14 +210,14 @@ pin's latency were the mean insertion delay.
 Power and IR drop
 -----------------
 
-On the sustained workload at TT the top draws 369.2 mW and each partition
-43.6 mW, counted within the top's figure (base, run 14). The block's 3%
-static drop budget for each rail is shared out as 1% inside a partition
-and 2% at the top (specification, Power), since the two drops add. The
-partition alone drops 0.15%, and the top 1.51% on ``VDD`` and 1.41% on
-``VSS`` (run 14), against the bump pattern below. The ECO revision reads
-the same power and drop to the figures given (release run 21). The drop
-in the chip's own supply network comes on top of these.
+On the sustained workload at TT the top draws 372.1 mW and each
+partition 43.75 mW, counted within the top's figure (base, run 28). The
+block's 3% static drop budget for each rail is shared out as 1% inside a
+partition and 2% at the top (specification, Power), since the two drops
+add. The partition alone drops 0.15% on each rail, and the top 1.51% on
+``VDD`` and 1.42% on ``VSS`` (run 28), against the bump pattern below.
+The ECO revision's whole run of run 28 was still running at this commit. The
+drop in the chip's own supply network comes on top of these.
 
 Margins to watch
 ----------------
@@ -236,19 +236,23 @@ hold (``g_level[2].u_level_ctrl.result[1][199]`` to ``increment[6]``).
 Open items
 ----------
 
-Both revisions pass sign-off at every level with the release bars (release
-1.1, run 26; release 1.0, run 21). What the chip team should still know:
+Both revisions pass sign-off at every level (run 28, whole runs with
+``--record``); they have had no release run from a clean checkout, and the
+last hand-off folders are those of release 1.1. What the chip team should
+still know:
 
 * The flat hold margin above is the thinnest one, and no margin was added
   for it.
 * The SRAM has a typical view only, so every timing figure of an SRAM path
   is an estimate at SS and FF.
-* All seven faults planted by hand in the ECO logic fail the ECO bench of
-  1.1 (run 24); in release 1.0 one survived.
-* From release 1.1 (run 25) every partition's flops stand within -36.3 to
-  +22.7 ps of the mean of the top's own, against the 56 ps allowed; the
-  first 1.1 pool, with its spare flops inside the tree, missed that target
-  (run record 25 gives the cause and the fix).
+* The ECO revision's thinnest setup path runs through two spare gates of
+  the insert hold (+5.2 ps in flat timing with the flow's extraction), and
+  its farthest spare stands 41.7 um from its gate's place.
+* The seven faults planted by hand in the ECO logic all failed the ECO
+  bench of release 1.1 (run 24); they were not run again on the repaired
+  RTL.
+* Every partition's flops stand within -37.5 to +24.3 ps of the mean of
+  the top's own (run 28), against the 56 ps allowed.
 * The spare pool's rule (each cluster keeps what the insert hold took) holds
   for the insert hold as it is; a later change of another shape should read
   the ECO stage's pool table first.

@@ -538,3 +538,14 @@ clocks. Cell counts leave out taps and fill.
      - 22,607
      - 19,261 (die)
      - :doc:`28-repairs-signoff`
+   * - 28
+     - lancetfish_pre
+     - whole sign-off, ``--record``: SIGNOFF PASS (29 checks)
+     - +11.4
+     - 0
+     - +14.0 (FF)
+     - 0
+     - 0
+     - 91,622
+     - 194,545 (die)
+     - :doc:`28-repairs-signoff`

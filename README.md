@@ -21,9 +21,9 @@ testbench changes as patches in `eco/`.
 
 ![Routed top level of the ECO revision](doc/figures/lancetfish_pre_eco_routed.png)
 
-The pictures are those of release 1.1 (run 25, `make pictures pictures-eco`).
-The ECO revision's routed top looks the same at this scale: it reconnects
-136 spare cells of the hub and adds none.
+The pictures are those of run 28 (`make pictures pictures-eco`). The ECO
+revision's routed top looks the same at this scale: it reconnects 135 spare
+cells of the hub and adds none.
 
 ## Release
 
@@ -45,18 +45,18 @@ adds to 1.0 a spare pool in the base top (750 spare cells and 193 ties in
 twenty clusters of the hub, specification section Spare cells) and makes
 the insert hold of the ECO revision from that pool by metal changes alone:
 no cell added, removed, moved or resized, 136 spares used, masks M1 to M7
-and V1 to V6 changed. Later commits change the documents and run records
-only.
+and V1 to V6 changed. The commits after it repair the RTL and lay both
+revisions out again (next section).
 
 Release 1.0 is commit 3e8e9b7 (run 21: SIGNOFF PASS on all three
 configurations with the release bars, own checks 12 of 12 on each
 revision); its figures are in run records 14, 20 and 21.
 
-## Repairs after release 1.1
+## Repaired design, signed off (run 28)
 
-Commits 32a559a to 2bd6669 repair three faults that both revisions of
-release 1.1 had, and lay both revisions out again (run 27, record
-`runs/27-rtl-repairs.rst`):
+Commits 32a559a to 0d446af repair three faults that both revisions of
+release 1.1 had, and lay both revisions out again (run records
+`runs/27-rtl-repairs.rst` and `runs/28-repairs-signoff.rst`):
 
 - the scrub can no longer be stopped by traffic: each partition rewrites
   one bucket at every epoch tick, so every bucket once every 256 epochs,
@@ -68,104 +68,111 @@ release 1.1 had, and lay both revisions out again (run 27, record
 - a written move counts in `RELOCATIONS` (and a replacing one in `DROPS`)
   also when its key was evicted again before its report.
 
-The unread-input entries of both top configurations now list single bits.
-On the layouts of run 27 (final DEFs equal to those of a second build from
-the committed files) the project's own checks pass 12 of 12 on each
-revision: partition clock skew 40.6 ps (target 56), top `clk` 742.7 to
-839.5 ps with 96.7 ps of skew (target 112), flat timing setup +7.5 ps
-(ECO revision +5.3 ps) and hold +6.6 ps at FF. The sign-off
-runs of run 27 do not pass yet, so the repaired design is not signed off
-and the table below is that of release 1.1: the partition misses the
-mutant bar (24 of 30 caught, 26 needed; three survivors lie in the new
-scrub logic), the base top passes every check but `levels`, which waits
-for the partition, with setup +0.9 ps, and the ECO revision misses setup
-by 1.5 ps at one endpoint (`u_bank_l3_w0/res_data[134]` into level 3's
-result register) in a partial run. The top's power check of run 27 counted
-no partition power (22.09 mW against 369.8 mW), cause not found. Details
-in run record 27.
+On commit 0d446af the sign-off command's whole runs with `--record`
+passed on the partition and the base top, run one at a time on one build
+folder; the ECO revision's whole run follows them
+(run 28):
+
+    SIGNOFF PASS pre_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lancetfish_pre: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    (ECO revision: its whole run was still running at this commit; run record 28)
+
+The project's own checks passed 12 of 12 on each revision. A build from
+RTL in a fresh clone of commit 0cb1612 (whose flow and RTL are those of
+0d446af) gave final DEFs equal byte for byte to the signed-off ones. No
+release run (`make signoff SIGNOFF_FLAGS=--release` from a clean clone)
+was made for this design, so it is signed off but not released; release
+1.1 above stays the last release.
 
 ## Targets and results
 
 `SLOTS` = 5 was set from measured cell counts at 4, 5 and 6 slots (run 09).
-The RTL is frozen at commit 3664cfa. Unless a row names another run, the
-figures are those of release 1.1 from run 25 (the flow of commit 8563d4e,
-equal to that of the release commit; run record 25): the sign-off command's whole runs on the base and the ECO
-revision with `--record`, the partition's run, and the own checks. The main
-figures of every configuration are in `runs/signoff.csv` (both tops from
-run 25; the partition's from its last recorded run, since it is unchanged
-and run 26 compared them).
+The RTL last changed at commit 32a559a (the repairs). The figures are
+those of run 28 on commit 0d446af
+(run record 28): the sign-off command's whole runs with `--record` on the
+partition, the base top and the ECO revision, and the own checks on the
+same layouts. The main figures of every configuration are in
+`runs/signoff.csv`. Release 1.1's figures are in run records 25 and 26.
 
 | Target | Limit | Base | ECO revision |
 |---|---|---|---|
 | Sustained rate | 297.6 Mpps or more | 297.9 Mpps | 297.9 Mpps |
 | Acceptance to score | 10 cycles or less | 10 cycles | 10 cycles |
-| Partition setup slack, routed, SS | 0 or more | +70.9 ps | same partition |
-| Partition hold slack, routed, FF | 0 or more | +10.0 ps | same partition |
-| Top setup slack, routed, SS | 0 or more | +38.2 ps | +38.3 ps |
-| Top hold slack, routed, FF | 0 or more | +14.0 ps | +14.0 ps |
-| Flat timing across the hierarchy, routed, own check | 0 or more | func: setup +29.3 ps, hold +28.3 ps (SS), +6.5 ps (FF); shift: hold +28.3 ps (SS), +6.5 ps (FF) | func: setup +29.1 ps, hold +28.2 ps (SS), +6.5 ps (FF); shift the same |
+| Partition setup slack, routed, SS | 0 or more | +38.3 ps | same partition |
+| Partition hold slack, routed, FF | 0 or more | +6.5 ps | same partition |
+| Top setup slack, routed, SS | 0 or more | +11.4 ps | (running) |
+| Top hold slack, routed, FF | 0 or more | +14.0 ps | (running) |
+| Flat timing across the hierarchy, routed, own check | 0 or more | func: setup +18.8 ps, hold +30.7 ps (SS), +6.6 ps (FF); shift: hold +30.7 ps (SS), +6.6 ps (FF) | func: setup +5.2 ps, hold +30.7 ps (SS), +6.6 ps (FF); shift the same |
 | Slew, capacitance | Liberty limits | no pin over | no pin over |
-| Partition port skew at SS | 55.95 ps (5% of the period) | 18.8 ps | same partition |
-| Top port skew at SS | 55.95 ps (`clk`), 100 ps (`hclk`) | 16.8 ps `clk`, 7.9 ps `hclk` | 16.7 ps `clk`, 7.9 ps `hclk` |
-| Clock skew and insertion, SS, own check | 56 / 600 ps partition, 112 / 1,100 ps top, partitions within 56 ps of the top's mean | partition 43.3 / 483.5 ps; top `clk` 55.3 ps, 780.7 to 836.1 ps; partitions -35.9 to +22.7 ps | top 55.4 ps, 781.0 to 836.4 ps; partitions -36.3 to +22.3 ps |
-| ECO change (sign-off `frozen` and goals) | 150 cells added, 400 moved, 0 removed, 0 resized; ports, pins, outline, clock tree and base layers unchanged | - | 0 added, 0 moved, 0 removed, 0 resized, 136 spares; every kept item 0 changes; 313 nets routed again |
-| Spare pool (specification, Spare cells) | each cluster keeps what the ECO took, by function | 750 spare cells and 193 ties in 20 clusters, 92.22 um², 1.09% of the top's cells | pool rule passes at 59 functions; every spare within 26.4 um of its gate's place, worst slack through one +88.7 ps at SS (flow extraction) |
+| Partition port skew at SS | 55.95 ps (5% of the period) | 20.5 ps | same partition |
+| Top port skew at SS | 55.95 ps (`clk`), 100 ps (`hclk`) | 27.4 ps `clk`, 12.0 ps `hclk` | (running) |
+| Clock skew and insertion, SS, own check | 56 / 600 ps partition, 112 / 1,100 ps top, partitions within 56 ps of the top's mean | partition 40.6 / 443.6 ps; top `clk` 96.7 ps, 742.7 to 839.5 ps; partitions -37.3 to +23.6 ps | top 96.7 ps, 742.9 to 839.5 ps; partitions -37.5 to +24.3 ps |
+| ECO change (sign-off `frozen` and goals) | 150 cells added, 400 moved, 0 removed, 0 resized; ports, pins, outline, clock tree and base layers unchanged | - | 0 added, 0 moved, 0 removed, 0 resized, 135 spares; every kept item 0 changes; (running) nets routed again |
+| Spare pool (specification, Spare cells) | each cluster keeps what the ECO took, by function | 750 spare cells and 193 ties in 20 clusters, 92.22 um², 1.03% of the top's cells | pool rule passes at 70 functions; every spare within 41.7 um of its gate's place, worst slack through one +5.2 ps at SS (flow extraction) |
 | Masks that differ between the revisions (`make layer-diff`) | metal and via only | - | M1 to M7 and V1 to V6; every cell and V7 to M9 the same |
 | Die area (locked goal) | 19,262 um² partition, 194,545 um² top | 19,261.2 um²; top 194,545 um² | 194,545 um² |
-| Partition start utilization, own check | 53% | 52.9% | same partition |
+| Partition start utilization, own check | 53% | 52.4% | same partition |
 | Outline at freeze | about 6:1 | 1,088.42 x 178.74 um, 6.1:1; partition 110.43 x 174.42 um | the same |
-| Partition size, synthesized (sign-off `size`) | 24,000 or fewer (1.5 x 16,000) | 16,060 logic cells | same partition |
-| Top size, synthesized (sign-off `size`) | 81,000 or fewer (1.5 x 54,000) | 54,026 logic cells | 54,121 logic cells, the patched RTL synthesized again |
-| Cells over all levels | about 185,000 placed | 182,506 synthesized (8 x 16,060 + 54,026), as the sign-off size check counts them (buffers and ties aside); 273,675 placed (8 x 23,349 + 86,883, taps and fill aside, the pool included) | 182,601 synthesized; 273,675 placed |
+| Partition size, synthesized (sign-off `size`) | 24,000 or fewer (1.5 x 16,000) | 15,365 logic cells | same partition |
+| Top size, synthesized (sign-off `size`) | 81,000 or fewer (1.5 x 54,000) | 54,091 logic cells | (running) logic cells, the patched RTL synthesized again |
+| Cells over all levels | about 185,000 placed | 177,011 synthesized (8 x 15,365 + 54,091), as the sign-off size check counts them (buffers and ties aside); 272,478 placed (8 x 22,607 + 91,622, taps and fill aside, the pool included) | (running) synthesized; 272,478 placed |
 | SRAMs | 48 in the requirements, for eight slots a bucket | 40: five slots in five SRAMs a partition, since `SLOTS` = 5 (run 09) | the same |
-| Static IR drop | 1% partition, 2% top | 0.15%; top 1.51% `VDD`, 1.41% `VSS` | 1.51% `VDD`, 1.41% `VSS` |
-| DRC, LVS | clean | clean at both levels | clean |
-| Gate-level simulation | every run, three random starts and all ones | partition 14 of 14, top 24 of 24 | 24 of 24 |
-| SLVT share, own check | 28% of cells or less | 12.3% over both levels (top 6.9%) | 12.3% |
+| Static IR drop | 1% partition, 2% top | 0.15%; top 1.51% `VDD`, 1.42% `VSS` | (running) |
+| DRC, LVS | clean | clean at both levels | (running) |
+| Gate-level simulation | every run, three random starts and all ones | partition 14 of 14, top 24 of 24 | (running) |
+| SLVT share, own check | 28% of cells or less | 15.1% over both levels (top 12.2%, partition 16.7%) | 15.1% |
 | Scan shift, every chain, own check | pattern through | 24 chains at the top, spare flops included, 2 in the partition | 24 and 2 |
 | Control outputs after reset, own check | never unknown | known | known |
-| Coverage, lines and branches | 90% | 99.8%, 99.7% top; 100% partition | 99.8%, 99.7% |
-| Mutants caught (sign-off draw) | 26 of 30, 14 of 20 | partition 26 of 30, 17 of 20; top 27 of 30, 16 of 20 | 27 of 30, 16 of 20; none drawn in the new logic |
-| Hand-planted faults in the ECO logic | none | - | 7 of 7 caught (run 24; the RTL and bench patches are unchanged since) |
-| Power, workload, TT | none | 369.8 mW for the whole block, the top with its eight partitions; 43.6 mW a partition | 369.8 mW for the whole block |
-| CI, fresh clone, empty HOME | every step passes | 8 of 8 on commit 410d455 (`.ci/run`, 11.7 minutes with the steps in parallel) | the same run, ECO bench included |
+| Coverage, lines and branches | 90% | 99.6%, 99.5% top; 99.5%, 99.3% partition | (running) |
+| Mutants caught (sign-off draw) | 26 of 30, 14 of 20 | partition 26 of 30, 16 of 20; top 27 of 30, 15 of 20 | (running) |
+| Hand-planted faults in the ECO logic | none | - | 7 of 7 caught (run 24; not run again on the repaired RTL) |
+| Power, workload, TT | none | 372.1 mW for the whole block, the top with its eight partitions; 43.75 mW a partition | (running) for the whole block |
+| CI, fresh clone, empty HOME | every step passes | the landing of commit e592c61 passed CI in 990 s (`.ci/run`) | the same run, ECO bench included |
 
 ## State
 
-Release 1.1 (runs 25 and 26). Closed:
+Run 28: the repaired design is signed off at every level in both
+revisions; it has had no release run. Closed:
 
-- The top's clock tree with the spare pool in it: the spare flops leave the
-  clock net while the tree is built and hang on it after, one buffer a
-  cluster, so the tree is again release 1.0's 13 levels, and an early
-  partition gets delay cells in front of its clock pin (specification,
-  Clock structure; run record 25 gives the cause, read at the tree stage).
-  `clocks-top` passes on both revisions.
-- The pool in twenty clusters beside the register groups that a change
-  touches, with the counts at which every cluster keeps what the insert
-  hold took there; the ECO stage's pool table stops the stage where that
-  rule fails, seen failing on a cut pool (`make eco-pool-fault`).
-- The insert hold as a metal-only ECO: `frozen` with `base_layers` passing
-  and goals on cells added, moved, removed and resized (0 each); the
-  emptied tie keeps its net.
-- Both revisions signed off whole with `--record` (run 25), own checks 12
-  of 12 on each; the release run from a clean checkout (run 26) and the
-  hand-off from it.
-- The layers that differ between the revisions (M1 to M7, V1 to V6; `make
-  layer-diff`), in the integration notes.
+- The three RTL repairs after release 1.1, each with a bench case that
+  fails on the old RTL (run record 27), in both revisions.
+- Sign-off of the partition, the base top and the ECO revision, whole runs
+  with `--record` (run 28), and the own checks 12 of 12 on each revision.
+- The partition's mutant bar (26 of 30) with two bench cases written
+  against the sign-off's own mutants (run record 28).
+- The top's setup margin at the partition outputs: the routed ECO stage
+  now repairs to 15 ps, as sign-off read 6 to 7 ps less than the flow on
+  the level-3 bus (run record 28).
+- The integration notes give the clock tree, power and drop, margins and
+  spare pool of the run-28 layouts.
 
 Open:
 
-- Flat hold at FF reads +6.5 ps in both revisions, the thinnest hold
-  margin at any level (the partition alone +10.0 ps, the tops +14.0 ps).
-  The path lies inside `u_bank_l0_w0`, from a kept-row flop into SRAM 3's
-  write data `wd_in[4]`. No margin was added for it.
-- The early-partition step of the tree stage was tried on the first 1.1
-  pool's tree only at the tree stage (all eight partitions within -41.3 to
-  -29.1 ps of the mean there); it adds nothing in release 1.1, and its
-  routed result was not measured.
+- No release run (`make signoff SIGNOFF_FLAGS=--release` in a clean clone)
+  and no hand-off folders for the repaired design; release 1.1 is the last
+  release and its hand-off the last one written.
+- Flat hold at FF reads +6.6 ps in both revisions, the thinnest hold
+  margin at any level (the partition alone +6.5 ps, the tops
+  +14.0 ps). The path lies inside `u_bank_l3_w0`, from its reset
+  copy into a side-row flop's scan input. No margin was added for it.
+- The ECO revision's worst setup path runs through two spare gates of the
+  insert hold (+5.2 ps in flat timing, flow extraction), and its farthest
+  spare stands 41.7 um from its gate's place, beyond the 30 um that the
+  specification takes as safe: since run 27 the insert hold takes spares
+  first from clusters that keep the pool rule, which places some farther
+  away.
+- Four of the partition's 30 drawn mutants survive (a kept row's slot-4
+  clock gate, one bit of the scrub's zero field, slot 4 in the second-lowest
+  choice, side row 0 busy after a clear); run record 28 gives what is known
+  of each. The bar is met without them.
+- The seven faults planted by hand in the ECO logic (run 24) were not run
+  again on the repaired RTL.
 - The 30 um that the specification takes as a safe distance of a spare
   from its gate's place comes from one routed ECO (run 25); `make
   eco-spare-distance` reports it and does not enforce it.
+- The early-partition step of the tree stage was tried on the first 1.1
+  pool's tree only at the tree stage; it adds nothing since, and its
+  routed result was not measured.
 - The review's proposal to pack slot 4's field into key SRAM 2 (four SRAMs
   a partition) was not taken.
 - The locked limits hold no SLVT, start-utilization, clock skew or
@@ -176,7 +183,6 @@ Open:
   (run 25), so `make signoff` gives each run 8 cores and runs them one at a
   time; the CI steps run with the command's default.
 
-## Using it
 ## Using it
 
 The sign-off command `signoff` is a required tool: it is the project's

@@ -216,7 +216,7 @@ block's 3% static drop budget for each rail is shared out as 1% inside a
 partition and 2% at the top (specification, Power), since the two drops
 add. The partition alone drops 0.15% on each rail, and the top 1.51% on
 ``VDD`` and 1.42% on ``VSS`` (run 28), against the bump pattern below.
-The ECO revision's whole run of run 28 was still running at this commit. The
+The ECO revision reads 372.1 mW and 1.51% on ``VDD`` and 1.42% on ``VSS`` (run 28). The
 drop in the chip's own supply network comes on top of these.
 
 Margins to watch

@@ -110,3 +110,22 @@ of 24, DRC and LVS clean. This run's power check notes that each
 partition run had failed, it noted that a partition's power is what its
 Liberty states, and the views hold none. That is where run 27's 22.09 mW
 came from.
+
+ECO revision, whole, ``--record``, 8 cores, commit 0d446af, after the base
+top's run::
+
+    PASS  frozen       6 of 6 items passed
+    SIGNOFF PASS lancetfish_pre_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Setup +5.7 ps at SS, on the path through two spare gates of the insert
+hold (level 2's ``result[1][199]`` to ``increment[6]``); the bus endpoint
+that failed in run 27 is no longer the worst. Hold +14.0 ps at FF, port
+skew 26.5 ps (``clk``) and 12.0 ps (``hclk``), 54,538 logic cells for the
+patched RTL synthesized again, 0 cells added, moved, removed or resized
+and 307 nets routed again, power 372.1 mW, drop 1.51% ``VDD`` and 1.42%
+``VSS``, lines 99.6% and branches 99.5% covered, mutants 27 of 30 and 15
+of 20, gate-level runs 24 of 24, DRC and LVS clean.
+
+Not done in run 28: a release run from a clean clone (``make signoff
+SIGNOFF_FLAGS=--release``), the hand-off folders, and the hand-planted
+faults of the ECO logic on the repaired RTL.

@@ -549,3 +549,14 @@ clocks. Cell counts leave out taps and fill.
      - 91,622
      - 194,545 (die)
      - :doc:`28-repairs-signoff`
+   * - 28
+     - lancetfish_pre_eco
+     - whole sign-off, ``--record``: SIGNOFF PASS (30 checks)
+     - +5.7
+     - 0
+     - +14.0 (FF)
+     - 0
+     - 0
+     - 91,622
+     - 194,545 (die)
+     - :doc:`28-repairs-signoff`

@@ -17,20 +17,20 @@ lancetfish_pre,timed_endpoints,46887
 lancetfish_pre,wire_length_um,1.45751e+06
 lancetfish_pre_eco,bench_mpps,297.9
 lancetfish_pre_eco,bench_score_latency_cycles,10
-lancetfish_pre_eco,cell_area_um2,12260.8
+lancetfish_pre_eco,cell_area_um2,12738
 lancetfish_pre_eco,core_area_um2,169734
 lancetfish_pre_eco,die_area_um2,194545
 lancetfish_pre_eco,excepted_endpoints,2879
 lancetfish_pre_eco,exceptions,21
-lancetfish_pre_eco,hold_slack_ns,0.013976
+lancetfish_pre_eco,hold_slack_ns,0.014019
 lancetfish_pre_eco,max_delays_ns,13.338
 lancetfish_pre_eco,multicycles,3
 lancetfish_pre_eco,period_ns,1.119
-lancetfish_pre_eco,power_mw,369.831
-lancetfish_pre_eco,setup_slack_ns,0.038324
-lancetfish_pre_eco,synth_cells,54172
-lancetfish_pre_eco,timed_endpoints,46887
-lancetfish_pre_eco,wire_length_um,1.4052e+06
+lancetfish_pre_eco,power_mw,372.107
+lancetfish_pre_eco,setup_slack_ns,0.005686
+lancetfish_pre_eco,synth_cells,54592
+lancetfish_pre_eco,timed_endpoints,46919
+lancetfish_pre_eco,wire_length_um,1.46061e+06
 pre_bank,bench_mpps,297.9
 pre_bank,bench_score_latency_cycles,10
 pre_bank,cell_area_um2,3330.79

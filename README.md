@@ -69,13 +69,12 @@ release 1.1 had, and lay both revisions out again (run records
   also when its key was evicted again before its report.
 
 On commit 0d446af the sign-off command's whole runs with `--record`
-passed on the partition and the base top, run one at a time on one build
-folder; the ECO revision's whole run follows them
+passed on all three configurations, run one at a time on one build folder
 (run 28):
 
     SIGNOFF PASS pre_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS lancetfish_pre: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-    (ECO revision: its whole run was still running at this commit; run record 28)
+    SIGNOFF PASS lancetfish_pre_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 The project's own checks passed 12 of 12 on each revision. A build from
 RTL in a fresh clone of commit 0cb1612 (whose flow and RTL are those of
@@ -100,33 +99,33 @@ same layouts. The main figures of every configuration are in
 | Acceptance to score | 10 cycles or less | 10 cycles | 10 cycles |
 | Partition setup slack, routed, SS | 0 or more | +38.3 ps | same partition |
 | Partition hold slack, routed, FF | 0 or more | +6.5 ps | same partition |
-| Top setup slack, routed, SS | 0 or more | +11.4 ps | (running) |
-| Top hold slack, routed, FF | 0 or more | +14.0 ps | (running) |
+| Top setup slack, routed, SS | 0 or more | +11.4 ps | +5.7 ps |
+| Top hold slack, routed, FF | 0 or more | +14.0 ps | +14.0 ps |
 | Flat timing across the hierarchy, routed, own check | 0 or more | func: setup +18.8 ps, hold +30.7 ps (SS), +6.6 ps (FF); shift: hold +30.7 ps (SS), +6.6 ps (FF) | func: setup +5.2 ps, hold +30.7 ps (SS), +6.6 ps (FF); shift the same |
 | Slew, capacitance | Liberty limits | no pin over | no pin over |
 | Partition port skew at SS | 55.95 ps (5% of the period) | 20.5 ps | same partition |
-| Top port skew at SS | 55.95 ps (`clk`), 100 ps (`hclk`) | 27.4 ps `clk`, 12.0 ps `hclk` | (running) |
+| Top port skew at SS | 55.95 ps (`clk`), 100 ps (`hclk`) | 27.4 ps `clk`, 12.0 ps `hclk` | 26.5 ps `clk`, 12.0 ps `hclk` |
 | Clock skew and insertion, SS, own check | 56 / 600 ps partition, 112 / 1,100 ps top, partitions within 56 ps of the top's mean | partition 40.6 / 443.6 ps; top `clk` 96.7 ps, 742.7 to 839.5 ps; partitions -37.3 to +23.6 ps | top 96.7 ps, 742.9 to 839.5 ps; partitions -37.5 to +24.3 ps |
-| ECO change (sign-off `frozen` and goals) | 150 cells added, 400 moved, 0 removed, 0 resized; ports, pins, outline, clock tree and base layers unchanged | - | 0 added, 0 moved, 0 removed, 0 resized, 135 spares; every kept item 0 changes; (running) nets routed again |
+| ECO change (sign-off `frozen` and goals) | 150 cells added, 400 moved, 0 removed, 0 resized; ports, pins, outline, clock tree and base layers unchanged | - | 0 added, 0 moved, 0 removed, 0 resized, 135 spares; every kept item 0 changes; 307 nets routed again |
 | Spare pool (specification, Spare cells) | each cluster keeps what the ECO took, by function | 750 spare cells and 193 ties in 20 clusters, 92.22 um², 1.03% of the top's cells | pool rule passes at 70 functions; every spare within 41.7 um of its gate's place, worst slack through one +5.2 ps at SS (flow extraction) |
 | Masks that differ between the revisions (`make layer-diff`) | metal and via only | - | M1 to M7 and V1 to V6; every cell and V7 to M9 the same |
 | Die area (locked goal) | 19,262 um² partition, 194,545 um² top | 19,261.2 um²; top 194,545 um² | 194,545 um² |
 | Partition start utilization, own check | 53% | 52.4% | same partition |
 | Outline at freeze | about 6:1 | 1,088.42 x 178.74 um, 6.1:1; partition 110.43 x 174.42 um | the same |
 | Partition size, synthesized (sign-off `size`) | 24,000 or fewer (1.5 x 16,000) | 15,365 logic cells | same partition |
-| Top size, synthesized (sign-off `size`) | 81,000 or fewer (1.5 x 54,000) | 54,091 logic cells | (running) logic cells, the patched RTL synthesized again |
-| Cells over all levels | about 185,000 placed | 177,011 synthesized (8 x 15,365 + 54,091), as the sign-off size check counts them (buffers and ties aside); 272,478 placed (8 x 22,607 + 91,622, taps and fill aside, the pool included) | (running) synthesized; 272,478 placed |
+| Top size, synthesized (sign-off `size`) | 81,000 or fewer (1.5 x 54,000) | 54,091 logic cells | 54,538 logic cells, the patched RTL synthesized again |
+| Cells over all levels | about 185,000 placed | 177,011 synthesized (8 x 15,365 + 54,091), as the sign-off size check counts them (buffers and ties aside); 272,478 placed (8 x 22,607 + 91,622, taps and fill aside, the pool included) | 177,458 synthesized; 272,478 placed |
 | SRAMs | 48 in the requirements, for eight slots a bucket | 40: five slots in five SRAMs a partition, since `SLOTS` = 5 (run 09) | the same |
-| Static IR drop | 1% partition, 2% top | 0.15%; top 1.51% `VDD`, 1.42% `VSS` | (running) |
-| DRC, LVS | clean | clean at both levels | (running) |
-| Gate-level simulation | every run, three random starts and all ones | partition 14 of 14, top 24 of 24 | (running) |
+| Static IR drop | 1% partition, 2% top | 0.15%; top 1.51% `VDD`, 1.42% `VSS` | 1.51% `VDD`, 1.42% `VSS` |
+| DRC, LVS | clean | clean at both levels | clean at both levels |
+| Gate-level simulation | every run, three random starts and all ones | partition 14 of 14, top 24 of 24 | 24 of 24 |
 | SLVT share, own check | 28% of cells or less | 15.1% over both levels (top 12.2%, partition 16.7%) | 15.1% |
 | Scan shift, every chain, own check | pattern through | 24 chains at the top, spare flops included, 2 in the partition | 24 and 2 |
 | Control outputs after reset, own check | never unknown | known | known |
-| Coverage, lines and branches | 90% | 99.6%, 99.5% top; 99.5%, 99.3% partition | (running) |
-| Mutants caught (sign-off draw) | 26 of 30, 14 of 20 | partition 26 of 30, 16 of 20; top 27 of 30, 15 of 20 | (running) |
+| Coverage, lines and branches | 90% | 99.6%, 99.5% top; 99.5%, 99.3% partition | 99.6%, 99.5% |
+| Mutants caught (sign-off draw) | 26 of 30, 14 of 20 | partition 26 of 30, 16 of 20; top 27 of 30, 15 of 20 | 27 of 30, 15 of 20 |
 | Hand-planted faults in the ECO logic | none | - | 7 of 7 caught (run 24; not run again on the repaired RTL) |
-| Power, workload, TT | none | 372.1 mW for the whole block, the top with its eight partitions; 43.75 mW a partition | (running) for the whole block |
+| Power, workload, TT | none | 372.1 mW for the whole block, the top with its eight partitions; 43.75 mW a partition | 372.1 mW for the whole block |
 | CI, fresh clone, empty HOME | every step passes | the landing of commit e592c61 passed CI in 990 s (`.ci/run`) | the same run, ECO bench included |
 
 ## State

@@ -362,7 +362,7 @@ A partition's W and R slots of one frame, at edges 3k+1 and 3k+2, serve the
 same packet: its lookup write lands in one way and its victim moves to the
 other, so in each partition at least one of the two is free of both. The
 scrub's read therefore comes at t+1 or t+2 and its write at t+8 at the
-latest, before the next tick (16 cycles at least). The one exception is a
+latest, before the next tick (15 cycles at least). The one exception is a
 clear: the epoch returns to zero when acceptance stops, and that tick may
 follow the last one within a few edges, so its scrub waits for the first
 one's, and the clear then drops both. Whatever the traffic, every bucket of every partition is rewritten

@@ -309,6 +309,21 @@ one more attempt, and an entry that fails its fourth attempt is dropped and
 counted. A bucket that a flood keeps busy therefore cannot hold the stash
 full.
 
+A stash entry keeps the score and stamp that its entry got at the decision,
+and its age is taken modulo 4,096 epochs like any other (Decay). A level
+that has a victim in every frame sends no retry, so an entry can wait in the
+stash for as long as such traffic lasts. To keep its score from aliasing,
+the controller compares each stash entry's stamp with the epoch of its
+decisions at every edge and clears the entry's score once the age is 16
+epochs or more; an entry written at the same edge keeps its new score. That
+epoch rises one at a time and keeps each value for at least 15 cycles, so a
+score is cleared within a cycle of its age reaching 16, some 4,080 epochs
+before the age could wrap. A cleared score decays to zero at any age, so a
+stash hit then scores the weight alone and a retry carries a zero score. A
+relocation register holds its entry for 16 cycles at most, and a clear
+empties the registers and the stash, so no other entry of the controller
+waits long enough to alias; bucket slots are rewritten by the scrub (Scrub).
+
 "Stash full" means four entries in the stash. Running steps live in the
 relocation registers and do not count.
 

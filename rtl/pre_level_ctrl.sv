@@ -495,6 +495,25 @@ module pre_level_ctrl
   logic report_stash;
   logic report_to_stash;
 
+  // Stash ageing. A stash entry keeps the score and 12-bit stamp of its decision, and
+  // the age of a stamp is taken modulo 4,096 epochs, so an entry that waited that long
+  // would decay as if it were new. Its score is therefore cleared at every edge at which
+  // its age against the epoch of the decisions is 16 epochs or more: that epoch steps by
+  // one at a time and stays at each value for at least 15 edges, so every entry is cleared
+  // once its age reaches 16 and long before it can wrap. A cleared score decays to zero
+  // at any age, for stash hits and retries alike. A relocation register holds its entry
+  // only until the report of its command, and a clear empties both.
+  logic [ENTRIES-1:0] expired;
+
+  always_comb begin
+    expired = '0;
+    for (int e = RELOC_REGS; e < ENTRIES; e++) begin
+      logic [EPOCH_W-1:0] age;
+      age = stage_epoch - entry_stamp[e];
+      expired[e] = age >= EPOCH_W'(DECAY_LIMIT);
+    end
+  end
+
   assign apply_report = report_valid && report_known && entry_valid[report_entry];
   assign report_stash = report_entry >= ENTRY_W'(RELOC_REGS);
   assign report_to_stash = apply_report && !entry_cancel[report_entry] && !stale[report_entry] && !report_stash && stash_free
@@ -531,6 +550,13 @@ module pre_level_ctrl
       entry_running <= '0;
       entry_cancel <= '0;
     end else begin
+      // Aged stash scores first, so that an entry written at this edge keeps its new score
+      for (int e = RELOC_REGS; e < ENTRIES; e++) begin
+        if (expired[e]) begin
+          entry_score[e] <= '0;
+        end
+      end
+
       if (take_stash) begin
         if (entry_running[stash_entry]) begin
           entry_cancel[stash_entry] <= 1'b1;

@@ -39,7 +39,12 @@ miss         new keys into one bucket pair with a victim every frame, all aimed
              relocation hashes differ if either is wrong
 stash        a flood keeps one bucket in flight, so moves are abandoned, the
              stash overflows and entries run out of attempts; hits on stashed
-             keys; the stash drains to zero in ``STATUS``
+             keys; the stash drains to zero in ``STATUS``; with random seeds
+             and epochs of 16 cycles, a level-0 victim whose move was abandoned
+             waits alone in the stash for 4,097 epochs behind a victim in every
+             frame, then returns as a stash hit, and in a second round is
+             retried once the flood stops and then returns; both times it must
+             score its weight alone
 moves        a relocation whose chosen slot a later insert takes is abandoned and
              retried; a flooding prefix is evicted and hit every frame through
              cancel, abandon and stash, and keeps its whole score; a key evicted

@@ -23,6 +23,7 @@ package pre_model_pkg;
     logic [KEY_W-1:0] key;
     logic [SCORE_W-1:0] score;
     logic [EPOCH_W-1:0] stamp;
+    int stamp_count;  // epochs from the clear to the stamp, not wrapped
     int way;
     int bucket;
   } model_entry_t;
@@ -477,6 +478,18 @@ package pre_model_pkg;
     function logic [EPOCH_W-1:0] epoch_of(int accept);
       if (!active || accept < first_edge) return '0;
       return EPOCH_W'((accept - first_edge) / epoch_length);
+    endfunction
+
+    // Epochs from the clear to an edge, not wrapped
+    function int epoch_count(int edge_number);
+      if (!active || edge_number < first_edge) return 0;
+      return (edge_number - first_edge) / epoch_length;
+    endfunction
+
+    // Score of a stash entry at an epoch count: zero once 16 epochs or more have passed since
+    // its stamp, however far its 12-bit age has wrapped
+    function logic [SCORE_W-1:0] stash_score(model_entry_t entry, int count);
+      return (count - entry.stamp_count >= DECAY_LIMIT) ? '0 : entry.score;
     endfunction
 
     function int access_of(int edge_number);
@@ -953,6 +966,7 @@ package pre_model_pkg;
         end
       if (found >= 0) begin
         model_entry_t entry = in_stash ? stash[l][found] : relocation[l][found];
+        if (in_stash) entry.score = stash_score(entry, epoch_count(p.accept));
         base = decay(entry.score, entry.stamp, e);
         stash_hits[l]++;
         if (in_stash && !entry.retry_out) begin
@@ -1039,7 +1053,8 @@ package pre_model_pkg;
               else stash[l][i].used = 0;
             end
           relocation[l][free] = '{used: 1, cancelling: 0, retry_out: 0, attempts: 0, key: old.key,
-                                  score: SCORE_W'(lowest_score[way]), stamp: p.epoch, way: 1 - way,
+                                  score: SCORE_W'(lowest_score[way]), stamp: p.epoch,
+                                  stamp_count: epoch_count(p.accept), way: 1 - way,
                                   bucket: hash_index(old.key, seed[l][1-way], 1 - way)};
           victim_register[l] = free;
           last_victim[l] = old.key;
@@ -1081,7 +1096,7 @@ package pre_model_pkg;
         c.id = STASH_ID_BASE + i;
         c.retry = 1;
         c.key = stash[l][i].key;
-        c.score = stash[l][i].score;
+        c.score = stash_score(stash[l][i], epoch_count(edge_number - 7));
         c.stamp = stash[l][i].stamp;
         commands.push_back(c);
         return;

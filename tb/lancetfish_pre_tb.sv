@@ -854,6 +854,98 @@ module lancetfish_pre_tb;
     expect_true("entries dropped after their last attempt", model.attempt_drops[0] > 0);
     check_status(1);
     check_counters();
+    stash_ages_out(0);
+    stash_ages_out(1);
+  endtask
+
+  // A stash entry that waits 4,097 epochs must read zero, found by a lookup (by_retry clear) or
+  // moved by a retry (by_retry set). Level 0, random seeds, epochs of 16 cycles; weights 64, 10,
+  // 60000 and 65535 for 64, 200, 600 and 1500 bytes. Way-0 bucket m0 is full, and way-1 bucket z
+  // has one free slot. Prefix v of (b0, z) sits at 60000 in b0 beside 65535s, and b1 is full. The
+  // new prefix n0 of (b0, b1) evicts v, whose move picks z's free slot; n1 evicts n0; m of (m0, z)
+  // takes z's free slot before v's move writes, so v's move is abandoned and v enters the stash.
+  // From then on a new prefix of (b0, b1) in every frame makes a victim whose move is dropped, so
+  // no frame retries v. 4,097 epochs after v's stamp, v returns in the last frame of the flood, or
+  // the flood stops and the stash retries v before v returns. Either way v scores its weight alone.
+  task automatic stash_ages_out(bit by_retry);
+    int m0 = 10;
+    int b0 = 12;
+    int z = 201;
+    int b1;
+    int avoid [$];
+    logic [63:0] fill [$];
+    logic [63:0] mz [$];
+    logic [63:0] v [$];
+    logic [63:0] pair [$];
+    int next_new;
+    int entry;
+    int target;
+    longint stash_hits_before;
+    for (int i = 0; i < SEED_WORDS; i++) ahb_write(SEED + 12'(4 * i), random_word());
+    ahb_write(EPOCH_LENGTH, 16);
+    ahb_write(WEIGHT + 0, 64);
+    ahb_write(WEIGHT + 4, 10);
+    ahb_write(WEIGHT + 8, 60000);
+    ahb_write(WEIGHT + 12, 65535);
+    ahb_write(CTRL, 32'h3);
+    wait_engine();
+    // the parities of a key's two buckets keep a relation that the seeds set, so z may be 200
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, m0, z, SLOTS, mz);
+    if (mz.size() == 0) begin
+      z = 200;
+      colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, m0, z, SLOTS, mz);
+    end
+    b1 = z + 2;
+    avoid = '{z, b1};
+    keys_avoiding(m0, avoid, SLOTS, fill);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, b0, z, 1, v);
+    colliding_keys(64'h0, 1, model.seed[0][0], model.seed[0][1], 3, b0, b1, 2 * SLOTS - 1 + 2 + 40, pair);
+    expect_equal("keys found for the aged stash entry", fill.size() + mz.size() + v.size() + pair.size(),
+                 4 * SLOTS + 42);
+    foreach (fill[i]) send(address_of(fill[i]), 1500);
+    for (int i = 0; i < SLOTS - 1; i++) send(address_of(mz[i]), 1500);
+    send(address_of(v[0]), 600);
+    for (int i = 0; i < 2 * SLOTS - 1; i++) send(address_of(pair[i]), 1500);
+    // n0, n1 and m in consecutive frames, then a new prefix of (b0, b1) in every frame, all
+    // straight after the packets above
+    send(address_of(pair[2 * SLOTS - 1]), 64);
+    send(address_of(pair[2 * SLOTS]), 64);
+    send(address_of(mz[SLOTS - 1]), 200);
+    next_new = 0;
+    entry = -1;
+    target = 0;
+    forever begin
+      wait (tx.size() < 2);
+      if (entry < 0 && next_new == 40) begin
+        for (int e = 0; e < STASH_ENTRIES; e++) if (model.stash[0][e].used) entry = e;
+        expect_equal("level-0 stash entries after the abandoned move", model.stash_count(0), 1);
+        expect_true("v alone in the level-0 stash", entry >= 0 && model.stash[0][entry].key == v[0]);
+        expect_true("m in z's last slot, and m0 and b1 full",
+                    model.sram[0][1][z][SLOTS - 1].key == mz[SLOTS - 1] && model.sram[0][0][m0][SLOTS - 1].valid &&
+                    model.sram[0][1][b1][SLOTS - 1].valid);
+        target = model.stash[0][entry].stamp_count + 4097;
+      end
+      // a packet sent now is accepted within two frames
+      if (entry >= 0 && model.epoch_count(edge_count + 3 * (tx.size() + 1)) >= target) break;
+      send(address_of(pair[2 * SLOTS + 1 + next_new % 40]), 64);
+      next_new++;
+    end
+    expect_true("v still waiting in the level-0 stash", model.stash[0][entry].used && model.stash[0][entry].key == v[0]);
+    $display("stash_ages_out: v stamped at epoch %0d, returns from edge %0d (epoch %0d)%s",
+             model.stash[0][entry].stamp_count, edge_count, model.epoch_count(edge_count),
+             by_retry ? " after its retry" : "");
+    stash_hits_before = model.stash_hits[0];
+    if (by_retry) wait_idle();
+    send(address_of(v[0]), 200);
+    wait_idle();
+    expect_equal(by_retry ? "level-0 score of v after its retry" : "level-0 score of v found in the stash",
+                 last_score[0], 10);
+    expect_equal("level-0 stash hits on v", model.stash_hits[0] - stash_hits_before, by_retry ? 0 : 1);
+    check_counters();
+    ahb_write(WEIGHT + 0, 1);
+    ahb_write(WEIGHT + 4, 4);
+    ahb_write(WEIGHT + 8, 8);
+    ahb_write(WEIGHT + 12, 16);
   endtask
 
   // Way-0 buckets of the moves run, and keys that make a victim in every frame

@@ -136,7 +136,7 @@ diff -ru a/rtl/pre_level_ctrl.sv b/rtl/pre_level_ctrl.sv
      end
    end
  
-@@ -659,6 +678,18 @@
+@@ -685,6 +704,18 @@
      end
    end
  
@@ -155,7 +155,7 @@ diff -ru a/rtl/pre_level_ctrl.sv b/rtl/pre_level_ctrl.sv
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        command <= '0;
-@@ -670,19 +701,19 @@
+@@ -696,19 +727,19 @@
        case (phase)
          2'd1: begin
            command <= lookup_command;

@@ -1,14 +1,14 @@
 --- a/model/pre_model.sv
 +++ b/model/pre_model.sv
-@@ -25,6 +25,7 @@
-     logic [EPOCH_W-1:0] stamp;
+@@ -26,6 +26,7 @@
+     int stamp_count;  // epochs from the clear to the stamp, not wrapped
      int way;
      int bucket;
 +    int entered;
    } model_entry_t;
  
    // Lookup write waiting for its W slot
-@@ -73,6 +74,7 @@
+@@ -74,6 +75,7 @@
      logic [EPOCH_W-1:0] epoch;
      int weights [$];
      int base [LEVELS];
@@ -16,7 +16,7 @@
      bit decided;
    } model_packet_t;
  
-@@ -91,6 +93,7 @@
+@@ -92,6 +94,7 @@
    localparam int ACTION_REPLACE = 1;
    localparam int ACTION_DROP = 2;
    localparam int NEVER = 32'h7fff_ffff;
@@ -24,7 +24,7 @@
  
    localparam logic [3:0] SBOX [16] = '{4'hC, 4'h5, 4'h6, 4'hB, 4'h9, 4'h0, 4'hA, 4'hD,
                                         4'h3, 4'hE, 4'hF, 4'h8, 4'h4, 4'h7, 4'h1, 4'h2};
-@@ -307,8 +310,27 @@
+@@ -308,8 +311,27 @@
      bit trace = $test$plusargs("model_trace");
      int latency_max;
      int last_base [LEVELS];
@@ -52,7 +52,7 @@
      function new();
        foreach (seed_word_next[i]) seed_word_next[i] = '0;
        hard_reset();
-@@ -360,6 +382,11 @@
+@@ -361,6 +383,11 @@
          for (int w = 0; w < WAYS; w++) scrub_pointer[l][w] = 0;
        clear_counters();
        relocation_counters_exact = 1;
@@ -64,7 +64,7 @@
      endfunction
  
      function void clear_counters();
-@@ -388,6 +415,10 @@
+@@ -389,6 +416,10 @@
      function void end_clear(int edge_number);
        if (relocation_busy()) relocation_counters_exact = 0;
        wipe();
@@ -75,7 +75,7 @@
        close_weight_writes();
        apply_configuration();
        stop_commands = NEVER;
-@@ -416,6 +447,15 @@
+@@ -417,6 +448,15 @@
        return count;
      endfunction
  
@@ -91,7 +91,7 @@
      // Configuration writes
      function void seed_write(int word, logic [31:0] value);
        seed_word_next[word] = value;
-@@ -486,6 +526,7 @@
+@@ -499,6 +539,7 @@
      // Scores sampled at this edge, then every event of the edge
      function void clock(int edge_number, bit ready, bit valid, logic [127:0] addr, logic [15:0] length,
                          bit score_valid, logic [15:0] scores [LEVELS], bit check_outputs);
@@ -99,7 +99,7 @@
        if (check_outputs) check_scores(edge_number, score_valid, scores);
        if (!active) return;
        case (access_of(edge_number))
-@@ -505,6 +546,55 @@
+@@ -518,6 +559,55 @@
        if (ready && valid) accept(edge_number, addr, length);
      endfunction
  
@@ -155,7 +155,7 @@
      function void accept(int edge_number, logic [127:0] addr, logic [15:0] length);
        model_packet_t p;
        p.number = packet_count++;
-@@ -518,6 +608,7 @@
+@@ -531,6 +621,7 @@
          for (int w = 0; w < WAYS; w++) p.bucket[l][w] = hash_index(p.key[l], seed[l][w], w);
        end
        p.decided = 0;
@@ -163,7 +163,7 @@
        packets.push_back(p);
        packets_accepted++;
      endfunction
-@@ -562,6 +653,9 @@
+@@ -575,6 +666,9 @@
          end
          if (chosen < 0) chosen = weights[0];
          last_base = p.base;
@@ -173,7 +173,7 @@
          if (edge_number - p.accept > latency_max) latency_max = edge_number - p.accept;
          foreach (writes[i]) if (writes[i].packet == p.number) writes[i].base = saturate(writes[i].base + chosen);
          packets.delete(index);
-@@ -830,6 +924,7 @@
+@@ -843,6 +937,7 @@
  
      // Reports reach the hub at r+12
      function void apply_reports(int edge_number);
@@ -181,7 +181,7 @@
        for (int i = 0; i < steps.size(); i++) begin
          pre_step s = steps[i];
          if (s.read_edge + 12 > edge_number) continue;
-@@ -872,6 +967,7 @@
+@@ -885,6 +980,7 @@
                stash[l][free] = e;
                stash[l][free].used = 1;
                stash[l][free].attempts = 1;
@@ -189,7 +189,7 @@
                stash[l][free].retry_out = 0;
                stash[l][free].cancelling = 0;
              end
-@@ -940,6 +1036,7 @@
+@@ -953,6 +1049,7 @@
          model_slot_t slot = seen_slot(l, hit_way, p.bucket[l][hit_way], hit_slot, p.accept);
          base = decay(slot.score, slot.stamp, e);
          hits[l]++;
@@ -197,15 +197,15 @@
          queue_write(p, l, hit_way, hit_slot, base, edge_number);
          packets[index].base[l] = base;
          return;
-@@ -955,6 +1052,7 @@
-         model_entry_t entry = in_stash ? stash[l][found] : relocation[l][found];
+@@ -969,6 +1066,7 @@
+         if (in_stash) entry.score = stash_score(entry, epoch_count(p.accept));
          base = decay(entry.score, entry.stamp, e);
          stash_hits[l]++;
 +        if (hold_before[l]) hold_hits[l]++;
          if (in_stash && !entry.retry_out) begin
            stash[l][found].used = 0;
          end else begin
-@@ -963,9 +1061,17 @@
+@@ -977,9 +1075,17 @@
            else relocation[l][found].cancelling = 1;
            cancel(l, entry.way, id, edge_number + 2);
          end
@@ -223,10 +223,10 @@
        end
        packets[index].base[l] = base;
        insert(p, l, base, edge_number);
-@@ -1040,7 +1146,7 @@
-             end
+@@ -1055,7 +1161,7 @@
            relocation[l][free] = '{used: 1, cancelling: 0, retry_out: 0, attempts: 0, key: old.key,
-                                   score: SCORE_W'(lowest_score[way]), stamp: p.epoch, way: 1 - way,
+                                   score: SCORE_W'(lowest_score[way]), stamp: p.epoch,
+                                   stamp_count: epoch_count(p.accept), way: 1 - way,
 -                                  bucket: hash_index(old.key, seed[l][1-way], 1 - way)};
 +                                  bucket: hash_index(old.key, seed[l][1-way], 1 - way), entered: 0};
            victim_register[l] = free;
@@ -327,7 +327,7 @@
      expect_equal("STATUS bits 31:28", value[31:28], 0);
      for (int l = 0; l < LEVELS; l++)
        expect_equal($sformatf("STATUS stash entries of level %0d", l), value[16 + 3 * l +: 3], model.stash_count(l));
-@@ -2111,16 +2164,296 @@
+@@ -2404,16 +2457,296 @@
      check_counters();
    endtask
  
@@ -629,7 +629,7 @@
        "workload": test_workload();
        "floods": test_floods();
        "miss": test_miss();
-@@ -2133,8 +2466,28 @@
+@@ -2426,8 +2759,28 @@
        "flush": test_flush();
        "config": test_config();
        "ahb": test_ahb();

@@ -822,9 +822,13 @@ gets delay cells (``BUFx2``, at most six) in front of its clock pin, placed
 at the pin and added one at a time, each judged by the timer, until the
 partition stands within 45 ps of the mean; a cell that would take it past
 the mean is taken out again. The stage's figures are placement estimates,
-and the routed wires move a partition 18 to 42 ps later against the mean
-(runs 13 and 24), so a partition between -65 and 0 ps at the tree stage
-lands within the 56 ps when routed. The stage log names each cell it adds.
+and the routed wires have moved a partition by -9 to +51 ps against the
+mean (runs 13, 24 and 29), so the routed ECO stage judges the partitions
+again on the extracted wires: a partition more than 45 ps before the mean
+there gets one more ``BUFx2`` at its clock pin in each round, its nets are
+routed and extracted again, and the rounds end when none is that early; the
+same stage then repairs hold as well as setup. The stage logs name each
+cell they add.
 
 The top's spare flops (Spare cells) leave the clock net while the tree is
 built, and then hang on it, one buffer for each cluster

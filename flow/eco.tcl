@@ -1,4 +1,5 @@
-# Routed ECO: wide wires for the nets that still break the slew limit after the routed repair
+# Routed ECO: delay cells for partitions clocked too early, wide wires for the nets that
+# still break the slew limit after the routed repair, and setup repair
 
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
@@ -13,6 +14,115 @@ proc read_extracted {name} {
     read_spef $::out_dir/$name.spef
 }
 read_extracted 9_eco_before
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+lassign [split $signal_layers -] bottom_layer top_layer
+
+# Places and masters of every cell, to find those that a repair and legalization changed
+proc cell_places {block} {
+    set places [dict create]
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $places
+}
+
+# Signal nets of the cells whose master or place differs from before
+proc changed_nets {block before} {
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set place [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $place} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [lsearch -exact $changed $net] < 0} { lappend changed $net }
+        }
+    }
+    return $changed
+}
+
+# Early partitions, judged again on the extracted wires. The tree stage places each
+# partition against the mean of the top's own flops from placement estimates, and the
+# routed wires then move it by up to some 50 ps either way. A partition whose flops (its
+# clock pin's arrival plus its mean insertion delay from the views stage) stand more
+# than partition_aim ps before that mean gets one more delay cell at its clock pin in each
+# round, with the wires of the nets that changed routed again and extracted, for at most
+# partition_delay_cells rounds. The cells are named partition_clock_delay_<partition>_<round>,
+# with a number appended, as the tree stage names its own.
+if {$shape eq "strip"} {
+    set file [open $bank_dir/${bank_master}_clock.txt]
+    set partition_insertion [dict create {*}[read $file]]
+    close $file
+    proc partition_places {block} {
+        global bank_master partition_insertion
+        set places {}
+        foreach clock [all_clocks] {
+            set name [get_name $clock]
+            if {![dict exists $partition_insertion $name]} continue
+            set arrivals {}
+            set partitions {}
+            foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+                set cell [get_cells -of_objects $pin]
+                set master [[[$block findInst [get_full_name $cell]] getMaster] getName]
+                if {$master eq $bank_master} {
+                    lappend partitions $pin
+                } elseif {![get_property $cell is_macro] && ![string match ICG* [get_property $cell ref_name]]} {
+                    lappend arrivals [get_property $pin arrival_max_rise]
+                }
+            }
+            if {[llength $arrivals] == 0} continue
+            set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+            foreach pin $partitions {
+                lappend places [get_full_name $pin] \
+                    [expr {[get_property $pin arrival_max_rise] + [dict get $partition_insertion $name] - $mean}]
+            }
+        }
+        return $places
+    }
+    set partition_cells 0
+    for {set round 0} {$round < $partition_delay_cells} {incr round} {
+        set early {}
+        foreach {pin_name late} [partition_places $block] {
+            puts [format "eco: %s flops %.1f ps from the mean of the top's flops" $pin_name $late]
+            if {$late < -$partition_aim} { lappend early $pin_name }
+        }
+        if {[llength $early] == 0} break
+        set before [cell_places $block]
+        global_route -start_incremental
+        set touched {}
+        foreach pin_name $early {
+            set iterm [$block findITerm $pin_name]
+            lappend touched [$iterm getNet]
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            set instance [[$iterm getInst] getName]
+            set cell_name partition_clock_delay_${instance}_$round
+            insert_buffer -buffer_cell $partition_delay_cell -load_pins [get_pins $pin_name] \
+                -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+                -buffer_name $cell_name -net_name $cell_name
+            set own [$iterm getNet]
+            lappend touched $own
+            incr partition_cells
+            # the new cell's name, which gets a number appended
+            foreach load [$own getITerms] {
+                if {[$load isOutputSignal]} { set cell_name [[$load getInst] getName] }
+            }
+            puts "eco: $pin_name delayed by $cell_name ($partition_delay_cell)"
+        }
+        detailed_placement
+        foreach net [changed_nets $block $before] {
+            if {[lsearch -exact $touched $net] < 0} { lappend touched $net }
+        }
+        foreach net $touched {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $report_dir/eco_route_drc_clock_$round.rpt -bottom_routing_layer $bottom_layer \
+            -top_routing_layer $top_layer -verbose 1
+        read_extracted 9_eco_clock_$round
+    }
+}
 
 # These nets cross a partition between the hub and a channel, where M6 is the only
 # horizontal layer. They go round full tracks for two to three times the distance,
@@ -38,7 +148,6 @@ puts "eco: [llength $nets] nets over the slew limit get wide wires"
 # Only M6 and M7, the layers over the partitions, are widened. The kit bars some widths
 # that are even multiples of a layer's minimum (M4.W.3), which the lower layers would risk.
 create_ndr -name wide_wire -width {M2:M5 *1 M6:M7 *2}
-set block [ord::get_db_block]
 global_route -start_incremental
 foreach name $nets {
     assign_ndr -ndr wide_wire -net $name
@@ -47,7 +156,6 @@ foreach name $nets {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental
-lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $report_dir/eco_route_drc.rpt -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer -verbose 1
 
@@ -58,27 +166,15 @@ read_extracted 9_eco_wide
 # the flow read +7.0 ps), and the ECO revision's rerouted nets take a little more.
 # Cells that it resizes or adds, and cells that legalization then moves, lose the
 # wires of their nets, which are routed again.
-proc cell_places {block} {
-    set places [dict create]
-    foreach inst [$block getInsts] {
-        dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-    return $places
-}
 set before [cell_places $block]
 global_route -start_incremental
 repair_timing -setup -setup_margin 15 -skip_pin_swap
-detailed_placement
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set place [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $place} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [lsearch -exact $changed $net] < 0} { lappend changed $net }
-    }
+# A partition clocked later takes hold from the top's paths into it
+if {[info exists partition_cells] && $partition_cells > 0} {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 }
+detailed_placement
+set changed [changed_nets $block $before]
 foreach net $changed {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }

@@ -54,8 +54,9 @@ set partition_late 0
 # A partition whose flops come more than partition_early ps before that mean gets delay
 # cells (partition_delay_cell, at most partition_delay_cells of them) in front of its clock
 # pin until it stands within partition_aim ps of the mean. The routed wires add 18 to 42
-# ps to a partition's place against the mean (run 13; 23 to 29 ps in run 24), so -65 to 0
-# at the tree stage lands -47 to +42 ps from the mean when routed, within the 56 allowed.
+# ps to a partition's place against the mean (run 13; 23 to 29 ps in run 24), but -9 to
+# +51 ps in run 29, where one left at -64.9 ps landed at -59.8. The routed ECO stage
+# therefore judges the partitions again on the extracted wires, with the same aim.
 set partition_early 65
 set partition_aim 45
 set partition_delay_cell BUFx2_ASAP7_75t_R

@@ -38,7 +38,8 @@ set physical_types {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP ENDCAP_PRE 
 set name_kinds {
     "bus repeaters"         {^repeater_l[0-9]+_w[0-9]+_[0-9]+$}
     "hold buffers"          {^hold[0-9]+$}
-    "clock tree buffers"    {^clkbuf_.+$ ^sram_clock_buffer_[0-9]+$ ^spare_clock_buffer_[0-9]+$ ^clock_delay_[0-9_]+$}
+    "clock tree buffers"    {^clkbuf_.+$ ^sram_clock_buffer_[0-9]+$ ^spare_clock_buffer_[0-9]+$ ^clock_delay_[0-9_]+$
+                             ^partition_clock_delay_u_bank_l[0-9]_w[0-9]_[0-9]+$}
     "clock-gate copies"     {^clone_[0-9]+_.+$}
     "clock-gate enable buffers" {^clkgate_enable[0-9]+$}
     "port buffers"          {^input[0-9]+$ ^output[0-9]+$ ^port_buffer[0-9]+$}

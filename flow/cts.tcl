@@ -269,6 +269,7 @@ report_clock_skew -digits 1 > $report_dir/cts_skew.txt
 report_worst_slack -max -digits 1
 
 # Repair after the tree
+reserve_eco_margin
 repair_electrical
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0

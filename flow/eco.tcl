@@ -42,13 +42,14 @@ proc changed_nets {block before} {
     return $changed
 }
 
-# Early partitions, judged again on the extracted wires. The tree stage places each
+# Partitions placed again against the mean, judged on the extracted wires. The tree stage places each
 # partition against the mean of the top's own flops from placement estimates, and the
 # routed wires then move it by up to some 50 ps either way. A partition whose flops (its
 # clock pin's arrival plus its mean insertion delay from the views stage) stand more
-# than partition_aim ps before that mean gets one more delay cell at its clock pin in each
-# round, with the wires of the nets that changed routed again and extracted, for at most
-# partition_delay_cells rounds. The cells are named partition_clock_delay_<partition>_<round>,
+# than partition_routed_aim ps before that mean gets one more delay cell at its clock pin
+# in each round, and one more than partition_routed_aim ps after it loses the delay cell
+# that drives its pin alone, with the wires of the nets that changed routed again and
+# extracted, for at most partition_delay_cells rounds; then the route stage's repair runs. The cells are named partition_clock_delay_<partition>_<round>,
 # with a number appended, as the tree stage names its own.
 if {$shape eq "strip"} {
     set file [open $bank_dir/${bank_master}_clock.txt]
@@ -83,11 +84,13 @@ if {$shape eq "strip"} {
     set partition_cells 0
     for {set round 0} {$round < $partition_delay_cells} {incr round} {
         set early {}
+        set late_pins {}
         foreach {pin_name late} [partition_places $block] {
             puts [format "eco: %s flops %.1f ps from the mean of the top's flops" $pin_name $late]
-            if {$late < -$partition_aim} { lappend early $pin_name }
+            if {$late < -$partition_routed_aim} { lappend early $pin_name }
+            if {$late > $partition_routed_aim} { lappend late_pins $pin_name }
         }
-        if {[llength $early] == 0} break
+        if {[llength $early] == 0 && [llength $late_pins] == 0} break
         set before [cell_places $block]
         global_route -start_incremental
         set touched {}
@@ -109,6 +112,27 @@ if {$shape eq "strip"} {
             }
             puts "eco: $pin_name delayed by $cell_name ($partition_delay_cell)"
         }
+        foreach pin_name $late_pins {
+            set iterm [$block findITerm $pin_name]
+            set own [$iterm getNet]
+            set cell {}
+            foreach load [$own getITerms] {
+                if {[$load isOutputSignal]} { set cell [$load getInst] }
+            }
+            if {$cell eq "" || ![string match partition_clock_delay_* [$cell getName]] || [llength [$own getITerms]] != 2} {
+                puts "eco: $pin_name is late and has no delay cell of its own to lose"
+                continue
+            }
+            set upstream [[$cell findITerm A] getNet]
+            set cell_name [$cell getName]
+            $iterm disconnect
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $own
+            $iterm connect $upstream
+            lappend touched $upstream
+            incr partition_cells
+            puts "eco: $pin_name loses $cell_name"
+        }
         detailed_placement
         foreach net [changed_nets $block $before] {
             if {[lsearch -exact $touched $net] < 0} { lappend touched $net }
@@ -121,6 +145,14 @@ if {$shape eq "strip"} {
         detailed_route -output_drc $report_dir/eco_route_drc_clock_$round.rpt -bottom_routing_layer $bottom_layer \
             -top_routing_layer $top_layer -verbose 1
         read_extracted 9_eco_clock_$round
+    }
+    # Changed clock cells move the partitions' paths by tens of ps and their nets were
+    # routed again, so the route stage's repair on extracted wires runs once more,
+    # setup and hold, with the ECO revision's margins held
+    if {$partition_cells > 0 && $routed_repair} {
+        reserve_eco_margin
+        source $::env(ROUTED_REPAIR)
+        read_extracted 9_eco_repaired
     }
 }
 
@@ -168,11 +200,8 @@ read_extracted 9_eco_wide
 # wires of their nets, which are routed again.
 set before [cell_places $block]
 global_route -start_incremental
+reserve_eco_margin
 repair_timing -setup -setup_margin 15 -skip_pin_swap
-# A partition clocked later takes hold from the top's paths into it
-if {[info exists partition_cells] && $partition_cells > 0} {
-    repair_timing -hold -hold_margin $hold_margin -setup_margin 0
-}
 detailed_placement
 set changed [changed_nets $block $before]
 foreach net $changed {

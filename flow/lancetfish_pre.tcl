@@ -59,6 +59,10 @@ set partition_late 0
 # therefore judges the partitions again on the extracted wires, with the same aim.
 set partition_early 65
 set partition_aim 45
+# The routed ECO stage's window (ps either side of the mean): the mean insertion delay
+# that the partition's views stage writes reads some 18 to 20 ps less than the own clock
+# check's (407.7 against 427.3 ps in run 29), so the window keeps that much inside the 56
+set partition_routed_aim 35
 set partition_delay_cell BUFx2_ASAP7_75t_R
 set partition_delay_cells 6
 
@@ -80,3 +84,27 @@ set setup_margin 10
 # estimates, so slews get a wider margin here
 set slew_margin 30
 set hold_margin 15
+
+# Margin that the base keeps for the insert hold of the ECO revision, which is made from the
+# spare pool by metal changes alone and so can only lengthen the paths it touches
+# (specification, Spare cells). In run 29 the base met these paths by 16.5 to 40 ps and the
+# insert hold took 25 to 70 ps from them: its decode loads the snapshot address registers'
+# outputs, an OR stands 30 um from each of STATUS bits 7:4, and an AND stands in front of
+# each of eight registers of every level controller. The repair stages hold those paths
+# to these margins (ps) under their own limits, in the functional constraints' terms:
+# every hclk-to-clk crossing, STATUS bits 7:4 of the snapshot word, and the level
+# controllers' registers that the insert hold gates.
+set eco_reserve_crossing 40
+set eco_reserve_status 100
+set eco_reserve_level 40
+set eco_crossing_limit 1119
+set eco_status_registers {u_cfg_clk.snapshot_word\[4\]$_DFFE_PP_ u_cfg_clk.snapshot_word\[5\]$_DFFE_PP_
+    u_cfg_clk.snapshot_word\[6\]$_DFFE_PP_ u_cfg_clk.snapshot_word\[7\]$_DFFE_PP_}
+set eco_level_registers {}
+foreach controller {0 1 2 3} {
+    foreach register {increment\[4\]$_DFF_P_ increment\[6\]$_DFF_P_ dec_victim$_DFFE_PP_ dec_write_key$_DFFE_PP_
+        command_valid\[0\]$_DFF_P_ command_valid\[1\]$_DFF_P_ pre_prev_bucket\[0\]$_DFFE_PP_
+        pre_prev_bucket\[1\]$_DFFE_PP_} {
+        lappend eco_level_registers "g_level\\\[$controller\\\].u_level_ctrl.$register"
+    }
+}

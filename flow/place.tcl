@@ -20,6 +20,7 @@ if {$::env(STEP) eq "global"} {
     repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_R/H
     detailed_placement
     estimate_parasitics -placement
+    reserve_eco_margin
     repair_timing -setup -setup_margin 0 -repair_tns 100
 
     # Timing repair can leave a few slews over the limit

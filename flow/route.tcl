@@ -17,6 +17,7 @@ if {$::env(STEP) eq "global"} {
 
     # Repair on global-route parasitics, with the routes updated where cells changed
     global_route -start_incremental
+    reserve_eco_margin
     repair_electrical
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin -setup_margin 0
@@ -53,6 +54,7 @@ if {$::env(STEP) eq "global"} {
     # Repair on extracted parasitics, where routed wires broke limits that the global routes met
     # The router's own step, named by ROUTED_REPAIR, since OpenROAD has no single command for it
     if {$routed_repair} {
+        reserve_eco_margin
         source $::env(ROUTED_REPAIR)
     }
 

@@ -63,6 +63,24 @@ proc repair_electrical {} {
     set_case_analysis 0 $held
 }
 
+# The top's margin for the ECO revision (eco_reserve_* in the top's settings), as tighter
+# limits on the paths that the insert hold lengthens, for the repair that follows. The
+# finish and views stages read the functional constraints alone.
+proc reserve_eco_margin {} {
+    if {![info exists ::eco_reserve_crossing]} return
+    set_max_delay [expr {$::eco_crossing_limit - $::eco_reserve_crossing}] -ignore_clock_latency \
+        -from [get_clocks hclk] -to [get_clocks clk]
+    set status {}
+    foreach name $::eco_status_registers { lappend status [get_pins $name/D] }
+    set_max_delay [expr {$::eco_crossing_limit - $::eco_reserve_status}] -ignore_clock_latency \
+        -from [get_clocks hclk] -to $status
+    set level {}
+    foreach name $::eco_level_registers { lappend level [get_pins $name/D] }
+    set period [get_property [get_clocks clk] period]
+    set_max_delay [expr {$period - $::eco_reserve_level}] -to $level
+    puts "reserve: [llength $status] status and [llength $level] level-controller endpoints held to the ECO revision's margins"
+}
+
 # Figures of a stage, worst over the loaded corners and paths at each
 proc report_stage_timing {report_dir stage} {
     set slack $report_dir/${stage}_slack.txt

@@ -164,16 +164,33 @@ proc exclusive {net} {
     return [expr {$loads == 1}]
 }
 
+# Distance (dbu) from a place to the nearest free spare of MASTER, or {} if none is free
+proc nearest_spare {master x y} {
+    set master ${master}_ASAP7_75t_R
+    set best {}
+    if {![dict exists $::free_spares $master]} { return {} }
+    foreach inst [dict get $::free_spares $master] {
+        lassign [$inst getLocation] inst_x inst_y
+        set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+        if {$best eq "" || $distance < $best} { set best $distance }
+    }
+    return $best
+}
+
 # gate_input FLOP PIN NAME MASTER INPUT_PIN {PIN NET ...}: the gate takes the flop's
 # input signal on INPUT_PIN and drives the flop through a new net. Where that signal
 # reaches the flop through buffers that feed nothing else, the gate goes in at the
 # start of that chain, beside the logic that drives it, and the chain carries the
-# gated signal on, so that no spare far from the flop lengthens the wire.
+# gated signal on, so that no spare far from the flop lengthens the wire; but it goes in
+# no further up the chain than the last point with a free spare of its master within
+# 30 um, and in front of the flop where the chain has none. The gate stands beside the
+# logic that drives it where such a spare is there, else beside the flop.
 set gated_nets [dict create]
-proc gate_input {flop pin name master input_pin connections} {
+proc gate_input {flop pin name master input_pin connections {walk 1}} {
     set sink [$flop findITerm $pin]
     set chain {}
-    while {[exclusive [$sink getNet]]} {
+    set choice [list $sink {}]
+    while {$walk && [exclusive [$sink getNet]]} {
         set driver {}
         foreach iterm [[$sink getNet] getITerms] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
@@ -181,7 +198,15 @@ proc gate_input {flop pin name master input_pin connections} {
         if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
         lappend chain [$sink getNet]
         set sink [$driver findITerm A]
+        set source [$sink getInst]
+        foreach iterm [[$sink getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set source [$iterm getInst] }
+        }
+        lassign [$source getLocation] source_x source_y
+        set distance [nearest_spare $master $source_x $source_y]
+        if {$distance ne "" && $distance <= 30000} { set choice [list $sink $chain] }
     }
+    lassign $choice sink chain
     set old_net [$sink getNet]
     set out [new_net ${name}_y]
     $sink disconnect
@@ -193,7 +218,13 @@ proc gate_input {flop pin name master input_pin connections} {
     foreach iterm [$old_net getITerms] {
         if {[$iterm isOutputSignal]} { set source [$iterm getInst] }
     }
-    dict set ::anchors $name [$source getLocation]
+    lassign [$source getLocation] source_x source_y
+    set distance [nearest_spare $master $source_x $source_y]
+    if {$distance ne "" && $distance <= 30000} {
+        dict set ::anchors $name [$source getLocation]
+    } else {
+        dict set ::anchors $name [$flop getLocation]
+    }
     if {[llength $chain]} {
         puts "eco: $name goes in front of [[$sink getInst] getName], [llength $chain] buffers before [$flop getName]"
     }
@@ -202,7 +233,8 @@ proc gate_input {flop pin name master input_pin connections} {
 
 # For a flop input driven by a buffer that drives nothing else, the gate takes the
 # buffer's input and drives the flop's net in its place, so the path gains no stage.
-# The buffer stays where it is with its output open.
+# The buffer stays where it is with its output open. Where no free spare of the gate's
+# master stands within 30 um of that buffer, the gate goes in front of the flop instead.
 proc gate_for_buffer {flop pin name master input_pin connections} {
     set net [[$flop findITerm $pin] getNet]
     set buffer {}
@@ -211,6 +243,12 @@ proc gate_for_buffer {flop pin name master input_pin connections} {
     }
     if {[llength [$net getITerms]] != 2 || ![string match BUF* [[$buffer getMaster] getName]]} {
         return [gate_input $flop $pin $name $master $input_pin $connections]
+    }
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set distance [nearest_spare $master $buffer_x $buffer_y]
+    if {$distance eq "" || $distance > 30000} {
+        puts "eco: no free $master within 30 um of [$buffer getName], so $name goes in front of [$flop getName]"
+        return [gate_input $flop $pin $name $master $input_pin $connections 0]
     }
     set buffer_input [[$buffer findITerm A] getNet]
     puts "eco: $name takes the place of [$buffer getName] in front of [$flop getName]"
@@ -242,7 +280,32 @@ proc pin_distance {net x y} {
     return $nearest
 }
 
-proc near_copy {net polarity place name} {
+# The pin of NET nearest the place: {distance x y}
+proc pin_nearest {net x y} {
+    set nearest {}
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] pin_x pin_y
+        set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $pin_x $pin_y] }
+    }
+    return $nearest
+}
+
+# A buffer master of the pool with a free spare within 20 um of the place: BUFx4, else BUFx2
+proc near_buffer {x y} {
+    foreach master {BUFx4 BUFx2} {
+        set distance [nearest_spare $master $x $y]
+        if {$distance ne "" && $distance <= 20000} { return $master }
+    }
+    return {}
+}
+
+# With BUFFER_FAR set, a copy that passes more than 20 um from the place is taken through
+# a buffer of the pool (near_buffer) that stands at the copy's pin nearest the place
+# (after the inverter, where one is needed, which then stands there too), so that the long
+# wire loads the buffer rather than the copy's own driver; where no buffer stands near
+# that pin, the copy is taken as it is.
+proc near_copy {net polarity place name {buffer_far 0}} {
     lassign $place x y
     set best {}
     set queue [list [list $net 0]]
@@ -271,14 +334,70 @@ proc near_copy {net polarity place name} {
         lassign [dict get $best $polarity] copy distance
         if {![dict exists $best $other] || $distance < 20000 || [lindex [dict get $best $other] 1] > 5000} {
             puts "eco: $name taps [$copy getName], [expr {$distance / 1000.0}] um away"
-            return $copy
+            if {!$buffer_far || $distance <= 20000} { return $copy }
+            lassign [pin_nearest $copy $x $y] distance source_x source_y
+            set buffer [near_buffer $source_x $source_y]
+            if {$buffer eq ""} {
+                puts "eco: no buffer of the pool stands within 20 um of that copy, so it is taken as it is"
+                return $copy
+            }
+            set out [gate ${name}_drive $buffer [list A $copy]]
+            dict set ::anchors ${name}_drive [list $source_x $source_y]
+            puts "eco: ${name}_drive buffers it there"
+            return $out
         }
     }
     lassign [dict get $best $other] copy distance
     puts "eco: $name inverts [$copy getName], [expr {$distance / 1000.0}] um away"
     set out [gate $name INVx1 [list A $copy]]
-    dict set ::anchors $name $place
-    return $out
+    if {!$buffer_far || $distance <= 20000} {
+        dict set ::anchors $name $place
+        return $out
+    }
+    lassign [pin_nearest $copy $x $y] distance source_x source_y
+    set buffer [near_buffer $source_x $source_y]
+    if {$buffer eq ""} {
+        dict set ::anchors $name $place
+        return $out
+    }
+    dict set ::anchors $name [list $source_x $source_y]
+    set driven [gate ${name}_drive $buffer [list A $out]]
+    dict set ::anchors ${name}_drive [list $source_x $source_y]
+    puts "eco: $name and ${name}_drive stand at the copy, and the buffer drives the wire"
+    return $driven
+}
+
+# For a register whose output drives buffers: the copy of the same polarity, driven by a
+# buffer, that passes nearest the place, where one passes within 20 um; else the output
+# itself. A register's own output is weak, and every load on it slows its paths.
+proc buffered_copy_near {net place} {
+    lassign $place x y
+    set best {}
+    set queue [list [list $net 0]]
+    set seen [dict create [$net getName] 1]
+    while {[llength $queue]} {
+        set queue [lassign $queue item]
+        lassign $item copy inverted
+        if {$copy ne $net && !$inverted} {
+            set distance [pin_distance $copy $x $y]
+            if {$best eq "" || $distance < [lindex $best 1]} { set best [list $copy $distance] }
+        }
+        foreach iterm [$copy getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set kind [string range [[[$iterm getInst] getMaster] getName] 0 2]
+            if {$kind ni {BUF INV}} continue
+            if {[string match spare_* [[$iterm getInst] getName]]} continue
+            set output [[[$iterm getInst] findITerm Y] getNet]
+            if {$output eq "NULL" || [dict exists $seen [$output getName]]} continue
+            dict set seen [$output getName] 1
+            lappend queue [list $output [expr {$inverted ^ ($kind eq "INV")}]]
+        }
+    }
+    if {$best ne "" && [lindex $best 1] <= 20000} {
+        puts "eco: [$net getName] is taken from its copy [[lindex $best 0] getName], [expr {[lindex $best 1] / 1000.0}] um away"
+        return [lindex $best 0]
+    }
+    return $net
 }
 
 # Enable of the clock gate in front of a flop, through the gated clock's buffers
@@ -300,6 +419,7 @@ proc clock_gate_enable {flop} {
 
 set flop_d [dict create]
 set hold_of {}
+set level_place {}
 
 foreach level {0 1 2 3} {
     set controller [format {g_level\[%d\].u_level_ctrl} $level]
@@ -321,6 +441,7 @@ foreach level {0 1 2 3} {
     }
     lassign $stash_n free6 free7 free8 free9
     set hold_flop [claim_flop "$controller.hold" SDFHx1 $here]
+    dict set level_place $level $here
     set hold_n [pin_net $hold_flop QN]
     set not_full [gate ${prefix}_not_full OR4x1 [list A $free6 B $free7 C $free8 D $free9]]
     set full [gate ${prefix}_full INVx1 [list A $not_full]]
@@ -367,32 +488,50 @@ foreach level {0 1 2 3} {
     }
 }
 
-# HELD bits, cleared by CLEAR_COUNTERS only while the level does not hold
-set here [[find_cell {u_cfg_clk.snapshot_word\[4\]$_DFFE_PP_}] getLocation]
+# HELD bits, cleared by CLEAR_COUNTERS only while the level does not hold. Each level's
+# bit is kept beside its hold flag, from copies of the clear and reset signals that pass
+# near there, since the configuration block may stand 300 um from the level controllers;
+# one buffer from the level's own cluster drives the bit to the snapshot word.
 set clear_counters [find_cell {u_cfg_clk.clear_counters$_DFF_P_}]
-set counters_clear [near_copy [pin_net $clear_counters QN] 1 $here eco_counters_clear]
-set config_reset_active [near_copy [pin_net [find_cell {rst_config_n$_DFF_P_}] QN] 0 $here eco_config_reset]
+set held_place {0 0}
+foreach level {0 1 2 3} {
+    lassign [dict get $level_place $level] x y
+    set held_place [list [expr {[lindex $held_place 0] + $x / 4}] [expr {[lindex $held_place 1] + $y / 4}]]
+}
+set counters_clear [near_copy [pin_net $clear_counters QN] 1 $held_place eco_held_counters_clear 1]
+# The configuration reset's register drives a few loads near itself, and the HELD bits and
+# the STATUS gates stand 100 to 300 um away, so one buffer beside the register drives both
+set config_reset_register [find_cell {rst_config_n$_DFF_P_}]
+set config_reset_active [gate eco_config_reset_drive BUFx4 [list A [pin_net $config_reset_register QN]]]
+dict set anchors eco_config_reset_drive [$config_reset_register getLocation]
 set held_n_of {}
 foreach level {0 1 2 3} {
-    set held_flop [claim_flop [format {u_cfg_clk.held[%d]} $level] SDFHx1 $here]
+    set place [dict get $level_place $level]
+    set held_flop [claim_flop [format {u_cfg_clk.held[%d]} $level] SDFHx1 $place]
     set held_n [pin_net $held_flop QN]
-    dict set held_n_of $level $held_n
     set kept [gate eco_held${level}_kept NOR2x1 [list A $held_n B $counters_clear]]
     set idle [gate eco_held${level}_idle NOR2x1 [list A [dict get $hold_of $level] B $kept]]
     dict set flop_d [$held_flop getName] [gate eco_held${level}_next NOR2x1 [list A $config_reset_active B $idle]]
+    dict set held_n_of $level [gate eco_held${level}_drive BUFx4 [list A $held_n]]
+    dict set anchors eco_held${level}_drive $place
 }
 
 # STATUS bits 7:4 of the snapshot word: address 0x001, outside either reset. The address
 # is decoded beside the snapshot address register, so that its bits take no long branch,
 # and one match signal runs to the configuration block.
 set address_place {0 0}
-set address_n {}
+set address_registers {}
 for {set bit 0} {$bit < 10} {incr bit} {
     set register [find_cell [format {u_ahb_slave.snapshot_address\[%d\]$_SDFFE_PP0P_} $bit]]
-    lappend address_n [pin_net $register QN]
+    lappend address_registers $register
     if {$bit == 2} continue
     lassign [$register getLocation] x y
     set address_place [list [expr {[lindex $address_place 0] + $x / 9}] [expr {[lindex $address_place 1] + $y / 9}]]
+}
+# The decode takes each bit from a buffered copy near it where one passes there
+set address_n {}
+foreach register $address_registers {
+    lappend address_n [buffered_copy_near [pin_net $register QN] $address_place]
 }
 # Bit 0's inverse is made here: its buffered copies run to the hub and back
 set address0 [gate eco_address0 INVx1 [list A [lindex $address_n 0]]]
@@ -404,8 +543,9 @@ set status_b [gate eco_status_b AND4x1 [list A [lindex $address_n 6] B [lindex $
 set status_match [gate eco_status_match AND4x1 [list A $status_a B $status_b C $address0 D $address0]]
 foreach name {eco_status_a eco_status_b eco_status_match} { dict set anchors $name $address_place }
 
-# Bit 2's register stands apart from the others, towards the configuration block, so
-# it joins the decode there
+# Bit 2 is taken from the copy that passes nearest the snapshot word, and joins the decode
+# there, with the resets (the configuration reset from the buffer above)
+set here [[find_cell {u_cfg_clk.snapshot_word\[4\]$_DFFE_PP_}] getLocation]
 set address2 [near_copy [lindex $address_n 2] 0 $here eco_address2]
 set hreset_active [near_copy [pin_net [find_cell {u_hreset_sync.q$_DFF_P_}] QN] 0 $here eco_hreset]
 set resets_off [gate eco_status_resets_off NOR2x1 [list A $config_reset_active B $hreset_active]]
@@ -416,6 +556,7 @@ foreach level {0 1 2 3} {
     set bit [expr {4 + $level}]
     set word [find_cell [format {u_cfg_clk.snapshot_word\[%d\]$_DFFE_PP_} $bit]]
     set held_read [gate eco_status_held$level NOR2x1 [list A $status_n B [dict get $held_n_of $level]]]
+    dict set anchors eco_status_held$level $here
     gate_for_buffer $word D eco_status_bit$bit OR2x2 A [list B $held_read]
 }
 puts "eco: [llength $gates] gates listed"

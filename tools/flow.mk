@@ -17,3 +17,6 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -no_sp
 
 # Content hash of files, for stages that rerun only when their inputs change
 HASH = sha256sum
+
+# Extraction of a routed stage by the stock build, from its DEF: LEVEL OUT_DIR SCRIPT LOG
+STOCK_EXTRACT = LEVEL=$(1) FLOW_OUT=$(2) openroad -threads $(THREADS) -no_init -no_splash -exit $(3) > $(2)/$(4).log 2>&1

@@ -109,8 +109,12 @@ $(eval $(call stage,$(TOP),9_detail_route,$(TOP)/8_global_route.done,$(TOP)/8_gl
 	STEP=detail CORNERS="SS FF" $$(call LAYOUT,lancetfish_pre,$(TOP),flow/route.tcl,9_detail_route)))
 $(eval $(call stage,$(TOP),9_eco,$(TOP)/9_detail_route.done,$(TOP)/9_detail_route.odb flow/eco.tcl $(TOP_LAYOUT),\
 	CORNERS="SS FF" $$(call LAYOUT,lancetfish_pre,$(TOP),flow/eco.tcl,9_eco)))
-$(eval $(call stage,$(TOP),10_final,$(TOP)/9_eco.done,$(TOP)/9_eco.odb flow/finish.tcl $(TOP_LAYOUT),\
-	FINISH_FROM=9_eco CORNERS="SS FF" $$(call LAYOUT,lancetfish_pre,$(TOP),flow/finish.tcl,10_final)))
+$(eval $(call stage,$(TOP),9_stock_extract,$(TOP)/9_eco.done,$(TOP)/9_eco.def flow/stock_extract.tcl tools/flow.mk,\
+	STAGE=9_eco $$(call STOCK_EXTRACT,lancetfish_pre,$(TOP),flow/stock_extract.tcl,9_stock_extract)))
+$(eval $(call stage,$(TOP),9_stock_repair,$(TOP)/9_stock_extract.done,$(TOP)/9_eco.odb $(TOP)/9_eco_stock.spef flow/stock_repair.tcl $(TOP_LAYOUT),\
+	CORNERS="SS FF" $$(call LAYOUT,lancetfish_pre,$(TOP),flow/stock_repair.tcl,9_stock_repair)))
+$(eval $(call stage,$(TOP),10_final,$(TOP)/9_stock_repair.done,$(TOP)/9_stock_repair.odb flow/finish.tcl $(TOP_LAYOUT),\
+	FINISH_FROM=9_stock_repair CORNERS="SS FF" $$(call LAYOUT,lancetfish_pre,$(TOP),flow/finish.tcl,10_final)))
 $(eval $(call stage,$(TOP),11_gds,$(TOP)/10_final.done $(BANK)/11_gds.done,$(TOP)/final.def $(BANK)/final.gds flow/gds.py,\
 	$$(call MERGE_GDS,$(TOP),$(BANK)/pre_bank.lef,$(BANK)/final.gds) > $(TOP)/11_gds.log 2>&1))
 

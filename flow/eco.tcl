@@ -146,14 +146,18 @@ if {$shape eq "strip"} {
             -top_routing_layer $top_layer -verbose 1
         read_extracted 9_eco_clock_$round
     }
-    # Changed clock cells move the partitions' paths by tens of ps and their nets were
-    # routed again, so the route stage's repair on extracted wires runs once more,
-    # setup and hold, with the ECO revision's margins held
-    if {$partition_cells > 0 && $routed_repair} {
-        reserve_eco_margin
-        source $::env(ROUTED_REPAIR)
-        read_extracted 9_eco_repaired
-    }
+}
+
+# The route stage's repair on extracted wires runs once more, setup and hold, with the
+# ECO revision's margins held: changed clock cells move the partitions' paths by tens of
+# ps, and sign-off's extraction read long hub paths up to 62 ps slower than the flow's
+# (run 29: the hresetn synchronizer into the seed words, the snapshot crossing), so this
+# round repairs setup to 60 ps
+if {$routed_repair} {
+    reserve_eco_margin
+    set ::routed_setup_margin 60
+    source $::env(ROUTED_REPAIR)
+    read_extracted 9_eco_repaired
 }
 
 # These nets cross a partition between the hub and a channel, where M6 is the only

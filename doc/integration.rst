@@ -189,18 +189,18 @@ Clock tree of the chip
 
 The chip's ``clk`` tree ends at the block's ``clk`` pin, and the block's own
 tree takes it from there to every register. Measured by the project's clock
-check on the routed databases (run 28, SS, flow extraction):
+check on the routed databases (run 29, SS, flow extraction):
 
 =============================== ===================== =====================
 Figure                          Base                  ECO revision
 =============================== ===================== =====================
-``clk`` insertion, top's flops  742.7 to 839.5 ps     742.9 to 839.5 ps
-                                (mean 782.5 ps)       (mean 782.7 ps)
-``clk`` skew, top's flops       96.7 ps               96.7 ps
-partitions against that mean    -37.3 to +23.6 ps     -37.5 to +24.3 ps
-``hclk`` insertion, skew        447.7 to 477.0 ps     448.2 to 477.0 ps
-                                (mean 462.0 ps),      (mean 462.0 ps),
-                                29.3 ps               28.8 ps
+``clk`` insertion, top's flops  883.6 to 970.5 ps     883.6 to 972.3 ps
+                                (mean 933.1 ps)       (mean 933.6 ps)
+``clk`` skew, top's flops       86.9 ps               88.7 ps
+partitions against that mean    -16.2 to +49.7 ps     -16.7 to +49.4 ps
+``hclk`` insertion, skew        460.6 to 514.6 ps     460.6 to 514.6 ps
+                                (mean 480.7 ps),      (mean 480.9 ps),
+                                54.0 ps               54.1 ps
 =============================== ===================== =====================
 
 The port budgets above count from the mean arrival, so the chip's tree
@@ -260,37 +260,39 @@ still know:
 Spare pool and metal masks
 --------------------------
 
-The base top carries 750 spare cells and 193 tie cells (92.22 um2, 1.03%
-of the top's 91,622 placed cells, fill, taps and macros aside) in twenty
-clusters of the hub (specification, Spare cells; counts from
-``scripts/spare_pool.py`` on the base of run 28, places the mean of each
+The base top carries 750 spare cells and 193 tie cells (92.22 um2, 1.01%
+of the top's 93,428 placed cells, fill, taps and macros aside) in twenty
+clusters: eighteen in the hub, and the configuration and AHB clusters in
+the channel near x = 260 um, where the snapshot registers stand
+(specification, Spare cells; counts from
+``scripts/spare_pool.py`` on the base of run 29, places the mean of each
 cluster's cells and ties in that layout):
 
 =============== ===== ============== ===== ==== ================================================
 Cluster         Clock Place (um)     Cells Ties Beside
 =============== ===== ============== ===== ==== ================================================
-``level0``      clk   539.7, 75.1    80    20   level 0's decision, stash-valid and insert-count
+``level0``      clk   554.2, 72.4    80    20   level 0's decision, stash-valid and insert-count
                                                 registers
-``level0cmd0``  clk   502.7, 98.9    19    5    ``command_valid[0]`` of level 0
-``level0cmd1``  clk   561.6, 114.4   19    5    ``command_valid[1]`` of level 0
-``level0prev``  clk   560.9, 142.9   17    5    ``pre_prev_bucket[1:0]`` of level 0
-``level1``      clk   507.4, 125.2   80    20   level 1's decision group
-``level1cmd0``  clk   502.9, 131.5   19    5    ``command_valid[0]`` of level 1
-``level1cmd1``  clk   531.2, 137.8   19    5    ``command_valid[1]`` of level 1
-``level1prev``  clk   559.7, 164.4   17    5    ``pre_prev_bucket[1:0]`` of level 1
-``level2``      clk   566.1, 46.7    80    20   level 2's decision group
-``level2cmd0``  clk   569.1, 48.6    19    5    ``command_valid[0]`` of level 2
-``level2cmd1``  clk   616.7, 55.0    19    5    ``command_valid[1]`` of level 2
-``level2prev``  clk   601.4, 146.1   17    5    ``pre_prev_bucket[1:0]`` of level 2
-``level3``      clk   569.8, 95.0    80    20   level 3's decision group
-``level3cmd0``  clk   567.4, 84.9    19    5    ``command_valid[0]`` of level 3
-``level3cmd1``  clk   732.1, 3.3     19    5    ``command_valid[1]`` of level 3
-``level3prev``  clk   594.4, 156.8   17    5    ``pre_prev_bucket[1:0]`` of level 3
-``config``      clk   497.4, 84.0    84    21   ``snapshot_word[7:0]``, ``clear_counters``
-``ahb``         hclk  497.4, 104.6   46    12   the AHB slave's state, request and address
+``level0cmd0``  clk   507.9, 95.8    19    5    ``command_valid[0]`` of level 0
+``level0cmd1``  clk   586.7, 85.3    19    5    ``command_valid[1]`` of level 0
+``level0prev``  clk   580.6, 134.2   17    5    ``pre_prev_bucket[1:0]`` of level 0
+``level1``      clk   528.7, 146.9   80    20   level 1's decision group
+``level1cmd0``  clk   504.3, 142.2   19    5    ``command_valid[0]`` of level 1
+``level1cmd1``  clk   579.5, 142.0   19    5    ``command_valid[1]`` of level 1
+``level1prev``  clk   599.1, 159.7   17    5    ``pre_prev_bucket[1:0]`` of level 1
+``level2``      clk   576.9, 77.0    80    20   level 2's decision group
+``level2cmd0``  clk   569.8, 46.9    19    5    ``command_valid[0]`` of level 2
+``level2cmd1``  clk   614.3, 63.2    19    5    ``command_valid[1]`` of level 2
+``level2prev``  clk   602.6, 134.6   17    5    ``pre_prev_bucket[1:0]`` of level 2
+``level3``      clk   514.0, 59.9    80    20   level 3's decision group
+``level3cmd0``  clk   509.2, 48.1    19    5    ``command_valid[0]`` of level 3
+``level3cmd1``  clk   557.0, 46.3    19    5    ``command_valid[1]`` of level 3
+``level3prev``  clk   515.4, 111.5   17    5    ``pre_prev_bucket[1:0]`` of level 3
+``config``      clk   262.9, 128.6   84    21   ``snapshot_word[7:0]``, ``clear_counters``
+``ahb``         hclk  258.1, 137.9   46    12   the AHB slave's state, request and address
                                                 registers
-``ingress``     clk   543.5, 109.2   40    10   the ingress unit
-``merge``       clk   568.9, 40.0    40    10   the merge unit
+``ingress``     clk   542.7, 113.2   40    10   the ingress unit
+``merge``       clk   574.6, 44.1    40    10   the merge unit
 =============== ===== ============== ===== ==== ================================================
 
 The spares stage puts a cluster at the mean of its registers and its cells
@@ -305,19 +307,19 @@ no spare cells, so a change inside a partition needs a new partition
 layout, as the repairs after release 1.1 had (run record 27); a partition
 spare pool would be a later job.
 
-The ECO revision takes 135 of the spares (level clusters 97, ``config``
-22, ``merge`` 9, ``ahb`` 4, ``ingress`` 3) and adds, removes, moves or resizes no cell, fill included.
-The one spare tie whose every load was taken (``spare_level0_low_20``)
-keeps its net with its output alone on it. The sign-off ``frozen`` check of
-the ECO configuration reads no change in ports, pins, pin order, outline,
-clock tree or ``base_layers``, and counts 0 cells added, removed, moved
-or resized, with 307 nets routed again (run 28). ``make layer-diff``
-compares the two GDS files (run 28): the top cell places the same 821,663
-cells in both; 1,548 via placements are only in the base and 3,166 only in
-the ECO revision (``VIA12`` to ``VIA67``); and the top cell's own shapes,
-with its via cells flattened in, differ on M1 to M7 and V1 to V6 only (XOR
-0.3 um2 on M1, the landing pads of changed ``VIA12``; 8.6, 21.0, 36.6,
-37.6, 31.7 and 15.7 um2 on M2 to M7; 0.1 to 0.6 um2 on each via layer),
+The ECO revision takes 141 of the spares (level clusters 117, ``config``
+13, ``merge`` 6, ``ingress`` 3, ``ahb`` 2) and adds, removes, moves or
+resizes no cell, fill included. The two spare ties whose every load was
+taken (``spare_level0_low_17``, ``spare_level0prev_low_5``) keep their
+nets with their outputs alone on them. The sign-off ``frozen`` check of the ECO
+configuration reads no change in ports, pins, pin order, outline, clock
+tree or ``base_layers``, and counts 0 cells added, removed, moved or
+resized (run 29). ``make layer-diff`` compares the two GDS files (run 29):
+the top cell places the same 821,094 cells in both; 1,600 via placements
+are only in the base and 3,854 only in the ECO revision (``VIA12`` to
+``VIA67``); and the top cell's own shapes, with its via cells flattened in,
+differ on M1 to M7 and V1 to V6 only (XOR 0.4 um2 on M1; 10.4, 21.7, 32.2,
+30.7, 110.5 and 48.2 um2 on M2 to M7; 0.3 to 0.6 um2 on each via layer),
 with V7, M8, M9 and every cell unchanged. The two revisions therefore
 differ in the masks of M1 to M7 and V1 to V6, and chip integration can take
 the ECO as those masks on the base's others. The
@@ -336,7 +338,7 @@ bump array should feed the block at least that densely.
 Placed cells by kind
 --------------------
 
-The tables count every instance of the routed databases of run 28 by kind
+The tables count every instance of the routed databases of run 29 by kind
 (``make cell-kinds``). A cell whose name and master are those of the
 synthesized netlist is synthesized logic (a scan flop counts as the flop it
 replaced), one that kept its name but not its master was resized or given
@@ -372,28 +374,29 @@ Top (``lancetfish_pre``), base revision:
 Kind                         Instances
 ============================ =========
 partitions                   8
-synthesized logic            44,110
-resized cells                7,897
+synthesized logic            43,239
+resized cells                10,513
 bus repeaters                2,004
-hold buffers                 4,441
-clock tree buffers           866
-port buffers                 213
-timing repair cells          23,305
-slew and load buffers        7,755
+hold buffers                 5,632
+clock tree buffers           776
+port buffers                 233
+timing repair cells          23,882
+slew and load buffers        6,118
 spare cells                  750
 tie cells                    281
-placed cells                 91,622
+placed cells                 93,428
 taps                         11,632
-fill                         718,401
+fill                         716,026
 ============================ =========
 
 Placed cells are all standard cells but taps and fill. Over all levels
-that is 8 x 22,607 + 91,622 = 272,478 placed cells, against 8 x 15,365 +
-54,091 = 177,011 synthesized ones, buffers and ties aside. The flow keeps
-52,007 synthesized cells of the top and adds 39,615, of which 23,305 are
+that is 8 x 22,607 + 93,428 = 274,284 placed cells, against 8 x 15,365 +
+54,813 = 177,733 synthesized ones, buffers and ties aside. The flow keeps
+53,752 synthesized cells of the top and adds 39,676, of which 23,882 are
 cells of timing repair. The clock tree buffers of the top include the
-eight that hang the spare flops on the clock, and its tie cells the 193
-ties of the spare pool. The clock-gate enable buffers of the partition
+eight that hang the spare flops on the clock and the 15 delay cells in
+front of partitions' clock pins (specification, Clock structure), and its
+tie cells the 193 ties of the spare pool. The clock-gate enable buffers of the partition
 drive the enable pins of its clock gates and their copies. The bus
 repeaters are the 2,004 that the floorplan plans (specification, Buses
 over the partitions): 334 for each level-2 partition and 668 for each

@@ -824,11 +824,15 @@ partition stands within 45 ps of the mean; a cell that would take it past
 the mean is taken out again. The stage's figures are placement estimates,
 and the routed wires have moved a partition by -9 to +51 ps against the
 mean (runs 13, 24 and 29), so the routed ECO stage judges the partitions
-again on the extracted wires: a partition more than 45 ps before the mean
-there gets one more ``BUFx2`` at its clock pin in each round, its nets are
-routed and extracted again, and the rounds end when none is that early; the
-same stage then repairs hold as well as setup. The stage logs name each
-cell they add.
+again on the extracted wires: in each round a partition more than 35 ps
+before the mean there gets one more ``BUFx2`` at its clock pin, and one
+more than 35 ps after it loses the delay cell that drives its pin alone;
+the changed nets are routed and extracted again, and the rounds end when
+every partition is within 35 ps. The window is narrower than the 56 ps
+allowed because the views stage's mean insertion delay of the partition
+reads some 20 ps less than the project's clock check (407.7 against
+427.3 ps in run 29). Where the stage changed a cell it repairs hold as well
+as setup. The stage logs name each cell they add or take out.
 
 The top's spare flops (Spare cells) leave the clock net while the tree is
 built, and then hang on it, one buffer for each cluster
@@ -977,67 +981,44 @@ to 4 and then 8, decision OR2 to 8 for level 2, whose OR2 went to the
 (run 25).
 
 The whole pool is 750 spare cells and 193 tie cells, 92.22 um2, which is
-1.03% of the top's 91,622 cells (fill, taps and macros aside) and 0.42% of
+1.01% of the top's 93,428 cells (fill, taps and macros aside) and 0.42% of
 the hub's 22,161 um2 (the hub with its two channels, 123.98 um wide). Its
 leakage at TT is 99.9 nW, from the Liberty's state-averaged figures, against
 the block's 369 mW of power in the workload, so the pool costs nothing
 that the power budget can see. These figures come from
-``scripts/spare_pool.py`` on the base top's database of run 28; they leave
+``scripts/spare_pool.py`` on the base top's database of run 29; they leave
 out the eight buffers that hang the spare flops on the clock tree.
 
 Distance. A spare far from the place its gate wants puts a long wire in the
 path: in the review of the first 1.1 pool, command-valid gates on spares 152
 and 169 um from their flops missed setup by 18.0 and 16.3 ps at SS (Design
-review, P2). With the clusters above, the insert hold takes each spare
-from a cluster that still keeps the pool rule once it gives it, and the
-nearest one only where no cluster does; every spare it took then stands
-within 41.7 um of its gate's place, and the worst setup slack through a
-spare is +5.2 ps at SS (``make eco-spare-distance``, routed ECO revision
-with the flow's extraction, run 28; the path runs from level 2's
-``result[1][199]`` to its ``increment[6]`` through
-``spare_level2cmd0_nand2x1_2`` and ``spare_level3_and2x2_16``). A later
-change whose gates land more than 30 um from every cluster with a free
-spare of their function needs its paths read at SS before it is taken.
+review, P2). The insert hold takes each spare from a cluster that still
+keeps the pool rule once it gives it, and the nearest one only where no
+cluster does. On the layout of run 29 the worst setup slack through a spare
+is +21.8 ps at SS (``make eco-spare-distance``, routed ECO revision with
+the flow's extraction; level 2's ``result[1][199]`` to its
+``increment[6]``), and the farthest spare stands 107.3 um from its gate's
+place: the HELD bits' next-state gates, which join the configuration
+reset's buffer, the counter clear and the hold flag, with +211.9 to
++361.0 ps through them. A later change whose gates land more than 30 um
+from every cluster with a free spare of their function needs its paths read
+at SS before it is taken.
 
-A spare gate's inputs are tied low, four spare cells to a ``TIELOx1`` beside
-them, and its output is left open. Spare flops take a tied D, hang on
-``clk`` (``hclk`` in the AHB cluster) through a buffer of their cluster at
-the depth of the flops beside them (Clock structure), and are stitched into
-the nearest chain of their clock, after the nearest flop that already feeds
-another flop's scan input. Spare gates and ties are marked do-not-touch, so
-that no repair step resizes or removes them. Names are
-``spare_<cluster>_<master>_<index>`` (``spare_level0_and2x2_3``), ties
-``spare_<cluster>_tie_<index>`` on nets ``spare_<cluster>_low_<index>``.
-
-An ECO claims a spare by name and master: a spare is free while every
-input (D for a flop) is still on a ``spare_*_low_*`` net. The ECO takes
-the free spare of the wanted master nearest the place the new gate needs,
-moves its inputs from the tie net to the logic, and connects its output.
-A claimed flop keeps its clock and its scan links, so the chains and the
-clock tree are those of the base. A tie whose loads are all claimed keeps
-its net, with its output the only pin on it, and loses the net's wires; a
-tie with no connection at all would leave the netlist, which a metal-only
-change may not do.
-
-The pool is placed by ``flow/spares.tcl``, a stage between detailed
-placement and the clock tree, on the free sites nearest each cluster's
-place. The clock-tree stage hangs the spare flops on the tree (Clock
-structure); no other stage of the base flow changed.
-
-Functional ECO: insert hold
----------------------------
-
-The ECO revision adds the insert hold of the interface specification (ECO
-revision: insert hold) to the frozen base. The base's RTL, testbench and
-scripts are unchanged, so ``make`` still rebuilds the base. The RTL change
-stands as a patch in ``eco/``, which ``make eco-sources`` applies to a copy
-in ``build/eco/src``. The layout change is a script, ``eco/insert_hold.tcl``,
-that starts from the base top's routed database and writes the ECO
-revision's database, DEF, netlist and parasitics. From release 1.1 it is a
-metal-only change on the spare pool (Spare cells): no cell is added,
-removed, moved or resized, fill included, so the two revisions share every
-base layer and differ in metal and via masks only. The partitions are not
-touched.
+Margin kept for the ECO revision. A metal-only change can only lengthen
+the paths it touches, so the base keeps margin on them. The top's repair
+stages (placement, clock tree, global route, the repair after detailed
+routing and the routed ECO stage) hold every ``hclk``-to-``clk`` crossing
+40 ps inside its 1,119 ps limit, bits 7:4 of the snapshot word 100 ps
+inside it, and the eight registers of each level controller that the insert
+hold gates (``increment[4]``, ``increment[6]``, ``dec_victim``,
+``dec_write_key``, ``command_valid[1:0]``, ``pre_prev_bucket[1:0]``) 40 ps
+inside the period. These are tighter limits given to the repair only;
+sign-off and the flow's finish and views stages read the functional
+constraints alone. On the layout of run 29, before these limits, the base
+met those paths by 16.5 to 40 ps and the insert hold took 25 to 70 ps from
+them. The repair does not reach the crossing's limit there: the signed-off
+base meets the snapshot crossing by +3.0 ps, and with the insert hold the
+ECO revision misses it (run record 29).
 
 RTL change
 ~~~~~~~~~~
@@ -1088,19 +1069,31 @@ to the decision logic itself:
   decision registers' clock gate is enabled, and keeps its value otherwise,
   through an AND4, a NOR2 and an OR2 on that gate's enable net;
 * the command valid and previous-decision flops of both ways gain an AND;
-* the configuration block's ``HELD`` flops take ``hold`` and the counter
-  clear, and the snapshot word's bits 7:4 gain an OR with ``HELD`` at the
-  ``STATUS`` address, outside either reset.
+* each level's ``HELD`` flop and its gates stand beside that level's
+  ``hold`` flop and take ``hold``, the counter clear and the configuration
+  reset there, and a ``BUFx4`` of the level's cluster drives the bit to the
+  snapshot word; the snapshot word's bits 7:4 gain an OR with ``HELD`` at
+  the ``STATUS`` address, outside either reset.
 
 A signal with a buffer tree (resets, snapshot address, counter clear) is
 taken from the copy whose pins pass nearest the new gate, and an inverter
 is taken from the pool only where no copy of the wanted polarity passes
-near. A gate in front of a flop's input wants the flop's place, and every
-other gate the mean place of the cells it connects to; each takes the free
-spare of its master nearest that place. Where a buffer alone drove a
-snapshot word bit, the OR takes the buffer's input and drives the bit's net
-itself, and the buffer stays with its output open, so the path gains no
-stage. The spare flops keep the clock and scan links of the base.
+near. The counter clear for the ``HELD`` bits, which passes far from them,
+is taken through a buffer of the pool standing at the copy, where one stands
+within 20 um; the configuration reset, whose register drives a few loads
+beside itself, reaches the ``HELD`` bits and the ``STATUS`` gates through
+one ``BUFx4`` beside that register. The ``STATUS`` decode takes each
+snapshot address bit from a buffered copy that passes within 20 um, where
+one does, since a register's own output slows with every load. A gate in
+front of a flop's input goes in at the start of the buffers that carry the
+flop's input alone, as far up as a free spare of its master stands within
+30 um, and stands there; with no such spare it stands in front of the flop.
+Every other gate wants the mean place of the cells it connects to; each
+takes the free spare of its master nearest its place. Where a buffer alone
+drove a snapshot word bit and a free OR stands within 30 um of it, the OR
+takes the buffer's input and drives the bit's net itself, and the buffer
+stays with its output open, so the path gains no stage. The spare flops
+keep the clock and scan links of the base.
 
 The script then routes only the changed nets (the tie nets that lost loads
 among them), extracts, and mends any hold miss with a spare buffer in front

@@ -52,36 +52,28 @@ Release 1.0 is commit 3e8e9b7 (run 21: SIGNOFF PASS on all three
 configurations with the release bars, own checks 12 of 12 on each
 revision); its figures are in run records 14, 20 and 21.
 
-## Repaired design, signed off (run 28)
+## Repaired design (runs 27 to 29)
 
-Commits 32a559a to 0d446af repair three faults that both revisions of
-release 1.1 had, and lay both revisions out again (run records
-`runs/27-rtl-repairs.rst` and `runs/28-repairs-signoff.rst`):
+Commits 32a559a to 0d446af repaired three faults that both revisions of
+release 1.1 had (run records `runs/27-rtl-repairs.rst` and
+`runs/28-repairs-signoff.rst`): the scrub can no longer be stopped by
+traffic (specification, Scrub); `hresetn` resets the `clk`-side copy of
+the configuration eight edges after acceptance stops (interface
+specification, Resets); and a written move counts in `RELOCATIONS` also
+when its key was evicted again before its report. That design passed the
+sign-off command on all three configurations (run 28, commit 0d446af).
 
-- the scrub can no longer be stopped by traffic: each partition rewrites
-  one bucket at every epoch tick, so every bucket once every 256 epochs,
-  whatever the traffic (specification, Scrub);
-- `hresetn` resets the `clk`-side copy of the configuration eight edges
-  after acceptance stops, so packets accepted before `pkt_ready` falls are
-  hashed and weighted with their own configuration (interface
-  specification, Resets);
-- a written move counts in `RELOCATIONS` (and a replacing one in `DROPS`)
-  also when its key was evicted again before its report.
-
-On commit 0d446af the sign-off command's whole runs with `--record`
-passed on all three configurations, run one at a time on one build folder
-(run 28):
-
-    SIGNOFF PASS pre_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS lancetfish_pre: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-    SIGNOFF PASS lancetfish_pre_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
-
-The project's own checks passed 12 of 12 on each revision. A build from
-RTL in a fresh clone of commit 0cb1612 (whose flow and RTL are those of
-0d446af) gave final DEFs equal byte for byte to the signed-off ones. No
-release run (`make signoff SIGNOFF_FLAGS=--release` from a clean clone)
-was made for this design, so it is signed off but not released; release
-1.1 above stays the last release.
+Commit 6830a6d repairs a fourth fault of both revisions: a stash entry
+kept the score and 12-bit stamp of its decision, so under traffic with a
+victim in every frame (which sends no retry) an entry that waited 4,096
+epochs came back with `score >> (age mod 4096)` instead of zero. Each level
+controller now clears a stash entry's score once its age reaches 16 epochs
+(specification, Relocation registers and stash). The bench's `stash` run
+has a case for it, as a stash hit and after a retry; on the RTL before the
+repair it scores 7510 and 478 where 10 is due (run record
+`runs/29-stash-ageing.rst`). Both revisions were laid out again from the
+repaired RTL (run 29); what that layout needed, and where it stands against
+sign-off, is in the run record and under State below.
 
 ## Targets and results
 
@@ -130,57 +122,57 @@ same layouts. The main figures of every configuration are in
 
 ## State
 
-Run 28: the repaired design is signed off at every level in both
-revisions; it has had no release run. Closed:
+Run 29 (commits 6830a6d to the head): the stash-ageing repair is in the RTL
+of both revisions, with a bench case that fails on the old RTL and passes
+on the new; both revisions are laid out from it. The partition (unchanged)
+and the base top give SIGNOFF PASS; the ECO revision does not yet: its
+insert hold, made from the spare pool by metal changes alone, misses the
+snapshot crossing at SS. Closed:
 
-- The three RTL repairs after release 1.1, each with a bench case that
-  fails on the old RTL (run record 27), in both revisions.
-- Sign-off of the partition, the base top and the ECO revision, whole runs
-  with `--record` (run 28), and the own checks 12 of 12 on each revision.
-- The partition's mutant bar (26 of 30) with two bench cases written
-  against the sign-off's own mutants (run record 28).
-- The top's setup margin at the partition outputs: the routed ECO stage
-  now repairs to 15 ps, as sign-off read 6 to 7 ps less than the flow on
-  the level-3 bus (run record 28).
-- The integration notes give the clock tree, power and drop, margins and
-  spare pool of the run-28 layouts.
+- The stash-ageing repair, in the specification (Relocation registers and
+  stash) and in both revisions' RTL and bench (the ECO patches taken again
+  on the new sources).
+- Sign-off of the partition (whole, `--record`, SIGNOFF PASS, 28 checks)
+  and of the base top (whole, `--record`, SIGNOFF PASS) on run 29's
+  layouts; the own checks 12 of 12 on both revisions.
+- Specification, Scrub: ticks can come 15 cycles apart.
 
 Open:
 
-- No release run (`make signoff SIGNOFF_FLAGS=--release` in a clean clone)
-  and no hand-off folders for the repaired design; release 1.1 is the last
-  release and its hand-off the last one written.
+- The ECO revision's sign-off: a partial run (`--only
+  lock,design,frozen,slack,electrical`) reads the snapshot crossing short
+  at SS (run record 29). The base meets that crossing by +3.0 ps only,
+  although its repair stages aim to keep 40 ps there for the insert hold
+  (specification, Spare cells), and the insert hold's decode and its ORs on
+  `STATUS` bits 7:4 lengthen it. No whole ECO run was made on run 29's
+  layout. Release 1.1 stays the last release, and run 28 the last layout
+  signed off in both revisions.
+- The flow's own extraction reads long hub nets up to 12% lighter than
+  sign-off's; the flow now extracts the routed top with the stock
+  extractor as well and times it (stage `9_stock_repair`, reports
+  `stock_before_*`), but its setup repair finds no change that pays there.
+- No release run and no hand-off folders for the repaired design.
 - Flat hold at FF reads +6.6 ps in both revisions, the thinnest hold
-  margin at any level (the partition alone +6.5 ps, the tops
-  +14.0 ps). The path lies inside `u_bank_l3_w0`, from its reset
-  copy into a side-row flop's scan input. No margin was added for it.
-- The ECO revision's worst setup path runs through two spare gates of the
-  insert hold (+5.2 ps in flat timing, flow extraction), and its farthest
-  spare stands 41.7 um from its gate's place, beyond the 30 um that the
-  specification takes as safe: since run 27 the insert hold takes spares
-  first from clusters that keep the pool rule, which places some farther
-  away.
+  margin at any level, inside `u_bank_l3_w0` (reset copy into a side-row
+  flop's scan input). No margin was added for it.
+- The ECO revision's farthest spare stands 107.3 um from its gate's place
+  (the `HELD` next-state gates, with over 200 ps of slack through them),
+  beyond the 30 um that the specification takes as safe.
 - Four of the partition's 30 drawn mutants survive (a kept row's slot-4
   clock gate, one bit of the scrub's zero field, slot 4 in the second-lowest
-  choice, side row 0 busy after a clear); run record 28 gives what is known
-  of each. The bar is met without them.
+  choice, side row 0 busy after a clear); the bar is met without them.
 - The seven faults planted by hand in the ECO logic (run 24) were not run
   again on the repaired RTL.
-- The 30 um that the specification takes as a safe distance of a spare
-  from its gate's place comes from one routed ECO (run 25); `make
-  eco-spare-distance` reports it and does not enforce it.
-- The early-partition step of the tree stage was tried on the first 1.1
-  pool's tree only at the tree stage; it adds nothing since, and its
-  routed result was not measured.
+- A fresh-clone rebuild of run 29's flow was not made; run 27's and 28's
+  gave DEFs equal byte for byte.
 - The review's proposal to pack slot 4's field into key SRAM 2 (four SRAMs
   a partition) was not taken.
 - The locked limits hold no SLVT, start-utilization, clock skew or
   insertion target. These are the specification's figures, held by the
   project's own checks only.
 - A whole top-level sign-off run with all 15 cores runs out of the
-  machine's 47 GB (run 20), and one at 8 cores was killed beside other runs
-  (run 25), so `make signoff` gives each run 8 cores and runs them one at a
-  time; the CI steps run with the command's default.
+  machine's 47 GB (run 20), so `make signoff` gives each run 8 cores and
+  runs them one at a time.
 
 ## Using it
 

@@ -210,49 +210,53 @@ pin's latency were the mean insertion delay.
 Power and IR drop
 -----------------
 
-On the sustained workload at TT the top draws 372.1 mW and each
-partition 43.75 mW, counted within the top's figure (base, run 28). The
+On the sustained workload at TT the top draws 372.0 mW and each
+partition 43.75 mW, counted within the top's figure (base, run 29). The
 block's 3% static drop budget for each rail is shared out as 1% inside a
 partition and 2% at the top (specification, Power), since the two drops
 add. The partition alone drops 0.15% on each rail, and the top 1.51% on
-``VDD`` and 1.42% on ``VSS`` (run 28), against the bump pattern below.
-The ECO revision reads 372.1 mW and 1.51% on ``VDD`` and 1.42% on ``VSS`` (run 28). The
+``VDD`` and 1.42% on ``VSS`` (run 29), against the bump pattern below.
+The ECO revision's power and drop were not run on run 29's layout. The
 drop in the chip's own supply network comes on top of these.
 
 Margins to watch
 ----------------
 
-Flat timing of the whole hierarchy at FF reads +6.6 ps of hold, the
-thinnest margin at any level (run 28, both revisions). The path lies
-inside ``u_bank_l3_w0``, from the partition's reset copy
-(``reset_n_q``) into the scan input of a side-row flop
-(``side_victim_score[37]``). The partition signed off alone reads +6.5 ps
-of hold, and the top with the partition's timing views +14.0 ps in both
-revisions, because a view hides the inside of the partition from the top.
-Flat setup at SS reads +18.8 ps for the base and +5.2 ps for the ECO
-revision, whose worst path runs through two spare gates of the insert
-hold (``g_level[2].u_level_ctrl.result[1][199]`` to ``increment[6]``).
+The base top meets setup at SS by +3.0 ps (sign-off, run 29), on the
+snapshot crossing from ``u_ahb_slave.snapshot_address[1]`` into
+``u_cfg_clk.snapshot_word``; the flow's own extraction reads those long
+hub nets lighter than sign-off does, so the flow's figures there are
+optimistic by up to 45 ps. Flat timing of the whole hierarchy at FF reads
++6.6 ps of hold (own check, both revisions). That path lies inside
+``u_bank_l3_w0``, from the partition's reset copy (``reset_n_q``) into the
+scan input of a side-row flop (``side_victim_score[37]``). The partition
+signed off alone reads +6.5 ps of hold, and the base top with the
+partition's timing views +8.1 ps, because a view hides the inside of the
+partition from the top.
 
 Open items
 ----------
 
-Both revisions pass sign-off at every level (run 28, whole runs with
-``--record``); they have had no release run from a clean checkout, and the
-last hand-off folders are those of release 1.1. What the chip team should
-still know:
+The partition and the base top pass sign-off (run 29, whole runs with
+``--record``). The ECO revision of run 29's layout does not: a partial run
+reads -19.9 ps of setup on four endpoints of the snapshot crossing and six
+spare-gate inputs over the slew limit; run 28's ECO revision, on the RTL
+before the stash-ageing repair, is the last one signed off. There has been
+no release run from a clean checkout since release 1.1, and the last
+hand-off folders are those of release 1.1. What the chip team should still
+know:
 
-* The flat hold margin above is the thinnest one, and no margin was added
-  for it.
+* The setup margin of the snapshot crossing and the flat hold margin above
+  are the thinnest ones, and no margin was added for them.
 * The SRAM has a typical view only, so every timing figure of an SRAM path
   is an estimate at SS and FF.
-* The ECO revision's thinnest setup path runs through two spare gates of
-  the insert hold (+5.2 ps in flat timing with the flow's extraction), and
-  its farthest spare stands 41.7 um from its gate's place.
+* The ECO revision's farthest spare stands 107.3 um from its gate's place
+  (the ``HELD`` next-state gates, with over 200 ps of slack through them).
 * The seven faults planted by hand in the ECO logic all failed the ECO
   bench of release 1.1 (run 24); they were not run again on the repaired
   RTL.
-* Every partition's flops stand within -37.5 to +24.3 ps of the mean of
-  the top's own (run 28), against the 56 ps allowed.
+* Every partition's flops stand within -16.7 to +49.7 ps of the mean of
+  the top's own (run 29, both revisions), against the 56 ps allowed.
 * The spare pool's rule (each cluster keeps what the insert hold took) holds
   for the insert hold as it is; a later change of another shape should read
   the ECO stage's pool table first.

@@ -20,9 +20,11 @@ Runs
 ----
 
 Each run is selected with ``+test=NAME`` and has a watchdog that ends it with
-``BENCH FAIL``. All runs together take 39 seconds, within the 40 seconds
-that the sign-off command asks for. Most of it goes to ``moves`` (14 s) and
-``ways`` (13 s), whose scenarios search for keys of given buckets.
+``BENCH FAIL``. On the machine of run 29 the seven runs of the partition's
+configuration took 16 s together (``stash`` 4.2 s, with its 4,097-epoch
+case twice), within the 40 seconds that the sign-off command asks for; on
+an earlier machine all runs together took 39 seconds, most of it in
+``moves`` and ``ways``, whose scenarios search for keys of given buckets.
 
 ============ ===================================================================
 Run          What it exercises
@@ -324,8 +326,11 @@ Known gaps
   its step is not running (99.8% of lines and 99.7% of branches at the top).
   An entry that holds a victim's key is a written move whose report has not
   come back, so its step is always still running.
-* On the repaired RTL (run 28, whole sign-off runs) the top's draw at
-  ``SLOTS`` = 5 is caught 27 of 30 and, in control logic, 15 of 20. Its
+* On the RTL with the stash-ageing repair (run 29, whole sign-off run of
+  the base top) the top's draw is caught 27 of 30 and, in control logic,
+  15 of 20, and the partition's 26 of 30 and 17 of 20; the survivors were
+  not read again in run 29. On the repaired RTL of run 28 the top's draw at
+  ``SLOTS`` = 5 was caught 27 of 30 and, in control logic, 15 of 20. Its
   survivors are the second lowest entry built without its two-ahead term
   (the controller reads it only when the lowest entry is the slot that the
   packet ahead wrote); one bit of a partition's epoch compare for the tick;

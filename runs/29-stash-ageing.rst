@@ -129,7 +129,9 @@ run 28), and the tree stage built a deeper ``clk`` tree.
   not, and with more area allowed for each ps (``stock_before`` and
   ``stock_after`` reports). On the stock parasitics the base then reads
   -12.7 ps (``snapshot_address[1]`` to ``snapshot_word[9]``) and -3.4 ps
-  (to ``snapshot_word[3]``), and no slew over the limit. Tried and
+  (to ``snapshot_word[3]``) on the routed ECO stage's database, and no
+  slew over the limit; the final database, timed by hand with the same
+  extractor's parasitics, reads +2.8 ps, and sign-off +3.0 ps. Tried and
   dropped: more area for each ps in the routed ECO stage's repair
   (-17.2 ps on the stock parasitics).
 
@@ -181,4 +183,49 @@ farthest spare from its place       41.7 um            107.3 um
 Sign-off
 --------
 
-(filled in below as the runs end)
+Partition, whole, ``--record``, 8 cores (bench and model of commit
+586befe; its netlist and layout are those of run 28, final DEF and GDS
+equal by md5 after every rebuild of this run)::
+
+    SIGNOFF PASS pre_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+setup +38.3 ps, hold +6.5 ps, 43.75 mW; mutants 26 of 30 (survivors 5, 16,
+18, 23 as in run 28), control 17 of 20; coverage 99.5% of lines, 99.3% of
+branches.
+
+Base top, whole, ``--record``, 10 cores (the layout of commit 7864c50's
+flow)::
+
+    SIGNOFF PASS lancetfish_pre: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+setup +3.0 ps at SS (``snapshot_address[1]`` to ``snapshot_word[3]``,
+the snapshot crossing), hold +8.1 ps at FF, port skew 49.3 ps ``clk`` and
+53.6 ps ``hclk``, 372.0 mW, drop 1.51% ``VDD`` and 1.42% ``VSS``, 54,813
+logic cells, gate-level runs 24 of 24, mutants 27 of 30 and 15 of 20,
+coverage 99.6% of lines and 99.5% of branches (the uncovered branch of the
+stale marking in ``pre_level_ctrl`` as before). An earlier whole run on
+the layout of commit 97b6ae8 failed ``slack`` (-19.4 ps) and
+``electrical`` (one pin), as told above, and one on the layout of commit
+5b8b2a7 was stopped when that layout was replaced.
+
+ECO revision: no whole run. A partial run (``--only
+lock,design,frozen,slack,electrical``, its own folder, 4 cores) on the
+layout of commit 7864c50::
+
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 6 pins over; worst spare_config_nor2x1_20/B 0.4861 ns (at most 0.32)
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.019934 ns (at least 0), u_ahb_slave.snapshot_address[1]$_SDFFE_PP0P_/QN
+                 to u_cfg_clk.snapshot_word[6]$_DFFE_PP_/D; 4 of 23336 endpoints miss, by 0.03746 ns in all
+    SIGNOFF FAIL lancetfish_pre_eco (not signed off): 3 passed; failed: slack, electrical
+
+``frozen`` passed (0 cells added, removed, moved or resized). Hold reads
++8.0 ps. The misses lie on the snapshot crossing, which the base meets by
++3.0 ps only: the insert hold loads the snapshot address bits for its
+``STATUS`` decode and puts an OR 17 to 31 um from each of bits 7:4, and
+the six slews are on the spare NOR2 inputs of the ``STATUS`` logic that
+the configuration reset's buffer and the ``HELD`` bits reach over long
+wires. Timing the ECO's final DEF with the stock extractor's parasitics
+gave the same picture before the run (bit 6 -20.1 ps, bits 0, 3, 10 -8 to
+-12 ps). The repair stages' 40 ps crossing margin for the ECO revision is
+not reached by the base: that is where the next layout should start.

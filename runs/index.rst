@@ -560,3 +560,36 @@ clocks. Cell counts leave out taps and fill.
      - 91,622
      - 194,545 (die)
      - :doc:`28-repairs-signoff`
+   * - 29
+     - pre_bank
+     - whole sign-off, ``--record``: SIGNOFF PASS (28 checks)
+     - +38.3
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 22,607
+     - 19,261 (die)
+     - :doc:`29-stash-ageing`
+   * - 29
+     - lancetfish_pre
+     - stash ageing, whole sign-off, ``--record``: SIGNOFF PASS (29 checks)
+     - +3.0
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 93,428
+     - 194,545 (die)
+     - :doc:`29-stash-ageing`
+   * - 29
+     - lancetfish_pre_eco
+     - stash ageing, partial sign-off: FAIL (setup, slew)
+     - -19.9
+     - -37.5
+     - +8.0 (FF)
+     - 0
+     - -
+     - 93,428
+     - 194,545 (die)
+     - :doc:`29-stash-ageing`

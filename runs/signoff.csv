@@ -1,20 +1,20 @@
 name,figure,value
 lancetfish_pre,bench_mpps,297.9
 lancetfish_pre,bench_score_latency_cycles,10
-lancetfish_pre,cell_area_um2,12738
+lancetfish_pre,cell_area_um2,12769.8
 lancetfish_pre,core_area_um2,169734
 lancetfish_pre,die_area_um2,194545
 lancetfish_pre,excepted_endpoints,2879
 lancetfish_pre,exceptions,21
-lancetfish_pre,hold_slack_ns,0.014019
+lancetfish_pre,hold_slack_ns,0.00807
 lancetfish_pre,max_delays_ns,13.338
 lancetfish_pre,multicycles,3
 lancetfish_pre,period_ns,1.119
-lancetfish_pre,power_mw,372.086
-lancetfish_pre,setup_slack_ns,0.011421
-lancetfish_pre,synth_cells,54141
+lancetfish_pre,power_mw,371.972
+lancetfish_pre,setup_slack_ns,0.003002
+lancetfish_pre,synth_cells,54881
 lancetfish_pre,timed_endpoints,46887
-lancetfish_pre,wire_length_um,1.45751e+06
+lancetfish_pre,wire_length_um,1.51624e+06
 lancetfish_pre_eco,bench_mpps,297.9
 lancetfish_pre_eco,bench_score_latency_cycles,10
 lancetfish_pre_eco,cell_area_um2,12738

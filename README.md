@@ -21,9 +21,9 @@ testbench changes as patches in `eco/`.
 
 ![Routed top level of the ECO revision](doc/figures/lancetfish_pre_eco_routed.png)
 
-The pictures are those of run 28 (`make pictures pictures-eco`). The ECO
-revision's routed top looks the same at this scale: it reconnects 135 spare
-cells of the hub and adds none.
+The pictures are those of run 29 (`make pictures pictures-eco`). The ECO
+revision's routed top looks the same at this scale: it reconnects 141 spare
+cells and adds none.
 
 ## Release
 
@@ -78,47 +78,49 @@ sign-off, is in the run record and under State below.
 ## Targets and results
 
 `SLOTS` = 5 was set from measured cell counts at 4, 5 and 6 slots (run 09).
-The RTL last changed at commit 32a559a (the repairs). The figures are
-those of run 28 on commit 0d446af
-(run record 28): the sign-off command's whole runs with `--record` on the
-partition, the base top and the ECO revision, and the own checks on the
-same layouts. The main figures of every configuration are in
-`runs/signoff.csv`. Release 1.1's figures are in run records 25 and 26.
+The RTL last changed at commit 6830a6d (stash ageing). The figures are
+those of run 29 (run record 29): the sign-off command's whole runs with
+`--record` on the partition (commit 586befe) and the base top (commit
+7864c50's flow), and the own checks on the same layouts. The ECO revision
+of run 29 is not signed off: its column gives the flow's and the own
+checks' figures and a partial sign-off run, and run 28's signed-off
+figures are in run record 28. The main figures of every configuration are
+in `runs/signoff.csv`.
 
-| Target | Limit | Base | ECO revision |
+| Target | Limit | Base | ECO revision (not signed off) |
 |---|---|---|---|
-| Sustained rate | 297.6 Mpps or more | 297.9 Mpps | 297.9 Mpps |
-| Acceptance to score | 10 cycles or less | 10 cycles | 10 cycles |
+| Sustained rate | 297.6 Mpps or more | 297.9 Mpps | 297.9 Mpps (bench, RTL) |
+| Acceptance to score | 10 cycles or less | 10 cycles | 10 cycles (bench, RTL) |
 | Partition setup slack, routed, SS | 0 or more | +38.3 ps | same partition |
 | Partition hold slack, routed, FF | 0 or more | +6.5 ps | same partition |
-| Top setup slack, routed, SS | 0 or more | +11.4 ps | +5.7 ps |
-| Top hold slack, routed, FF | 0 or more | +14.0 ps | +14.0 ps |
-| Flat timing across the hierarchy, routed, own check | 0 or more | func: setup +18.8 ps, hold +30.7 ps (SS), +6.6 ps (FF); shift: hold +30.7 ps (SS), +6.6 ps (FF) | func: setup +5.2 ps, hold +30.7 ps (SS), +6.6 ps (FF); shift the same |
-| Slew, capacitance | Liberty limits | no pin over | no pin over |
+| Top setup slack, routed, SS | 0 or more | +3.0 ps (snapshot crossing) | -19.9 ps, 4 endpoints of the snapshot crossing (partial sign-off run) |
+| Top hold slack, routed, FF | 0 or more | +8.1 ps | +8.0 ps (partial run) |
+| Flat timing across the hierarchy, routed, own check (flow extraction) | 0 or more | func: setup +23.5 ps, hold +19.8 ps (SS), +6.6 ps (FF) | func: setup +21.8 ps, hold +19.8 ps (SS), +6.6 ps (FF) |
+| Slew, capacitance | Liberty limits | no pin over | 6 pins over at SS (spare NOR2 inputs of the `STATUS` logic, up to 486 ps; partial run) |
 | Partition port skew at SS | 55.95 ps (5% of the period) | 20.5 ps | same partition |
-| Top port skew at SS | 55.95 ps (`clk`), 100 ps (`hclk`) | 27.4 ps `clk`, 12.0 ps `hclk` | 26.5 ps `clk`, 12.0 ps `hclk` |
-| Clock skew and insertion, SS, own check | 56 / 600 ps partition, 112 / 1,100 ps top, partitions within 56 ps of the top's mean | partition 40.6 / 443.6 ps; top `clk` 96.7 ps, 742.7 to 839.5 ps; partitions -37.3 to +23.6 ps | top 96.7 ps, 742.9 to 839.5 ps; partitions -37.5 to +24.3 ps |
-| ECO change (sign-off `frozen` and goals) | 150 cells added, 400 moved, 0 removed, 0 resized; ports, pins, outline, clock tree and base layers unchanged | - | 0 added, 0 moved, 0 removed, 0 resized, 135 spares; every kept item 0 changes; 307 nets routed again |
-| Spare pool (specification, Spare cells) | each cluster keeps what the ECO took, by function | 750 spare cells and 193 ties in 20 clusters, 92.22 um², 1.03% of the top's cells | pool rule passes at 70 functions; every spare within 41.7 um of its gate's place, worst slack through one +5.2 ps at SS (flow extraction) |
+| Top port skew at SS | 55.95 ps (`clk`), 100 ps (`hclk`) | 49.3 ps `clk`, 53.6 ps `hclk` | not run |
+| Clock skew and insertion, SS, own check | 56 / 600 ps partition, 112 / 1,100 ps top, partitions within 56 ps of the top's mean | partition 40.6 / 443.6 ps; top `clk` 86.9 ps, 883.6 to 970.5 ps; partitions -16.2 to +49.7 ps | top 88.7 ps, 883.6 to 972.3 ps; partitions -16.7 to +49.4 ps |
+| ECO change (sign-off `frozen` and goals) | 150 cells added, 400 moved, 0 removed, 0 resized; ports, pins, outline, clock tree and base layers unchanged | - | `frozen` passes (partial run): 0 added, 0 moved, 0 removed, 0 resized, 141 spares |
+| Spare pool (specification, Spare cells) | each cluster keeps what the ECO took, by function | 750 spare cells and 193 ties in 20 clusters, 92.22 um², 1.01% of the top's cells | pool rule passes at 74 functions; farthest spare 107.3 um from its gate's place, worst slack through one +21.8 ps at SS (flow extraction) |
 | Masks that differ between the revisions (`make layer-diff`) | metal and via only | - | M1 to M7 and V1 to V6; every cell and V7 to M9 the same |
 | Die area (locked goal) | 19,262 um² partition, 194,545 um² top | 19,261.2 um²; top 194,545 um² | 194,545 um² |
 | Partition start utilization, own check | 53% | 52.4% | same partition |
 | Outline at freeze | about 6:1 | 1,088.42 x 178.74 um, 6.1:1; partition 110.43 x 174.42 um | the same |
 | Partition size, synthesized (sign-off `size`) | 24,000 or fewer (1.5 x 16,000) | 15,365 logic cells | same partition |
-| Top size, synthesized (sign-off `size`) | 81,000 or fewer (1.5 x 54,000) | 54,091 logic cells | 54,538 logic cells, the patched RTL synthesized again |
-| Cells over all levels | about 185,000 placed | 177,011 synthesized (8 x 15,365 + 54,091), as the sign-off size check counts them (buffers and ties aside); 272,478 placed (8 x 22,607 + 91,622, taps and fill aside, the pool included) | 177,458 synthesized; 272,478 placed |
+| Top size, synthesized (sign-off `size`) | 81,000 or fewer (1.5 x 54,000) | 54,813 logic cells | not run |
+| Cells over all levels | about 185,000 placed | 177,733 synthesized (8 x 15,365 + 54,813), as the sign-off size check counts them (buffers and ties aside); 274,284 placed (8 x 22,607 + 93,428, taps and fill aside, the pool included) | 274,284 placed |
 | SRAMs | 48 in the requirements, for eight slots a bucket | 40: five slots in five SRAMs a partition, since `SLOTS` = 5 (run 09) | the same |
-| Static IR drop | 1% partition, 2% top | 0.15%; top 1.51% `VDD`, 1.42% `VSS` | 1.51% `VDD`, 1.42% `VSS` |
-| DRC, LVS | clean | clean at both levels | clean at both levels |
-| Gate-level simulation | every run, three random starts and all ones | partition 14 of 14, top 24 of 24 | 24 of 24 |
-| SLVT share, own check | 28% of cells or less | 15.1% over both levels (top 12.2%, partition 16.7%) | 15.1% |
+| Static IR drop | 1% partition, 2% top | 0.15%; top 1.51% `VDD`, 1.42% `VSS` | not run |
+| DRC, LVS | clean | clean at both levels | not run |
+| Gate-level simulation | every run, three random starts and all ones | partition 14 of 14, top 24 of 24 | not run |
+| SLVT share, own check | 28% of cells or less | 16.2% over both levels (top 15.4%, partition 16.7%) | 16.2% |
 | Scan shift, every chain, own check | pattern through | 24 chains at the top, spare flops included, 2 in the partition | 24 and 2 |
 | Control outputs after reset, own check | never unknown | known | known |
-| Coverage, lines and branches | 90% | 99.6%, 99.5% top; 99.5%, 99.3% partition | 99.6%, 99.5% |
-| Mutants caught (sign-off draw) | 26 of 30, 14 of 20 | partition 26 of 30, 16 of 20; top 27 of 30, 15 of 20 | 27 of 30, 15 of 20 |
+| Coverage, lines and branches | 90% | 99.6%, 99.5% top; 99.5%, 99.3% partition | not run |
+| Mutants caught (sign-off draw) | 26 of 30, 14 of 20 | partition 26 of 30, 17 of 20; top 27 of 30, 15 of 20 | not run |
 | Hand-planted faults in the ECO logic | none | - | 7 of 7 caught (run 24; not run again on the repaired RTL) |
-| Power, workload, TT | none | 372.1 mW for the whole block, the top with its eight partitions; 43.75 mW a partition | 372.1 mW for the whole block |
-| CI, fresh clone, empty HOME | every step passes | the landing of commit e592c61 passed CI in 990 s (`.ci/run`) | the same run, ECO bench included |
+| Power, workload, TT | none | 372.0 mW for the whole block, the top with its eight partitions; 43.75 mW a partition | not run |
+| CI, fresh clone, empty HOME | every step passes | the landing of commit 69bb7e7 passed CI in 971 s (`.ci/run`) | the same run, ECO bench included |
 
 ## State
 

@@ -60,7 +60,8 @@ design,bench`` on the partition's configuration, which runs ``stash``)::
 which is the fault report's 7510 (v's stash score of 15000 halved once,
 plus 10). With the two rounds swapped the retried v scored 478 where 10 was
 due. With the repair all ten bench items pass; the ``stash`` run takes
-4.2 s. The workload run's score trace equals its reference line for line
+4.2 s. The ECO revision's bench on the patched sources (``make
+ci-function-eco``) passes 16 of 16 items with the new case. The workload run's score trace equals its reference line for line
 (the workload has no 4,096-epoch wait), so the reference was not written
 again.
 

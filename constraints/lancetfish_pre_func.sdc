@@ -74,6 +74,13 @@ set_max_delay 2219 -ignore_clock_latency -from [get_ports hresetn] -to [get_pins
 set_max_delay 1119 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # Acknowledge toggles from clk into hclk synchronizers and the held snapshot word are bounded alike
 set_max_delay 1119 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# The snapshot address is launched at the hclk edge that toggles the snapshot request and is held until
+# the acknowledge returns. The clk side takes the selected word at the edge after the request leaves its
+# two-flop synchronizer, two clk edges after the first stage took the toggle, so the address has two clk
+# periods (2,238 ps) from launch to capture, less the skew between the two hclk flops and between the two
+# clk flops. It is bounded to 2,000 ps. The clk-side configuration block asserts at every capture that the
+# address equals its value two clk edges before (snapshot_address_settled).
+set_max_delay 2000 -ignore_clock_latency -from [get_pins u_ahb_slave.snapshot_address*/CLK] -to [get_pins u_cfg_clk.snapshot_word*/D]
 # The first synchronizer stages sample an unrelated clock, and the held words are stable while
 # a request is open, so no path from hclk to clk has a hold relation
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

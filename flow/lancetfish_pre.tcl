@@ -87,17 +87,20 @@ set hold_margin 15
 
 # Margin that the base keeps for the insert hold of the ECO revision, which is made from the
 # spare pool by metal changes alone and so can only lengthen the paths it touches
-# (specification, Spare cells). In run 29 the base met these paths by 16.5 to 40 ps and the
-# insert hold took 25 to 70 ps from them: its decode loads the snapshot address registers'
-# outputs, an OR stands 30 um from each of STATUS bits 7:4, and an AND stands in front of
-# each of eight registers of every level controller. The repair stages hold those paths
-# to these margins (ps) under their own limits, in the functional constraints' terms:
-# every hclk-to-clk crossing, STATUS bits 7:4 of the snapshot word, and the level
-# controllers' registers that the insert hold gates.
+# (specification, Functional ECO: insert hold): its decode loads the snapshot address
+# registers' outputs, an OR stands in front of each of STATUS bits 7:4, and an AND stands in
+# front of eight registers of every level controller. The repair stages hold those paths to
+# these margins (ps) inside their own limits, in the functional constraints' terms: every
+# hclk-to-clk crossing, the snapshot address paths under their own bound (STATUS bits 7:4 by
+# the status margin), and the level controllers' registers that the insert hold gates.
 set eco_reserve_crossing 40
 set eco_reserve_status 100
 set eco_reserve_level 40
 set eco_crossing_limit 1119
+# The snapshot address paths' own bound (functional constraints, Clock crossings)
+set eco_snapshot_limit 2000
+set eco_snapshot_address {u_ahb_slave.snapshot_address*/CLK}
+set eco_snapshot_word {u_cfg_clk.snapshot_word*/D}
 set eco_status_registers {u_cfg_clk.snapshot_word\[4\]$_DFFE_PP_ u_cfg_clk.snapshot_word\[5\]$_DFFE_PP_
     u_cfg_clk.snapshot_word\[6\]$_DFFE_PP_ u_cfg_clk.snapshot_word\[7\]$_DFFE_PP_}
 set eco_level_registers {}

@@ -70,15 +70,29 @@ proc reserve_eco_margin {} {
     if {![info exists ::eco_reserve_crossing]} return
     set_max_delay [expr {$::eco_crossing_limit - $::eco_reserve_crossing}] -ignore_clock_latency \
         -from [get_clocks hclk] -to [get_clocks clk]
+    # The snapshot address paths have a bound of their own, which the same margins tighten:
+    # STATUS bits 7:4 by the status margin, the other bits of the word by the crossing margin
+    set address [get_pins $::eco_snapshot_address]
     set status {}
-    foreach name $::eco_status_registers { lappend status [get_pins $name/D] }
-    set_max_delay [expr {$::eco_crossing_limit - $::eco_reserve_status}] -ignore_clock_latency \
-        -from [get_clocks hclk] -to $status
+    set status_names {}
+    foreach name $::eco_status_registers {
+        lappend status [get_pins $name/D]
+        lappend status_names [get_full_name [get_pins $name/D]]
+    }
+    set word {}
+    foreach pin [get_pins $::eco_snapshot_word] {
+        if {[lsearch -exact $status_names [get_full_name $pin]] < 0} { lappend word $pin }
+    }
+    if {[llength $address] == 0 || [llength $word] == 0} { error "reserve: no snapshot address or word pins" }
+    set_max_delay [expr {$::eco_snapshot_limit - $::eco_reserve_crossing}] -ignore_clock_latency \
+        -from $address -to $word
+    set_max_delay [expr {$::eco_snapshot_limit - $::eco_reserve_status}] -ignore_clock_latency \
+        -from $address -to $status
     set level {}
     foreach name $::eco_level_registers { lappend level [get_pins $name/D] }
     set period [get_property [get_clocks clk] period]
     set_max_delay [expr {$period - $::eco_reserve_level}] -to $level
-    puts "reserve: [llength $status] status and [llength $level] level-controller endpoints held to the ECO revision's margins"
+    puts "reserve: [llength $word] snapshot word, [llength $status] status and [llength $level] level-controller endpoints held to the ECO revision's margins"
 }
 
 # Figures of a stage, worst over the loaded corners and paths at each

@@ -202,4 +202,30 @@ module pre_cfg_clk
     end
   end
 
+`ifndef SYNTHESIS
+  // The slave launches the snapshot address at the hclk edge that toggles the request and
+  // holds it until the acknowledge returns, so at each capture the address is the one that
+  // stood when the synchronizer's first stage took the request, two edges before. The top's
+  // functional constraints bound the address-to-word paths by that.
+  logic checks_armed = 1'b0;
+  logic [1:0] edges_out_of_reset;
+
+  always_ff @(posedge clk) begin
+    if (!snapshot_reset_n) begin
+      checks_armed <= 1'b1;
+      edges_out_of_reset <= '0;
+    end else begin
+      edges_out_of_reset <= {edges_out_of_reset[0], 1'b1};
+    end
+  end
+
+  property snapshot_address_settled;
+    @(posedge clk) disable iff (!checks_armed || !snapshot_reset_n)
+      (snapshot_request_sync != snapshot_acknowledge && edges_out_of_reset[1])
+        |-> (snapshot_address == $past(snapshot_address, 2));
+  endproperty
+  assert property (snapshot_address_settled)
+    else $error("snapshot address changed within two clk edges of its capture");
+`endif
+
 endmodule

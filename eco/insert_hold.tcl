@@ -186,10 +186,15 @@ proc nearest_spare {master x y} {
 # 30 um, and in front of the flop where the chain has none. The gate stands beside the
 # logic that drives it where such a spare is there, else beside the flop.
 set gated_nets [dict create]
-proc gate_input {flop pin name master input_pin connections {walk 1}} {
+proc gate_input {flop pin name master input_pin connections {walk 1} {near {}}} {
     set sink [$flop findITerm $pin]
     set chain {}
     set choice [list $sink {}]
+    if {[llength $near]} {
+        lassign $near near_x near_y
+        lassign [$flop getLocation] flop_x flop_y
+        set choice_distance [expr {abs($flop_x - $near_x) + abs($flop_y - $near_y)}]
+    }
     while {$walk && [exclusive [$sink getNet]]} {
         set driver {}
         foreach iterm [[$sink getNet] getITerms] {
@@ -198,13 +203,15 @@ proc gate_input {flop pin name master input_pin connections {walk 1}} {
         if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
         lappend chain [$sink getNet]
         set sink [$driver findITerm A]
-        set source [$sink getInst]
-        foreach iterm [[$sink getNet] getITerms] {
-            if {[$iterm isOutputSignal]} { set source [$iterm getInst] }
+        lassign [$driver getLocation] buffer_x buffer_y
+        set distance [nearest_spare $master $buffer_x $buffer_y]
+        if {$distance eq "" || $distance > 30000} continue
+        if {![llength $near]} {
+            set choice [list $sink $chain]
+        } elseif {abs($buffer_x - $near_x) + abs($buffer_y - $near_y) < $choice_distance} {
+            set choice [list $sink $chain]
+            set choice_distance [expr {abs($buffer_x - $near_x) + abs($buffer_y - $near_y)}]
         }
-        lassign [$source getLocation] source_x source_y
-        set distance [nearest_spare $master $source_x $source_y]
-        if {$distance ne "" && $distance <= 30000} { set choice [list $sink $chain] }
     }
     lassign $choice sink chain
     set old_net [$sink getNet]
@@ -214,17 +221,7 @@ proc gate_input {flop pin name master input_pin connections {walk 1}} {
     touch $old_net
     foreach net $chain { dict set ::gated_nets [$net getName] $name }
     add_gate $name $master [concat [list $input_pin $old_net Y $out] $connections]
-    set source [$sink getInst]
-    foreach iterm [$old_net getITerms] {
-        if {[$iterm isOutputSignal]} { set source [$iterm getInst] }
-    }
-    lassign [$source getLocation] source_x source_y
-    set distance [nearest_spare $master $source_x $source_y]
-    if {$distance ne "" && $distance <= 30000} {
-        dict set ::anchors $name [$source getLocation]
-    } else {
-        dict set ::anchors $name [$flop getLocation]
-    }
+    dict set ::anchors $name [[$sink getInst] getLocation]
     if {[llength $chain]} {
         puts "eco: $name goes in front of [[$sink getInst] getName], [llength $chain] buffers before [$flop getName]"
     }
@@ -450,17 +447,34 @@ foreach level {0 1 2 3} {
     set three [gate ${prefix}_three NAND2x1 [list A $pair_n B $third_n]]
     set all_three [gate ${prefix}_all_three AND4x1 [list A $free6 B $free7 C $free8 D $free8]]
     set at_most_one_n [gate ${prefix}_at_most_one_n AOI21x1 [list A1 $three A2 $free9 B $all_three]]
-    set hold [gate ${prefix}_hold INVx1 [list A $hold_n]]
+    # hold reaches some ten gates spread over the level's clusters, so the pool's stronger
+    # inverter drives it
+    set hold [gate ${prefix}_hold INVx2 [list A $hold_n]]
     set release [gate ${prefix}_release AOI21x1 [list A1 $hold A2 $at_most_one_n B $full]]
     dict set flop_d [$hold_flop getName] [gate ${prefix}_hold_next NOR2x1 [list A $reset_active B $release]]
     dict set hold_of $level $hold
 
-    # Held miss: no insert counted, no victim, no key write
-    set held_n [gate ${prefix}_held_n NAND2x1 [list A $miss B $hold]]
+    # Held miss: no insert counted, no victim, no key write. The held miss is the path that
+    # the change lengthens most, and its three flops stand up to 150 um apart: each of their
+    # gates goes in where the flop's input chain passes nearest the miss signal's source, and
+    # takes the held miss from a NAND of its own beside it. The NANDs are listed before the
+    # INSERTS gate, so that the miss net they read stays in front of it.
+    set miss_place {}
+    foreach iterm [$miss getITerms] {
+        if {[$iterm isOutputSignal]} { set miss_place [[$iterm getInst] getLocation] }
+    }
+    set held_registers [list {increment\[6\]$_DFF_P_} victims {dec_victim$_DFFE_PP_} dec_victim \
+        {dec_write_key$_DFFE_PP_} dec_write_key]
+    set held_n_of_gate {}
+    foreach {register gate_name} $held_registers {
+        dict set held_n_of_gate $gate_name [gate ${prefix}_${gate_name}_held_n NAND2x1 [list A $miss B $hold]]
+    }
     gate_input $inserts D ${prefix}_inserts AND2x2 A [list B $hold_n]
-    gate_input [member $controller {increment\[6\]$_DFF_P_}] D ${prefix}_victims AND2x2 A [list B $held_n]
-    gate_input [member $controller {dec_victim$_DFFE_PP_}] D ${prefix}_dec_victim AND2x2 A [list B $held_n]
-    gate_input [member $controller {dec_write_key$_DFFE_PP_}] D ${prefix}_dec_write_key AND2x2 A [list B $held_n]
+    foreach {register gate_name} $held_registers {
+        gate_input [member $controller $register] D ${prefix}_$gate_name AND2x2 A \
+            [list B [dict get $held_n_of_gate $gate_name]] 1 $miss_place
+        dict set anchors ${prefix}_${gate_name}_held_n [dict get $anchors ${prefix}_$gate_name]
+    }
 
     # dec_skip follows the decision registers, whose clock gate is enabled at phase 1 and
     # at reset and clear. A spare flop is on the free-running clock, so it keeps its value
@@ -489,9 +503,10 @@ foreach level {0 1 2 3} {
 }
 
 # HELD bits, cleared by CLEAR_COUNTERS only while the level does not hold. Each level's
-# bit is kept beside its hold flag, from copies of the clear and reset signals that pass
-# near there, since the configuration block may stand 300 um from the level controllers;
-# one buffer from the level's own cluster drives the bit to the snapshot word.
+# bit and its gates are kept beside its hold flag, from copies of the clear and reset
+# signals that pass near there, since the configuration block may stand 300 um from the
+# level controllers; one buffer from the level's own cluster drives the bit to the
+# snapshot word.
 set clear_counters [find_cell {u_cfg_clk.clear_counters$_DFF_P_}]
 set held_place {0 0}
 foreach level {0 1 2 3} {
@@ -512,6 +527,9 @@ foreach level {0 1 2 3} {
     set kept [gate eco_held${level}_kept NOR2x1 [list A $held_n B $counters_clear]]
     set idle [gate eco_held${level}_idle NOR2x1 [list A [dict get $hold_of $level] B $kept]]
     dict set flop_d [$held_flop getName] [gate eco_held${level}_next NOR2x1 [list A $config_reset_active B $idle]]
+    foreach name [list eco_held${level}_kept eco_held${level}_idle eco_held${level}_next] {
+        dict set anchors $name [$held_flop getLocation]
+    }
     dict set held_n_of $level [gate eco_held${level}_drive BUFx4 [list A $held_n]]
     dict set anchors eco_held${level}_drive $place
 }
@@ -758,6 +776,18 @@ write_verilog $out_dir/final.v
 read_extracted final
 report_stage_timing $report_dir final
 report_clock_skew -digits 1 > $report_dir/final_skew.txt
+
+# No pin of a spare may stand over the slew limit on the extracted wires, at any loaded corner
+set over {}
+set electrical [open $report_dir/final_electrical.txt]
+foreach line [split [read $electrical] "\n"] {
+    if {[regexp {^(spare_\S+/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin] && [lsearch -exact $over $pin] < 0} {
+        lappend over $pin
+    }
+}
+close $electrical
+if {[llength $over]} { error "eco: [llength $over] spare pin(s) over a slew or load limit: $over" }
+puts "eco: no spare pin over a slew or load limit"
 
 # Spares used, and every cell as in the base: same master, place and orientation
 set table [open $report_dir/spares_used.txt w]

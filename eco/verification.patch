@@ -327,7 +327,7 @@
      expect_equal("STATUS bits 31:28", value[31:28], 0);
      for (int l = 0; l < LEVELS; l++)
        expect_equal($sformatf("STATUS stash entries of level %0d", l), value[16 + 3 * l +: 3], model.stash_count(l));
-@@ -2404,16 +2457,296 @@
+@@ -2415,16 +2468,296 @@
      check_counters();
    endtask
  
@@ -629,7 +629,7 @@
        "workload": test_workload();
        "floods": test_floods();
        "miss": test_miss();
-@@ -2426,8 +2759,28 @@
+@@ -2437,8 +2770,28 @@
        "flush": test_flush();
        "config": test_config();
        "ahb": test_ahb();

@@ -854,8 +854,9 @@ module lancetfish_pre_tb;
     expect_true("entries dropped after their last attempt", model.attempt_drops[0] > 0);
     check_status(1);
     check_counters();
-    stash_ages_out(0);
-    stash_ages_out(1);
+    stash_ages_out(0, 4097);
+    stash_ages_out(1, 4097);
+    stash_ages_out(0, 4);
   endtask
 
   // A stash entry that waits 4,097 epochs must read zero, found by a lookup (by_retry clear) or
@@ -867,7 +868,9 @@ module lancetfish_pre_tb;
   // From then on a new prefix of (b0, b1) in every frame makes a victim whose move is dropped, so
   // no frame retries v. 4,097 epochs after v's stamp, v returns in the last frame of the flood, or
   // the flood stops and the stash retries v before v returns. Either way v scores its weight alone.
-  task automatic stash_ages_out(bit by_retry);
+  // With WAIT_EPOCHS below 16, v returns from the stash with its decayed score, 60000 >> age, plus
+  // its weight, which the model's score check and the check below both read.
+  task automatic stash_ages_out(bit by_retry, int wait_epochs);
     int m0 = 10;
     int b0 = 12;
     int z = 201;
@@ -923,7 +926,7 @@ module lancetfish_pre_tb;
         expect_true("m in z's last slot, and m0 and b1 full",
                     model.sram[0][1][z][SLOTS - 1].key == mz[SLOTS - 1] && model.sram[0][0][m0][SLOTS - 1].valid &&
                     model.sram[0][1][b1][SLOTS - 1].valid);
-        target = model.stash[0][entry].stamp_count + 4097;
+        target = model.stash[0][entry].stamp_count + wait_epochs;
       end
       // a packet sent now is accepted within two frames
       if (entry >= 0 && model.epoch_count(edge_count + 3 * (tx.size() + 1)) >= target) break;
@@ -934,12 +937,20 @@ module lancetfish_pre_tb;
     $display("stash_ages_out: v stamped at epoch %0d, returns from edge %0d (epoch %0d)%s",
              model.stash[0][entry].stamp_count, edge_count, model.epoch_count(edge_count),
              by_retry ? " after its retry" : "");
+    if (wait_epochs < 16) begin
+      expect_true("v returns younger than 16 epochs",
+                  model.epoch_count(edge_count + 3) - model.stash[0][entry].stamp_count < 16);
+    end
     stash_hits_before = model.stash_hits[0];
     if (by_retry) wait_idle();
     send(address_of(v[0]), 200);
     wait_idle();
-    expect_equal(by_retry ? "level-0 score of v after its retry" : "level-0 score of v found in the stash",
-                 last_score[0], 10);
+    if (wait_epochs >= 16) begin
+      expect_equal(by_retry ? "level-0 score of v after its retry" : "level-0 score of v found in the stash",
+                   last_score[0], 10);
+    end else begin
+      expect_true("level-0 score of v found young in the stash, above its weight alone", last_score[0] > 10);
+    end
     expect_equal("level-0 stash hits on v", model.stash_hits[0] - stash_hits_before, by_retry ? 0 : 1);
     check_counters();
     ahb_write(WEIGHT + 0, 1);

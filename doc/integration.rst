@@ -58,6 +58,10 @@ There are two modes, each with its own SDC in ``constraints/``:
 1, both clocks at 10 ns). The SDCs source the sign-off command's SDC
 procedures for the mean clock arrival. The hand-off copies of each revision
 have those calls resolved to plain options and stand alone (see Hand-off).
+Inside the block every path between ``clk`` and ``hclk`` is bounded to one
+``clk`` period (1,119 ps) without a hold check, and the paths from the
+snapshot address into the snapshot word to 2,000 ps (specification,
+Crossings), so the two clocks need no phase relation.
 
 Scan
 ----
@@ -189,18 +193,18 @@ Clock tree of the chip
 
 The chip's ``clk`` tree ends at the block's ``clk`` pin, and the block's own
 tree takes it from there to every register. Measured by the project's clock
-check on the routed databases (run 29, SS, flow extraction):
+check on the routed databases (run 30, SS, flow extraction):
 
 =============================== ===================== =====================
 Figure                          Base                  ECO revision
 =============================== ===================== =====================
-``clk`` insertion, top's flops  883.6 to 970.5 ps     883.6 to 972.3 ps
-                                (mean 933.1 ps)       (mean 933.6 ps)
-``clk`` skew, top's flops       86.9 ps               88.7 ps
-partitions against that mean    -16.2 to +49.7 ps     -16.7 to +49.4 ps
-``hclk`` insertion, skew        460.6 to 514.6 ps     460.6 to 514.6 ps
-                                (mean 480.7 ps),      (mean 480.9 ps),
-                                54.0 ps               54.1 ps
+``clk`` insertion, top's flops  785.0 to 852.2 ps     785.6 to 853.1 ps
+                                (mean 817.4 ps)       (mean 817.9 ps)
+``clk`` skew, top's flops       67.2 ps               67.5 ps
+partitions against that mean    -15.3 to +16.1 ps     -15.7 to +15.6 ps
+``hclk`` insertion, skew        452.4 to 460.6 ps     453.1 to 460.8 ps
+                                (mean 457.7 ps),      (mean 457.7 ps),
+                                8.2 ps                7.7 ps
 =============================== ===================== =====================
 
 The port budgets above count from the mean arrival, so the chip's tree
@@ -210,53 +214,52 @@ pin's latency were the mean insertion delay.
 Power and IR drop
 -----------------
 
-On the sustained workload at TT the top draws 372.0 mW and each
-partition 43.75 mW, counted within the top's figure (base, run 29). The
-block's 3% static drop budget for each rail is shared out as 1% inside a
-partition and 2% at the top (specification, Power), since the two drops
-add. The partition alone drops 0.15% on each rail, and the top 1.51% on
-``VDD`` and 1.42% on ``VSS`` (run 29), against the bump pattern below.
-The ECO revision's power and drop were not run on run 29's layout. The
-drop in the chip's own supply network comes on top of these.
+On the sustained workload at TT the top draws 370.9 mW and each
+partition 43.75 mW, counted within the top's figure (base, run 30); the
+ECO revision draws 370.9 mW. The block's 3% static drop budget for each
+rail is shared out as 1% inside a partition and 2% at the top
+(specification, Power), since the two drops add. The partition alone drops
+0.15% on each rail, and the top 1.51% on ``VDD`` and 1.42% on ``VSS``
+(run 30, both revisions), against the bump pattern below. The drop in the
+chip's own supply network comes on top of these.
 
 Margins to watch
 ----------------
 
-The base top meets setup at SS by +3.0 ps (sign-off, run 29), on the
-snapshot crossing from ``u_ahb_slave.snapshot_address[1]`` into
-``u_cfg_clk.snapshot_word``; the flow's own extraction reads those long
-hub nets lighter than sign-off does, so the flow's figures there are
-optimistic by up to 45 ps. Flat timing of the whole hierarchy at FF reads
-+6.6 ps of hold (own check, both revisions). That path lies inside
-``u_bank_l3_w0``, from the partition's reset copy (``reset_n_q``) into the
-scan input of a side-row flop (``side_victim_score[37]``). The partition
-signed off alone reads +6.5 ps of hold, and the base top with the
-partition's timing views +8.1 ps, because a view hides the inside of the
-partition from the top.
+The base top meets setup at SS by +67.7 ps and the ECO revision by
++59.9 ps (sign-off, run 30), and hold at FF by +14.3 and +14.3 ps. Flat
+timing of the whole hierarchy at FF reads +6.6 ps of hold (own check, both
+revisions). That path lies inside ``u_bank_l3_w0``, from the partition's
+reset copy (``reset_n_q``) into the scan input of a side-row flop
+(``side_victim_score[37]``). The partition signed off alone reads +6.5 ps
+of hold, and the top with the partition's timing views more, because a
+view hides the inside of the partition from the top.
 
 Open items
 ----------
 
-The partition and the base top pass sign-off (run 29, whole runs with
-``--record``). The ECO revision of run 29's layout does not: a partial run
-reads -19.9 ps of setup on four endpoints of the snapshot crossing and six
-spare-gate inputs over the slew limit; run 28's ECO revision, on the RTL
-before the stash-ageing repair, is the last one signed off. There has been
-no release run from a clean checkout since release 1.1, and the last
-hand-off folders are those of release 1.1. What the chip team should still
-know:
+The partition and the base top pass sign-off (run 30, whole runs with
+``--record``). The ECO revision of run 30 does not: its netlist differs
+from its RTL in ``STATUS`` bits 7:4 of the snapshot word, which can rise
+between captures while a ``HELD`` bit is set (run record 30); every other
+check passes. Run 28's ECO revision, on the RTL before the stash-ageing
+repair, is the last one signed off. There has been no release run from a clean
+checkout since release 1.1, and the last hand-off folders are those of
+release 1.1. What the chip team should still know:
 
-* The setup margin of the snapshot crossing and the flat hold margin above
-  are the thinnest ones, and no margin was added for them.
+* The flat hold margin above is the thinnest one, and no margin was added
+  for it.
 * The SRAM has a typical view only, so every timing figure of an SRAM path
   is an estimate at SS and FF.
-* The ECO revision's farthest spare stands 107.3 um from its gate's place
-  (the ``HELD`` next-state gates, with over 200 ps of slack through them).
+* Eighteen of the ECO revision's 150 spares stand 30 to 52.2 um from their
+  gates' places, with +62.2 ps or more of slack through them at SS (flow
+  extraction).
+* The insert hold takes 150 spares, the ECO script's whole budget.
 * The seven faults planted by hand in the ECO logic all failed the ECO
   bench of release 1.1 (run 24); they were not run again on the repaired
   RTL.
-* Every partition's flops stand within -16.7 to +49.7 ps of the mean of
-  the top's own (run 29, both revisions), against the 56 ps allowed.
+* Every partition's flops stand within -15.7 to +16.1 ps of the mean of
+  the top's own (run 30, both revisions), against the 56 ps allowed.
 * The spare pool's rule (each cluster keeps what the insert hold took) holds
   for the insert hold as it is; a later change of another shape should read
   the ECO stage's pool table first.
@@ -264,39 +267,39 @@ know:
 Spare pool and metal masks
 --------------------------
 
-The base top carries 750 spare cells and 193 tie cells (92.22 um2, 1.01%
-of the top's 93,428 placed cells, fill, taps and macros aside) in twenty
-clusters: eighteen in the hub, and the configuration and AHB clusters in
-the channel near x = 260 um, where the snapshot registers stand
-(specification, Spare cells; counts from
-``scripts/spare_pool.py`` on the base of run 29, places the mean of each
-cluster's cells and ties in that layout):
+The base top carries 750 spare cells and 193 tie cells (92.22 um2, 1.06%
+of the top's 89,002 placed cells, fill, taps and macros aside) in twenty
+clusters: eighteen in the hub or at its edge, and the command clusters of
+level 1's way 1 and level 2's way 0 beside those partitions, where their
+``command_valid`` registers stand (specification, Spare cells; counts from
+``scripts/spare_pool.py`` on the base of run 30, places the spares stage's
+targets in that layout):
 
 =============== ===== ============== ===== ==== ================================================
 Cluster         Clock Place (um)     Cells Ties Beside
 =============== ===== ============== ===== ==== ================================================
-``level0``      clk   554.2, 72.4    80    20   level 0's decision, stash-valid and insert-count
+``level0``      clk   590.0, 60.3    80    20   level 0's decision, stash-valid and insert-count
                                                 registers
-``level0cmd0``  clk   507.9, 95.8    19    5    ``command_valid[0]`` of level 0
-``level0cmd1``  clk   586.7, 85.3    19    5    ``command_valid[1]`` of level 0
-``level0prev``  clk   580.6, 134.2   17    5    ``pre_prev_bucket[1:0]`` of level 0
-``level1``      clk   528.7, 146.9   80    20   level 1's decision group
-``level1cmd0``  clk   504.3, 142.2   19    5    ``command_valid[0]`` of level 1
-``level1cmd1``  clk   579.5, 142.0   19    5    ``command_valid[1]`` of level 1
-``level1prev``  clk   599.1, 159.7   17    5    ``pre_prev_bucket[1:0]`` of level 1
-``level2``      clk   576.9, 77.0    80    20   level 2's decision group
-``level2cmd0``  clk   569.8, 46.9    19    5    ``command_valid[0]`` of level 2
-``level2cmd1``  clk   614.3, 63.2    19    5    ``command_valid[1]`` of level 2
-``level2prev``  clk   602.6, 134.6   17    5    ``pre_prev_bucket[1:0]`` of level 2
-``level3``      clk   514.0, 59.9    80    20   level 3's decision group
-``level3cmd0``  clk   509.2, 48.1    19    5    ``command_valid[0]`` of level 3
-``level3cmd1``  clk   557.0, 46.3    19    5    ``command_valid[1]`` of level 3
-``level3prev``  clk   515.4, 111.5   17    5    ``pre_prev_bucket[1:0]`` of level 3
-``config``      clk   262.9, 128.6   84    21   ``snapshot_word[7:0]``, ``clear_counters``
-``ahb``         hclk  258.1, 137.9   46    12   the AHB slave's state, request and address
+``level0cmd0``  clk   597.5, 86.4    19    5    ``command_valid[0]`` of level 0
+``level0cmd1``  clk   615.7, 81.8    19    5    ``command_valid[1]`` of level 0
+``level0prev``  clk   602.3, 123.9   17    5    ``pre_prev_bucket[1:0]`` of level 0
+``level1``      clk   577.1, 119.1   80    20   level 1's decision group
+``level1cmd0``  clk   559.0, 150.4   19    5    ``command_valid[0]`` of level 1
+``level1cmd1``  clk   733.6, 123.9   19    5    ``command_valid[1]`` of level 1
+``level1prev``  clk   591.0, 163.5   17    5    ``pre_prev_bucket[1:0]`` of level 1
+``level2``      clk   523.7, 44.2    80    20   level 2's decision group
+``level2cmd0``  clk   379.4, 57.5    19    5    ``command_valid[0]`` of level 2
+``level2cmd1``  clk   553.5, 44.0    19    5    ``command_valid[1]`` of level 2
+``level2prev``  clk   520.7, 133.0   17    5    ``pre_prev_bucket[1:0]`` of level 2
+``level3``      clk   533.2, 64.1    80    20   level 3's decision group
+``level3cmd0``  clk   541.7, 42.7    19    5    ``command_valid[0]`` of level 3
+``level3cmd1``  clk   574.7, 42.7    19    5    ``command_valid[1]`` of level 3
+``level3prev``  clk   533.1, 145.4   17    5    ``pre_prev_bucket[1:0]`` of level 3
+``config``      clk   504.8, 102.1   84    21   ``snapshot_word[7:0]``, ``clear_counters``
+``ahb``         hclk  495.8, 135.7   46    12   the AHB slave's state, request and address
                                                 registers
-``ingress``     clk   542.7, 113.2   40    10   the ingress unit
-``merge``       clk   574.6, 44.1    40    10   the merge unit
+``ingress``     clk   558.9, 90.3    40    10   the ingress unit
+``merge``       clk   575.4, 30.1    40    10   the merge unit
 =============== ===== ============== ===== ==== ================================================
 
 The spares stage puts a cluster at the mean of its registers and its cells
@@ -311,23 +314,23 @@ no spare cells, so a change inside a partition needs a new partition
 layout, as the repairs after release 1.1 had (run record 27); a partition
 spare pool would be a later job.
 
-The ECO revision takes 141 of the spares (level clusters 117, ``config``
-13, ``merge`` 6, ``ingress`` 3, ``ahb`` 2) and adds, removes, moves or
-resizes no cell, fill included. The two spare ties whose every load was
-taken (``spare_level0_low_17``, ``spare_level0prev_low_5``) keep their
-nets with their outputs alone on them. The sign-off ``frozen`` check of the ECO
-configuration reads no change in ports, pins, pin order, outline, clock
-tree or ``base_layers``, and counts 0 cells added, removed, moved or
-resized (run 29). ``make layer-diff`` compares the two GDS files (run 29):
-the top cell places the same 821,094 cells in both; 1,600 via placements
-are only in the base and 3,854 only in the ECO revision (``VIA12`` to
-``VIA67``); and the top cell's own shapes, with its via cells flattened in,
-differ on M1 to M7 and V1 to V6 only (XOR 0.4 um2 on M1; 10.4, 21.7, 32.2,
-30.7, 110.5 and 48.2 um2 on M2 to M7; 0.3 to 0.6 um2 on each via layer),
-with V7, M8, M9 and every cell unchanged. The two revisions therefore
-differ in the masks of M1 to M7 and V1 to V6, and chip integration can take
-the ECO as those masks on the base's others. The
-hand-off folders hold each revision's full GDS.
+The ECO revision takes 150 of the spares (level clusters 127, ``config``
+11, ``ahb`` 8, ``ingress`` 4) and adds, removes, moves or resizes no cell,
+fill included. The three spare ties whose every load was taken
+(``spare_level0prev_low_5``, ``spare_level1prev_low_5``,
+``spare_level3cmd0_low_5``) keep their nets with their outputs alone on
+them. The sign-off ``frozen`` check of the ECO configuration reads no
+change in ports, pins, pin order, outline, clock tree or ``base_layers``,
+and counts 0 cells added, removed, moved or resized (run 30). ``make
+layer-diff`` compares the two GDS files (run 30): the top cell places the
+same 824,091 cells in both; 1,633 via placements are only in the base and
+3,965 only in the ECO revision (``VIA12`` to ``VIA67``); and the top cell's
+own shapes, with its via cells flattened in, differ on M1 to M7 and V1 to
+V6 only (XOR 0.4 um2 on M1; 11.1, 23.3, 37.7, 44.3, 39.9 and 52.6 um2 on M2
+to M7; 0.3 to 0.6 um2 on each via layer), with V7, M8, M9 and every cell
+unchanged. The two revisions therefore differ in the masks of M1 to M7 and
+V1 to V6, and chip integration can take the ECO as those masks on the
+base's others.
 
 Supplies
 --------
@@ -342,7 +345,7 @@ bump array should feed the block at least that densely.
 Placed cells by kind
 --------------------
 
-The tables count every instance of the routed databases of run 29 by kind
+The tables count every instance of the routed databases of run 30 by kind
 (``make cell-kinds``). A cell whose name and master are those of the
 synthesized netlist is synthesized logic (a scan flop counts as the flop it
 replaced), one that kept its name but not its master was resized or given
@@ -378,28 +381,30 @@ Top (``lancetfish_pre``), base revision:
 Kind                         Instances
 ============================ =========
 partitions                   8
-synthesized logic            43,239
-resized cells                10,513
+synthesized logic            46,175
+resized cells                6,856
 bus repeaters                2,004
-hold buffers                 5,632
-clock tree buffers           776
-port buffers                 233
-timing repair cells          23,882
-slew and load buffers        6,118
+hold buffers                 3,912
+clock tree buffers           673
+port buffers                 210
+timing repair cells          21,405
+slew and load buffers        6,736
 spare cells                  750
 tie cells                    281
-placed cells                 93,428
+placed cells                 89,002
 taps                         11,632
-fill                         716,026
+fill                         723,449
 ============================ =========
 
 Placed cells are all standard cells but taps and fill. Over all levels
-that is 8 x 22,607 + 93,428 = 274,284 placed cells, against 8 x 15,365 +
-54,813 = 177,733 synthesized ones, buffers and ties aside. The flow keeps
-53,752 synthesized cells of the top and adds 39,676, of which 23,882 are
+that is 8 x 22,607 + 89,002 = 269,858 placed cells, against 8 x 15,365 +
+54,407 = 177,327 synthesized ones, buffers and ties aside. The flow keeps
+53,031 synthesized cells of the top and adds 35,971, of which 21,405 are
 cells of timing repair. The clock tree buffers of the top include the
-eight that hang the spare flops on the clock and the 15 delay cells in
-front of partitions' clock pins (specification, Clock structure), and its
+eight that hang the spare flops on the clock and the eight delay cells in
+front of partitions' clock pins (two each for ``u_bank_l1_w1``,
+``u_bank_l2_w0``, ``u_bank_l2_w1`` and ``u_bank_l3_w1``; specification,
+Clock structure), and its
 tie cells the 193 ties of the spare pool. The clock-gate enable buffers of the partition
 drive the enable pins of its clock gates and their copies. The bus
 repeaters are the 2,004 that the floorplan plans (specification, Buses

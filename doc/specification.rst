@@ -495,6 +495,21 @@ held word never changes under a capture. Counter and status reads send a
 request the same way; the ``clk`` side copies the selected value into a held
 word and acknowledges, and the read completes with that word.
 
+The constraints bound every path from one clock to the other to one ``clk``
+period (1,119 ps), without clock latency, and give none a hold check; the
+one exception is the snapshot address. The slave launches it at the
+``hclk`` edge that toggles the snapshot request and holds it until the
+acknowledge returns, and the ``clk`` side takes the selected word at the
+edge after the request leaves its synchronizer, two ``clk`` edges after the
+first stage took the toggle. The address therefore has two ``clk`` periods
+(2,238 ps) from launch to capture, less the skew between the two ``hclk``
+flops and between the two ``clk`` flops, and its paths into the snapshot
+word are bounded to 2,000 ps. The ``clk``-side configuration block asserts
+at every capture that the address equals its value two ``clk`` edges
+before (``snapshot_address_settled``); the assertion runs in every bench
+run on the RTL, and fails when the slave's address register lags its
+request by one ``hclk`` edge.
+
 Micro-architecture
 ------------------
 
@@ -981,12 +996,12 @@ to 4 and then 8, decision OR2 to 8 for level 2, whose OR2 went to the
 (run 25).
 
 The whole pool is 750 spare cells and 193 tie cells, 92.22 um2, which is
-1.01% of the top's 93,428 cells (fill, taps and macros aside) and 0.42% of
+1.06% of the top's 89,002 cells (fill, taps and macros aside) and 0.42% of
 the hub's 22,161 um2 (the hub with its two channels, 123.98 um wide). Its
 leakage at TT is 99.9 nW, from the Liberty's state-averaged figures, against
-the block's 369 mW of power in the workload, so the pool costs nothing
+the block's 370.9 mW of power in the workload, so the pool costs nothing
 that the power budget can see. These figures come from
-``scripts/spare_pool.py`` on the base top's database of run 29; they leave
+``scripts/spare_pool.py`` on the base top's database of run 30; they leave
 out the eight buffers that hang the spare flops on the clock tree.
 
 Distance. A spare far from the place its gate wants puts a long wire in the
@@ -994,31 +1009,67 @@ path: in the review of the first 1.1 pool, command-valid gates on spares 152
 and 169 um from their flops missed setup by 18.0 and 16.3 ps at SS (Design
 review, P2). The insert hold takes each spare from a cluster that still
 keeps the pool rule once it gives it, and the nearest one only where no
-cluster does. On the layout of run 29 the worst setup slack through a spare
-is +21.8 ps at SS (``make eco-spare-distance``, routed ECO revision with
-the flow's extraction; level 2's ``result[1][199]`` to its
-``increment[6]``), and the farthest spare stands 107.3 um from its gate's
-place: the HELD bits' next-state gates, which join the configuration
-reset's buffer, the counter clear and the hold flag, with +211.9 to
-+361.0 ps through them. A later change whose gates land more than 30 um
-from every cluster with a free spare of their function needs its paths read
-at SS before it is taken.
+cluster does. On the layout of run 30 the worst setup slack through a spare
+is +50.5 ps at SS (``make eco-spare-distance``, routed ECO revision with
+the flow's extraction; level 1's ``command_valid[1]`` through its
+``write_valid1`` AND, 20.7 um from its place). Eighteen spares stand more
+than 30 um from their gates' places, the farthest 52.2 um (level 2's
+``three`` NAND of the hold flag, +535.5 ps through it); the paths through
+those eighteen have +62.2 ps or more at SS. A later change whose gates land
+more than 30 um from every cluster with a free spare of their function
+needs its paths read at SS before it is taken.
+
+A spare gate's inputs are tied low, four spare cells to a ``TIELOx1`` beside
+them, and its output is left open. Spare flops take a tied D, hang on
+``clk`` (``hclk`` in the AHB cluster) through a buffer of their cluster at
+the depth of the flops beside them (Clock structure), and are stitched into
+the nearest chain of their clock, after the nearest flop that already feeds
+another flop's scan input. Spare gates and ties are marked do-not-touch, so
+that no repair step resizes or removes them. Names are
+``spare_<cluster>_<master>_<index>`` (``spare_level0_and2x2_3``), ties
+``spare_<cluster>_tie_<index>`` on nets ``spare_<cluster>_low_<index>``.
+
+An ECO claims a spare by name and master: a spare is free while every
+input (D for a flop) is still on a ``spare_*_low_*`` net. The ECO takes
+the free spare of the wanted master nearest the place the new gate needs,
+moves its inputs from the tie net to the logic, and connects its output.
+A claimed flop keeps its clock and its scan links, so the chains and the
+clock tree are those of the base. A tie whose loads are all claimed keeps
+its net, with its output the only pin on it, and loses the net's wires; a
+tie with no connection at all would leave the netlist, which a metal-only
+change may not do.
+
+The pool is placed by ``flow/spares.tcl``, a stage between detailed
+placement and the clock tree, on the free sites nearest each cluster's
+place. The clock-tree stage hangs the spare flops on the tree (Clock
+structure).
+
+Functional ECO: insert hold
+---------------------------
+
+The ECO revision adds the insert hold of the interface specification (ECO
+revision: insert hold) to the base. The base's RTL, testbench and scripts
+are unchanged by it, so ``make`` rebuilds the base. The RTL change stands
+as a patch in ``eco/``, which ``make eco-sources`` applies to a copy in
+``build/eco/src``, with the bench's changes in a second patch there. The
+layout change is a script, ``eco/insert_hold.tcl``, that starts from the
+base top's routed database and writes the ECO revision's database, DEF,
+netlist and parasitics. It is a metal-only change on the spare pool (Spare
+cells): no cell is added, removed, moved or resized, fill included, so the
+two revisions share every base layer and differ in metal and via masks
+only. The partitions are not touched.
 
 Margin kept for the ECO revision. A metal-only change can only lengthen
 the paths it touches, so the base keeps margin on them. The top's repair
 stages (placement, clock tree, global route, the repair after detailed
 routing and the routed ECO stage) hold every ``hclk``-to-``clk`` crossing
-40 ps inside its 1,119 ps limit, bits 7:4 of the snapshot word 100 ps
-inside it, and the eight registers of each level controller that the insert
-hold gates (``increment[4]``, ``increment[6]``, ``dec_victim``,
-``dec_write_key``, ``command_valid[1:0]``, ``pre_prev_bucket[1:0]``) 40 ps
-inside the period. These are tighter limits given to the repair only;
-sign-off and the flow's finish and views stages read the functional
-constraints alone. On the layout of run 29, before these limits, the base
-met those paths by 16.5 to 40 ps and the insert hold took 25 to 70 ps from
-them. The repair does not reach the crossing's limit there: the signed-off
-base meets the snapshot crossing by +3.0 ps, and with the insert hold the
-ECO revision misses it (run record 29).
+40 ps inside its bound, the snapshot address paths into bits 7:4 of the
+snapshot word 100 ps inside theirs (Crossings), and the eight registers of
+each level controller that the insert hold gates (``increment[4]``,
+``increment[6]``, ``dec_victim``, ``dec_write_key``,
+``command_valid[1:0]``, ``pre_prev_bucket[1:0]``) 40 ps inside the
+period. These are tighter limits given to the repair only; sign-off and
+the flow's finish and views stages read the functional constraints alone.
 
 RTL change
 ~~~~~~~~~~
@@ -1063,7 +1114,10 @@ to the decision logic itself:
 * ``hold`` takes the four stash valid flops through nine pool gates (the
   majority and three-input terms of 1.0 are built from two-input ones);
 * the inputs of the ``INSERTS``, ``VICTIMS``, ``dec_victim`` and
-  ``dec_write_key`` flops gain an AND with the inverse of the held miss;
+  ``dec_write_key`` flops gain an AND with the inverse of the held miss
+  (for ``INSERTS``, whose input is the miss itself, the inverse of
+  ``hold``); the other three each take the held miss from a NAND2 of their
+  own beside them, since their flops stand up to 150 um apart;
 * ``skip_write`` takes the held miss; ``dec_skip`` loads the held miss and
   the decision register's own input (zero at reset and clear) while the
   decision registers' clock gate is enabled, and keeps its value otherwise,
@@ -1073,7 +1127,12 @@ to the decision logic itself:
   ``hold`` flop and take ``hold``, the counter clear and the configuration
   reset there, and a ``BUFx4`` of the level's cluster drives the bit to the
   snapshot word; the snapshot word's bits 7:4 gain an OR with ``HELD`` at
-  the ``STATUS`` address, outside either reset.
+  the ``STATUS`` address, outside either reset. That OR is right only where
+  the word's D pins take the selected value alone, as behind a clock gate;
+  on the base of run 30 the logic that keeps the word between captures
+  stands in front of D, and the OR behind it lets bits 7:4 rise between
+  captures, so that ECO revision differs from its RTL there (run record
+  30).
 
 A signal with a buffer tree (resets, snapshot address, counter clear) is
 taken from the copy whose pins pass nearest the new gate, and an inverter
@@ -1084,11 +1143,16 @@ within 20 um; the configuration reset, whose register drives a few loads
 beside itself, reaches the ``HELD`` bits and the ``STATUS`` gates through
 one ``BUFx4`` beside that register. The ``STATUS`` decode takes each
 snapshot address bit from a buffered copy that passes within 20 um, where
-one does, since a register's own output slows with every load. A gate in
-front of a flop's input goes in at the start of the buffers that carry the
+one does, since a register's own output slows with every load. ``hold``
+is made by an ``INVx2``, since it reaches some ten gates. A gate in front
+of a flop's input goes in at the start of the buffers that carry the
 flop's input alone, as far up as a free spare of its master stands within
-30 um, and stands there; with no such spare it stands in front of the flop.
-Every other gate wants the mean place of the cells it connects to; each
+30 um of the buffer it goes in front of, and stands beside that buffer;
+with no such spare it stands in front of the flop. The gates of the held
+miss go in instead at the point of that chain nearest the miss signal's
+source, since theirs is the path that the change lengthens most. The three
+gates of each ``HELD`` bit want the place of its flop. Every other
+gate wants the mean place of the cells it connects to; each
 takes the free spare of its master nearest its place. Where a buffer alone
 drove a snapshot word bit and a free OR stands within 30 um of it, the OR
 takes the buffer's input and drives the bit's net itself, and the buffer
@@ -1098,5 +1162,7 @@ keep the clock and scan links of the base.
 The script then routes only the changed nets (the tie nets that lost loads
 among them), extracts, and mends any hold miss with a spare buffer in front
 of the missing endpoint, since no cell may be added. It counts the spares
-it used and stops above 150, and it stops if any cell differs from the
-base in master, place or orientation.
+it used and stops above 150; it stops if a pin of a spare is over a slew,
+capacitance or fanout limit on its extracted wires at either corner, and
+if any cell differs from the base in master, place or
+orientation.

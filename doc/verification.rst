@@ -22,7 +22,7 @@ Runs
 Each run is selected with ``+test=NAME`` and has a watchdog that ends it with
 ``BENCH FAIL``. On the machine of run 29 the seven runs of the partition's
 configuration took 16 s together (``stash`` 4.2 s, with its 4,097-epoch
-case twice), within the 40 seconds that the sign-off command asks for; on
+case twice, before the third round of run 30), within the 40 seconds that the sign-off command asks for; on
 an earlier machine all runs together took 39 seconds, most of it in
 ``moves`` and ``ways``, whose scenarios search for keys of given buckets.
 
@@ -46,7 +46,8 @@ stash        a flood keeps one bucket in flight, so moves are abandoned, the
              waits alone in the stash for 4,097 epochs behind a victim in every
              frame, then returns as a stash hit, and in a second round is
              retried once the flood stops and then returns; both times it must
-             score its weight alone
+             score its weight alone; in a third round it returns 8 epochs after
+             its stamp and must score its decayed score plus its weight
 moves        a relocation whose chosen slot a later insert takes is abandoned and
              retried; a flooding prefix is evicted and hit every frame through
              cancel, abandon and stash, and keeps its whole score; a key evicted
@@ -83,8 +84,10 @@ ahb          the register map, every ERROR case, byte and halfword reads,
 
 RTL assertions check that a key never hits in both ways of a level, that no
 SRAM gets two accesses in one cycle, that a side row is free whenever a read
-needs one, that a victim's relocation command leaves the hub at A+9, and that
-no relocation register is needed while all six are busy.
+needs one, that a victim's relocation command leaves the hub at A+9, that
+no relocation register is needed while all six are busy, and that the
+snapshot address is stable over the two ``clk`` edges before each capture
+(below).
 
 Score trace
 -----------
@@ -188,6 +191,29 @@ The ``test_mode`` half was seen to fail on a copy of the bench whose ``rst``
 run raises ``test_mode`` without setting the flag: that run ends with
 ``scan_en 0 and test_mode 1 at edge 7320``.
 
+Snapshot crossing bound
+-----------------------
+
+The functional constraints bound the paths from the snapshot address
+register (``hclk``) into the snapshot word (``clk``) to 2,000 ps, where
+every other crossing path has one ``clk`` period (specification,
+Crossings). The bound holds because the slave changes the address only at
+the edge that toggles the request, and the word is captured two ``clk``
+edges after the synchronizer's first stage took the toggle. The concurrent
+assertion ``snapshot_address_settled`` in ``pre_cfg_clk`` checks that at
+every capture outside reset the address equals its value two ``clk`` edges
+before; it runs in every RTL run of both revisions' benches, which pass
+with it (run 30). It was seen to fail on a copy of the RTL with
+``tests/cases/snapshot_address_late.patch``, which makes the slave's
+address register follow its request one ``hclk`` edge later: every one of
+the 12 runs of the top's bench ends with::
+
+   %Error: pre_cfg_clk.sv:228: Assertion failed in lancetfish_pre_tb.dut.u_cfg_clk:
+   snapshot address changed within two clk edges of its capture
+
+while the scores still match the model, since the late address still
+settles before the capture there.
+
 ECO revision
 ------------
 
@@ -260,7 +286,10 @@ Beside the sign-off command's ``frozen`` check, the ECO stage and two make
 targets check the metal-only change itself (from run 25):
 
 * The ECO stage stops if any cell differs from the base in master, place or
-  orientation, if more than 150 spares are taken, and, after the gates and
+  orientation, if more than 150 spares are taken, if a spare's pin is over
+  a slew, capacitance or fanout limit on the extracted wires at SS or FF
+  (from run 30; its test, run on the report of run 29's routed ECO edit,
+  names the nine spare pins over the slew limit there), and, after the gates and
   again at the end, if a cluster from which it took a spare keeps less of
   that function than it took (``reports/spare_pool.txt``, specification,
   Spare cells). ``make eco-pool-fault`` runs the stage on the base with half
@@ -284,6 +313,11 @@ The seven hand-planted ECO faults of run 22 were not simulated again in run
 
 Known gaps
 ----------
+
+* ECO revision: no run reads ``STATUS`` after a ``HELD`` bit rose with no
+  new capture of the snapshot word, so the gate-level runs of run 30's ECO
+  netlist (24 of 24) pass although its bits 7:4 can rise between captures;
+  the sign-off equivalence checks find it (run record 30).
 
 * Parity errors cannot be produced from the ports, since only the design
   writes the SRAMs, so ``PARITY_ERRORS`` is only checked to stay zero.
@@ -326,10 +360,15 @@ Known gaps
   its step is not running (99.8% of lines and 99.7% of branches at the top).
   An entry that holds a victim's key is a written move whose report has not
   come back, so its step is always still running.
-* On the RTL with the stash-ageing repair (run 29, whole sign-off run of
-  the base top) the top's draw is caught 27 of 30 and, in control logic,
-  15 of 20, and the partition's 26 of 30 and 17 of 20; the survivors were
-  not read again in run 29. On the repaired RTL of run 28 the top's draw at
+* On the RTL with the stash-ageing repair (runs 29 and 30, whole sign-off
+  runs of the base top) the top's draw is caught 27 of 30 and, in control
+  logic, 15 of 20, and the partition's 26 of 30 and 17 of 20. Read in the
+  mutated netlist (run 30), the top's control survivor 100 stops the
+  ageing clear of level 0's stash entry 9 alone: the ``stash`` run's
+  ageing rounds wait in whichever entry the stash gives first, so each
+  entry's clear is not exercised on its own, and no case was written for
+  the other entries yet. The young round of run 30, written for that
+  survivor, does not catch it. The other survivors were not read again. On the repaired RTL of run 28 the top's draw at
   ``SLOTS`` = 5 was caught 27 of 30 and, in control logic, 15 of 20. Its
   survivors are the second lowest entry built without its two-ahead term
   (the controller reads it only when the lowest entry is the slot that the

@@ -593,3 +593,36 @@ clocks. Cell counts leave out taps and fill.
      - 93,428
      - 194,545 (die)
      - :doc:`29-stash-ageing`
+   * - 30
+     - pre_bank
+     - whole sign-off, ``--record``: SIGNOFF PASS (28 checks)
+     - +38.3
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 22,607
+     - 19,261 (die)
+     - :doc:`30-snapshot-bound`
+   * - 30
+     - lancetfish_pre
+     - snapshot bound, whole sign-off, ``--record``: SIGNOFF PASS (29 checks)
+     - +67.7
+     - 0
+     - +14.3 (FF)
+     - 0
+     - 0
+     - 89,002
+     - 194,545 (die)
+     - :doc:`30-snapshot-bound`
+   * - 30
+     - lancetfish_pre_eco
+     - insert hold on the new base, whole sign-off, ``--record``: SIGNOFF FAIL (equiv, rtl: 4 registers)
+     - +59.9
+     - 0
+     - +14.3 (FF)
+     - 0
+     - 0
+     - 89,002
+     - 194,545 (die)
+     - :doc:`30-snapshot-bound`

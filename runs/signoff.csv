@@ -1,36 +1,36 @@
 name,figure,value
 lancetfish_pre,bench_mpps,297.9
 lancetfish_pre,bench_score_latency_cycles,10
-lancetfish_pre,cell_area_um2,12769.8
+lancetfish_pre,cell_area_um2,12550.9
 lancetfish_pre,core_area_um2,169734
 lancetfish_pre,die_area_um2,194545
-lancetfish_pre,excepted_endpoints,2879
-lancetfish_pre,exceptions,21
-lancetfish_pre,hold_slack_ns,0.00807
-lancetfish_pre,max_delays_ns,13.338
+lancetfish_pre,excepted_endpoints,2911
+lancetfish_pre,exceptions,22
+lancetfish_pre,hold_slack_ns,0.014251
+lancetfish_pre,max_delays_ns,15.338
 lancetfish_pre,multicycles,3
 lancetfish_pre,period_ns,1.119
-lancetfish_pre,power_mw,371.972
-lancetfish_pre,setup_slack_ns,0.003002
-lancetfish_pre,synth_cells,54881
-lancetfish_pre,timed_endpoints,46887
-lancetfish_pre,wire_length_um,1.51624e+06
+lancetfish_pre,power_mw,370.853
+lancetfish_pre,setup_slack_ns,0.067654
+lancetfish_pre,synth_cells,54448
+lancetfish_pre,timed_endpoints,46877
+lancetfish_pre,wire_length_um,1.38286e+06
 lancetfish_pre_eco,bench_mpps,297.9
 lancetfish_pre_eco,bench_score_latency_cycles,10
-lancetfish_pre_eco,cell_area_um2,12738
+lancetfish_pre_eco,cell_area_um2,12550.9
 lancetfish_pre_eco,core_area_um2,169734
 lancetfish_pre_eco,die_area_um2,194545
-lancetfish_pre_eco,excepted_endpoints,2879
-lancetfish_pre_eco,exceptions,21
-lancetfish_pre_eco,hold_slack_ns,0.014019
-lancetfish_pre_eco,max_delays_ns,13.338
+lancetfish_pre_eco,excepted_endpoints,2911
+lancetfish_pre_eco,exceptions,22
+lancetfish_pre_eco,hold_slack_ns,0.014262
+lancetfish_pre_eco,max_delays_ns,15.338
 lancetfish_pre_eco,multicycles,3
 lancetfish_pre_eco,period_ns,1.119
-lancetfish_pre_eco,power_mw,372.107
-lancetfish_pre_eco,setup_slack_ns,0.005686
-lancetfish_pre_eco,synth_cells,54592
-lancetfish_pre_eco,timed_endpoints,46919
-lancetfish_pre_eco,wire_length_um,1.46061e+06
+lancetfish_pre_eco,power_mw,370.87
+lancetfish_pre_eco,setup_slack_ns,0.059897
+lancetfish_pre_eco,synth_cells,54536
+lancetfish_pre_eco,timed_endpoints,46909
+lancetfish_pre_eco,wire_length_um,1.38772e+06
 pre_bank,bench_mpps,297.9
 pre_bank,bench_score_latency_cycles,10
 pre_bank,cell_area_um2,3330.79

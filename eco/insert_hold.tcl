@@ -187,6 +187,7 @@ proc nearest_spare {master x y} {
 # logic that drives it where such a spare is there, else beside the flop.
 set gated_nets [dict create]
 proc gate_input {flop pin name master input_pin connections {walk 1} {near {}}} {
+    check_enable $flop $name
     set sink [$flop findITerm $pin]
     set chain {}
     set choice [list $sink {}]
@@ -233,6 +234,7 @@ proc gate_input {flop pin name master input_pin connections {walk 1} {near {}}} 
 # The buffer stays where it is with its output open. Where no free spare of the gate's
 # master stands within 30 um of that buffer, the gate goes in front of the flop instead.
 proc gate_for_buffer {flop pin name master input_pin connections} {
+    check_enable $flop $name
     set net [[$flop findITerm $pin] getNet]
     set buffer {}
     foreach iterm [$net getITerms] {
@@ -414,6 +416,167 @@ proc clock_gate_enable {flop} {
     error "eco: no clock gate found in front of [$flop getName]"
 }
 
+# A gate in front of the D pin of a register with an enable is right only where a clock
+# gate applies that enable. On the free clock, synthesis holds the register through logic
+# in front of D that reads its own output, and a gate behind that logic would change the
+# register between captures. There the gate's own term must be gated by the capture
+# condition, and its name is listed in capture_gated.
+set capture_gated {}
+proc own_outputs {flop} {
+    set nets {}
+    foreach iterm [$flop getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+    }
+    for {set depth 0} {$depth < 3} {incr depth} {
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set kind [string range [[[$iterm getInst] getMaster] getName] 0 2]
+                if {$kind ni {BUF INV HB1 HB2 HB3 HB4}} continue
+                set output [[[$iterm getInst] findITerm Y] getNet]
+                if {$output ne "NULL" && [lsearch -exact $nets $output] < 0} { lappend nets $output }
+            }
+        }
+    }
+    return $nets
+}
+
+# The cell in front of D, within three cells of logic, that reads the register's own output
+proc hold_logic {flop} {
+    set own [own_outputs $flop]
+    set nets [list [[$flop findITerm D] getNet]]
+    set seen {}
+    for {set depth 0} {$depth < 3} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set cell [$iterm getInst]
+                if {[lsearch -exact $seen $cell] >= 0 || [[$cell getMaster] isSequential] || [$cell isBlock]} continue
+                lappend seen $cell
+                foreach input [$cell getITerms] {
+                    if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+                    if {[lsearch -exact $own [$input getNet]] >= 0} { return $cell }
+                    lappend next [$input getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    return {}
+}
+
+proc check_enable {flop name} {
+    if {![string match {*$_*DFFE_*} [$flop getName]]} return
+    set hold [hold_logic $flop]
+    if {$hold eq ""} {
+        if {[catch {clock_gate_enable $flop}]} {
+            error "eco: neither a clock gate nor hold logic found in front of [$flop getName]"
+        }
+        puts "eco: $name is clock gated with [$flop getName]"
+        return
+    }
+    if {[lsearch -exact $::capture_gated $name] < 0} {
+        error "eco: $name would stand behind the hold logic [$hold getName] of [$flop getName]"
+    }
+    puts "eco: $name stands behind the hold logic [$hold getName] of [$flop getName], with its term gated by the capture"
+}
+
+# Logic values of nets with some pins held by case analysis: 0, 1 or X each
+proc sta_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+proc values_under {cases nets} {
+    foreach {iterm value} $cases { set_case_analysis $value [sta_pin $iterm] }
+    set values {}
+    foreach net $nets {
+        set value X
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set value [sta::pin_sim_logic_value [sta_pin $iterm]] }
+        }
+        lappend values $value
+    }
+    foreach {iterm value} $cases { unset_case_analysis [sta_pin $iterm] }
+    return $values
+}
+
+# Capture condition of the snapshot word (request seen and not yet acknowledged), taken
+# from the logic in front of the word's D pins. The STATUS term is gated by it, because the
+# word may hold its value through that logic rather than a clock gate. With both resets
+# off and the two registers set by case analysis in their four states, a net reads the
+# condition where it is 1 exactly when they differ, and its inverse where it is 0 then.
+# The earliest such net is taken, since the enable's own buffer tree to 32 flops is slow.
+# The search runs before any edit.
+set request [[$block findInst {u_cfg_clk.u_snapshot_request_sync.q$_SDFF_PP0_}] findITerm QN]
+set acknowledge [[$block findInst {u_cfg_clk.snapshot_acknowledge$_DFFE_PP_}] findITerm QN]
+set resets_inactive [list [[$block findInst {rst_config_n$_DFF_P_}] findITerm QN] 0 \
+    [[$block findInst {u_hreset_sync.q$_DFF_P_}] findITerm QN] 0]
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return {}
+}
+set candidates {}
+for {set bit 4} {$bit < 8} {incr bit} {
+    set word [$block findInst [format {u_cfg_clk.snapshot_word\[%d\]$_DFFE_PP_} $bit]]
+    set nets [list [[$word findITerm D] getNet]]
+    for {set depth 0} {$depth < 3} {incr depth} {
+        set next {}
+        foreach net $nets {
+            set driver [driver_of $net]
+            if {$driver eq "" || [[[$driver getInst] getMaster] isSequential]} continue
+            foreach input [[$driver getInst] getITerms] {
+                set input_net [$input getNet]
+                if {![$input isInputSignal] || $input_net eq "NULL"} continue
+                if {[lsearch -exact $candidates $input_net] < 0} { lappend candidates $input_net }
+                lappend next $input_net
+            }
+        }
+        set nets $next
+    }
+}
+
+# and every net up the buffers and inverters in front of them
+foreach net $candidates {
+    for {set depth 0} {$depth < 12} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq ""} break
+        set kind [string range [[[$driver getInst] getMaster] getName] 0 2]
+        if {$kind ni {BUF INV HB1 HB2 HB3 HB4}} break
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {[lsearch -exact $candidates $net] < 0} { lappend candidates $net }
+    }
+}
+set capture_values [lrepeat [llength $candidates] {}]
+foreach {request_n acknowledge_n} {0 0 0 1 1 0 1 1} {
+    set values [values_under [concat $resets_inactive [list $request $request_n $acknowledge $acknowledge_n]] $candidates]
+    set index 0
+    foreach value $values {
+        lset capture_values $index [concat [lindex $capture_values $index] $value]
+        incr index
+    }
+}
+set capture {}
+foreach net $candidates values $capture_values {
+    if {$values eq {0 1 1 0}} {
+        set inverted 0
+    } elseif {$values eq {1 0 0 1}} {
+        set inverted 1
+    } else {
+        continue
+    }
+    set driver [sta_pin [driver_of $net]]
+    set arrival [tcl::mathfunc::max [get_property $driver arrival_max_rise] [get_property $driver arrival_max_fall]]
+    if {$capture eq "" || $arrival < [lindex $capture 2]} { set capture [list $net $inverted $arrival] }
+}
+if {$capture eq ""} {
+    error "eco: no net in front of the snapshot word reads as its capture condition ([llength $candidates] read)"
+}
+lassign $capture capture capture_inverted capture_arrival
+puts [format "eco: the snapshot word's capture condition is %s%s, at %.1f ps" \
+    [expr {$capture_inverted ? "the inverse of " : ""}] [$capture getName] $capture_arrival]
+
 set flop_d [dict create]
 set hold_of {}
 set level_place {}
@@ -566,15 +729,24 @@ foreach name {eco_status_a eco_status_b eco_status_match} { dict set anchors $na
 set here [[find_cell {u_cfg_clk.snapshot_word\[4\]$_DFFE_PP_}] getLocation]
 set address2 [near_copy [lindex $address_n 2] 0 $here eco_address2]
 set hreset_active [near_copy [pin_net [find_cell {u_hreset_sync.q$_DFF_P_}] QN] 0 $here eco_hreset]
-set resets_off [gate eco_status_resets_off NOR2x1 [list A $config_reset_active B $hreset_active]]
-set status_full [gate eco_status_full AND2x2 [list A $status_match B $address2]]
-set status_n [gate eco_status_n NAND2x1 [list A $status_full B $resets_off]]
-foreach name {eco_status_resets_off eco_status_full eco_status_n} { dict set anchors $name $here }
+
+# Between captures the word holds, so the HELD terms are off then as in either reset
+if {$capture_inverted} {
+    set capture_n $capture
+} else {
+    set capture_n [gate eco_status_capture_n INVx1 [list A $capture]]
+    dict set anchors eco_status_capture_n $here
+}
+set status_full_n [gate eco_status_full_n NAND2x1 [list A $status_match B $address2]]
+set status_n [gate eco_status_n OR4x1 [list A $status_full_n B $config_reset_active C $hreset_active D $capture_n]]
+foreach name {eco_status_full_n eco_status_n} { dict set anchors $name $here }
+
 foreach level {0 1 2 3} {
     set bit [expr {4 + $level}]
     set word [find_cell [format {u_cfg_clk.snapshot_word\[%d\]$_DFFE_PP_} $bit]]
     set held_read [gate eco_status_held$level NOR2x1 [list A $status_n B [dict get $held_n_of $level]]]
     dict set anchors eco_status_held$level $here
+    lappend capture_gated eco_status_bit$bit
     gate_for_buffer $word D eco_status_bit$bit OR2x2 A [list B $held_read]
 }
 puts "eco: [llength $gates] gates listed"

@@ -1,14 +1,6 @@
 --- a/model/pre_model.sv
 +++ b/model/pre_model.sv
-@@ -26,6 +26,7 @@
-     int stamp_count;  // epochs from the clear to the stamp, not wrapped
-     int way;
-     int bucket;
-+    int entered;
-   } model_entry_t;
- 
-   // Lookup write waiting for its W slot
-@@ -74,6 +75,7 @@
+@@ -75,6 +75,7 @@
      logic [EPOCH_W-1:0] epoch;
      int weights [$];
      int base [LEVELS];
@@ -16,7 +8,7 @@
      bit decided;
    } model_packet_t;
  
-@@ -92,6 +94,7 @@
+@@ -93,6 +94,7 @@
    localparam int ACTION_REPLACE = 1;
    localparam int ACTION_DROP = 2;
    localparam int NEVER = 32'h7fff_ffff;
@@ -24,7 +16,7 @@
  
    localparam logic [3:0] SBOX [16] = '{4'hC, 4'h5, 4'h6, 4'hB, 4'h9, 4'h0, 4'hA, 4'hD,
                                         4'h3, 4'hE, 4'hF, 4'h8, 4'h4, 4'h7, 4'h1, 4'h2};
-@@ -308,8 +311,27 @@
+@@ -309,9 +311,27 @@
      bit trace = $test$plusargs("model_trace");
      int latency_max;
      int last_base [LEVELS];
@@ -32,6 +24,7 @@
 +    int last_weight;
 +    logic [127:0] last_addr;
      longint scored;
+     int report_edge = 0;
  
 +    // insert hold of the ECO revision (+revision=eco); off, the flag stays clear and HELD reads 0
 +    bit eco = $test$plusargs("revision=eco");
@@ -40,7 +33,6 @@
 +    bit held [LEVELS];
 +    bit held_known [LEVELS];
 +    bit hold_uncertain [LEVELS];
-+    int report_edge = 0;
 +    bit hold_history [LEVELS][HOLD_HISTORY];
 +    bit held_history [LEVELS][HOLD_HISTORY];
 +    longint held_misses [LEVELS];
@@ -52,7 +44,7 @@
      function new();
        foreach (seed_word_next[i]) seed_word_next[i] = '0;
        hard_reset();
-@@ -361,6 +383,11 @@
+@@ -363,6 +383,11 @@
          for (int w = 0; w < WAYS; w++) scrub_pointer[l][w] = 0;
        clear_counters();
        relocation_counters_exact = 1;
@@ -64,7 +56,7 @@
      endfunction
  
      function void clear_counters();
-@@ -389,6 +416,10 @@
+@@ -391,6 +416,10 @@
      function void end_clear(int edge_number);
        if (relocation_busy()) relocation_counters_exact = 0;
        wipe();
@@ -75,23 +67,7 @@
        close_weight_writes();
        apply_configuration();
        stop_commands = NEVER;
-@@ -417,6 +448,15 @@
-       return count;
-     endfunction
- 
-+    // Stash entries as the design holds them before this edge: an abandoned move that the
-+    // model files at its report edge takes its entry one edge later
-+    function int stash_count_before(int level, int edge_number);
-+      int count = 0;
-+      for (int i = 0; i < STASH_ENTRIES; i++)
-+        if (stash[level][i].used && stash[level][i].entered <= edge_number - 2) count++;
-+      return count;
-+    endfunction
-+
-     // Configuration writes
-     function void seed_write(int word, logic [31:0] value);
-       seed_word_next[word] = value;
-@@ -499,6 +539,7 @@
+@@ -510,6 +539,7 @@
      // Scores sampled at this edge, then every event of the edge
      function void clock(int edge_number, bit ready, bit valid, logic [127:0] addr, logic [15:0] length,
                          bit score_valid, logic [15:0] scores [LEVELS], bit check_outputs);
@@ -99,7 +75,7 @@
        if (check_outputs) check_scores(edge_number, score_valid, scores);
        if (!active) return;
        case (access_of(edge_number))
-@@ -518,6 +559,55 @@
+@@ -529,6 +559,55 @@
        if (ready && valid) accept(edge_number, addr, length);
      endfunction
  
@@ -155,7 +131,7 @@
      function void accept(int edge_number, logic [127:0] addr, logic [15:0] length);
        model_packet_t p;
        p.number = packet_count++;
-@@ -531,6 +621,7 @@
+@@ -542,6 +621,7 @@
          for (int w = 0; w < WAYS; w++) p.bucket[l][w] = hash_index(p.key[l], seed[l][w], w);
        end
        p.decided = 0;
@@ -163,7 +139,7 @@
        packets.push_back(p);
        packets_accepted++;
      endfunction
-@@ -575,6 +666,9 @@
+@@ -586,6 +666,9 @@
          end
          if (chosen < 0) chosen = weights[0];
          last_base = p.base;
@@ -173,23 +149,7 @@
          if (edge_number - p.accept > latency_max) latency_max = edge_number - p.accept;
          foreach (writes[i]) if (writes[i].packet == p.number) writes[i].base = saturate(writes[i].base + chosen);
          packets.delete(index);
-@@ -843,6 +937,7 @@
- 
-     // Reports reach the hub at r+12
-     function void apply_reports(int edge_number);
-+      report_edge = edge_number;
-       for (int i = 0; i < steps.size(); i++) begin
-         pre_step s = steps[i];
-         if (s.read_edge + 12 > edge_number) continue;
-@@ -885,6 +980,7 @@
-               stash[l][free] = e;
-               stash[l][free].used = 1;
-               stash[l][free].attempts = 1;
-+              stash[l][free].entered = report_edge;
-               stash[l][free].retry_out = 0;
-               stash[l][free].cancelling = 0;
-             end
-@@ -953,6 +1049,7 @@
+@@ -966,6 +1049,7 @@
          model_slot_t slot = seen_slot(l, hit_way, p.bucket[l][hit_way], hit_slot, p.accept);
          base = decay(slot.score, slot.stamp, e);
          hits[l]++;
@@ -197,7 +157,7 @@
          queue_write(p, l, hit_way, hit_slot, base, edge_number);
          packets[index].base[l] = base;
          return;
-@@ -969,6 +1066,7 @@
+@@ -982,6 +1066,7 @@
          if (in_stash) entry.score = stash_score(entry, epoch_count(p.accept));
          base = decay(entry.score, entry.stamp, e);
          stash_hits[l]++;
@@ -205,7 +165,7 @@
          if (in_stash && !entry.retry_out) begin
            stash[l][found].used = 0;
          end else begin
-@@ -977,9 +1075,17 @@
+@@ -990,9 +1075,17 @@
            else relocation[l][found].cancelling = 1;
            cancel(l, entry.way, id, edge_number + 2);
          end
@@ -223,15 +183,6 @@
        end
        packets[index].base[l] = base;
        insert(p, l, base, edge_number);
-@@ -1055,7 +1161,7 @@
-           relocation[l][free] = '{used: 1, cancelling: 0, retry_out: 0, attempts: 0, key: old.key,
-                                   score: SCORE_W'(lowest_score[way]), stamp: p.epoch,
-                                   stamp_count: epoch_count(p.accept), way: 1 - way,
--                                  bucket: hash_index(old.key, seed[l][1-way], 1 - way)};
-+                                  bucket: hash_index(old.key, seed[l][1-way], 1 - way), entered: 0};
-           victim_register[l] = free;
-           last_victim[l] = old.key;
-           begin
 --- a/tb/lancetfish_pre_tb.sv
 +++ b/tb/lancetfish_pre_tb.sv
 @@ -104,6 +104,13 @@
@@ -246,9 +197,9 @@
 +  int previous_score_edge = -1;
 +  int held_followed;
  
-   // Stash entries of the model at recent edges, to judge a STATUS snapshot
+   // Stash entries of the model at recent edges, and as the design holds them, to judge a STATUS snapshot
    localparam int HISTORY = 1024;
-@@ -270,7 +277,30 @@
+@@ -271,7 +278,30 @@
      end
      model.clock(edge_count, ready, pkt_valid, pkt_addr, pkt_len, score_valid, scores, !window);
      if (model.errors != 0) bench_fail(model.message);
@@ -279,8 +230,8 @@
 +    end
      if (score_trace && score_valid && !window)
        trace_score(edge_count - rst_rise_edge, {score_p64, score_p56, score_p48, score_p32});
-     for (int l = 0; l < LEVELS; l++) stash_seen[l][edge_count % HISTORY] = model.stash_count(l);
-@@ -368,7 +398,10 @@
+     for (int l = 0; l < LEVELS; l++) begin
+@@ -372,7 +402,10 @@
    function automatic void data_done(transfer_t t);
      if (!legal_write(t) || t.error) return;
      if (t.addr >= WEIGHT && t.addr < WEIGHT + 16) model.weight_end(int'(t.addr - WEIGHT) / 4, t.done_edge + 1);
@@ -292,7 +243,7 @@
      shadow[t.addr] = (t.addr == CTRL) ? {31'h0, t.data[0]} : t.data;
      if (t.addr >= WEIGHT && t.addr < WEIGHT + 16) shadow[t.addr] = {16'h0, t.data[15:0]};
    endfunction
-@@ -555,12 +588,32 @@
+@@ -559,12 +592,32 @@
      if (wrong != 0) bench_fail($sformatf("%0d counters differ from the model", wrong));
    endtask
  
@@ -327,7 +278,47 @@
      expect_equal("STATUS bits 31:28", value[31:28], 0);
      for (int l = 0; l < LEVELS; l++)
        expect_equal($sformatf("STATUS stash entries of level %0d", l), value[16 + 3 * l +: 3], model.stash_count(l));
-@@ -2415,16 +2468,296 @@
+@@ -610,11 +663,15 @@
+   int snapshot_reads;
+   int snapshot_exact;
+   int stash_moved;
++  int held_moved;
++  int held_rises;
+ 
+   function automatic void clear_snapshot_counts();
+     snapshot_reads = 0;
+     snapshot_exact = 0;
+     stash_moved = 0;
++    held_moved = 0;
++    held_rises = 0;
+   endfunction
+ 
+   // values[i] is the field after edge addr_edge + CAPTURE_FIRST - 1 + i, up to the last edge that
+@@ -644,13 +701,22 @@
+   function automatic void expect_snapshot(transfer_t t);
+     int first = t.addr_edge + CAPTURE_FIRST - 1;
+     expect_equal("AHB response of a STATUS snapshot", t.error, 0);
+-    expect_equal("STATUS RUNNING, CLEARING and reserved bits in a snapshot", t.rdata & 32'hf000_ffff, 1);
++    expect_equal("STATUS RUNNING, CLEARING and reserved bits in a snapshot", t.rdata & 32'hf000_ff0f, 1);
+     for (int l = 0; l < LEVELS; l++) begin
+       int values [$];
+       for (int e = first; e < t.done_edge - WORD_TAKEN; e++) values.push_back(stash_shown[l][e % HISTORY]);
+       if (expect_snapshot_field($sformatf("STATUS stash entries of level %0d", l), t, t.rdata[16 + 3 * l +: 3], values))
+         stash_moved++;
+     end
++    for (int l = 0; l < LEVELS; l++) begin
++      int values [$];
++      if (!model.held_known[l]) continue;
++      for (int e = first; e < t.done_edge - WORD_TAKEN; e++) values.push_back(model.held_history[l][e % HOLD_HISTORY]);
++      if (expect_snapshot_field($sformatf("STATUS HELD of level %0d", l), t, t.rdata[4 + l], values)) begin
++        held_moved++;
++        if (values[0] == 0) held_rises++;
++      end
++    end
+     snapshot_reads++;
+   endfunction
+ 
+@@ -2488,16 +2554,331 @@
      check_counters();
    endtask
  
@@ -524,6 +515,41 @@
 +    wait_idle();
 +    check_counters();
 +    check_status(1);
++    held_rise_snapshots();
++  endtask
++
++  // STATUS snapshots while level 0 starts to hold, from HELD clear. A rise shows only in a read
++  // whose capture comes before it and whose word is taken after it, three edges of the nine, so
++  // the flood is repeated from a clean table until a read has spanned the rise. Each round starts
++  // the flood at an hclk edge and its reads one hclk cycle later than the round before, so the
++  // rise moves through the reads by less than three edges a round.
++  task automatic held_rise_snapshots();
++    int rounds = 0;
++    clear_snapshot_counts();
++    while (held_rises == 0 && rounds < 10) begin
++      ahb_write(CTRL, 32'h5);
++      hold_prepare();
++      flood_stop = 0;
++      @(posedge hclk);
++      fork
++        hold_flood(100);
++        begin
++          int reads = 0;
++          repeat (rounds) @(posedge hclk);
++          while (!model.held[0] && reads < 120) begin
++            status_snapshots(4);
++            reads += 4;
++          end
++          status_snapshots(4);
++          flood_stop = 1;
++        end
++      join
++      wait_idle();
++      rounds++;
++    end
++    $display("held snapshots: %0d rounds, %0d reads, %0d fields steady over their capture edges, %0d stash counts and %0d HELD bits moved after them, %0d HELD rises",
++             rounds, snapshot_reads, snapshot_exact, stash_moved, held_moved, held_rises);
++    expect_true("HELD of level 0 rose between a snapshot and the slave taking the word", held_rises > 0);
 +  endtask
 +
 +  // Each reset alone while level 0 holds, and a STATUS read in the first cycle after it
@@ -629,7 +655,7 @@
        "workload": test_workload();
        "floods": test_floods();
        "miss": test_miss();
-@@ -2437,8 +2770,28 @@
+@@ -2510,8 +2891,28 @@
        "flush": test_flush();
        "config": test_config();
        "ahb": test_ahb();

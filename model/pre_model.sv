@@ -26,6 +26,7 @@ package pre_model_pkg;
     int stamp_count;  // epochs from the clear to the stamp, not wrapped
     int way;
     int bucket;
+    int entered;
   } model_entry_t;
 
   // Lookup write waiting for its W slot
@@ -309,6 +310,7 @@ package pre_model_pkg;
     int latency_max;
     int last_base [LEVELS];
     longint scored;
+    int report_edge = 0;
 
     function new();
       foreach (seed_word_next[i]) seed_word_next[i] = '0;
@@ -414,6 +416,15 @@ package pre_model_pkg;
     function int stash_count(int level);
       int count = 0;
       for (int i = 0; i < STASH_ENTRIES; i++) if (stash[level][i].used) count++;
+      return count;
+    endfunction
+
+    // Stash entries as the design holds them before this edge: an abandoned move that the
+    // model files at its report edge takes its entry one edge later
+    function int stash_count_before(int level, int edge_number);
+      int count = 0;
+      for (int i = 0; i < STASH_ENTRIES; i++)
+        if (stash[level][i].used && stash[level][i].entered <= edge_number - 2) count++;
       return count;
     endfunction
 
@@ -843,6 +854,7 @@ package pre_model_pkg;
 
     // Reports reach the hub at r+12
     function void apply_reports(int edge_number);
+      report_edge = edge_number;
       for (int i = 0; i < steps.size(); i++) begin
         pre_step s = steps[i];
         if (s.read_edge + 12 > edge_number) continue;
@@ -885,6 +897,7 @@ package pre_model_pkg;
               stash[l][free] = e;
               stash[l][free].used = 1;
               stash[l][free].attempts = 1;
+              stash[l][free].entered = report_edge;
               stash[l][free].retry_out = 0;
               stash[l][free].cancelling = 0;
             end
@@ -1055,7 +1068,7 @@ package pre_model_pkg;
           relocation[l][free] = '{used: 1, cancelling: 0, retry_out: 0, attempts: 0, key: old.key,
                                   score: SCORE_W'(lowest_score[way]), stamp: p.epoch,
                                   stamp_count: epoch_count(p.accept), way: 1 - way,
-                                  bucket: hash_index(old.key, seed[l][1-way], 1 - way)};
+                                  bucket: hash_index(old.key, seed[l][1-way], 1 - way), entered: 0};
           victim_register[l] = free;
           last_victim[l] = old.key;
           begin

@@ -105,9 +105,10 @@ module lancetfish_pre_tb;
   bit count_accepts;
   logic [15:0] last_score [LEVELS];
 
-  // Stash entries of the model at recent edges, to judge a STATUS snapshot
+  // Stash entries of the model at recent edges, and as the design holds them, to judge a STATUS snapshot
   localparam int HISTORY = 1024;
   int stash_seen [LEVELS][HISTORY];
+  int stash_shown [LEVELS][HISTORY];
 
   function automatic void bench_fail(string text);
     $display("BENCH FAIL %s", text);
@@ -273,7 +274,10 @@ module lancetfish_pre_tb;
     if (score_valid && !window) last_score = scores;
     if (score_trace && score_valid && !window)
       trace_score(edge_count - rst_rise_edge, {score_p64, score_p56, score_p48, score_p32});
-    for (int l = 0; l < LEVELS; l++) stash_seen[l][edge_count % HISTORY] = model.stash_count(l);
+    for (int l = 0; l < LEVELS; l++) begin
+      stash_seen[l][edge_count % HISTORY] = model.stash_count(l);
+      stash_shown[l][edge_count % HISTORY] = model.stash_count_before(l, edge_count + 1);
+    end
     if (ready && pkt_valid) begin
       if (count_accepts) begin
         if (first_accept < 0) first_accept = edge_count;
@@ -594,6 +598,70 @@ module lancetfish_pre_tb;
                            level, xs[0].rdata[16 + 3 * level +: 3], low, high));
   endtask
 
+  // STATUS snapshots under traffic. The word is captured three clk edges after the address phase,
+  // or four in a netlist where the request toggles close to a clk edge, and must hold every field
+  // as the model had it before that edge. The slave takes the word one hclk cycle (up to two clk
+  // edges) before the read completes, so only a field that moves before then shows in a word that
+  // follows it.
+  localparam int CAPTURE_FIRST = 3;
+  localparam int CAPTURE_LAST = 4;
+  localparam int WORD_TAKEN = 2;
+
+  int snapshot_reads;
+  int snapshot_exact;
+  int stash_moved;
+
+  function automatic void clear_snapshot_counts();
+    snapshot_reads = 0;
+    snapshot_exact = 0;
+    stash_moved = 0;
+  endfunction
+
+  // values[i] is the field after edge addr_edge + CAPTURE_FIRST - 1 + i, up to the last edge that
+  // the slave's copy can show. Returns 1 where the field was steady over the capture edges and
+  // moved after them.
+  function automatic bit expect_snapshot_field(string what, transfer_t t, int actual, int values [$]);
+    int window = CAPTURE_LAST - CAPTURE_FIRST + 1;
+    bit exact = 1;
+    bit found = 0;
+    bit moved = 0;
+    string standing = "";
+    for (int i = 0; i < window; i++) begin
+      if (values[i] != values[0]) exact = 0;
+      if (values[i] == actual) found = 1;
+      standing = {standing, $sformatf(" %0d", values[i])};
+    end
+    for (int i = window; i < values.size(); i++) if (values[i] != values[window - 1]) moved = 1;
+    bench_checks++;
+    if (!found)
+      bench_fail($sformatf("%s read %0d at edges %0d to %0d, the model held%s before edges %0d to %0d%s", what,
+                           actual, t.addr_edge, t.done_edge, standing, t.addr_edge + CAPTURE_FIRST,
+                           t.addr_edge + CAPTURE_LAST, moved ? ", and moved before the slave took the word" : ""));
+    if (exact) snapshot_exact++;
+    return exact && moved;
+  endfunction
+
+  function automatic void expect_snapshot(transfer_t t);
+    int first = t.addr_edge + CAPTURE_FIRST - 1;
+    expect_equal("AHB response of a STATUS snapshot", t.error, 0);
+    expect_equal("STATUS RUNNING, CLEARING and reserved bits in a snapshot", t.rdata & 32'hf000_ffff, 1);
+    for (int l = 0; l < LEVELS; l++) begin
+      int values [$];
+      for (int e = first; e < t.done_edge - WORD_TAKEN; e++) values.push_back(stash_shown[l][e % HISTORY]);
+      if (expect_snapshot_field($sformatf("STATUS stash entries of level %0d", l), t, t.rdata[16 + 3 * l +: 3], values))
+        stash_moved++;
+    end
+    snapshot_reads++;
+  endfunction
+
+  // STATUS reads back to back
+  task automatic status_snapshots(int reads);
+    transfer_t xs [$];
+    repeat (reads) xs.push_back('{write: 0, addr: STATUS, size: 3'd2, default: 0});
+    ahb_run(xs);
+    foreach (xs[i]) expect_snapshot(xs[i]);
+  endtask
+
   // Keys of the list whose way-0 buckets are all different and not yet used
   function automatic void spread_keys(ref logic [63:0] candidates [$], ref bit [BUCKETS-1:0] used, input int count,
                                       ref logic [63:0] picked [$]);
@@ -844,10 +912,15 @@ module lancetfish_pre_tb;
         while (model.stash_count(0) < STASH_ENTRIES && edge_count - start < 2000) @(posedge clk);
         probed = model.stash_count(0) == STASH_ENTRIES;
         if (probed) expect_stash_status(0);
+        clear_snapshot_counts();
+        repeat (6) status_snapshots(8);
       end
     join
     wait_idle();
     expect_true("STATUS read with a full stash", probed);
+    $display("status snapshots: %0d reads, %0d fields steady over their capture edges, %0d stash counts moved after them",
+             snapshot_reads, snapshot_exact, stash_moved);
+    expect_true("a stash count moved between a snapshot and the slave taking the word", stash_moved > 0);
     expect_true("hits on moving or stashed entries", model.stash_hits[0] > 0);
     expect_true("moves abandoned under the flood", model.abandoned[0] >= 2 * STASH_ENTRIES);
     expect_true("entries dropped from a full stash", model.stash_overflows[0] > 0);

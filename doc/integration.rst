@@ -153,25 +153,27 @@ count from the clock edge, as the procedure answers before the tree is
 built. That copy is kept in ``tests/cases``.
 
 In both revisions, the copies and the original constraints give the same
-worst slack to the last digit printed. Release 1.1, ``make handoff`` in
-the release checkout of run 26, each revision's final database
+worst slack to the last digit printed. Run 31, ``make handoff`` on the
+signed-off layouts of that run, each revision's final database
 (``build/flow/lancetfish_pre`` for the base, ``build/eco/flow`` for the ECO
 revision) with the flow's own extraction of that database:
 
 ======== ===== ========= ======== ========= ========
 Revision Mode  Setup, SS Hold, SS Setup, FF Hold, FF
 ======== ===== ========= ======== ========= ========
-base     func  +29.338   +28.307  +135.199  +15.104
-base     shift +3862.374 +28.307  +3916.198 +15.104
-ECO      func  +29.087   +28.158  +135.179  +15.040
-ECO      shift +3862.348 +28.158  +3916.179 +15.040
+base     func  +77.103   +27.331  +141.196  +15.005
+base     shift +3880.059 +27.331  +3922.196 +15.005
+ECO      func  +51.163   +27.040  +141.187  +15.001
+ECO      shift +3880.046 +27.040  +3922.187 +15.001
 ======== ===== ========= ======== ========= ========
 
 The figures are in ps. They come from the check's own sessions, which read
 the flow's SPEF rather than extracting afresh as sign-off does, so they are
-the flow's figures of each database, not the sign-off's (run records 25
-and 26; the first 1.1 pool's rows, run 24, read +35.851 / +14.774 ps for
-the base and +36.002 / +14.774 ps for the ECO revision, func). Release 1.0's rows (run 21, databases of release 1.0) read
+the flow's figures of each database, not the sign-off's. Release 1.1's rows
+(run 26) read +29.338 / +15.104 ps for the base and +29.087 / +15.040 ps
+for the ECO revision (func, SS setup and FF hold); the first 1.1 pool's
+rows, run 24, read +35.851 / +14.774 ps for the base and +36.002 /
++14.774 ps for the ECO revision, func. Release 1.0's rows (run 21, databases of release 1.0) read
 +19.203 / +14.753 ps (base, func) and +19.218 / +13.754 ps (ECO); the
 +4.481 and +6.435 ps that an earlier check gave for the 1.0 ECO came from a
 database that was not kept, and its cause was not looked into.
@@ -193,18 +195,18 @@ Clock tree of the chip
 
 The chip's ``clk`` tree ends at the block's ``clk`` pin, and the block's own
 tree takes it from there to every register. Measured by the project's clock
-check on the routed databases (run 30, SS, flow extraction):
+check on the routed databases (run 31, SS, flow extraction):
 
 =============================== ===================== =====================
 Figure                          Base                  ECO revision
 =============================== ===================== =====================
 ``clk`` insertion, top's flops  785.0 to 852.2 ps     785.6 to 853.1 ps
-                                (mean 817.4 ps)       (mean 817.9 ps)
+                                (mean 817.4 ps)       (mean 818.0 ps)
 ``clk`` skew, top's flops       67.2 ps               67.5 ps
-partitions against that mean    -15.3 to +16.1 ps     -15.7 to +15.6 ps
-``hclk`` insertion, skew        452.4 to 460.6 ps     453.1 to 460.8 ps
+partitions against that mean    -15.3 to +16.1 ps     -15.7 to +15.5 ps
+``hclk`` insertion, skew        452.4 to 460.6 ps     452.9 to 460.8 ps
                                 (mean 457.7 ps),      (mean 457.7 ps),
-                                8.2 ps                7.7 ps
+                                8.2 ps                7.9 ps
 =============================== ===================== =====================
 
 The port budgets above count from the mean arrival, so the chip's tree
@@ -215,19 +217,19 @@ Power and IR drop
 -----------------
 
 On the sustained workload at TT the top draws 370.9 mW and each
-partition 43.75 mW, counted within the top's figure (base, run 30); the
+partition 43.75 mW, counted within the top's figure (base, run 31); the
 ECO revision draws 370.9 mW. The block's 3% static drop budget for each
 rail is shared out as 1% inside a partition and 2% at the top
 (specification, Power), since the two drops add. The partition alone drops
 0.15% on each rail, and the top 1.51% on ``VDD`` and 1.42% on ``VSS``
-(run 30, both revisions), against the bump pattern below. The drop in the
+(run 31, both revisions), against the bump pattern below. The drop in the
 chip's own supply network comes on top of these.
 
 Margins to watch
 ----------------
 
 The base top meets setup at SS by +67.7 ps and the ECO revision by
-+59.9 ps (sign-off, run 30), and hold at FF by +14.3 and +14.3 ps. Flat
++59.6 ps (sign-off, run 31), and hold at FF by +14.3 and +14.3 ps. Flat
 timing of the whole hierarchy at FF reads +6.6 ps of hold (own check, both
 revisions). That path lies inside ``u_bank_l3_w0``, from the partition's
 reset copy (``reset_n_q``) into the scan input of a side-row flop
@@ -238,28 +240,24 @@ view hides the inside of the partition from the top.
 Open items
 ----------
 
-The partition and the base top pass sign-off (run 30, whole runs with
-``--record``). The ECO revision of run 30 does not: its netlist differs
-from its RTL in ``STATUS`` bits 7:4 of the snapshot word, which can rise
-between captures while a ``HELD`` bit is set (run record 30); every other
-check passes. Run 28's ECO revision, on the RTL before the stash-ageing
-repair, is the last one signed off. There has been no release run from a clean
-checkout since release 1.1, and the last hand-off folders are those of
-release 1.1. What the chip team should still know:
+The partition, the base top and the ECO revision pass sign-off (run 31,
+whole runs with ``--record``), and ``make handoff`` wrote both revisions'
+folders from those layouts. There has been no release run from a clean
+checkout since release 1.1. What the chip team should still know:
 
 * The flat hold margin above is the thinnest one, and no margin was added
   for it.
 * The SRAM has a typical view only, so every timing figure of an SRAM path
   is an estimate at SS and FF.
-* Eighteen of the ECO revision's 150 spares stand 30 to 52.2 um from their
-  gates' places, with +62.2 ps or more of slack through them at SS (flow
+* Eighteen of the ECO revision's 149 spares stand 30 to 52.2 um from their
+  gates' places, with +61.8 ps or more of slack through them at SS (flow
   extraction).
-* The insert hold takes 150 spares, the ECO script's whole budget.
+* The insert hold takes 149 spares of the ECO script's budget of 150.
 * The seven faults planted by hand in the ECO logic all failed the ECO
   bench of release 1.1 (run 24); they were not run again on the repaired
   RTL.
 * Every partition's flops stand within -15.7 to +16.1 ps of the mean of
-  the top's own (run 30, both revisions), against the 56 ps allowed.
+  the top's own (run 31, both revisions), against the 56 ps allowed.
 * The spare pool's rule (each cluster keeps what the insert hold took) holds
   for the insert hold as it is; a later change of another shape should read
   the ECO stage's pool table first.
@@ -314,19 +312,19 @@ no spare cells, so a change inside a partition needs a new partition
 layout, as the repairs after release 1.1 had (run record 27); a partition
 spare pool would be a later job.
 
-The ECO revision takes 150 of the spares (level clusters 127, ``config``
-11, ``ahb`` 8, ``ingress`` 4) and adds, removes, moves or resizes no cell,
+The ECO revision takes 149 of the spares (level clusters 127, ``config``
+10, ``ahb`` 8, ``ingress`` 4) and adds, removes, moves or resizes no cell,
 fill included. The three spare ties whose every load was taken
 (``spare_level0prev_low_5``, ``spare_level1prev_low_5``,
 ``spare_level3cmd0_low_5``) keep their nets with their outputs alone on
 them. The sign-off ``frozen`` check of the ECO configuration reads no
 change in ports, pins, pin order, outline, clock tree or ``base_layers``,
-and counts 0 cells added, removed, moved or resized (run 30). ``make
-layer-diff`` compares the two GDS files (run 30): the top cell places the
-same 824,091 cells in both; 1,633 via placements are only in the base and
-3,965 only in the ECO revision (``VIA12`` to ``VIA67``); and the top cell's
+and counts 0 cells added, removed, moved or resized (run 31). ``make
+layer-diff`` compares the two GDS files (run 31): the top cell places the
+same 824,091 cells in both; 1,677 via placements are only in the base and
+4,088 only in the ECO revision (``VIA12`` to ``VIA67``); and the top cell's
 own shapes, with its via cells flattened in, differ on M1 to M7 and V1 to
-V6 only (XOR 0.4 um2 on M1; 11.1, 23.3, 37.7, 44.3, 39.9 and 52.6 um2 on M2
+V6 only (XOR 0.4 um2 on M1; 10.9, 23.0, 39.4, 43.7, 38.4 and 55.8 um2 on M2
 to M7; 0.3 to 0.6 um2 on each via layer), with V7, M8, M9 and every cell
 unchanged. The two revisions therefore differ in the masks of M1 to M7 and
 V1 to V6, and chip integration can take the ECO as those masks on the

@@ -1009,13 +1009,13 @@ path: in the review of the first 1.1 pool, command-valid gates on spares 152
 and 169 um from their flops missed setup by 18.0 and 16.3 ps at SS (Design
 review, P2). The insert hold takes each spare from a cluster that still
 keeps the pool rule once it gives it, and the nearest one only where no
-cluster does. On the layout of run 30 the worst setup slack through a spare
-is +50.5 ps at SS (``make eco-spare-distance``, routed ECO revision with
+cluster does. On the layout of run 31 the worst setup slack through a spare
+is +51.2 ps at SS (``make eco-spare-distance``, routed ECO revision with
 the flow's extraction; level 1's ``command_valid[1]`` through its
 ``write_valid1`` AND, 20.7 um from its place). Eighteen spares stand more
 than 30 um from their gates' places, the farthest 52.2 um (level 2's
-``three`` NAND of the hold flag, +535.5 ps through it); the paths through
-those eighteen have +62.2 ps or more at SS. A later change whose gates land
+``three`` NAND of the hold flag, +536.3 ps through it); the paths through
+those eighteen have +61.8 ps or more at SS. A later change whose gates land
 more than 30 um from every cluster with a free spare of their function
 needs its paths read at SS before it is taken.
 
@@ -1127,12 +1127,17 @@ to the decision logic itself:
   ``hold`` flop and take ``hold``, the counter clear and the configuration
   reset there, and a ``BUFx4`` of the level's cluster drives the bit to the
   snapshot word; the snapshot word's bits 7:4 gain an OR with ``HELD`` at
-  the ``STATUS`` address, outside either reset. That OR is right only where
-  the word's D pins take the selected value alone, as behind a clock gate;
-  on the base of run 30 the logic that keeps the word between captures
-  stands in front of D, and the OR behind it lets bits 7:4 rise between
-  captures, so that ECO revision differs from its RTL there (run record
-  30).
+  the ``STATUS`` address, outside either reset and only while the word
+  captures. The base clocks the word without a clock gate, so the logic
+  that keeps it between captures stands in front of its D pins, and the OR
+  behind that logic must be gated by the capture condition, or bits 7:4
+  would follow ``HELD`` between captures. The script finds that condition
+  in the word's own logic by case analysis: with both resets off and the
+  synchronized request and the acknowledge set in their four states, the
+  net that reads 1 (or 0) exactly where the two differ. Of those nets it
+  takes the earliest, the hold logic's enable ahead of its buffer tree,
+  and stops if there is none. The inverse of the condition joins the
+  address match and both resets in one OR4.
 
 A signal with a buffer tree (resets, snapshot address, counter clear) is
 taken from the copy whose pins pass nearest the new gate, and an inverter
@@ -1158,6 +1163,15 @@ drove a snapshot word bit and a free OR stands within 30 um of it, the OR
 takes the buffer's input and drives the bit's net itself, and the buffer
 stays with its output open, so the path gains no stage. The spare flops
 keep the clock and scan links of the base.
+
+Every gate that goes in front of the D pin of a register with an enable
+is checked before it is placed. Where a clock gate applies the enable, the
+gate is right as it stands. Where logic in front of D reads the register's
+own output, the gate's own term must be gated by the capture, as for the
+snapshot word, or the script stops; it also stops where it finds neither.
+On the base the registers of the level controllers that the change gates
+(``dec_victim``, ``dec_write_key``, ``pre_prev_bucket[1:0]``) are all
+behind clock gates.
 
 The script then routes only the changed nets (the tie nets that lost loads
 among them), extracts, and mends any hold miss with a spare buffer in front

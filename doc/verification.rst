@@ -47,7 +47,8 @@ stash        a flood keeps one bucket in flight, so moves are abandoned, the
              frame, then returns as a stash hit, and in a second round is
              retried once the flood stops and then returns; both times it must
              score its weight alone; in a third round it returns 8 epochs after
-             its stamp and must score its decayed score plus its weight
+             its stamp and must score its decayed score plus its weight;
+             ``STATUS`` snapshots (below) while the stash fills
 moves        a relocation whose chosen slot a later insert takes is abandoned and
              retried; a flooding prefix is evicted and hit every frame through
              cancel, abandon and stash, and keeps its whole score; a key evicted
@@ -81,6 +82,33 @@ config       pipelined configuration writes with read-back; a weight write
 ahb          the register map, every ERROR case, byte and halfword reads,
              counters and ``CLEAR_COUNTERS``
 ============ ===================================================================
+
+STATUS snapshots
+----------------
+
+A ``STATUS`` read returns the word captured at one ``clk`` edge, and the
+word must not change until the next capture, although the read completes
+two to three ``hclk`` cycles later. The ``stash`` run issues six rounds of
+eight ``STATUS`` reads back to back while its flood fills and drains the
+stashes. At RTL the word is captured three ``clk`` edges after the read's
+address phase (the request toggle and the two synchronizer edges); in a
+netlist a toggle that lands close to a ``clk`` edge can take one more, so
+edges +3 and +4 are both accepted. Each stash count must read as the model
+held it before one of those edges, and exactly so where the two agree,
+however the count moves until the slave takes the word (up to two ``clk``
+edges before the read completes). The bench records the count per edge as
+the design shows it (an abandoned move files its entry one edge after its
+report), and the run fails unless some count moved after a read's capture
+edges and before the slave took its word (8 of 192 counts in the run of
+the base bench at ``SLOTS`` = 5). The bits that never change under
+traffic (``RUNNING`` = 1, ``CLEARING`` = 0 and the reserved bits) are
+compared in every such read. With
+``tests/cases/snapshot_word_follows.patch``, which lets the word follow
+the selected value at every edge, the case fails in both benches::
+
+   BENCH FAIL STATUS stash entries of level 0 read 3 at edges 449 to 458,
+   the model held 4 4 before edges 452 to 453, and moved before the slave
+   took the word
 
 RTL assertions check that a key never hits in both ways of a level, that no
 SRAM gets two accesses in one cycle, that a side row is free whenever a read
@@ -261,7 +289,14 @@ hold         Levels 1 to 3 get seeds of their own, so only level 0 holds. The
              3, and ``HELD`` = 0001. A second flood writes ``CLEAR_COUNTERS``
              while the flag is set (``HELD`` stays 1), ``HELD`` is still 1
              after the flag clears, and a ``CLEAR_COUNTERS`` with the flag
-             clear makes it 0.
+             clear makes it 0. Last, ``STATUS`` snapshots (above) with
+             ``HELD`` among the fields: from a clean table with ``HELD`` clear,
+             a flood fills level 0's stash while ``STATUS`` is read back to
+             back, and each round starts its reads one ``hclk`` cycle later
+             (at most ten rounds) until one read's capture edges come before
+             ``HELD`` rises and its word is taken after. That read must
+             return ``HELD`` = 0, and the run fails if no round gives one
+             (three rounds at ``SLOTS`` = 5, four at 8).
 hold_resets  ``rst_n`` alone while level 0 holds: ``STATUS`` answers ERROR
              while the engine is in reset, a read in the first cycle after
              ``rst_n`` rises shows ``HELD`` = 0 if it completes, and a read
@@ -311,14 +346,23 @@ targets check the metal-only change itself (from run 25):
 The seven hand-planted ECO faults of run 22 were not simulated again in run
 25, since neither ``eco/rtl.patch`` nor ``eco/verification.patch`` changed.
 
+The ``HELD`` snapshot case was seen to fail on the ECO netlist of run 30,
+built again from that commit's script on the base of run 31, whose
+``STATUS`` OR stood behind the word's hold logic (run record 31). The
+simulator ran ``+revision=eco +test=hold`` on it four-state from X, with
+the kit's cell models and no timing; the ECO bench without the case passes
+on that netlist::
+
+   BENCH FAIL STATUS HELD of level 0 read 1 at edges 5221 to 5230, the
+   model held 0 0 before edges 5224 to 5225, and moved before the slave
+   took the word
+
 Known gaps
 ----------
 
-* ECO revision: no run reads ``STATUS`` after a ``HELD`` bit rose with no
-  new capture of the snapshot word, so the gate-level runs of run 30's ECO
-  netlist (24 of 24) pass although its bits 7:4 can rise between captures;
-  the sign-off equivalence checks find it (run record 30).
-
+* The ``STATUS`` snapshot cases take the capture edges from the address
+  phase (+3 or +4), not from the design. A netlist whose capture came two
+  edges late would be judged against the wrong edges.
 * Parity errors cannot be produced from the ports, since only the design
   writes the SRAMs, so ``PARITY_ERRORS`` is only checked to stay zero.
 * Counter saturation at 2^32 - 1 is not reached.

@@ -626,3 +626,36 @@ clocks. Cell counts leave out taps and fill.
      - 89,002
      - 194,545 (die)
      - :doc:`30-snapshot-bound`
+   * - 31
+     - pre_bank
+     - rebuilt from an empty build folder, whole sign-off, ``--record``: SIGNOFF PASS (28 checks)
+     - +38.3
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 22,607
+     - 19,261 (die)
+     - :doc:`31-capture-gated-status`
+   * - 31
+     - lancetfish_pre
+     - rebuilt from an empty build folder, whole sign-off, ``--record``: SIGNOFF PASS (29 checks)
+     - +67.7
+     - 0
+     - +14.3 (FF)
+     - 0
+     - 0
+     - 89,002
+     - 194,545 (die)
+     - :doc:`31-capture-gated-status`
+   * - 31
+     - lancetfish_pre_eco
+     - insert hold with capture-gated ``STATUS`` terms, whole sign-off, ``--record``: SIGNOFF PASS (30 checks)
+     - +59.6
+     - 0
+     - +14.3 (FF)
+     - 0
+     - 0
+     - 89,002
+     - 194,545 (die)
+     - :doc:`31-capture-gated-status`

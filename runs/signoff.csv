@@ -22,15 +22,15 @@ lancetfish_pre_eco,core_area_um2,169734
 lancetfish_pre_eco,die_area_um2,194545
 lancetfish_pre_eco,excepted_endpoints,2911
 lancetfish_pre_eco,exceptions,22
-lancetfish_pre_eco,hold_slack_ns,0.014262
+lancetfish_pre_eco,hold_slack_ns,0.014261
 lancetfish_pre_eco,max_delays_ns,15.338
 lancetfish_pre_eco,multicycles,3
 lancetfish_pre_eco,period_ns,1.119
-lancetfish_pre_eco,power_mw,370.87
-lancetfish_pre_eco,setup_slack_ns,0.059897
+lancetfish_pre_eco,power_mw,370.871
+lancetfish_pre_eco,setup_slack_ns,0.059607
 lancetfish_pre_eco,synth_cells,54536
 lancetfish_pre_eco,timed_endpoints,46909
-lancetfish_pre_eco,wire_length_um,1.38772e+06
+lancetfish_pre_eco,wire_length_um,1.38773e+06
 pre_bank,bench_mpps,297.9
 pre_bank,bench_score_latency_cycles,10
 pre_bank,cell_area_um2,3330.79

@@ -21,8 +21,8 @@ testbench changes as patches in `eco/`.
 
 ![Routed top level of the ECO revision](doc/figures/lancetfish_pre_eco_routed.png)
 
-The pictures are those of run 30 (`make pictures pictures-eco`). The ECO
-revision's routed top looks the same at this scale: it reconnects 150 spare
+The pictures are those of run 31 (`make pictures pictures-eco`). The ECO
+revision's routed top looks the same at this scale: it reconnects 149 spare
 cells and adds none.
 
 ## Release
@@ -52,7 +52,7 @@ Release 1.0 is commit 3e8e9b7 (run 21: SIGNOFF PASS on all three
 configurations with the release bars, own checks 12 of 12 on each
 revision); its figures are in run records 14, 20 and 21.
 
-## Repaired design (runs 27 to 30)
+## Repaired design (runs 27 to 31)
 
 Commits 32a559a to 0d446af repaired three faults that both revisions of
 release 1.1 had (run records `runs/27-rtl-repairs.rst` and
@@ -72,46 +72,48 @@ has a case for it, as a stash hit and after a retry; on the RTL before the
 repair it scores 7510 and 478 where 10 is due (run record
 `runs/29-stash-ageing.rst`).
 
-The ECO revision laid out from that RTL in run 29 missed setup on the
-snapshot crossing and had six spare pins over the slew limit. Commit
-cf19e7d bounds the snapshot address paths by the two `clk` periods that the
-handshake gives them (2,000 ps, specification, Crossings), with an RTL
-assertion behind the bound; commit 69e2846 makes the insert hold's script
-place its gates where the wires it adds stay short, and stop on any spare
-pin over a limit. Both revisions were laid out again from those commits
-and signed off again (run 30, run record
-`runs/30-snapshot-bound.rst`): the partition and the base top pass; the
-ECO revision passes every check but the two equivalence checks, which find
-its `STATUS` bits 7:4 wrong (State, below). No script or patch of an earlier layout's
-metal change is kept: the insert hold's script is the one ECO script, and
-run 29's ECO revision came from it at commit 17e4f2c.
+Commit cf19e7d bounds the snapshot address paths by the two `clk` periods
+that the handshake gives them (2,000 ps, specification, Crossings), with an
+RTL assertion behind the bound, and commit 69e2846 makes the insert hold's
+script place its gates where the wires it adds stay short (run record
+`runs/30-snapshot-bound.rst`). Commit 461a805 gates the insert hold's
+`STATUS` terms with the snapshot word's capture condition, which the script
+finds in the word's own logic, so that bits 7:4 change only at a capture
+(specification, Functional ECO: insert hold); the ECO revision of run 30
+let them follow `HELD` between captures. Commit 0590710 adds bench cases
+that read `STATUS` while its fields move and judge each read against the
+edge of its capture (verification plan, STATUS snapshots). Run 31 built
+every level again from those commits and signed off all three
+configurations (run record `runs/31-capture-gated-status.rst`). No script
+or patch of an earlier layout's metal change is kept: the insert hold's
+script is the one ECO script, and run 30's ECO revision came from it at
+commit 0593e5f.
 
 ## Targets and results
 
 `SLOTS` = 5 was set from measured cell counts at 4, 5 and 6 slots (run 09).
 The RTL last changed at commit cf19e7d (an assertion only; the logic at
-commit 6830a6d). The figures are those of run 30 (run record 30): the
+commit 6830a6d). The figures are those of run 31 (run record 31): the
 sign-off command's whole runs with `--record` on the partition, the base
-top and the ECO revision (the bench of commit 045bdfc, the layouts that
-commit 69e2846's flow builds), and the own checks on the same layouts. The main figures of every
-configuration are in `runs/signoff.csv`.
+top and the ECO revision at commit 0590710, and the own checks on the same
+layouts. The main figures of every configuration are in `runs/signoff.csv`.
 
-| Target | Limit | Base | ECO revision (not signed off: equivalence) |
+| Target | Limit | Base | ECO revision |
 |---|---|---|---|
 | Sustained rate | 297.6 Mpps or more | 297.9 Mpps | 297.9 Mpps |
 | Acceptance to score | 10 cycles or less | 10 cycles | 10 cycles |
 | Partition setup slack, routed, SS | 0 or more | +38.3 ps | same partition |
 | Partition hold slack, routed, FF | 0 or more | +6.5 ps | same partition |
-| Equivalence, netlist to synthesized netlist and to RTL (sign-off `equiv`, `rtl`) | every register | proved | 4 registers differ: `snapshot_word[7:4]` (listed in `signoff/pending`) |
-| Top setup slack, routed, SS | 0 or more | +67.7 ps (a level-3 partition's result bus into the hub) | +59.9 ps |
+| Equivalence, netlist to synthesized netlist and to RTL (sign-off `equiv`, `rtl`) | every register | proved | proved |
+| Top setup slack, routed, SS | 0 or more | +67.7 ps (a level-3 partition's result bus into the hub) | +59.6 ps |
 | Top hold slack, routed, FF | 0 or more | +14.3 ps | +14.3 ps |
-| Flat timing across the hierarchy, routed, own check (flow extraction) | 0 or more | func: setup +23.5 ps, hold +27.3 ps (SS), +6.6 ps (FF) | func: setup +23.5 ps, hold +27.1 ps (SS), +6.6 ps (FF) |
+| Flat timing across the hierarchy, routed, own check (flow extraction) | 0 or more | func: setup +23.5 ps, hold +27.3 ps (SS), +6.6 ps (FF) | func: setup +23.5 ps, hold +27.0 ps (SS), +6.6 ps (FF) |
 | Slew, capacitance | Liberty limits | no pin over | no pin over |
 | Partition port skew at SS | 55.95 ps (5% of the period) | 20.5 ps | same partition |
-| Top port skew at SS | 55.95 ps (`clk`), 100 ps (`hclk`) | 19.2 ps `clk`, 2.5 ps `hclk` | 19.1 ps `clk`, 2.6 ps `hclk` |
-| Clock skew and insertion, SS, own check | 56 / 600 ps partition, 112 / 1,100 ps top, partitions within 56 ps of the top's mean | partition 40.6 / 443.6 ps; top `clk` 67.2 ps, 785.0 to 852.2 ps; partitions -15.3 to +16.1 ps | top 67.5 ps, 785.6 to 853.1 ps; partitions -15.7 to +15.6 ps |
-| ECO change (sign-off `frozen` and goals) | 150 cells added, 400 moved, 0 removed, 0 resized; ports, pins, outline, clock tree and base layers unchanged | - | `frozen` passes: 0 added, 0 moved, 0 removed, 0 resized; 150 spares, 334 nets routed again |
-| Spare pool (specification, Spare cells) | each cluster keeps what the ECO took, by function | 750 spare cells and 193 ties in 20 clusters, 92.22 um², 1.06% of the top's cells | pool rule passes at 74 functions; 150 spares taken, the farthest 52.2 um from its gate's place; worst slack through one +50.5 ps at SS (flow extraction) |
+| Top port skew at SS | 55.95 ps (`clk`), 100 ps (`hclk`) | 19.2 ps `clk`, 2.5 ps `hclk` | 19.1 ps `clk`, 2.5 ps `hclk` |
+| Clock skew and insertion, SS, own check | 56 / 600 ps partition, 112 / 1,100 ps top, partitions within 56 ps of the top's mean | partition 40.6 / 443.6 ps; top `clk` 67.2 ps, 785.0 to 852.2 ps; partitions -15.3 to +16.1 ps | top 67.5 ps, 785.6 to 853.1 ps; partitions -15.7 to +15.5 ps |
+| ECO change (sign-off `frozen` and goals) | 150 cells added, 400 moved, 0 removed, 0 resized; ports, pins, outline, clock tree and base layers unchanged | - | `frozen` passes: 0 added, 0 moved, 0 removed, 0 resized; 149 spares |
+| Spare pool (specification, Spare cells) | each cluster keeps what the ECO took, by function | 750 spare cells and 193 ties in 20 clusters, 92.22 um², 1.06% of the top's cells | pool rule passes at 74 functions; 149 spares taken, the farthest 52.2 um from its gate's place; worst slack through one +51.2 ps at SS (flow extraction) |
 | Masks that differ between the revisions (`make layer-diff`) | metal and via only | - | M1 to M7 and V1 to V6; every cell and V7 to M9 the same |
 | Die area (locked goal) | 19,262 um² partition, 194,545 um² top | 19,261.2 um²; top 194,545 um² | 194,545 um² |
 | Partition start utilization, own check | 53% | 52.4% | same partition |
@@ -130,73 +132,61 @@ configuration are in `runs/signoff.csv`.
 | Mutants caught (sign-off draw) | 26 of 30, 14 of 20 | partition 26 of 30, 17 of 20; top 27 of 30, 15 of 20 | 27 of 30, 15 of 20 |
 | Hand-planted faults in the ECO logic | none | - | 7 of 7 caught (run 24; not run again on the repaired RTL) |
 | Power, workload, TT | none | 370.9 mW for the whole block, the top with its eight partitions; 43.75 mW a partition | 370.9 mW |
-| CI, fresh clone, empty HOME | every step passes | the landing of commit 17e4f2c passed CI in 764 s (`.ci/run`) | the same run, ECO bench included |
+| CI, fresh clone, empty HOME | every step passes | the landing of commit 0593e5f passed CI in 765 s (`.ci/run`) | the same run, ECO bench included |
 
 ## State
 
-Run 30 (commits cf19e7d to the head): the stash-ageing repair is in the RTL
-of both revisions with its bench case. Laid out again, the partition and
-the base top give SIGNOFF PASS; the ECO revision gives SIGNOFF FAIL on
-equivalence alone and is not signed off. Closed:
+Run 31 (commits 461a805 to the head): the partition, the base top and the
+ECO revision of the repaired design each give SIGNOFF PASS in a whole run
+with `--record`, on layouts built from the committed files on an empty
+build folder, and the own checks pass 12 of 12 on both revisions.
+`signoff/pending` is empty. Closed:
 
-- The stash-ageing repair, in the specification (Relocation registers and
-  stash) and in both revisions' RTL and bench (the ECO patches taken on the
-  current sources; the ECO bench passes 16 of 16 items with the case).
-- Sign-off of the partition and of the base top, whole runs with
-  `--record`, SIGNOFF PASS each (run 30); the own checks 12 of 12 on both
-  revisions.
-- The snapshot crossing: its address paths are bounded by the handshake's
-  two `clk` periods (2,000 ps), with the RTL assertion
-  `snapshot_address_settled` behind the bound, seen to fail on a late
-  address (`tests/cases/snapshot_address_late.patch`). The ECO revision
-  now meets setup by +59.9 ps (run 29: -19.9 ps).
-- The insert hold's spare pins: the script stops on any spare pin over a
-  slew, capacitance or fanout limit, and none is over (run 29: six); the
-  farthest spare stands 52.2 um from its gate's place (107.3 um).
-- Specification: the Functional ECO: insert hold section and the spare
-  pool's ties, names, claims and placing stage are back.
+- The ECO revision's `STATUS` bits 7:4: the insert hold's OR with `HELD`
+  is gated by the snapshot word's capture condition, which the script
+  finds by case analysis in front of the word's D pins (and stops without);
+  `equiv` and `rtl` prove every register. Every gate that the script puts
+  in front of a register with an enable is checked for a clock gate or a
+  capture-gated term.
+- A bench case in each revision reads `STATUS` while its fields move and
+  requires the value of the capture edge; the ECO bench's `hold` run takes
+  a read across a `HELD` rise. It fails on run 30's ECO netlist (in the
+  simulator, four-state) and on `tests/cases/snapshot_word_follows.patch`.
+- The stash-ageing repair, in both revisions' RTL and bench.
+- Hand-off folders of both revisions, built by `make handoff` from the
+  signed-off layouts of run 31 (17 files for the base and 20 for the ECO
+  revision, each with its sign-off verdicts).
 
 Open:
 
-- The ECO revision's sign-off (whole run with `--record`, run 30):
-  `equiv` and `rtl` find 4 registers whose next state differs,
-  `u_cfg_clk.snapshot_word[7:4]`; the other 28 checks pass, and both rows
-  stand in `signoff/pending`. The cause: on this base the snapshot word's
-  flops run on the free clock, and the logic that holds the word between
-  captures sits in front of their D pins; the insert hold's OR with the `HELD` bits drives D after
-  it, so with `HELD` set and the `STATUS` address held, bits 7:4 can rise
-  between captures. The script must put the OR in front of that hold logic
-  (or gate its input with the capture condition); that was not done in
-  run 30. The bench's gate-level runs of the ECO netlist (24 of 24)
-  do not see it: no run reads `STATUS` with a `HELD` bit that rose after
-  the last capture.
-- No release run and no hand-off folders for the repaired design; release
-  1.1 stays the last release, and run 28's ECO revision the last one
-  signed off.
+- No release run (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone)
+  of the repaired design; release 1.1 stays the last release.
 - Flat hold at FF reads +6.6 ps in both revisions, the thinnest hold
   margin at any level, inside `u_bank_l3_w0` (reset copy into a side-row
   flop's scan input). No margin was added for it.
-- Eighteen of the ECO revision's 150 spares stand 30 to 52.2 um from their
+- Eighteen of the ECO revision's 149 spares stand 30 to 52.2 um from their
   gates' places, beyond the 30 um that the specification takes as safe;
-  their paths read +62.2 ps or more at SS (flow extraction).
-- The ECO revision takes 150 spares, the script's whole budget.
-- In the top's mutant draw (27 of 30 and 15 of 20 caught, above the
-  bars), survivor 100 stops the ageing clear of level 0's stash entry 9
-  alone (read in the mutated netlist). The bench's ageing case waits in
-  whichever entry the stash gives first, so the clears of the other
-  entries are not each exercised; no case was written for them yet. A
-  round that returns a stash entry young, written for that survivor, does
-  not catch it. The other survivors were not read further in run 30. Four
-  of the partition's 30 drawn mutants survive (a kept row's slot-4 clock
+  their paths read +61.8 ps or more at SS (flow extraction).
+- The ECO revision takes 149 spares of the script's budget of 150.
+- In the top's mutant draw, survivor 100 stops the ageing clear of level
+  0's stash entry 9 alone (read in the mutated netlist, run 30). The
+  bench's ageing case waits in whichever entry the stash gives first, so
+  the clears of the other entries are not each exercised; no case was
+  written for them. The other survivors were not read further. Four of
+  the partition's 30 drawn mutants survive (a kept row's slot-4 clock
   gate, one bit of the scrub's zero field, slot 4 in the second-lowest
   choice, side row 0 busy after a clear); the bars are met without them.
 - The seven faults planted by hand in the ECO logic (run 24) were not run
   again on the repaired RTL.
-- A fresh-clone rebuild of run 30's flow was not made; run 27's and 28's
-  gave DEFs equal byte for byte.
+- The `HELD` snapshot case's failure on run 30's ECO netlist was seen in
+  the simulator, not in the sign-off command's gate-level runs. The
+  snapshot cases take the capture edges from the address phase, not from
+  the design.
 - The flow's own extraction reads long hub nets up to 12% lighter than
   sign-off's; stage `9_stock_repair` times the routed top with the stock
-  extractor as well (base +67.4 ps there, sign-off +67.7 ps).
+  extractor as well. That stage's command line holds the thread count, so
+  a make call with another `THREADS` runs it again (its output, and so the
+  final stage, came out the same in run 31).
 - The review's proposal to pack slot 4's field into key SRAM 2 (four SRAMs
   a partition) was not taken.
 - The locked limits hold no SLVT, start-utilization, clock skew or

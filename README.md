@@ -132,7 +132,7 @@ layouts. The main figures of every configuration are in `runs/signoff.csv`.
 | Mutants caught (sign-off draw) | 26 of 30, 14 of 20 | partition 26 of 30, 17 of 20; top 27 of 30, 15 of 20 | 27 of 30, 15 of 20 |
 | Hand-planted faults in the ECO logic | none | - | 7 of 7 caught (run 24; not run again on the repaired RTL) |
 | Power, workload, TT | none | 370.9 mW for the whole block, the top with its eight partitions; 43.75 mW a partition | 370.9 mW |
-| CI, fresh clone, empty HOME | every step passes | the landing of commit 0593e5f passed CI in 765 s (`.ci/run`) | the same run, ECO bench included |
+| CI, fresh clone, empty HOME | every step passes | `.ci/run` with an empty HOME in a fresh clone of commit dddb467 passed, 8 of 8 steps, in 849 s | the same run, ECO bench included |
 
 ## State
 
